@@ -50,8 +50,8 @@ Module                             Contents
 2. Ports
 ========
 
-Every key and register-port signal is synchronous to its clock. ``key_ready``
-and every output leave a flop.
+The ports are listed below. Every key and register-port signal is synchronous
+to its clock. ``key_ready`` and every output leave a flop.
 
 ==================  =====  ======  ========  ===============================================
 Port                Dir    Width   Clock     Description
@@ -71,7 +71,7 @@ Port                Dir    Width   Clock     Description
 ``reg_wdata``       in     32      reg_clk   Write data
 ``reg_ack``         out    1       reg_clk   Acknowledge
 ``reg_rdata``       out    32      reg_clk   Read data, valid while ``reg_ack`` is high
-``test_mode``       in     1       static    Scan test: bypasses the reset synchronizers
+``test_mode``       in     1       static    Scan test mode (bypasses the reset synchronizers)
 ``scan_en``         in     1       static    Scan shift enable, drives every clock gate's test enable
 ``scan_in``         in     9       .         Scan chain inputs (chains 0 to 7 on ``clk``, 8 on ``reg_clk``)
 ``scan_out``        out    9       .         Scan chain outputs, tied low in the RTL
@@ -107,7 +107,7 @@ Field             Bits    Description
 permit            0       1 permits the packet, 0 denies it
 hit               1       An entry matched and decided the verdict
 parity_error      2       A word read for this lookup failed parity
-source            5:3     0 to 3: way; 4: stash; 5: in-flight register; 7: no hit
+source            5:3     Way 0 to 3 (codes 0 to 3), stash (4), in-flight register (5), no hit (7)
 priority          9:6     Priority of the winning entry, 0 with no hit
 tag               23:10   Tag of the key
 ================  ======  =========================================================
@@ -209,7 +209,7 @@ Edge   Stage
        action, prefix and parity result registered with both bucket indices. When the
        read was the engine's, the engine's decision is registered at this edge instead
 5      Priority resolve over the four ways, the stash hit and the in-flight hit into
-       the verdict register; ``verdict_valid`` is high for one cycle
+       the verdict register, with ``verdict_valid`` high for one cycle
 6      A deny verdict increments its port's counter
 =====  ===========================================================================
 
@@ -348,7 +348,7 @@ stash entry, in index order, it reads the entry's two candidate buckets in one
 slot. If a candidate is free, the entry is written there (lowest way first) in
 the next slot, and its stash entry is cleared at the same edge. The command
 finishes after the last stash entry, and STATUS.moves gives the number of
-entries drained.
+entries drained, held at 15 when more are drained.
 
 5.5 Table clear
 ---------------
@@ -362,8 +362,8 @@ table.
 6. Registers
 ============
 
-The register port carries word addresses. Reads of unlisted addresses return
-zero and writes to them are ignored.
+The registers are listed below. The register port carries word addresses.
+Reads of unlisted addresses return zero and writes to them are ignored.
 
 =========  ================  ======  ============  ==================================================
 Address    Name              Access  Reset         Description
@@ -384,7 +384,7 @@ Address    Name              Access  Reset         Description
 0x011      READ_W0_HI        R       0             Read-back word 0, bits 63:32
 0x012      READ_W1_LO        R       0             Read-back word 1, bits 31:0
 0x013      READ_W1_HI        R       0             Read-back word 1, bits 63:32
-0x100      DENY_COUNT[0]     R/W     0             Deny count of port 0; a write clears it
+0x100      DENY_COUNT[0]     R/W     0             Deny count of port 0, cleared by a write
 ...        ...               ...     ...           ...
 0x133      DENY_COUNT[51]    R/W     0             Deny count of port 51
 =========  ================  ======  ============  ==================================================
@@ -399,7 +399,7 @@ Code   Result          Meaning
 2      STASHED         Placed in the stash
 3      UPDATED         An equal entry was rewritten in place
 4      FULL            No free place, the insert changed nothing
-5      DELETED         Deleted; STATUS.moves stash entries drained
+5      DELETED         Deleted, then STATUS.moves stash entries drained
 6      NOT_FOUND       Nothing equal to delete
 7      BAD_ENTRY       Port 52 to 63, or prefix 9 to 15
 8      NO_OPERANDS     An operand register was not written since reset
@@ -448,7 +448,8 @@ synchronizer. ``test_mode`` bypasses both synchronizers.
   because its operands cannot have been written since the reset.
 - ``reg_rst_n`` alone: the register side drops its request and ``reg_ack``.
   The core executes a request that it had already captured exactly once, but
-  acknowledges it only if the request is still high when it finishes. The
+  acknowledges it only if the request stayed high from its capture until it
+  finished. The
   register side accepts no new request until the core's acknowledge is low,
   and the core takes the next high request level as a new request. Lookups
   continue at full rate and the table is kept.
@@ -462,3 +463,543 @@ latch is needed. ``scan_en`` drives the test enable of every clock gate.
 
 Clock gates (``ipsg_clock_gate``) gate the read-data registers of each way,
 each stash entry, the in-flight register and each deny counter.
+
+9. Targets
+==========
+
+The specification's limits are listed below. Setup is checked at the slow
+corner (1.08 V, 125 C) with 5% OCV on cells and nets. Hold is checked at the
+slow and fast corners.
+
+==============================  ==========================================================
+Item                            Limit
+==============================  ==========================================================
+Core clock ``clk``              140 MHz (7.14 ns)
+Register clock ``reg_clk``      50 MHz (20 ns), asynchronous to ``clk``
+Scan shift                      25 MHz (40 ns) on both clocks
+Setup uncertainty               200 ps
+Hold uncertainty                50 ps
+Key input delay                 2.5 ns (``key_valid``, ``key_data``)
+Output delay                    3.6 ns (``key_ready``, ``verdict_valid``, ``verdict_data``)
+Register port delays            9 ns in and 8 ns out, of the 20 ns ``reg_clk`` period
+``clk`` insertion delay         At most 2.7 ns over every sink, macros included
+``clk`` skew                    At most 0.6 ns over every sink, macros included
+Lookup latency                  At most 7 cycles from acceptance (5 by design)
+Throughput                      At least 15 lookups in every 16 cycles
+Starting utilization            52%
+Static IR drop                  At most 3% of the supply on each rail
+Signal layers                   Metal1 to Metal5
+Power layers                    Metal5 and TopMetal1, with Metal1 rails
+TopMetal2                       Left to the chip
+Placed cells                    About 31,000 (est.), at most 62,000
+==============================  ==========================================================
+
+No synthesis, placement or routing has been run yet. The sizes and margins in
+sections 10 to 15 are derived by hand from the IHP SG13G2 Liberty and LEF
+views. Figures marked (est.) rest on estimates of cell count, wire length or
+activity, and are replaced by measured figures as the flow reaches each stage.
+
+10. Size and floorplan
+======================
+
+10.1 Core size
+--------------
+
+Utilization is the area of standard cells and macros over the core area,
+measured on the synthesized netlist. The core is sized for 52% from the area
+estimate below. Its outline is set from the first synthesis and is then fixed
+at RTL freeze.
+
+=====================================================  ==================  ================
+Item                                                   Count               Area (um2)
+=====================================================  ==================  ================
+Scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2)            5,000 (est.)        317,500 (est.)
+Other logic                                            21,500 (est.)       262,500 (est.)
+Standard cells                                         26,500 (est.)       580,000 (est.)
+Macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``)           8                   745,444
+Total                                                  .                   1,325,444 (est.)
+=====================================================  ==================  ================
+
+Each macro measures 784.48 x 118.78 um (93,180.5 um2). At 52% the core needs
+1,325,444 / 0.52 = 2,548,900 um2. A core 1.4 wide to 1 tall then measures
+(2,548,900 / 1.4)^0.5 = 1,349 um in height and 1,889 um in width. The core is
+set at 1,890 x 1,350 um (2,551,500 um2, 51.9%) (est.). The die adds 14 um on
+the west and east sides and 10 um on the north and south sides for the pins,
+which gives 1,918 x 1,370 um and keeps the ratio at 1.40 (est.).
+
+After synthesis, placement adds about 4,300 to 4,900 cells (ties, hold delay
+cells, clock, scan-enable and reset buffers), which raises the placed
+utilization by about two points (est.). ``STASH_DEPTH`` is set after the first
+synthesis to the value from 8 to 16 whose placed count lies nearest 31,000.
+Each stash entry moves the count by about 320 cells (est.).
+
+10.2 Floorplan
+--------------
+
+The floorplan follows the read data. The eight macros
+stand in two columns, flush with the north edge and with the west and east
+edges. The h0 ways (0 and 1) fill the west column and the h1 ways (2 and 3)
+the east column. A macro has all its signal pins on Metal2 along its south
+edge in R0, with the clock at 386.4 um from its west end and the address and
+controls beside it. Word 0 of each way is placed R0 with its pins facing south,
+and word 1 is placed MX below it with its pins facing north, so the two words
+of a way face each other across a horizontal channel. Word 0 of way 1 (and of
+way 3) stands back to back with word 1 of way 0 (and of way 2), with no channel
+between them.
+
+Figure 1 shows the core with the positions of the macros and channels.
+
+::
+
+        y (um)
+        1350 +------------------------+-------------+------------------------+
+             | way 0 word 0   R0      |             | way 2 word 0   R0      |
+        1231 +-------- pins S --------+   central   +-------- pins S --------+
+             | channel 0   120 um     |   column    | channel 2              |
+        1111 +-------- pins N --------+             +-------- pins N --------+
+             | way 0 word 1   MX      | comparators | way 2 word 1   MX      |
+         992 +------------------------+ and parity  +------------------------+
+             | way 1 word 0   R0      | engine      | way 3 word 0   R0      |
+         874 +-------- pins S --------+ address     +-------- pins S --------+
+             | channel 1              | registers   | channel 3              |
+         754 +-------- pins N --------+ read mux    +-------- pins N --------+
+             | way 1 word 1   MX      |             | way 3 word 1   MX      |
+         635 +------------------------+-------------+------------------------+
+       west  | reset, test                               stash               | east
+             |                                                               |
+             | key pipeline      resolve           counters    register port |
+             |                                                               |
+             | clk    key pins                 verdict pins                  |
+           0 +---------------------------------------------------------------+
+             0                       784           1106                   1890
+                                                                        x (um)
+
+Figure 1. Floorplan of the core (1,890 x 1,350 um, est.).
+
+Each column is 4 x 118.78 + 2 x 120 = 715.1 um tall, so the lower band is
+1,350 - 715.1 = 634.9 um tall. The channel between the two words of a way holds
+the 128 read-data registers at the pins, the write-data and address drivers,
+and the hold delay cells of section 12.2. A halo keeps cells off each pin edge
+so that every pin can be reached on Metal2 and Metal3.
+
+The channels open into the central column, which is what remains of the core
+width: 1,890 - 2 x 784.48 = 321 um. It holds the comparators and parity trees
+at the channel mouths, the update engine, the address registers, and the final
+register read multiplexer with its read-data register (the engine's 128-bit
+entry read-back is its widest input). The farthest read-data bit, at the outer
+end of a channel, lies about 1.1 mm from the engine. The column offers 668
+vertical tracks on each of Metal2 and Metal4 (pitch 0.48 um). Its busiest cut
+carries about 450 nets (256 read data, 128 write data, addresses and control),
+which is 34% of those 1,336 tracks (est.).
+
+The lower band holds the key pipeline, the resolve, the deny counters and the
+register side of the register port. The stash sits at the north edge of the
+band, east of the foot of the central column.
+
+10.3 Channel height
+-------------------
+
+A net over a macro cannot reach the channel, because the macro blocks Metal1
+to Metal4 and TopMetal1 carries power. The only horizontal capacity at a
+channel mouth is therefore Metal3 and Metal5 inside the channel. The nets that
+cross each mouth are counted below.
+
+==========================================================  ========
+Group                                                       Nets
+==========================================================  ========
+Read data of the two words                                  128
+Write data of the two words                                 128
+Address, shared by the two words                            8
+Memory, write and read enables of the two macros            6
+Scan in, scan out, scan enable, reset, clock-gate enables   about 6
+Total                                                       about 280
+==========================================================  ========
+
+The IHP SG13G2 technology LEF gives Metal3 and Metal5 a pitch of 0.42 um, so a
+channel of height h offers 2h / 0.42 tracks. The via stacks that join the
+TopMetal1 straps to the Metal1 rails take about one Metal3 and one Metal5 track
+over each rail, and rails lie every 3.78 um, so 2h / 3.78 tracks are lost
+(est.). The nets take at most 60% of the remaining tracks when
+280 <= 0.6 x (2h / 0.42 - 2h / 3.78), which gives h >= 110 um.
+
+The channel is set at 120 um. It offers 571 tracks, of which 508 are free of
+via stacks, so the nets take 55% of the free tracks (49% of all). The tracks of
+Metal3 and Metal5 must be made at the LEF pitch, because on a 0.48 um grid the
+same channel reaches 64%. Metal5 straps of the power grid are kept off the
+channels for the same reason.
+
+The channel's cells (128 read-data flops, 128 write-data drivers, up to 300
+hold delay cells and the clock buffers) take about 15,000 um2 of its
+94,100 um2 (est.), so its height is set by routing and not by area.
+
+10.4 Pins
+---------
+
+The pins are placed by edge as listed below. Pins on the south edge use Metal4,
+and pins on the west and east edges use Metal3. The north edge has no pins.
+
+======================  ====================================================================  =====
+Edge                    Ports                                                                 Pins
+======================  ====================================================================  =====
+South, west half        ``clk`` at the southwest corner, ``key_valid``, ``key_ready``,        115
+                        ``key_data``
+South, east half        ``verdict_valid``, ``verdict_data``                                   25
+West, south half        ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``      21
+East, below the macros  ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,               81
+                        ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+======================  ====================================================================  =====
+
+The key pins face the parser and the verdict pins face the policy stage. The
+supplies leave on the TopMetal1 straps of section 13.
+
+11. Clock tree
+==============
+
+11.1 Tree
+---------
+
+The clock enters at the southwest corner, where the chip's clock spine ends. A
+buffered trunk on Metal4 and Metal5, with double width and spacing, runs about
+1.6 mm to the foot of the central column. There it branches to the lower band
+and up the central column to the four channel mouths. In each channel a spine
+runs along the middle of the channel. It feeds the macro clock pins at the
+middle of the channel and the leaf buffers of the channel's registers out to
+its far end. The farthest sinks, at the outer ends of channels 0 and 2, lie
+about 3.0 mm from the root along the tree. The trunk, the branches and the
+spines are built by script before the automatic tree, which then builds the
+leaf levels and balances them.
+
+Leaf buffers in the central column and the channels drive at most six sinks,
+so that the ECO's flops can join them within the fanout limit of eight. The
+lower band lies near the root, so its branch carries its balancing delay
+(about 1 ns, est.) as a few buffers at its start rather than at its leaves.
+``reg_clk`` has a small tree of its own for the register side at the east edge
+(about 130 flops, est.).
+
+11.2 Insertion delay and skew
+-----------------------------
+
+The insertion delay of ``clk`` is at most 2.7 ns. It is shared out over the
+tree segments below. A stage of ``sg13g2_buf_16`` or ``sg13g2_buf_8`` takes
+0.16 to 0.21 ns into 20 to 100 fF at the slow corner, and the wire loads follow
+from the technology LEF, so the segment figures are estimates.
+
+=========================================================  ==============  ============
+Segment                                                    Length          Budget (ns)
+=========================================================  ==============  ============
+Clock port and root buffer                                 .               0.15
+Trunk, southwest corner to the foot of the central column  1.6 mm          0.60
+Central column branch to the channel mouths                up to 0.55 mm   0.35
+Channel spine, mouth to the far end of the channel         up to 0.79 mm   0.40
+Clock gate and leaf buffers                                .               0.70
+Farthest register                                          about 3.0 mm    2.20 (est.)
+Reserve against 2.7 ns                                     .               0.50 (est.)
+=========================================================  ==============  ============
+
+Skew is at most 0.6 ns over every sink of ``clk``, macros included, at each
+corner. It is shared out as follows.
+
+=================================================================  ============
+Item                                                               Budget (ns)
+=================================================================  ============
+Spread of the register clock arrivals                              0.30
+Lead of the macro clock pins over the registers of their channel   0.20
+Variation between corners                                          0.10
+Total                                                              0.60
+=================================================================  ============
+
+The macro clock pins run 0.2 ns ahead of the read-data registers of their
+channel. The lead gives the read path 0.2 ns more (section 12.1) and saves one
+delay cell on each macro input (section 12.2).
+The port delays of section 9 count from the mean clock arrival at the
+registers, so the flops at the key, verdict and register-port pins are kept
+within 0.1 ns of that mean. The hold of the key inputs is then met without
+delay cells.
+
+12. Timing budget
+=================
+
+12.1 Setup
+----------
+
+A path inside ``clk`` has 7.14 - 0.20 = 6.94 ns at the slow corner. Cell and
+net delays carry the 5% late derate, and the clock paths beyond their common
+point carry the 5% early and late derates. The budgets and estimates of the
+main paths are listed below. Edge numbers refer to section 4.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 9 9 44
+
+   * - Path
+     - Edges
+     - Budget (ns)
+     - Estimate (ns)
+     - Basis
+   * - Macro read, ``A_CLK`` to read-data register
+     - 2 to 3
+     - 6.94
+     - 6.20
+     - Liberty clock to ``A_DOUT`` 5.04 to 5.46 ns at the slow corner, at most
+       5.73 with derate. Wire of at most 30 um (0.02), setup of
+       ``sg13g2_sdfrbpq_1`` (0.40), clock derate (0.05). The 0.2 ns macro lead
+       adds to the 0.74 ns margin.
+   * - Stash compare and best hit
+     - 1 to 2
+     - 6.94
+     - 4.7 (est.)
+     - Key to the stash, about 0.9 mm (0.5). Masked compare of up to 17
+       entries (1.3). Pairwise compare of priority, action and prefix, then
+       select (1.6).
+   * - Way compare and parity
+     - 3 to 4
+     - 6.94
+     - 2.9 (est.)
+     - Read data to the mouth (0.6). Masked compare (1.3) in parallel with the
+       64-bit parity tree (1.45).
+   * - Engine decision
+     - 3 to 4
+     - 6.94
+     - 4.9 (est.)
+     - Built up in the table below.
+   * - Resolve into the verdict register
+     - 4 to 5
+     - 6.94
+     - 3.0 (est.)
+     - Pairwise compare of six sources (0.9), select (0.5), port rules (0.3),
+       wire to the south pins (0.45).
+   * - Address, write data and enables into the macros
+     - 1 to 2
+     - 6.94
+     - 2.2 (est.)
+     - Includes the delay cells of section 12.2 and the 0.2 ns lead. Liberty
+       setup is at most -0.07 ns (address), -0.31 ns (data) and 0.97 ns
+       (enables).
+   * - Key input
+     - 0
+     - 4.44
+     - 1.3 (est.)
+     - 7.14 - 2.5 - 0.2. Capture flops at the pins, ``key_valid`` fanned out
+       to 113 flops.
+   * - Verdict and ``key_ready`` outputs
+     - 5
+     - 3.34
+     - 0.8 (est.)
+     - 7.14 - 3.6 - 0.2. Output flops at the pins.
+   * - Register port input
+     - .
+     - 10.8
+     - 0.9 (est.)
+     - 20 - 9 - 0.2. Flops at the east pins.
+   * - Register port output
+     - .
+     - 11.8
+     - 0.8 (est.)
+     - 20 - 8 - 0.2. Flops at the east pins.
+   * - Data crossing between the clocks
+     - .
+     - 7.14
+     - 1.5 (est.)
+     - Bound on each crossing data path, hold unchecked (see below).
+
+The engine's decision is fixed at one cycle, from the registered read data of
+all four ways to the write address, the write data and the victim, so that a
+lookup never misses an entry that is being moved. Its estimate is built up
+below from slow-corner Liberty delays of single cells at light load.
+
+=====================================================================  ==============
+Step                                                                   Estimate (ns)
+=====================================================================  ==============
+Read-data register, clock to output                                    0.37
+Far end of a channel to the central column, 1.1 mm, two repeaters      0.60
+Parity over 64 bits, six levels of ``sg13g2_xor2_1``                   1.45
+Free, bad and equal flags, free-slot pick with the rotating pointer    0.80
+Entry select over 128 bits, with the select fanned out                 0.77
+Write address and write data multiplexer                               0.31
+Setup                                                                  0.35
+Sum                                                                    4.65
+With 5% derate                                                         4.88
+=====================================================================  ==============
+
+The alternate bucket of every way is hashed in parallel with the parity tree
+and selected with the entry, so it adds no step. The decision keeps about
+2.0 ns of its 6.94 ns (est.).
+
+Data that crosses between ``clk`` and ``reg_clk`` is bounded at 7.14 ns, and
+its hold is not checked. Its qualifying level passes two synchronizer flops of
+the capturing clock, so the data has been stable for at least one capturing
+period when it is used.
+
+12.2 Hold at the macro pins
+---------------------------
+
+The address, data and enable inputs of the macros are driven straight from
+registers, and the macro's Liberty asks for long hold times. The hold times at
+the planned slews (clock 0.2 ns and data 0.08 ns at the slow corner, 0.1 and
+0.04 ns at the fast corner) and the maxima of the Liberty tables are listed
+below. The fast corner pairs the cells' view at 1.32 V and -40 C with the
+macro's view at 1.32 V and -55 C, which is its only fast view.
+
+=====================  =========  =========  =========  =========  ==============  ========
+Pins                   Slow       Slow max   Fast       Fast max   Delay needed    Cells
+                       hold (ns)  (ns)       hold (ns)  (ns)       slow/fast (ns)  per pin
+=====================  =========  =========  =========  =========  ==============  ========
+``A_DIN``              1.04       1.22       0.40       0.48       0.51 / 0.09     1
+``A_ADDR``             0.96       1.38       0.39       0.64       0.42 / 0.08     1
+``A_MEN``, ``A_WEN``,  0.52       0.94       0.24       0.49       none            0
+``A_REN``
+=====================  =========  =========  =========  =========  ==============  ========
+
+The delay needed at a pin is its hold time plus the 50 ps uncertainty, less
+the launching flop's clock to output (0.27 ns slow, 0.11 ns fast), a channel
+driver (0.14 and 0.06 ns) and the 0.2 ns macro lead, with the 5% early derate
+on the data path. One ``sg13g2_dlygate4sd3_1`` gives 0.57 ns at the slow
+corner and 0.25 ns at the fast corner after derate, so each data and address
+pin needs one. That is 72 cells for each macro and about 580 for the eight
+(est.). Without the lead, data and address pins need two cells and the enables
+one, about 1,180 (est.). The table maxima apply only to a clock slew near
+0.6 ns, which the tree never gives. The cells sit in rows along the pin edges
+in the channels and take 9,400 to 19,200 um2 (est.).
+
+Read data leaves a macro at least 1.85 ns after its clock at the fast corner,
+so the read-data registers need no delay cells despite the lead.
+
+13. Power grid
+==============
+
+The block has one supply pair, ``VDD`` and ``VSS``, and the array supply of the
+macros (``VDDARRAY!``) is joined to ``VDD``. The grid has Metal1 rails along
+the cell rows, TopMetal1 straps running north to south over the whole core as
+the block's supply pins, and Metal5 straps along every macro that reach its
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) through vias where
+they cross. The TopMetal1 straps drop to the Metal1 rails through via stacks
+in the lower band, the central column and the channels. Metal5 straps are kept
+off the channels (section 10.3). TopMetal2 is left to the chip, which joins its
+own straps to the TopMetal1 straps.
+
+The layers of the grid are listed below.
+
+==========  ===========================================================  ========  ================================
+Layer       Use                                                          Width     Pitch
+==========  ===========================================================  ========  ================================
+Metal1      Rails, ``VDD`` and ``VSS`` in turn                           0.44 um   3.78 um (one row)
+Metal5      Two ``VDD`` straps (over ``VDD!`` and over ``VDDARRAY!``)    5 um      Four straps along each macro
+            and two ``VSS`` straps along each macro
+TopMetal1   Straps north to south, ``VDD`` and ``VSS`` in turn           12 um     40 um, so 80 um for each net
+==========  ===========================================================  ========  ================================
+
+Static drop is at most 3% of the 1.20 V supply on each rail, which is 36 mV,
+counted from the TopMetal1 pins. The chip's drop to those pins is part of the
+chip's own share, because the drops of the two levels add. The block's power
+is estimated below at the typical corner, at which the drop is checked.
+
+=====================================================================  ============
+Consumer                                                               Power (mW)
+=====================================================================  ============
+Macros, one read every cycle at 49.6 pJ (Liberty), 8 x 140 MHz         55.6
+Logic and clock tree                                                   25 (est.)
+Total, 67 mA at 1.20 V                                                 80 (est.)
+=====================================================================  ============
+
+The drop of each part of the path is estimated below. The rail current is
+0.14 uA for each um of row at full local density, and the macros draw 5.8 mA
+each.
+
+=====================================================================  ============
+Part                                                                   Drop (mV)
+=====================================================================  ============
+TopMetal1 strap, 2.8 mA over 1,350 um, fed at its two ends only        0.8 (est.)
+Via stack from TopMetal1 to a rail, about 3 ohm at 11 uA               0.03 (est.)
+Metal1 rail between via stacks 80 um apart                             0.03 (est.)
+Metal5 strap along a macro and its vias to the Metal4 pins             0.1 (est.)
+Total                                                                  about 1 (est.)
+=====================================================================  ============
+
+A strap fed along its whole length drops almost nothing, so the TopMetal1
+figure bounds the chip's way of feeding it. The drop is far inside the limit,
+and the straps are sized by the TopMetal1 density rule instead. Two 12 um
+straps in every 80 um cover 30% of the layer, against its minimum density of
+25%.
+
+14. Scan
+========
+
+Scan uses nine chains, stitched by location after the first global placement.
+The chains are listed below.
+
+=========  ===========  ===============  =====================================================
+Chain      Clock        Flops            Region
+=========  ===========  ===============  =====================================================
+0 to 7     ``clk``      about 610 each   Lower band, central column and channels, by location
+8          ``reg_clk``  about 130        Register side at the east edge
+=========  ===========  ===============  =====================================================
+
+No chain mixes clocks, so no lockup latch is needed. In shift mode both clocks
+run at 25 MHz, and loading a pattern takes about 610 x 40 ns = 24.4 us (est.).
+The scan ports lie on the west edge (section 10.4). Chain 8 runs from there
+across the lower band to the register side and back, about 1.9 mm each way,
+which the 40 ns shift period covers.
+
+``scan_en`` reaches about 5,000 scan-enable pins and the test enable of every
+clock gate. With at most eight loads on a driver its buffer tree has about 720
+buffers (est.), which are part of the placed count. ``test_mode`` bypasses both
+reset synchronizers, so the resets of all flops are controlled from ``rst_n``
+and ``reg_rst_n`` during test. One of chains 0 to 7 runs through the compare
+stage in the central column, so that the ECO's flops can join it.
+
+15. ECO provisions
+==================
+
+The fail-closed parity change of the revised revision is made on the routed
+database of the base revision. Macros, pins, power grid and clock tree stay
+frozen, at most 200 existing cells may move, and new flops join existing clock
+leaves and scan chains. The base revision provides for the change as follows:
+
+- Both bucket indices and the per-way parity results are registered in the
+  compare stage at edge 4 (section 4.1).
+- The final register read multiplexer and its read-data register sit in the
+  central column beside the compare stage (section 10.2).
+- PARITY_STATUS (0x00E) is reserved and reads zero (section 6).
+- At least 2,000 um2 of free sites, twice the change's area, are left in the
+  central column next to the comparators (est.).
+- Leaf buffers near the compare stage drive at most six sinks (section 11.1).
+- A scan chain of ``clk`` runs through the compare stage (section 14).
+
+The revised revision forces deny when any way read for a lookup fails parity,
+over every hit, the stash and the in-flight register included. It also latches
+the first failing way and bucket in PARITY_STATUS, planned with the fields
+below.
+
+=====  ========  ==================================================================
+Bits   Field     Description
+=====  ========  ==================================================================
+7:0    bucket    Bucket of the failing way (h0 for ways 0 and 1, h1 for ways 2 and 3)
+9:8    way       Lowest failing way of the lookup
+10     valid     A failure has been latched since the last clear
+31:11  .         Zero
+=====  ========  ==================================================================
+
+Only the first failing lookup after a clear is latched. A write of any value
+clears the register, and a failure at the edge of the clearing write is
+latched. A forced verdict has ``permit`` 0, ``hit`` 0, ``source`` 7,
+``priority`` 0 and ``parity_error`` 1, and counts as a deny. The port rules of
+section 4.2 apply after it, so a key of port 52 to 63 is denied and a key of a
+port cleared in PORT_ENABLE is permitted.
+
+The change is estimated below.
+
+=====================================================  ============
+Part                                                   Cells (est.)
+=====================================================  ============
+Status flops (valid, way, bucket)                      11
+First-failure detect, way encode, bucket select        15
+Read leg into the register read multiplexer            11
+Clear decode                                           4
+Forced deny                                            4
+Total, about 1,050 um2                                 45
+=====================================================  ============
+
+The new flops are listed by name, with the reason, as the exceptions of the
+frozen clock tree. The patched database is proved equivalent to the patched
+RTL and signed off again against the same limits, with the frozen objects
+listed.

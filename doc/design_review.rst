@@ -1,0 +1,166 @@
+==========================================
+Arabis-IPSG design review
+==========================================
+
+1. Result
+=========
+
+The plan of Arabis-IPSG was reviewed before design work by reviewers with no
+part in it, who had the requirements and the plan only. They worked concrete
+cases through the plan (area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards) and reported each fault with its failing case. Every finding was
+fixed in the specification before the RTL was started. The changes that
+followed were reviewed in the same way, which gave findings 14 to 17.
+
+The findings are listed below. Section numbers refer to the specification
+(Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
+the top-level testbench. No test or run has been carried out yet, so every
+entry in the last column is still to be run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - An insert with eight moves keeps the engine busy for about ten slots.
+       A delete of a binding that sits in the in-flight register meanwhile
+       misses it, and the binding is written back and goes on permitting.
+     - Serious
+     - Commands are acknowledged only at their end, so the in-flight register
+       is empty whenever a command starts (section 5.2).
+     - ``+test=commands``, to be run
+   * - 2
+     - A binding pushed into the stash is updated with a new action. The
+       insert finds no equal entry in the ways and adds a second copy, so two
+       copies with opposite actions hit.
+     - Serious
+     - The insert's read compares the operand with the ways and the stash in
+       exact mode and rewrites an equal entry in place (section 5.3).
+     - ``+test=full``, to be run
+   * - 3
+     - An upset in a permit entry is picked as a victim, passes unchecked
+       through the in-flight register and becomes a live binding in its
+       alternate bucket or the stash.
+     - Serious
+     - Parity enters the engine's decision. A bad word is never free, a victim
+       or equal, stays in place, sets PARITY_SEEN and is repaired by
+       RAW_WRITE. Parity bits move unchanged (section 5.3).
+     - ``+test=parity``, to be run
+   * - 4
+     - A pulse on the management reset in traffic cleared all 1,024 bindings
+       and held ``key_ready`` low for the clear.
+     - Serious
+     - Only ``rst_n`` starts the clear, and ``reg_rst_n`` resets the register
+       side alone (sections 5.5 and 7.3).
+     - ``+test=regreset``, to be run
+   * - 5
+     - A register-side reset a few ns into a write cleared the address and
+       data while the core was capturing them, so the core ran a mixed
+       access. A core reset just after the acknowledge gave a one-cycle
+       ``reg_ack`` with cleared data.
+     - Serious
+     - Flops holding crossing data have no reset. ``reg_ack`` and its data
+       hold until ``reg_req`` falls. The outcome of a request cut by either
+       reset is specified (sections 7.2 and 7.3).
+     - ``+test=resets`` and ``+test=regreset``, to be run
+   * - 6
+     - The ECO's status read-back had no provision. A register that reads zero
+       keeps no read leg, and the read multiplexer lay 1.1 to 1.7 mm from the
+       compare stage, so the change needed 65 to 75 cells, mostly outside it.
+     - Serious
+     - The read multiplexer and its read-data register sit beside the compare
+       stage, which registers both bucket indices and the per-way parity
+       results (sections 4.1, 10.2 and 15).
+     - Cell count and moved-cell count of the ECO run, to be run
+   * - 7
+     - Channel nets cannot use Metal5 over the macros. With the comparators in
+       the channels about 392 nets crossed each mouth, 77% of its tracks.
+     - Serious
+     - Comparators and parity trees moved to the mouths (about 280 nets).
+       Metal5 straps stay off the channels, and the channel height is derived
+       from the net count (section 10.3).
+     - Global-route congestion at each channel mouth in the first placement,
+       to be run
+   * - 8
+     - Hold at the macro inputs was not budgeted, though the Liberty asks for
+       up to 1.22 ns (data) and 1.38 ns (address) at the slow corner.
+     - Minor
+     - Budgeted with one delay cell on each data and address pin, about 580 in
+       the channels (section 12.2).
+     - Hold at both corners and the delay-cell count in the first routed
+       sign-off run, to be run
+   * - 9
+     - The cell area was too low, since 5,000 flops alone take 317,500 um2.
+     - Minor
+     - Estimate raised to 580,000 um2, core near 1,890 x 1,350 um, outline
+       set from the first synthesis (section 10.1).
+     - Area report of the first synthesis, to be run
+   * - 10
+     - The stash depth was chosen against the synthesized count, but the
+       target is a placed count. Placement adds 4,300 to 4,900 cells, more
+       than the whole depth range moves the count.
+     - Minor
+     - ``STASH_DEPTH`` is chosen against the placed count (section 10.1).
+     - Cell count table of the first placement, to be run
+   * - 11
+     - The plan gave 1,024 bits of read data. Four ways of 128 bits give 512.
+     - Minor
+     - Figure corrected (section 4.1). No test is needed for a figure in the
+       text.
+     - None
+   * - 12
+     - A permit and a deny entry of equal priority hit one key. A move of a
+       third entry swaps their ways, and a tie broken by location flips the
+       verdict.
+     - Minor
+     - Ties are broken by content, deny first and then the longer prefix. The
+       in-flight register has its own source code (sections 3.2 and 4.2).
+     - ``+test=moves``, to be run
+   * - 13
+     - The slot counter had no reset, so ``key_ready`` was unknown after reset
+       in a four-state simulation. The ECO's flops would overload leaves of
+       the frozen clock tree, whose limit is eight sinks.
+     - Minor
+     - Every control flop is reset. Leaves near the compare stage drive at
+       most six sinks, and the ECO's flops are listed as exceptions of the
+       frozen tree (sections 11.1 and 15).
+     - Four-state simulation after reset and the ECO run's frozen-tree check,
+       to be run
+   * - 14
+     - Stash and in-flight hits were registered without their priority,
+       action and prefix. When a matching entry moved between a way and the
+       stash or the in-flight register, the resolve saw different content and
+       a verdict changed.
+     - Serious
+     - Edge 2 registers priority, action and prefix with the best stash or
+       in-flight hit (section 4.1).
+     - ``+test=moves``, to be run
+   * - 15
+     - After a reset of ``reg_clk`` alone, the core's acknowledge of the cut
+       request completed the host's next request, which then returned stale
+       data or lost its write.
+     - Serious
+     - The core acknowledges only a request that is still high when it
+       finishes (section 7.3).
+     - ``+test=regreset``, to be run
+   * - 16
+     - An insert held across ``rst_n`` was carried out after the clear with
+       the operand registers reset to zero. It stored a bogus entry and
+       reported success.
+     - Serious
+     - INSERT, DELETE and RAW_WRITE need every operand register written since
+       ``rst_n``, or finish with NO_OPERANDS (section 5.2).
+     - ``+test=resets``, to be run
+   * - 17
+     - Entries never left the stash. Once it was full, inserts into full
+       buckets were refused while half the table stood empty.
+     - Serious
+     - After every DELETED result the engine drains the stash into free
+       candidates (section 5.4).
+     - ``+test=full``, to be run

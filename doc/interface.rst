@@ -1,0 +1,389 @@
+==========================================
+Arabis-IPSG interface
+==========================================
+
+1. Overview
+===========
+
+Arabis-IPSG takes one lookup key a cycle from the parser on a valid/ready
+link and returns one verdict for every accepted key to the policy stage on a
+valid link. Bindings are inserted, deleted and read, and the block is
+configured and observed, through a four-phase register port on its own clock.
+The formats, the commands and the register map are those of the
+specification (Arabis-IPSG IP source guard lookup), cited below by section.
+
+2. Interfaces
+=============
+
+The ports fall into the interfaces below. Their widths and directions are
+given in section 2 of the specification, and the key and verdict fields in
+section 3.
+
+=================  =========================================================  ==============  ==================
+Interface          Ports                                                      Clock           Edge
+=================  =========================================================  ==============  ==================
+Key link           ``key_valid``, ``key_ready``, ``key_data``                 ``clk``         South, west half
+Verdict link       ``verdict_valid``, ``verdict_data``                        ``clk``         South, east half
+Register port      ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,   ``reg_clk``     East
+                   ``reg_ack``, ``reg_rdata``
+Clocks and resets  ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``             .               See section 9
+Test               ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``      static, shift   West, south half
+=================  =========================================================  ==============  ==================
+
+3. Key link
+===========
+
+A key is accepted at a rising edge of ``clk`` at which ``key_valid`` and
+``key_ready`` are both high, and ``key_data`` is captured only then.
+``key_ready`` leaves a flop and does not depend on ``key_valid``. The parser
+may raise or drop ``key_valid`` in any cycle, and a key that was not accepted
+need not be held.
+
+``key_ready`` is high in every cycle while the engine is idle. While the engine
+has a command to carry out, ``key_ready`` is low in one cycle in every 16, at a
+fixed phase of the slot counter, which starts at reset. ``key_ready`` is low
+while ``rst_n`` is asserted and during the table clear of 256 cycles that
+follows its release. Keys of every port value are accepted alike.
+
+The example below shows two keys, A and B. Each column shows the signals as
+they are sampled at one rising edge of ``clk``. B is offered at edge 1, while
+``key_ready`` is low for the engine's slot, and is accepted at edge 2.
+
+=================  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Edge               0     1     2     3     4     5     6     7     8
+=================  ====  ====  ====  ====  ====  ====  ====  ====  ====
+``key_valid``      1     1     1     0     0     0     0     0     0
+``key_ready``      1     0     1     1     1     1     1     1     1
+``key_data``       A     B     B     .     .     .     .     .     .
+``verdict_valid``  0     0     0     0     0     0     1     0     1
+``verdict_data``   .     .     .     .     .     .     A     .     B
+=================  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+4. Verdict link
+===============
+
+The verdict of a key accepted at edge n is registered at edge n + 5, so the
+policy stage samples it at edge n + 6 with ``verdict_valid`` high for that one
+cycle. The link has no backpressure. Verdicts leave in the order in which
+their keys were accepted, one for each key, with the key's tag unchanged.
+Keys in the pipeline when ``rst_n`` asserts give no verdict.
+
+The verdict fields are set as follows (specification, sections 3.2 and 4.2).
+
+===============================================  ========  =====  ========  =================
+Case                                             permit    hit    source    priority
+===============================================  ========  =====  ========  =================
+An entry hits and wins the resolve               action    1      0 to 5    Entry's priority
+No entry hits                                    0         0      7         0
+Port 52 to 63                                    0         0      7         0
+Port cleared in PORT_ENABLE                      1         0      7         0
+===============================================  ========  =====  ========  =================
+
+``parity_error`` is 1 when any of the four entries read for the key is bad, in
+every case above. A deny verdict of a port from 0 to 51 increments that port's
+deny counter at edge n + 6. Keys of port 52 to 63 and keys of disabled ports
+change no counter.
+
+5. Register port
+================
+
+5.1 Handshake
+-------------
+
+The register port uses the four-phase handshake below on ``reg_clk``.
+
+=====  ===================================================  ===================================================
+Phase  Host                                                 Block
+=====  ===================================================  ===================================================
+1      Raises ``reg_req`` with ``reg_write``, ``reg_addr``  .
+       and ``reg_wdata`` stable
+2      Keeps them stable                                    Raises ``reg_ack`` with ``reg_rdata`` valid, once
+                                                            the access has finished in the core
+3      Lowers ``reg_req``                                   Holds ``reg_ack`` and ``reg_rdata``
+4      May raise the next request once ``reg_ack`` is low   Lowers ``reg_ack``
+=====  ===================================================  ===================================================
+
+A request is raised only while ``reg_ack`` is low. ``reg_rdata`` is valid only
+while ``reg_ack`` is high after a read. Once ``reg_ack`` has risen it stays
+high until ``reg_req`` falls, whatever happens to the core meanwhile. A
+register access takes about six ``reg_clk`` cycles from ``reg_req`` to
+``reg_ack`` (est.), most of it in the two synchronizers. A write to COMMAND is
+acknowledged only when the command has finished (section 6.3).
+
+While ``reg_rst_n`` is asserted, ``reg_ack`` is low and no request is taken.
+While ``rst_n`` is asserted, and during the table clear, requests wait
+unacknowledged.
+
+6. Registers
+============
+
+6.1 Access
+----------
+
+The register map, the reset values and the STATUS results are given in
+section 6 of the specification, and the commands in section 5.2. The access
+rules are listed below.
+
+=================================  =======================================  ===============================================
+Register                           Read                                     Write
+=================================  =======================================  ===============================================
+R (ID, PARAMS, PARITY_STATUS,      Current value                            Ignored, and acknowledged
+READ_W0_LO to READ_W1_HI)
+RW (PORT_ENABLE, ENTRY)            Last value written, or the reset value   Stored
+COMMAND                            Last value written                       Starts the command, acknowledged at its end
+STATUS (R/W1C)                     Current value                            A 1 in bit 16 clears PARITY_SEEN, the rest
+                                                                            is ignored
+DENY_COUNT[p]                      Count                                    Clears the count, whatever the data
+Unlisted addresses                 Zero                                     Ignored
+Bits with no listed field          Zero                                     Ignored
+=================================  =======================================  ===============================================
+
+The bits with no listed field are bits 7:5 of PARAMS, bits 31:20 of
+PORT_ENABLE_HI, bits 7:6 and 31:16 of COMMAND, and bits 15:13 and 31:17 of
+STATUS.
+
+6.2 Entry words
+---------------
+
+The operand and read-back registers hold the two entry words of section 3.3
+of the specification as listed below. INSERT and DELETE make the operand
+canonical (section 5.2), so the valid, unused and parity bits written into the
+operand registers matter only to RAW_WRITE.
+
+================================  ======  ======================  ==============
+Register                          Bits    Field                   Word bits
+================================  ======  ======================  ==============
+ENTRY_W0_LO, READ_W0_LO           31:0    ipv4                    0: 31:0
+ENTRY_W0_HI, READ_W0_HI           5:0     port                    0: 37:32
+.                                 17:6    vlan                    0: 49:38
+.                                 21:18   prefix                  0: 53:50
+.                                 22      vlan_care               0: 54
+.                                 23      valid                   0: 55
+.                                 30:24   unused                  0: 62:56
+.                                 31      parity0                 0: 63
+ENTRY_W1_LO, READ_W1_LO           31:0    mac[31:0]               1: 31:0
+ENTRY_W1_HI, READ_W1_HI           15:0    mac[47:32]              1: 47:32
+.                                 16      mac_care                1: 48
+.                                 20:17   priority                1: 52:49
+.                                 21      action                  1: 53
+.                                 30:22   unused                  1: 62:54
+.                                 31      parity1                 1: 63
+================================  ======  ======================  ==============
+
+6.3 Command duration
+--------------------
+
+COMMAND bits 5:4 give the way and bits 15:8 the bucket for RAW_WRITE and
+READ_WAY, and bits 15:8 give the stash index for READ_STASH. INSERT and DELETE
+ignore both fields. The engine spends one slot of 16 ``clk`` cycles (114 ns)
+on each read and each write step of sections 5.3 and 5.4 of the
+specification, which bounds the commands as listed below. A command may also
+wait up to one slot for its first slot, and the crossing adds about six
+``reg_clk`` cycles (est.).
+
+===========  ==============================================  ===========================================================
+Command      Slots at most                                   Results
+===========  ==============================================  ===========================================================
+INSERT       10 (1 for FULL)                                 INSERTED, STASHED, UPDATED, FULL, BAD_ENTRY, NO_OPERANDS
+DELETE       2 + 2 x ``STASH_DEPTH`` (1 for NOT_FOUND)       DELETED, NOT_FOUND, BAD_ENTRY, NO_OPERANDS
+RAW_WRITE    1                                               DONE, NO_OPERANDS
+READ_WAY     1                                               DONE
+READ_STASH   1                                               DONE
+Other code   0                                               BAD_COMMAND
+===========  ==============================================  ===========================================================
+
+BAD_ENTRY, NO_OPERANDS and BAD_COMMAND finish without a slot.
+
+7. Requests that meet
+=====================
+
+7.1 Lookups, commands and registers
+-----------------------------------
+
+A lookup sees the table as it stands at its macro edge, two edges after its
+acceptance (specification, section 4.1). The outcome of every case in which
+requests can meet on one address or resource is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - A deny increment and a read of the same counter at one edge
+     - The read returns the count before the increment, and the increment is
+       kept.
+   * - A deny increment and a write to the same counter at one edge
+     - The counter holds 1 afterwards, so no deny is lost.
+   * - A counter at 0xFFFFFFFF
+     - The next increment wraps it to 0.
+   * - A counter read, seen at the ports
+     - The value counts every deny verdict of the port sampled before
+       ``reg_req`` rose and none registered after ``reg_ack`` rose. The
+       verdicts counted in between are the earliest ones.
+   * - INSERT, DELETE or RAW_WRITE and lookups of the same key
+     - A command changes what lookups see at exactly one edge, the macro edge
+       of its first table write. That write stores the operand (INSERTED,
+       STASHED, RAW_WRITE), rewrites the equal entry (UPDATED) or clears the
+       equal entries (DELETED). A lookup whose macro edge comes later sees the
+       new state, and an earlier one the old state. FULL, NOT_FOUND and the
+       refused commands change nothing. At the ports, keys accepted before
+       ``reg_req`` of the COMMAND write rose see the old state and keys
+       accepted after ``reg_ack`` rose see the new state. Keys accepted in
+       between switch from the old state to the new state once.
+   * - Lookups during the moves of an insert or the drain of a delete
+     - Every valid entry is in exactly one searched place at each macro edge,
+       so moves change no ``permit``, ``hit`` or ``priority`` of a verdict.
+       The ``source`` may change as an entry moves between a way, the
+       in-flight register and the stash.
+   * - A command while the engine is busy
+     - Cannot occur. A write to COMMAND is acknowledged only when the command
+       has finished, and the host raises its next request only after
+       ``reg_ack`` has fallen. The engine has no other work but the clear
+       after ``rst_n``, during which requests wait.
+   * - Any register access during a command
+     - Cannot occur, for the same reason. Lookups go on at 15 in 16 cycles.
+   * - Reads of READ_W0_LO to READ_W1_HI and STATUS during a command
+     - Cannot occur. After the acknowledge STATUS holds the command's result.
+       The read-back registers hold the entry of the last READ_WAY or
+       READ_STASH, which are the only commands that write them.
+   * - PARITY_SEEN set and cleared at one edge
+     - Cannot occur. Only the engine sets PARITY_SEEN, during a command, and
+       the clearing write is itself a register access.
+   * - A write to PORT_ENABLE while keys are in the pipeline
+     - The change takes effect at the verdict edge. Every verdict registered
+       at an edge after the one at which PORT_ENABLE takes the written value
+       uses the new value, whatever stage its key was in, and its counter
+       follows that verdict. At the ports, verdicts sampled before ``reg_req``
+       rose use the old value and verdicts sampled after ``reg_ack`` rose use
+       the new value. In between the change happens once. PORT_ENABLE_LO and
+       PORT_ENABLE_HI are written separately, so verdicts between the two
+       writes see one half changed.
+   * - Keys of port 52 to 63
+     - Accepted like any key, and denied with ``hit`` 0, ``source`` 7 and
+       ``priority`` 0. No counter changes, and ``parity_error`` reports the
+       entries read for the key.
+   * - INSERT or DELETE of port 52 to 63, or of prefix 9 to 15
+     - Refused with BAD_ENTRY without a slot, and nothing changes. RAW_WRITE
+       does not check its operand. An entry of port 52 to 63 written by it can
+       never decide a verdict, and a prefix of 9 to 15 acts as /32.
+   * - INSERT with both candidate buckets and the stash full
+     - FULL after the read slot, and nothing changes. An operand equal to an
+       entry gives UPDATED even then. An insert with a free candidate gives
+       INSERTED whatever the stash holds, and one with a free stash entry moves
+       entries and ends INSERTED or STASHED. After every DELETED result the
+       stash drains into free candidates, which frees stash entries for later
+       inserts. STATUS bits 12:8 give the stash entries in use.
+   * - Equal-priority hits
+     - Deny wins over permit, then the longer prefix wins. Between hits that
+       are equal in priority, action and prefix the reported ``source`` is
+       free (the implementation reports the lowest source code). A checker
+       checks ``permit``, ``hit`` and ``priority`` exactly and accepts any
+       ``source`` among the tied hits.
+   * - Equal entries in two places (possible only through RAW_WRITE)
+     - Both can hit, and the tie rule above applies. DELETE clears every equal
+       entry in both candidate buckets and the stash at one edge. INSERT
+       rewrites only the first equal entry (lowest way, then lowest stash
+       index).
+   * - A bad word in a bucket that a lookup reads
+     - That way gives no hit and ``parity_error`` is 1. The engine never
+       frees, moves or matches the word, sets PARITY_SEEN when it reads it, and
+       RAW_WRITE repairs it.
+   * - A lookup and the engine's slot
+     - Cannot meet, because ``key_ready`` is low in the acceptance cycle whose
+       macro edge is the engine's.
+
+7.2 Resets
+----------
+
+The outcome of each reset, and of requests that meet one, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` asserted
+     - ``key_ready`` and ``verdict_valid`` fall. Keys in the pipeline give no
+       verdict. The counters and the core registers take their reset values,
+       and the table is cleared after the release. ``reg_ack`` is not changed.
+   * - A request waiting when ``rst_n`` asserts (``reg_ack`` low)
+     - Executed once after the clear, then acknowledged. Any effect it had
+       before the reset is removed by the reset. An INSERT, DELETE or
+       RAW_WRITE finishes with NO_OPERANDS, and a read returns the value after
+       the reset.
+   * - ``reg_ack`` already high when ``rst_n`` asserts
+     - The access has finished and is not executed again. ``reg_ack`` and
+       ``reg_rdata`` hold until ``reg_req`` falls. The reset removes the effect
+       of a write.
+   * - A request raised while ``rst_n`` is asserted, during the clear, or in
+       the first cycle after ``rst_n`` is released
+     - Waits unacknowledged until the clear ends, then executes once. The
+       operand registers count as not written.
+   * - A key offered while ``rst_n`` is asserted, during the clear, or in the
+       first cycle after the release
+     - Not accepted, because ``key_ready`` is low. The first key accepted
+       after the clear meets an empty table and is denied with ``hit`` 0 and
+       ``source`` 7.
+   * - ``reg_rst_n`` asserted alone
+     - The register side drops its request and ``reg_ack`` falls at once.
+       Lookups go on at full rate, and the table, the counters and the core
+       registers are kept.
+   * - A request cut by ``reg_rst_n``
+     - Never acknowledged. The core executes it exactly once if it had
+       captured it, and never otherwise. A host that issues it again may
+       therefore execute it twice. A register write or a counter clear repeats
+       harmlessly, a second INSERT of a placed binding gives UPDATED and a
+       second DELETE gives NOT_FOUND.
+   * - A request raised in the first cycle after ``reg_rst_n`` is released
+     - Taken once the register side's synchronizer has released it, and
+       acknowledged after the core has finished any request cut by the reset.
+       The acknowledge of the cut request never completes it, because the core
+       acknowledges only a request that has stayed high from capture to
+       completion.
+   * - Both resets together
+     - The block starts afresh with no request pending, and the table is
+       cleared.
+
+8. Revised revision
+===================
+
+The revised revision differs at the ports as section 15 of the specification
+states. A key for which any way read fails parity is denied with ``hit`` 0,
+``source`` 7, ``priority`` 0 and ``parity_error`` 1, over every hit, unless its
+port is 52 to 63 or disabled. PARITY_STATUS latches the first failing way and
+bucket until a write clears it.
+
+9. Integration notes
+====================
+
+The block needs the following from the chip:
+
+- ``clk`` at 140 MHz into the south edge at the southwest corner, where the
+  chip's clock spine ends. ``reg_clk`` at 50 MHz into the east edge, with no
+  phase relation to ``clk``. In scan shift both run at 25 MHz.
+- The parser and the policy stage timed to the block's port delays. The chip
+  may take 2.5 ns of the cycle before the key inputs and 3.6 ns after the
+  outputs, and 9 ns before and 8 ns after the register port. The delays count
+  from the mean clock arrival at the block's port flops, which its timing
+  views give.
+- ``rst_n`` asserted after power-up and before the first key, because the
+  macros power up with random contents and only ``rst_n`` starts the clear.
+  Each reset is asserted asynchronously, in either order, for at least two
+  cycles of its own clock, and is released inside the block through its own
+  synchronizer.
+- ``test_mode`` and ``scan_en`` held low in functional mode. In scan test
+  ``test_mode`` is high, ``scan_en`` selects shift, and the nine chains run
+  from ``scan_in`` to ``scan_out`` (chains 0 to 7 on ``clk``, chain 8 on
+  ``reg_clk``). ``scan_out`` is tied low in the RTL and driven by the chains
+  in the netlist.
+- ``VDD`` and ``VSS`` on the block's TopMetal1 straps, which run north to
+  south over the whole block, joined by the chip's TopMetal2. The block takes
+  3% of the supply per rail from those pins, and the chip's drop to them is
+  the chip's share. The block draws about 80 mW at the typical corner (est.).
+- TopMetal2 over the block is the chip's. The block routes signals on Metal1
+  to Metal5 only.
+
+Both revisions are handed over as GDS, LEF, Liberty at the slow, typical and
+fast corners, netlist, SPEF, SDC for each mode, and pin order.
