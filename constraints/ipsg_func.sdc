@@ -1,0 +1,12 @@
+# ============================================================================
+# ipsg_func.sdc : functional mode
+# ============================================================================
+
+source [file join [file dirname [info script]] ipsg_func_clocks.sdc]
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode keeps the reset synchronizers in the path.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] ipsg_func_budgets.sdc]
