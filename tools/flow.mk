@@ -1,0 +1,67 @@
+# ============================================================================
+# flow.mk : tool commands of the flow
+# ============================================================================
+
+BUILD       ?= build
+DESIGN_JSON ?= design.json
+
+# Tools
+SYNTH  = gatesyn
+PNR    = laypnr
+SIM    = poppy
+EQUIV  = eqcheck
+
+# Kit views read by synthesis
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/ipsg.synth.v
+SYNTH_INPUTS  := $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
+                 /opt/signoff/sdc.tcl $(KIT_VIEWS)
+
+# The stamp is rewritten only when the content of an input or the tool's
+# version changes, so a checkout or touch that keeps the content reruns nothing.
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(SYNTH) --version && sha256sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports $@
+	$(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_DIR) $(SYNTH_DIR)/stages > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_RUN = python3 tools/equiv.py --design $(DESIGN_JSON) --gatesyn "$(SYNTH)" --eqcheck "$(EQUIV)"
+
+# Synthesized netlist against the RTL
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_RUN) $(BUILD)/eqcheck/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
+
+# A later netlist against the RTL, by default the placed one after scan
+# insertion: make equiv EQUIV_NETLIST=FILE EQUIV_NAME=NAME [EQUIV_SCAN=]
+EQUIV_NETLIST ?= $(BUILD)/pnr/ipsg.placed.v
+EQUIV_NAME    ?= placed
+EQUIV_SCAN    ?= --scan
+
+equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
+	$(EQUIV_RUN) $(BUILD)/eqcheck/$(EQUIV_NAME) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCAN)
+
+FORCE:
+
+.PHONY: synth equiv-synth equiv FORCE
