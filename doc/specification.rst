@@ -203,8 +203,9 @@ Edge   Stage
        address registers of the four ways
 2      The macros latch the address (the macro edge of the lookup). In the same
        cycle the key is compared with every stash entry and the in-flight register,
-       and the best of those hits is registered with its priority, action and prefix
-3      Read data, 512 bits, registered at the macro pins, with the bucket indices
+       and each hit is registered with the priority, action and prefix of its entry
+3      Read data, 512 bits, registered at the macro pins, with the bucket indices.
+       The best of the stash and in-flight hits is registered
 4      Each way compared under its masks, parity checked, and per-way hit, priority,
        action, prefix and parity result registered with both bucket indices. When the
        read was the engine's, the engine's decision is registered at this edge instead
@@ -245,11 +246,13 @@ which the register takes the written value, whatever stage the key was in.
 --------------
 
 A free-running 4-bit slot counter, reset to 0, gives the engine one macro edge
-in 16. While the engine has work it takes that slot, and ``key_ready`` is low
-in the one acceptance cycle whose key would reach the address registers at the
-engine's edge. Otherwise ``key_ready`` is high, so the block accepts at least
-15 keys in every 16 cycles at any stash depth, and 16 in 16 while the engine
-is idle. ``key_ready`` is low while ``rst_n`` is asserted and during the table
+in 16. The engine claims a slot three cycles ahead of its address edge, from
+the work it has at that time, and work that arrives later waits for the next
+slot. In a claimed slot ``key_ready`` is low in the one cycle whose acceptance
+edge would load the address registers at the engine's address edge, so no key
+is lost. Otherwise ``key_ready`` is high, and the block accepts at least 15
+keys in every 16 cycles at any stash depth, and 16 in 16 while the engine is
+idle. ``key_ready`` is low while ``rst_n`` is asserted and during the table
 clear that follows it.
 
 5. Update engine
@@ -434,6 +437,10 @@ core's acknowledge is high, and raises ``reg_ack``. The flops that hold
 crossing data on either side have no reset, so a reset on one side never
 changes data that the other side may be capturing.
 
+The register side drops its request level as soon as it takes the core's
+acknowledge, and holds ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls.
+The core drops its acknowledge when it sees the request level low.
+
 7.3 Resets
 ----------
 
@@ -442,17 +449,26 @@ synchronizer. ``test_mode`` bypasses both synchronizers.
 
 - ``rst_n`` alone: the core, the table clear and ``key_ready`` behave as in
   sections 4.3 and 5.5. Lookups in the pipeline are dropped and give no
-  verdict. A request that the register side holds when ``rst_n`` asserts is
-  executed after the clear, and any effect it had before the reset is removed
-  by the reset. An engine command among them finishes with NO_OPERANDS,
-  because its operands cannot have been written since the reset.
+  verdict. A request whose acknowledge has not reached the register side when
+  ``rst_n`` asserts is executed after the clear, and any effect it had before
+  the reset is removed by the reset. A request whose acknowledge the register
+  side has already taken completes with the data it had. At the boundary
+  between the two, either outcome can occur. INSERT, DELETE and RAW_WRITE
+  executed after the clear finish with NO_OPERANDS, because their operands
+  cannot have been written since the reset. READ_WAY and READ_STASH finish
+  with DONE.
 - ``reg_rst_n`` alone: the register side drops its request and ``reg_ack``.
   The core executes a request that it had already captured exactly once, but
   acknowledges it only if the request stayed high from its capture until it
-  finished. The
-  register side accepts no new request until the core's acknowledge is low,
-  and the core takes the next high request level as a new request. Lookups
-  continue at full rate and the table is kept.
+  finished. Otherwise it finishes without an acknowledge, and takes the next
+  high request level as a new request. The register side accepts no new
+  request until the core's acknowledge is low. Lookups continue at full rate
+  and the table is kept.
+
+The ``reg_rst_n`` rule needs the core to see the request low before a new
+request rises. A reset holds the request low for at least two ``reg_clk``
+cycles and the core sees it within three ``clk`` cycles, so ``clk`` must run
+more than 1.5 times as fast as ``reg_clk`` (140 MHz against 50 MHz here).
 
 8. Test and clocking
 ====================
@@ -744,13 +760,19 @@ main paths are listed below. Edge numbers refer to section 4.1.
        5.73 with derate. Wire of at most 30 um (0.02), setup of
        ``sg13g2_sdfrbpq_1`` (0.40), clock derate (0.05). The 0.2 ns macro lead
        adds to the 0.74 ns margin.
-   * - Stash compare and best hit
+   * - Stash compare
      - 1 to 2
      - 6.94
-     - 4.7 (est.)
+     - 3.1 (est.)
      - Key to the stash, about 0.9 mm (0.5). Masked compare of up to 17
-       entries (1.3). Pairwise compare of priority, action and prefix, then
-       select (1.6).
+       entries (1.3). Each hit registered with its priority, action and
+       prefix.
+   * - Stash best hit
+     - 2 to 3
+     - 6.94
+     - 1.6 (est.)
+     - Pairwise compare of priority, action and prefix of the registered
+       hits, then select (1.6).
    * - Way compare and parity
      - 3 to 4
      - 6.94
