@@ -1,0 +1,711 @@
+// ============================================================================
+// ipsg_tb.sv : self-checking top-level testbench of ipsg
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ipsg_tb;
+
+    // ------------------------------------------------------------------------
+    // Case file format
+    // ------------------------------------------------------------------------
+
+    localparam int MAX_STEPS = 16384;
+    localparam int MAX_KEYS  = 16384;
+
+    localparam logic [7:0] OP_WRITE       = 8'h01;
+    localparam logic [7:0] OP_READ        = 8'h02;
+    localparam logic [7:0] OP_IDLE        = 8'h03;
+    localparam logic [7:0] OP_CORE_RESET  = 8'h04;
+    localparam logic [7:0] OP_REG_RESET   = 8'h05;
+    localparam logic [7:0] OP_BURST       = 8'h06;
+    localparam logic [7:0] OP_COLLIDE     = 8'h07;
+    localparam logic [7:0] OP_CHECK_TALLY = 8'h08;
+    localparam logic [7:0] OP_STREAM      = 8'h09;
+    localparam logic [7:0] OP_HEADER      = 8'hFE;
+    localparam logic [7:0] OP_END         = 8'hFF;
+
+    localparam int FLAG_START     = 'h001;
+    localparam int FLAG_END       = 'h002;
+    localparam int FLAG_ALT       = 'h004;
+    localparam int FLAG_QUIET     = 'h010;
+    localparam int FLAG_IMMEDIATE = 'h020;
+    localparam int FLAG_WRITE     = 'h040;
+    localparam int FLAG_NO_ACCESS = 'h080;
+    localparam int FLAG_DECOY     = 'h100;
+
+    localparam int STREAM_OFF   = 0;
+    localparam int STREAM_FULL  = 1;
+    localparam int STREAM_BURST = 3;
+
+    localparam int CLASS_PRE    = 0;
+    localparam int CLASS_DURING = 1;
+    localparam int CLASS_POST   = 2;
+
+    localparam int POINT_TRAFFIC       = 0;
+    localparam int POINT_AFTER_REQUEST = 1;
+    localparam int POINT_AFTER_ACK     = 2;
+
+    localparam logic [11:0] ADDR_PARAMS     = 12'h001;
+    localparam logic [11:0] ADDR_COMMAND    = 12'h00C;
+    localparam logic [11:0] ADDR_DENY_COUNT = 12'h100;
+
+    localparam int    PORTS          = 52;
+    localparam real   REG_PERIOD_NS  = 20.0;
+    localparam real   ACCESS_TIMEOUT_NS = 40000.0;
+    localparam int    CLEAR_TIMEOUT  = 2000;
+
+    // A reset this soon after the request rises comes before the core can
+    // have captured it
+    localparam int    EARLY_RESET_NS = 15;
+
+    // ------------------------------------------------------------------------
+    // Clocks, resets and the design
+    // ------------------------------------------------------------------------
+
+    real period_ns = 7.14;
+    real reg_phase_ns = 3.3;
+    real watchdog_ns = 6000000.0;
+    string test_name = "workload";
+    int unsigned seed = 1;
+
+    logic clk = 1'b0;
+    logic reg_clk = 1'b0;
+    logic rst_n = 1'b1;
+    logic reg_rst_n = 1'b1;
+
+    logic          key_valid;
+    logic          key_ready;
+    logic [111:0]  key_data;
+    logic          verdict_valid;
+    logic [23:0]   verdict_data;
+    logic          reg_req = 1'b0;
+    logic          reg_write = 1'b0;
+    logic [11:0]   reg_addr = '0;
+    logic [31:0]   reg_wdata = '0;
+    logic          reg_ack;
+    logic [31:0]   reg_rdata;
+    logic [8:0]    scan_out;
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+        reg_phase_ns = 1.3 + (seed % 7) * 1.1;
+    end
+
+    initial begin
+        #(period_ns / 2.0);
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #(reg_phase_ns);
+        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    end
+
+    ipsg dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .key_valid     (key_valid),
+        .key_ready     (key_ready),
+        .key_data      (key_data),
+        .verdict_valid (verdict_valid),
+        .verdict_data  (verdict_data),
+        .reg_clk       (reg_clk),
+        .reg_rst_n     (reg_rst_n),
+        .reg_req       (reg_req),
+        .reg_write     (reg_write),
+        .reg_addr      (reg_addr),
+        .reg_wdata     (reg_wdata),
+        .reg_ack       (reg_ack),
+        .reg_rdata     (reg_rdata),
+        .test_mode     (1'b0),
+        .scan_en       (1'b0),
+        .scan_in       (9'd0),
+        .scan_out      (scan_out)
+    );
+
+    ipsg_tb_lookup #(.MAX_KEYS(MAX_KEYS)) lookup (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .key_valid     (key_valid),
+        .key_ready     (key_ready),
+        .key_data      (key_data),
+        .verdict_valid (verdict_valid),
+        .verdict_data  (verdict_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Checks and reporting
+    // ------------------------------------------------------------------------
+
+    int unsigned random_state = 32'h2545_F491;
+
+    function automatic int unsigned random_word();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 17);
+        random_state = random_state ^ (random_state << 5);
+        return random_state;
+    endfunction
+
+    int errors = 0;
+    int step_index = 0;
+    int accesses = 0;
+    longint reg_cycle = 0;
+
+    task automatic fail(string text);
+        errors++;
+        if (errors <= 40) begin
+            $display("CHECK FAIL cycle %0d (%0t) step %0d: %s", lookup.cycle, $time, step_index, text);
+        end
+    endtask
+
+    initial begin
+        #(watchdog_ns);
+        $display("CHECK FAIL watchdog: the run did not end within %0.0f ns, at step %0d", watchdog_ns, step_index);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    always @(posedge reg_clk) begin
+        reg_cycle = reg_cycle + 1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Register port protocol monitor
+    // ------------------------------------------------------------------------
+
+    logic        previous_ack = 1'b0;
+    logic [31:0] previous_rdata = '0;
+    bit          reg_reset_active = 1'b0;
+
+    // The master moves reg_req on falling edges, so the monitor judges each
+    // change of reg_ack against the request levels of the rising edges.
+    logic        request_at_edge = 1'b0;
+    logic        request_before_edge = 1'b0;
+
+    always @(posedge reg_clk) begin
+        request_before_edge <= request_at_edge;
+        request_at_edge <= reg_req;
+    end
+
+    always @(negedge reg_clk) begin
+        if (lookup.started && reg_rst_n === 1'b1 && !reg_reset_active) begin
+            if (reg_ack !== 1'b0 && reg_ack !== 1'b1) begin
+                fail("reg_ack is unknown");
+            end else if (reg_ack === 1'b1 && previous_ack !== 1'b1 && request_at_edge !== 1'b1) begin
+                fail("reg_ack rose without a request");
+            end else if (reg_ack !== 1'b1 && previous_ack === 1'b1 && request_at_edge === 1'b1 &&
+                         request_before_edge === 1'b1) begin
+                fail("reg_ack fell while reg_req was still high");
+            end else if (reg_ack === 1'b1 && previous_ack === 1'b1 && reg_rdata !== previous_rdata) begin
+                fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", previous_rdata, reg_rdata));
+            end
+        end
+        previous_ack   = reg_ack;
+        previous_rdata = reg_rdata;
+    end
+
+    // ------------------------------------------------------------------------
+    // Register master
+    // ------------------------------------------------------------------------
+
+    // Between requests, and once reg_ack has risen, the handshake leaves
+    // the write flag, address and data free, so they carry noise there.
+    int unsigned bus_random_state = 32'h6A09_E667;
+
+    task automatic scramble_bus();
+        bus_random_state = bus_random_state ^ (bus_random_state << 13);
+        bus_random_state = bus_random_state ^ (bus_random_state >> 17);
+        bus_random_state = bus_random_state ^ (bus_random_state << 5);
+        reg_write = bus_random_state[31];
+        reg_addr  = bus_random_state[11:0];
+        reg_wdata = bus_random_state ^ 32'hA5C3_0F96;
+    endtask
+
+    task automatic raise_request(input bit write, input logic [11:0] address, input logic [31:0] data);
+        reg_write = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        reg_req   = 1'b1;
+        accesses++;
+    endtask
+
+    task automatic wait_ack(input logic level, output bit timed_out);
+        realtime start = $realtime;
+        timed_out = 1'b0;
+        while (reg_ack !== level) begin
+            @(negedge reg_clk);
+            if ($realtime - start > ACCESS_TIMEOUT_NS) begin
+                timed_out = 1'b1;
+                return;
+            end
+        end
+    endtask
+
+    // A four-phase access, started on a falling edge of reg_clk.
+    task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] rdata, input bit measure);
+        bit timed_out;
+        bit in_clear = lookup.clearing || lookup.in_reset;
+        raise_request(write, address, data);
+        if (measure) lookup.measure_open = 1'b1;
+        @(posedge reg_clk);
+        lookup.anchor_armed = 1'b1;
+        wait_ack(1'b1, timed_out);
+        if (timed_out) begin
+            fail($sformatf("no reg_ack for the %s of address %h", write ? "write" : "read", address));
+            reg_req = 1'b0;
+            lookup.measure_open = 1'b0;
+            return;
+        end
+        rdata = reg_rdata;
+        scramble_bus();
+        lookup.measure_open = 1'b0;
+        if (in_clear && lookup.clearing) fail($sformatf("access to %h acknowledged during the table clear", address));
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        scramble_bus();
+        wait_ack(1'b0, timed_out);
+        if (timed_out) fail($sformatf("reg_ack stayed high after the request of address %h fell", address));
+        scramble_bus();
+    endtask
+
+    task automatic check_read(input logic [11:0] address, input logic [31:0] rdata, input logic [31:0] expected_value,
+                              input logic [31:0] mask, input bit alternative, input logic [31:0] other);
+        if ((rdata & mask) === (expected_value & mask)) return;
+        if (alternative && (rdata & mask) === (other & mask)) return;
+        if (alternative) begin
+            fail($sformatf("read of %h gave %h, expected %h or %h under mask %h", address, rdata, expected_value, other, mask));
+        end else begin
+            fail($sformatf("read of %h gave %h, expected %h under mask %h", address, rdata, expected_value, mask));
+        end
+    endtask
+
+    task automatic clk_cycles(input int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_clear();
+        int waited = 0;
+        while (lookup.clearing || lookup.in_reset) begin
+            @(negedge clk);
+            waited++;
+            if (waited > CLEAR_TIMEOUT) begin
+                fail("key_ready did not rise after the core reset");
+                return;
+            end
+        end
+    endtask
+
+    int saved_stream = 0;
+
+    task automatic quiet();
+        lookup.stream_mode = STREAM_OFF;
+        clk_cycles(2);
+        while (lookup.pending > 0) @(negedge clk);
+        clk_cycles(3);
+    endtask
+
+    task automatic resume();
+        lookup.stream_mode = saved_stream;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    task automatic report_reset(input string name, input int point, input int delay, input bit write,
+                                input logic [11:0] address, input bit acknowledged);
+        string when = point == POINT_AFTER_ACK ? "after" : $sformatf("%0d ns into", delay);
+        string kind = write ? "write" : "read";
+        string order = acknowledged ? "after" : "before";
+        $display("%s %s the %s of %h, %s the acknowledge", name, when, kind, address, order);
+    endtask
+
+    bit core_reset_last = 1'b0;
+
+    task automatic core_reset_pulse();
+        rst_n = 1'b0;
+        clk_cycles(4);
+        rst_n = 1'b1;
+        core_reset_last = 1'b1;
+    endtask
+
+    task automatic core_reset_step(input logic [191:0] step);
+        int          flags = step[183:172];
+        logic [11:0] address = step[171:160];
+        logic [31:0] data = step[159:128];
+        logic [31:0] expected_value = step[127:96];
+        logic [31:0] mask = step[95:64];
+        int          point = step[23:20];
+        int          hold = step[19:16];
+        int          delay = step[15:0];
+        bit          write = (flags & FLAG_WRITE) != 0;
+        bit          acked_before;
+        bit          timed_out;
+        logic [31:0] rdata;
+
+        if (flags & FLAG_NO_ACCESS) begin
+            clk_cycles(delay);
+            #(period_ns * (0.2 + 0.1 * (seed % 5)));
+            core_reset_pulse();
+            return;
+        end
+
+        @(negedge reg_clk);
+        raise_request(write, address, data);
+        if (point == POINT_AFTER_REQUEST) begin
+            #(delay * 1.0);
+        end else begin
+            wait_ack(1'b1, timed_out);
+            #1;
+        end
+        acked_before = reg_ack === 1'b1;
+        rdata = reg_rdata;
+        if (acked_before) scramble_bus();
+        report_reset("core reset", point, delay, write, address, acked_before);
+        core_reset_pulse();
+
+        if (acked_before) begin
+            // The acknowledge and its data hold until the request falls
+            repeat (hold) begin
+                @(negedge reg_clk);
+                if (reg_ack !== 1'b1) fail("reg_ack fell after a core reset, before reg_req fell");
+                if (reg_rdata !== rdata) fail("reg_rdata changed after a core reset, before reg_req fell");
+            end
+        end else begin
+            wait_ack(1'b1, timed_out);
+            if (timed_out) begin
+                fail($sformatf("no reg_ack after a core reset for address %h", address));
+            end else if (point == POINT_AFTER_REQUEST && delay <= EARLY_RESET_NS && lookup.clearing) begin
+                fail("a request from before the core reset was acknowledged during the table clear");
+            end
+            rdata = reg_rdata;
+            scramble_bus();
+        end
+        if (!write) check_read(address, rdata, expected_value, mask, (flags & FLAG_ALT) != 0, data);
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        scramble_bus();
+        wait_ack(1'b0, timed_out);
+        if (timed_out) fail("reg_ack stayed high after a core reset");
+    endtask
+
+    task automatic reg_reset_pulse();
+        reg_rst_n = 1'b0;
+        reg_reset_active = 1'b1;
+        reg_req = 1'b0;
+        #1;
+        if (reg_ack !== 1'b0) fail("reg_ack is not low in the register-port reset");
+        repeat (3) begin
+            @(negedge reg_clk);
+            if (reg_ack !== 1'b0) fail("reg_ack is not low in the register-port reset");
+        end
+        reg_rst_n = 1'b1;
+        previous_ack = reg_ack;
+        reg_reset_active = 1'b0;
+        core_reset_last = 1'b0;
+    endtask
+
+    // With FLAG_DECOY the master turns the dropped request into a write of
+    // other data, to the same or another address, as the reset asserts.
+    // Only the request that the core had captured may execute.
+    task automatic reg_reset_step(input logic [191:0] step);
+        int          flags = step[183:172];
+        logic [11:0] address = step[171:160];
+        logic [31:0] data = step[159:128];
+        logic [31:0] decoy_data = step[127:96];
+        logic [11:0] decoy_address = step[75:64];
+        int          point = step[23:20];
+        int          delay = step[15:0];
+        bit          timed_out;
+
+        if (flags & FLAG_NO_ACCESS) begin
+            clk_cycles(delay);
+            #(period_ns * (0.3 + 0.1 * (seed % 5)));
+            reg_reset_pulse();
+            return;
+        end
+        @(negedge reg_clk);
+        raise_request((flags & FLAG_WRITE) != 0, address, data);
+        if (point == POINT_AFTER_REQUEST) begin
+            #(delay * 1.0);
+        end else begin
+            wait_ack(1'b1, timed_out);
+            #1;
+        end
+        report_reset("register-port reset", point, delay, (flags & FLAG_WRITE) != 0, address, reg_ack === 1'b1);
+        if (flags & FLAG_DECOY) begin
+            reg_write = 1'b1;
+            reg_addr  = decoy_address;
+            reg_wdata = decoy_data;
+        end
+        reg_reset_pulse();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Deny counter cleared while its port denies on every cycle
+    // ------------------------------------------------------------------------
+
+    // Keys of the port stream at full rate, so the clear necessarily lands
+    // in the cycle of an increment. The edge at which a write lands is not
+    // visible at the ports, so the count must fit some edge between the
+    // request and the acknowledge, with at least the colliding increment.
+    task automatic collide_step(input logic [191:0] step);
+        int          port = step[23:0];
+        logic [11:0] address = ADDR_DENY_COUNT + port;
+        logic [31:0] rdata;
+        longint      first_edge;
+        longint      last_edge;
+        longint      landing = -1;
+        int          most = 0;
+        int          least = 0;
+        bit          timed_out;
+
+        quiet();
+        @(negedge reg_clk);
+        access(1'b1, address, 32'd0, rdata, 1'b0);
+        lookup.record_count = 0;
+        lookup.record_port = port;
+        lookup.stream_mode = STREAM_FULL;
+        clk_cycles(24 + int'(random_word() % 16));
+        @(negedge reg_clk);
+        raise_request(1'b1, address, 32'hFFFF_FFFF);
+        @(posedge reg_clk);
+        lookup.anchor_armed = 1'b1;
+        wait_ack(1'b1, timed_out);
+        if (timed_out) fail($sformatf("no reg_ack for the clear of counter %0d", port));
+        last_edge = lookup.cycle;
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        wait_ack(1'b0, timed_out);
+        first_edge = lookup.anchor_cycle;
+        clk_cycles(24);
+        lookup.stream_mode = STREAM_OFF;
+        clk_cycles(12);
+        lookup.record_port = -1;
+        @(negedge reg_clk);
+        access(1'b0, address, 32'd0, rdata, 1'b0);
+
+        for (int index = 0; index < lookup.record_count; index++) begin
+            longint edge_of_increment = lookup.record_cycles[index] + 1;
+            if (edge_of_increment >= first_edge) most++;
+            if (edge_of_increment > last_edge) least++;
+            if (index > 0 && edge_of_increment > first_edge && edge_of_increment <= last_edge + 1 &&
+                lookup.record_cycles[index] != lookup.record_cycles[index - 1] + 1) begin
+                fail($sformatf("denies of port %0d did not arrive on every cycle around the clear", port));
+            end
+            if (int'(rdata) == lookup.record_count - index) landing = edge_of_increment;
+        end
+        if (rdata < 1 || int'(rdata) < least || int'(rdata) > most) begin
+            fail($sformatf("counter %0d cleared during a stream of denies holds %0d, expected %0d to %0d",
+                           port, rdata, least < 1 ? 1 : least, most));
+        end else begin
+            $display("collide: counter %0d holds %0d of %0d denies, so the clear landed %0d edges after the request",
+                     port, rdata, lookup.record_count, landing - first_edge);
+        end
+        lookup.tally[port] = rdata;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Steps
+    // ------------------------------------------------------------------------
+
+    logic [191:0] steps [0:MAX_STEPS-1];
+    int step_count;
+    int key_count;
+    int stash_depth;
+
+    function automatic bit group_uses_engine(int first);
+        for (int index = first; index < MAX_STEPS; index++) begin
+            logic [191:0] step = steps[index];
+            int flags = step[183:172];
+            if ((step[191:184] == OP_WRITE || step[191:184] == OP_CORE_RESET || step[191:184] == OP_REG_RESET) &&
+                step[171:160] == ADDR_COMMAND && (step[191:184] == OP_WRITE || (flags & FLAG_WRITE))) begin
+                return 1'b1;
+            end
+            if (flags & FLAG_END) return 1'b0;
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic run_step(input logic [191:0] step);
+        logic [7:0]  op = step[191:184];
+        int          flags = step[183:172];
+        logic [11:0] address = step[171:160];
+        logic [31:0] data = step[159:128];
+        logic [31:0] expected_value = step[127:96];
+        logic [31:0] mask = step[95:64];
+        int          first_key = step[63:40];
+        int          keys_in_block = step[39:24];
+        int          argument = step[23:0];
+        logic [31:0] rdata;
+        bit          special = op == OP_BURST || op == OP_COLLIDE || op == OP_CHECK_TALLY;
+
+        if ((flags & FLAG_START) && keys_in_block > 0) begin
+            lookup.block_start = first_key;
+            lookup.block_count = keys_in_block;
+        end
+        if ((flags & FLAG_START) && !special && !(flags & FLAG_QUIET)) begin
+            lookup.engine_window = group_uses_engine(step_index);
+            lookup.window = CLASS_PRE;
+            clk_cycles(8 + int'(random_word() % 8));
+            lookup.window = CLASS_DURING;
+            clk_cycles(8);
+        end
+
+        case (op)
+            OP_WRITE, OP_READ: begin
+                bit measure = test_name == "workload" && op == OP_WRITE && address == ADDR_COMMAND;
+                if (flags & FLAG_QUIET) quiet();
+                if (!(flags & FLAG_IMMEDIATE) || core_reset_last) @(negedge reg_clk);
+                core_reset_last = 1'b0;
+                access(op == OP_WRITE, address, data, rdata, measure);
+                if (op == OP_READ) check_read(address, rdata, expected_value, mask, (flags & FLAG_ALT) != 0, data);
+                if (op == OP_WRITE && address >= ADDR_DENY_COUNT && address < ADDR_DENY_COUNT + PORTS) begin
+                    lookup.tally[address - ADDR_DENY_COUNT] = 0;
+                end
+                if (flags & FLAG_QUIET) resume();
+            end
+            OP_IDLE: clk_cycles(argument);
+            OP_CORE_RESET: core_reset_step(step);
+            OP_REG_RESET: reg_reset_step(step);
+            OP_STREAM: begin
+                saved_stream = argument;
+                lookup.stream_mode = argument;
+            end
+            OP_BURST: begin
+                quiet();
+                lookup.window = CLASS_PRE;
+                lookup.burst_left = keys_in_block;
+                lookup.stream_mode = STREAM_BURST;
+                while (lookup.burst_left > 0) @(negedge clk);
+                quiet();
+                resume();
+            end
+            OP_COLLIDE: begin
+                collide_step(step);
+                resume();
+            end
+            OP_CHECK_TALLY: begin
+                quiet();
+                for (int port = 0; port < PORTS; port++) begin
+                    @(negedge reg_clk);
+                    access(1'b0, ADDR_DENY_COUNT + port, 32'd0, rdata, 1'b0);
+                    if (rdata !== lookup.tally[port]) begin
+                        fail($sformatf("deny counter %0d reads %0d, the checked deny verdicts give %0d",
+                                       port, rdata, lookup.tally[port]));
+                    end
+                end
+                resume();
+            end
+            default: fail($sformatf("unknown step operation %h", op));
+        endcase
+
+        if (flags & FLAG_END) begin
+            wait_clear();
+            lookup.window = CLASS_POST;
+            lookup.engine_window = 1'b0;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    initial begin
+        logic [31:0] params;
+        string folder;
+
+        lookup.random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+        random_state = random_state ^ (seed * 32'h0001_0003);
+
+        // Both resets from the start. Each is released for two edges and
+        // asserted again, so that the synchronized resets also fall in a
+        // simulator that starts every flop at zero. Registers behind a
+        // closed clock gate would otherwise never take their reset value.
+        #1;
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        clk_cycles(6);
+        fork
+            begin
+                rst_n = 1'b1;
+                repeat (2) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1'b0;
+            end
+            begin
+                @(negedge reg_clk);
+                reg_rst_n = 1'b1;
+                repeat (2) @(posedge reg_clk);
+                @(negedge reg_clk);
+                reg_rst_n = 1'b0;
+            end
+        join
+        clk_cycles(6);
+        lookup.started = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        previous_ack = reg_ack;
+        wait_clear();
+        $display("table clear took %0d cycles", lookup.clear_length);
+
+        @(negedge reg_clk);
+        access(1'b0, ADDR_PARAMS, 32'd0, params, 1'b0);
+        stash_depth = params[4:0];
+        folder = $sformatf("tests/cases/depth%0d", stash_depth);
+        for (int index = 0; index < MAX_STEPS; index++) steps[index] = '0;
+        $readmemh({folder, "/", test_name, ".steps.hex"}, steps);
+        lookup.key_file = {folder, "/", test_name, ".keys.hex"};
+        wait (lookup.keys_loaded);
+        step_count = steps[0][159:128];
+        key_count = steps[0][127:96];
+        if (steps[0][191:184] !== OP_HEADER || steps[0][23:0] !== stash_depth || step_count < 2 ||
+            steps[step_count - 1][191:184] !== OP_END) begin
+            fail($sformatf("no case files for test %s at STASH_DEPTH %0d in %s", test_name, stash_depth, folder));
+            step_count = 0;
+        end else begin
+            $display("test %s seed %0d: %0d steps, %0d keys, STASH_DEPTH %0d, clk %0.3f ns",
+                     test_name, seed, step_count - 2, key_count, stash_depth, period_ns);
+        end
+
+        for (step_index = 1; step_index < step_count - 1; step_index++) begin
+            lookup.step_note = step_index;
+            run_step(steps[step_index]);
+            if (errors + lookup.errors > 200) begin
+                $display("stopping after %0d failed checks", errors + lookup.errors);
+                break;
+            end
+        end
+
+        // Drain and report
+        lookup.stream_mode = STREAM_OFF;
+        clk_cycles(16);
+        $display("%0d accesses, %0d keys accepted, %0d verdicts checked, %0d cycles",
+                 accesses, lookup.accepted, lookup.verdicts, lookup.cycle);
+        $display("FIGURE latency_cycles %0d", lookup.latency_max);
+        if (test_name == "workload") begin
+            if (lookup.frame_count == 0) begin
+                fail("no whole 16-cycle frame was measured while the engine moved entries");
+            end else begin
+                $display("FIGURE lookups_per_16_cycles %0.2f",
+                         real'(lookup.frame_accepts) / real'(lookup.frame_count));
+                $display("measured over %0d frames", lookup.frame_count);
+            end
+        end
+        if (lookup.verdicts == 0) fail("no verdict was checked");
+        if (errors + lookup.errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d failed checks", errors + lookup.errors);
+        end
+        $finish;
+    end
+
+endmodule
