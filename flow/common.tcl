@@ -1,0 +1,211 @@
+# ============================================================================
+# common.tcl : design loading, stage checks and stage output
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+set ::stage_start [clock milliseconds]
+set ::pnr_dir $::env(PNR_DIR)
+file mkdir $::pnr_dir/reports
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# An SDC line whose object list comes back empty is an error, not a warning.
+proc read_constraints {} {
+    tee -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+    set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $sdc_log]
+    if {[llength $misses] > 0} {
+        puts [join $misses \n]
+        error "constraints: $::env(SDC_FILE) names objects that the design lacks"
+    }
+}
+
+proc load_stage {previous} {
+    read_libraries
+    read_db $::pnr_dir/$previous.odb
+    read_constraints
+    source $::env(RC_FILE)
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# New cells that stand inside a fence join it, so that legalizing keeps them there.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend fences $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach {region llx lly urx ury} $fences {
+            if {$x >= $llx && $x < $urx && $y >= $lly && $y < $ury} {
+                $region addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "fences: $joined new cells joined"
+}
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+proc check_endpoints {} {
+    tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints}
+    if {[regexp {There are (\d+) unconstrained endpoints} $setup_log -> count]} {
+        puts $setup_log
+        error "constraints: $count unconstrained endpoints"
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set llx [$box xMin]
+        set lly [$box yMin]
+        set urx [$box xMax]
+        set ury [$box yMax]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            error "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        if {$llx < [$core xMin] || $lly < [$core yMin] || $urx > [$core xMax] || $ury > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach {other olx oly oux ouy} $boxes {
+            if {$llx < $oux && $olx < $urx && $lly < $ouy && $oly < $ury} {
+                error "macro $name overlaps $other"
+            }
+        }
+        lappend boxes $name $llx $lly $urx $ury
+    }
+    if {[llength $boxes] == 0} {
+        error "no macro found"
+    }
+}
+
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                if {$open < 10} {
+                    puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        error "supplies: $open supply pins are unconnected"
+    }
+}
+
+# Cells join the rails only once they are legal, so earlier stages check the grid alone.
+proc check_grid {legal} {
+    foreach net {VDD VSS} {
+        if {$legal} {
+            check_power_grid -net $net
+        } else {
+            check_power_grid -net $net -floorplanning
+        }
+    }
+}
+
+proc check_stage {args} {
+    check_endpoints
+    check_macros
+    check_supplies
+    if {"placement" in $args} {
+        check_placement -verbose
+    }
+    if {"grid" in $args} {
+        check_grid [expr {"placement" in $args}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stage output
+# ----------------------------------------------------------------------------
+
+proc write_report {stage body} {
+    tee -file $::pnr_dir/reports/$stage.rpt [list uplevel #0 $body]
+}
+
+# Placed cells by kind, macros apart
+proc report_cell_kinds {} {
+    set counts [dict create logic 0 flops 0 buffers 0 inverters 0 ties 0 clock 0 "clock gates" 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            continue
+        } elseif {[string match $::env(TIE_CELLS) $name]} {
+            set kind ties
+        } elseif {[$master findMTerm GCLK] ne "NULL"} {
+            set kind "clock gates"
+        } elseif {[$master findMTerm CLK] ne "NULL"} {
+            set kind flops
+        } elseif {[string match $::env(BUFFER_CELLS) $name] || [string match $::env(INVERTER_CELLS) $name]} {
+            set kind [expr {[string match $::env(BUFFER_CELLS) $name] ? "buffers" : "inverters"}]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set kind clock
+                }
+            }
+        } else {
+            set kind logic
+        }
+        dict incr counts $kind
+    }
+    set total 0
+    dict for {kind count} $counts {
+        puts [format "cells %-12s %6d" $kind $count]
+        incr total $count
+    }
+    puts [format "cells %-12s %6d" total $total]
+}
+
+proc save_stage {stage} {
+    write_db $::pnr_dir/$stage.odb
+    write_def $::pnr_dir/$stage.def
+    set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+    set out [open $::pnr_dir/reports/$stage.time w]
+    puts $out [format "%s %.1f" $stage $seconds]
+    close $out
+    puts [format "stage %s done in %.1f s" $stage $seconds]
+}

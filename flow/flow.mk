@@ -1,0 +1,307 @@
+# ============================================================================
+# flow.mk : placement and routing stages of the block
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT     := $(abspath $(FLOW_DIR)/..)
+
+ifndef PNR
+-include $(ROOT)/tools/flow.mk
+endif
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+export FLOW_DIR
+export DESIGN          = ipsg
+export NETLIST        ?= $(ROOT)/build/synth/ipsg.synth.v
+export SDC_FILE       ?= $(ROOT)/constraints/ipsg_flow.sdc
+export PNR_DIR        ?= $(ROOT)/build/pnr
+export THREADS         = 8
+
+# The layout reads the views of the IHP SG13G2 platform that sign-off reads,
+# whose via rules and TopMetal1 pitch differ from the kit's own LEF.
+KIT                    = $(FLOW_HOME)/platforms/ihp-sg13g2
+export MACRO_MASTER    = RM_IHPSG13_1P_256x64_c2_bm_bist
+export TECH_LEF        = $(KIT)/lef/sg13g2_tech.lef
+export SC_LEF          = $(KIT)/lef/sg13g2_stdcell.lef
+export MACRO_LEF       = $(KIT)/lef/$(MACRO_MASTER).lef
+export SLOW_LIB_FILES  = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
+export FAST_LIB_FILES  = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(MACRO_MASTER)_fast_1p32V_m55C.lib
+export RC_FILE         = $(KIT)/setRC.tcl
+SDC_FILES              = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
+export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION    = 52
+export DIE_ASPECT          = 1.4
+export CORE_MARGIN         = 10
+export TRACK_PITCH_X       = 0.48
+export TRACK_PITCH_Y       = 0.42
+export MACRO_NAMES         = way\D*?(?P<way>\d+).*?word\D*?(?P<word>\d+)
+export CHANNEL_LAYERS      = 2
+# Nets that cross a mouth take at most 45% of the Metal3 and Metal5 tracks.
+# The trial route adds 30 to 40% of local wiring, clock and supply vias there.
+export CHANNEL_TRACK_SHARE = 0.45
+export CHANNEL_SCAN_NETS   = 4
+export MACRO_HALO          = 2.0
+export MACRO_PIN_HALO      = 7.56
+export MACRO_BACK_GAP      = 7.56
+export CENTRAL_COLUMN_MIN  = 200
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+export PIN_LAYER_VERTICAL   = Metal2
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_PITCH            = 10
+export PIN_CORNER_GAP       = 20
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT      = scan_en
+export SCAN_IN_PORT          = scan_in
+export SCAN_OUT_PORT         = scan_out
+export SCAN_CORE_CLOCK       = clk
+export SCAN_REG_CLOCK        = reg_clk
+export SCAN_CORE_CHAINS      = 8
+export SCAN_BAND             = 40
+export SCAN_SYNC_FIRST_STAGE = *.stage1*
+export SCAN_OUT_BUFFER       = sg13g2_buf_2
+export TIE_CELLS             = sg13g2_tie*
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export PDN_RAIL_WIDTH   = 0.44
+export PDN_TOP_WIDTH    = 2.2
+export PDN_TOP_PITCH    = 75.6
+export PDN_TOP_OFFSET   = 13.6
+export PDN_MACRO_WIDTH  = 2.0
+export PDN_MACRO_PITCH  = 20.0
+export PDN_MACRO_OFFSET = 5.0
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+export GRT_LAYER_ADJUSTMENT   = 0.3
+export PLACE_DENSITY          = 0.6
+export PLACE_SEED             = 1
+# Timing-driven placement spreads the read registers away from the macro pins
+# and buffers across the mouths, so repair_timing closes setup instead.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export CHANNEL_DENSITY        = 20
+export MOUTH_MODULE           = u_compare
+export TIE_PORTS              = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
+export TIE_SEPARATION         = 2
+export BUFFER_CELLS           = sg13g2_buf_*
+export INVERTER_CELLS         = sg13g2_inv_*
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------------
+
+# Leaves drive at most six sinks, so that later flops can join them within the
+# fanout limit of eight.
+export CTS_CLUSTER_SIZE = 6
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# A stage reruns when the sum of its inputs changes: scripts, the previous
+# database and its own settings. Dates play no part.
+
+STAGES = floorplan pins scan power place stitch detail repair cts route
+
+floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl
+pins_after      = $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl
+scan_after      = $(PNR_DIR)/pins.odb
+power_after     = $(PNR_DIR)/scan.odb
+place_after     = $(PNR_DIR)/power.odb $(PNR_DIR)/plan.tcl
+stitch_after    = $(PNR_DIR)/place.odb
+detail_after    = $(PNR_DIR)/stitch.odb
+repair_after    = $(PNR_DIR)/detail.odb
+cts_after       = $(PNR_DIR)/repair.odb
+route_after     = $(PNR_DIR)/cts.odb
+
+plan_settings      = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MACRO_NAMES \
+                     CHANNEL_LAYERS CHANNEL_TRACK_SHARE CHANNEL_SCAN_NETS MACRO_HALO MACRO_PIN_HALO \
+                     MACRO_BACK_GAP CENTRAL_COLUMN_MIN MACRO_MASTER
+pin_plan_settings  = PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_PITCH PIN_CORNER_GAP
+floorplan_settings = TRACK_PITCH_X TRACK_PITCH_Y
+pins_settings      =
+scan_settings      = SCAN_ENABLE_PORT
+power_settings     = PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET PDN_MACRO_WIDTH \
+                     PDN_MACRO_PITCH PDN_MACRO_OFFSET
+place_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT PLACE_DENSITY PLACE_SEED \
+                     GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_DENSITY MOUTH_MODULE TIE_PORTS \
+                     TIE_SEPARATION
+stitch_settings    = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CORE_CLOCK SCAN_REG_CLOCK SCAN_CORE_CHAINS SCAN_BAND \
+                     SCAN_SYNC_FIRST_STAGE SCAN_OUT_BUFFER
+detail_settings    =
+repair_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN
+cts_settings       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE
+route_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT
+common_settings    = DESIGN THREADS TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS \
+                     TIE_CELLS BUFFER_CELLS \
+                     INVERTER_CELLS
+
+# Sum of files and settings, rewritten only when it changes
+define sum_of
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   printf '%s\n' $(foreach name,$($(1)) $(common_settings),'$(name)=$($(name))') '$(PNR)'; } \
+	   | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+define stage_rule
+$(PNR_DIR)/$(1).sum: $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/common.tcl $($(1)_after) $(SDC_FILES) FORCE
+	$$(call sum_of,$(1)_settings)
+
+$(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
+	@test -n "$(PNR)" || { echo "PNR, the place and route command, is not defined"; exit 1; }
+	@rm -f $$@
+	@mkdir -p $(PNR_DIR)/logs
+	cd $(PNR_DIR) && $$(call pnr_stage,$(PNR_DIR)/logs/$(1).log,$(FLOW_DIR)/$(1).tcl) \
+	    > /dev/null || { tail -20 $(PNR_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
+
+# Floorplan and pin plans
+$(PNR_DIR)/plan.sum: $(FLOW_DIR)/floorplan.py $(NETLIST) FORCE
+	$(call sum_of,plan_settings)
+
+$(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl &: $(PNR_DIR)/plan.sum
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(NETLIST) --top $(DESIGN) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --macro-master $(MACRO_MASTER) --macro-names '$(MACRO_NAMES)' \
+	    --utilization $(CORE_UTILIZATION) --die-aspect $(DIE_ASPECT) --core-margin $(CORE_MARGIN) \
+	    --track-pitch-x $(TRACK_PITCH_X) --track-pitch-y $(TRACK_PITCH_Y) \
+	    --channel-layers $(CHANNEL_LAYERS) --channel-track-share $(CHANNEL_TRACK_SHARE) \
+	    --channel-scan-nets $(CHANNEL_SCAN_NETS) --pin-halo $(MACRO_PIN_HALO) --macro-halo $(MACRO_HALO) \
+	    --back-gap $(MACRO_BACK_GAP) --central-min $(CENTRAL_COLUMN_MIN) \
+	    --json $(PNR_DIR)/plan.json --tcl $(PNR_DIR)/plan.tcl
+
+$(PNR_DIR)/pin_plan.sum: $(FLOW_DIR)/pins.py $(PNR_DIR)/plan.json FORCE
+	$(call sum_of,pin_plan_settings)
+
+$(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl &: $(PNR_DIR)/pin_plan.sum
+	$(PYTHON) $(FLOW_DIR)/pins.py --plan $(PNR_DIR)/plan.json \
+	    --vertical-layer $(PIN_LAYER_VERTICAL) --horizontal-layer $(PIN_LAYER_HORIZONTAL) \
+	    --pitch $(PIN_PITCH) --corner-gap $(PIN_CORNER_GAP) --json $(PNR_DIR)/pin_plan.json --tcl $(PNR_DIR)/pin_plan.tcl
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+OPENROAD  ?= openroad
+LEF_FILES  = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+CHECK_RUN  = $(PYTHON) $(ROOT)/scripts/check_floorplan.py --settings $(FLOW_DIR)/flow.mk --lef $(LEF_FILES)
+BAD_CASE   = $(ROOT)/tests/cases/floorplan_bad
+
+# Placed layout against the floorplan and scan targets
+pnr-check: $(PNR_DIR)/detail.odb
+	$(CHECK_RUN) --def $(PNR_DIR)/detail.def --floorplan-def $(PNR_DIR)/floorplan.def \
+	    --chains $(PNR_DIR)/scan_chains.txt --plan $(PNR_DIR)/plan.json
+
+# The same check must fail on a layout that breaks the targets
+pnr-check-bad:
+	@mkdir -p $(PNR_DIR)
+	@$(CHECK_RUN) --def $(BAD_CASE)/layout.def --floorplan-def $(BAD_CASE)/layout.def \
+	    --chains $(BAD_CASE)/scan_chains.txt > $(PNR_DIR)/check_bad.log; \
+	status=$$?; cat $(PNR_DIR)/check_bad.log; \
+	test $$status -eq 1 || { echo "the check passed a bad layout"; exit 1; }; \
+	for name in "die aspect" "macro orientation" "macro keep-outs" "pin sides" "power layers" \
+	            "scan flops" "scan chains"; do \
+	    grep -q "^FAIL  $$name" $(PNR_DIR)/check_bad.log || { echo "no failure on $$name"; exit 1; }; \
+	done; echo "the check failed on the bad layout, as it should"
+
+# Insertion delay and skew of clk over every sink at both corners
+export CLOCK_NAME            = clk
+export CLOCK_STAGE           = cts
+export CLOCK_CORNERS         = slow fast
+export CLOCK_INSERTION_LIMIT = 2.7
+export CLOCK_SKEW_LIMIT      = 0.6
+export CLOCK_LIST_LENGTH     = 5
+CLOCK_SCRIPT = $(ROOT)/scripts/clock_report.tcl
+
+pnr-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SCRIPT)
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@rm -f $(PNR_DIR)/reports/clock.rpt
+	cd $(PNR_DIR) && CLOCK_REPORT=$(PNR_DIR)/reports/clock.rpt $(call pnr_script,$(CLOCK_SCRIPT)) \
+	    > $(PNR_DIR)/logs/clock.log 2>&1; status=$$?; \
+	if [ -f $(PNR_DIR)/reports/clock.rpt ]; then grep -v "^CLOCK " $(PNR_DIR)/reports/clock.rpt; \
+	else tail -20 $(PNR_DIR)/logs/clock.log; fi; \
+	grep "^FAIL" $(PNR_DIR)/logs/clock.log; exit $$status
+
+# The same report must fail on a limit that the tree breaks and on a layout
+# without a tree
+pnr-clock-bad: $(PNR_DIR)/cts.odb $(PNR_DIR)/repair.odb $(CLOCK_SCRIPT)
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	@cd $(PNR_DIR) && CLOCK_INSERTION_LIMIT=1.0 CLOCK_REPORT=$(PNR_DIR)/reports/clock_bad_limit.rpt \
+	    $(call pnr_script,$(CLOCK_SCRIPT)) > $(PNR_DIR)/logs/clock_bad_limit.log 2>&1; \
+	test $$? -ne 0 || { echo "the clock report passed an insertion limit of 1.0 ns"; exit 1; }; \
+	grep "^FAIL" $(PNR_DIR)/logs/clock_bad_limit.log; \
+	grep -q "^FAIL  slow insertion delay .* over the limit of 1.000 ns" $(PNR_DIR)/logs/clock_bad_limit.log \
+	    || { echo "no failure on the insertion limit"; exit 1; }
+	@cd $(PNR_DIR) && CLOCK_STAGE=repair CLOCK_REPORT=$(PNR_DIR)/reports/clock_bad_tree.rpt \
+	    $(call pnr_script,$(CLOCK_SCRIPT)) > $(PNR_DIR)/logs/clock_bad_tree.log 2>&1; \
+	test $$? -ne 0 || { echo "the clock report passed a layout without a tree"; exit 1; }; \
+	grep "^FAIL" $(PNR_DIR)/logs/clock_bad_tree.log; \
+	grep -q "^FAIL  tree: " $(PNR_DIR)/logs/clock_bad_tree.log || { echo "no failure on the missing tree"; exit 1; }
+	@echo "the clock report failed on the low limit and on the layout without a tree, as it should"
+
+# Placed layout as a picture
+$(PNR_DIR)/pictures/placed.png: $(PNR_DIR)/detail.odb $(ROOT)/scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$(PNR_DIR)/detail.def PNG_FILE=$@ PICTURE_WIDTH=1600 LEF_FILES="$(LEF_FILES)" \
+	    QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -exit -no_init $(ROOT)/scripts/layout_picture.tcl \
+	    > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -5 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# Congestion at the channel mouths after the trial global route
+MOUTH_LENGTH = 21.6
+
+$(PNR_DIR)/reports/mouths.rpt: $(PNR_DIR)/route.odb $(PNR_DIR)/plan.json $(ROOT)/scripts/congestion_pictures.py
+	@mkdir -p $(PNR_DIR)/pictures
+	$(PYTHON) $(ROOT)/scripts/congestion_pictures.py --plan $(PNR_DIR)/plan.json \
+	    --congestion $(PNR_DIR)/reports/congestion.csv --mouth-width $(MOUTH_LENGTH) \
+	    --adjustment $(GRT_LAYER_ADJUSTMENT) \
+	    --report $@ --pictures $(PNR_DIR)/pictures
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+# One target a stage, each with the stages before it: make pnr-detail
+$(foreach stage,$(STAGES),$(eval pnr-$(stage): $(PNR_DIR)/$(stage).odb))
+pnr-route: $(PNR_DIR)/reports/mouths.rpt
+pnr-pictures: $(PNR_DIR)/pictures/placed.png $(PNR_DIR)/reports/mouths.rpt
+
+.PHONY: $(addprefix pnr-,$(STAGES)) pnr-pictures pnr-check pnr-check-bad pnr-clock pnr-clock-bad pnr-clean \
+        pnr-script FORCE
+
+pnr-clean:
+	rm -rf $(PNR_DIR)
+
+# A script of one's own in the flow's settings: make pnr-script SCRIPT=FILE
+pnr-script:
+	$(call pnr_script,$(SCRIPT))
+
+FORCE:

@@ -1,0 +1,34 @@
+# ============================================================================
+# repair.tcl : electrical and setup repair at the slow corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage detail
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout
+repair_design
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
+# Setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+join_fences
+detailed_placement
+estimate_parasitics -placement
+
+report_design_area
+write_report repair {
+    report_tns
+    report_wns
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max
+    report_cell_usage
+    report_cell_kinds
+}
+
+check_stage grid placement
+save_stage repair

@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : placed layout against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+UTILIZATION = 52.0              # percent of the core, cells and macros
+UTILIZATION_TOLERANCE = 1.0     # percentage points
+DIE_ASPECT = 1.4                # width over height
+DIE_ASPECT_TOLERANCE = 0.005
+CHANNEL_TRACK_SHARE = 0.60      # largest share of Metal3 and Metal5 tracks for the mouth nets
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TOP_SIGNAL_LAYER = "Metal5"
+STRAP_LAYERS = {"Metal5", "TopMetal1"}
+RAIL_LAYER = "Metal1"
+CORE_CHAINS = 8
+CHAIN_CLOCKS = {index: "clk" for index in range(CORE_CHAINS)}
+CHAIN_CLOCKS[CORE_CHAINS] = "reg_clk"
+
+# Ports by interface: edge, and where along it
+INTERFACES = [
+    ("core clock",     r"clk",                                   "south", "southwest corner"),
+    ("key link",       r"key_.*",                                "south", "west half"),
+    ("verdict link",   r"verdict_.*",                            "south", "east half"),
+    ("register port",  r"reg_.*",                                "east",  "below the macros"),
+    ("reset and test", r"rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "west", "south half"),
+]
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                pins[pin] = (direction.group(1) if direction else "INPUT", use.group(1) if use else "SIGNAL")
+            masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                             "class": kind.group(1) if kind else "CORE", "pins": pins}
+    return masters
+
+
+def section(text, name):
+    match = re.search(r"^%s\b.*?;(.*?)^END %s" % (name, name), text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)",
+                                               text).groups()]
+    rows = []
+    for x, y, count_x, step_x in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+"
+                                            r"STEP\s+(\d+)", text, re.M):
+        rows.append((float(x) / units, float(y) / units, (float(x) + int(count_x) * float(step_x)) / units))
+    tracks = re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M)
+    components = {}
+    for block in re.split(r"\n\s*-\s+", section(text, "COMPONENTS"))[1:]:
+        name, master = block.split()[:2]
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", block)
+        status, x, y, orient = place.groups() if place else ("UNPLACED", "0", "0", "N")
+        components[name.replace("\\", "")] = {"master": master, "status": status, "x": float(x) / units,
+                                             "y": float(y) / units, "orient": orient}
+    pins = {}
+    for block in re.split(r"\n\s*-\s+", section(text, "PINS"))[1:]:
+        name = block.split()[0]
+        layer = re.search(r"LAYER\s+(\S+)", block)
+        place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
+        use = re.search(r"USE\s+(\w+)", block)
+        if place:
+            pins[name] = {"layer": layer.group(1) if layer else "", "x": float(place.group(1)) / units,
+                          "y": float(place.group(2)) / units, "use": use.group(1) if use else "SIGNAL"}
+    nets = {}
+    for block in re.split(r"\n\s*-\s+", section(text, "NETS"))[1:]:
+        name = block.split()[0]
+        nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
+                                        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
+    wires = []
+    for block in re.split(r"\n\s*-\s+", section(text, "SPECIALNETS"))[1:]:
+        net = block.split()[0]
+        for layer, width, shape, body in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s*(?:\+\s+SHAPE\s+(\w+))?\s*((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)",
+                block):
+            points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", body)
+            if len(points) < 2:
+                continue
+            (x0, y0), (x1, y1) = points[0], points[1]
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            wires.append({"net": net, "layer": layer, "shape": shape or "", "width": float(width) / units,
+                          "box": (min(float(x0), float(x1)) / units, min(float(y0), float(y1)) / units,
+                                  max(float(x0), float(x1)) / units, max(float(y0), float(y1)) / units)})
+    blockages = []
+    for x0, y0, x1, y1 in re.findall(r"PLACEMENT[^;]*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)",
+                                     section(text, "BLOCKAGES")):
+        blockages.append(tuple(float(v) / units for v in (x0, y0, x1, y1)))
+    return {"die": die, "rows": rows, "tracks": tracks, "components": components, "pins": pins,
+            "nets": nets, "wires": wires, "blockages": blockages}
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:28s} {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def inside(box, outer, slack=0.001):
+    return box[0] >= outer[0] - slack and box[1] >= outer[1] - slack and \
+        box[2] <= outer[2] + slack and box[3] <= outer[3] + slack
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def core_of(layout):
+    rows = layout["rows"]
+    if not rows:
+        return None
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows))
+
+
+def check_floorplan(report, floorplan, masters, settings):
+    core = core_of(floorplan)
+    row_height = min(m["height"] for m in masters.values() if m["class"] == "CORE")
+    if core is None:
+        report.check("floorplan rows", False, "the floorplan has no rows")
+        return
+    core = (core[0], core[1], core[2], core[3] + row_height)
+    area = 0.0
+    for name, comp in floorplan["components"].items():
+        master = masters.get(comp["master"])
+        if master is None:
+            report.check("floorplan cells", False, f"{name} has an unknown master {comp['master']}")
+            return
+        area += master["width"] * master["height"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * area / core_area
+    report.check("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.2f}% of {core_area:.0f} um2 (target {UTILIZATION}% within {UTILIZATION_TOLERANCE})")
+    setting = float(settings.get("CORE_UTILIZATION", "nan"))
+    report.check("utilization setting", setting == UTILIZATION, f"CORE_UTILIZATION = {setting}")
+
+
+def check_die(report, layout, settings):
+    die = layout["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report.check("die aspect", abs(aspect - DIE_ASPECT) <= DIE_ASPECT_TOLERANCE,
+                 f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {aspect:.4f} (target {DIE_ASPECT})")
+    setting = float(settings.get("DIE_ASPECT", "nan"))
+    report.check("die aspect setting", setting == DIE_ASPECT, f"DIE_ASPECT = {setting}")
+
+
+def check_macros(report, layout, masters, settings, plan_nets):
+    core = core_of(layout)
+    pattern = re.compile(settings["MACRO_NAMES"])
+    macros = {}
+    for name, comp in layout["components"].items():
+        master = masters.get(comp["master"])
+        if master and master["class"] == "BLOCK":
+            match = pattern.search(name)
+            if not match:
+                report.check("macro names", False, f"{name} names no way and word")
+                return None
+            width, height = master["width"], master["height"]
+            macros[(int(match.group("way")), int(match.group("word")))] = dict(
+                comp, name=name, box=(comp["x"], comp["y"], comp["x"] + width, comp["y"] + height))
+    expected = {(way, word) for way in range(4) for word in range(2)}
+    report.check("macros", set(macros) == expected, f"{len(macros)} macros, ways and words {sorted(macros)}")
+    if set(macros) != expected:
+        return None
+    row_height = min(m["height"] for m in masters.values() if m["class"] == "CORE")
+    core = (core[0], core[1], core[2], core[3] + row_height)
+    top = max(m["box"][3] for m in macros.values())
+
+    # Orientation, pins facing the channel
+    wrong = [f"way {w} word {d} is {m['orient']}" for (w, d), m in macros.items()
+             if m["orient"] != ("N" if d == 0 else "FS")]
+    report.check("macro orientation", not wrong, "; ".join(wrong) or "word 0 R0 (pins south), word 1 MX (pins north)")
+
+    # Columns, flush with the north and side edges
+    faults = []
+    for (way, word), macro in macros.items():
+        if macro["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"way {way} word {word} is not fixed")
+        if way < 2 and abs(macro["box"][0] - core[0]) > 0.01:
+            faults.append(f"way {way} word {word} is off the west edge")
+        if way >= 2 and abs(macro["box"][2] - core[2]) > 0.01:
+            faults.append(f"way {way} word {word} is off the east edge")
+        if not inside(macro["box"], core):
+            faults.append(f"way {way} word {word} leaves the core")
+    for column in ((0, 1), (2, 3)):
+        column_top = max(macros[(w, d)]["box"][3] for w in column for d in range(2))
+        if abs(column_top - core[3]) > 0.01 or macros[(column[0], 0)]["box"][3] != column_top:
+            faults.append(f"the column of ways {column} is not flush with the north edge under way {column[0]}")
+    names = list(macros.values())
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            if overlap(a["box"], b["box"]):
+                faults.append(f"{a['name']} overlaps {b['name']}")
+    report.check("macro columns", not faults, "; ".join(faults) or
+                 f"h0 ways west, h1 ways east, flush north at {top:.2f} um")
+
+    # Channels between the words of each way
+    channels = {}
+    faults = []
+    for way in range(4):
+        word0, word1 = macros[(way, 0)], macros[(way, 1)]
+        height = word0["box"][1] - word1["box"][3]
+        if height <= 0:
+            faults.append(f"way {way}: word 0 is not above word 1")
+        channels[way] = (word0["box"][0], word1["box"][3], word0["box"][2], word0["box"][1])
+        if plan_nets:
+            pitch = float(settings["TRACK_PITCH_Y"])
+            share = plan_nets / (2 * height / pitch) if height > 0 else 99
+            if share > CHANNEL_TRACK_SHARE:
+                faults.append(f"way {way}: {plan_nets} mouth nets take {share:.0%} of the tracks")
+    central = macros[(2, 0)]["box"][0] - macros[(0, 0)]["box"][2]
+    minimum = float(settings.get("CENTRAL_COLUMN_MIN", "0"))
+    if central < minimum:
+        faults.append(f"central column {central:.1f} um under {minimum} um")
+    detail = ", ".join(f"way {w} {c[3] - c[1]:.2f} um" for w, c in channels.items())
+    report.check("channels", not faults, "; ".join(faults) or f"{detail}; central column {central:.2f} um")
+    return macros
+
+
+def check_keepouts(report, layout, masters, settings, macros):
+    halo = float(settings["MACRO_PIN_HALO"])
+    side = float(settings["MACRO_HALO"])
+    faults = []
+    strips = []
+    for (way, word), macro in macros.items():
+        box = macro["box"]
+        strip = (box[0], box[1] - halo, box[2], box[1]) if word == 0 else (box[0], box[3], box[2], box[3] + halo)
+        strips.append(strip)
+        if not any(inside(strip, blockage) for blockage in layout["blockages"]):
+            faults.append(f"way {way} word {word} has no keep-out of {halo} um on its pin edge")
+    crowded = []
+    for name, comp in layout["components"].items():
+        master = masters.get(comp["master"])
+        if master is None or master["class"] == "BLOCK":
+            continue
+        box = (comp["x"], comp["y"], comp["x"] + master["width"], comp["y"] + master["height"])
+        for macro in macros.values():
+            grown = (macro["box"][0] - side, macro["box"][1] - side, macro["box"][2] + side, macro["box"][3] + side)
+            if overlap(box, grown):
+                crowded.append(name)
+        for strip in strips:
+            if overlap(box, strip):
+                crowded.append(name)
+    if crowded:
+        faults.append(f"{len(crowded)} cells inside keep-outs, such as {crowded[0]}")
+    report.check("macro keep-outs", not faults, "; ".join(faults) or
+                 f"{halo} um on every pin edge, {side} um all round, no cell inside")
+
+
+def check_pins(report, layout, macros):
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    lowest_macro = min(m["box"][1] for m in macros.values()) if macros else die[3]
+    edges = {}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                     "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        edges[name] = min(distances, key=distances.get)
+    faults = []
+    counted = set()
+    for interface, pattern, edge, where in INTERFACES:
+        members = [name for name in edges if re.fullmatch(pattern, name)]
+        counted.update(members)
+        if not members:
+            faults.append(f"{interface}: no port")
+        for name in members:
+            pin = layout["pins"][name]
+            along_ok = {
+                "southwest corner": pin["x"] < die[0] + 0.05 * width,
+                "west half": pin["x"] < die[0] + width / 2,
+                "east half": pin["x"] > die[0] + width / 2,
+                "below the macros": pin["y"] < lowest_macro,
+                "south half": pin["y"] < die[1] + height / 2,
+            }[where]
+            if edges[name] != edge or not along_ok:
+                faults.append(f"{name} lies on the {edges[name]} edge at ({pin['x']:.1f}, {pin['y']:.1f}), "
+                              f"not the {edge} edge, {where}")
+    stray = sorted(set(edges) - counted)
+    if stray:
+        faults.append(f"{len(stray)} ports belong to no interface, such as {stray[0]}")
+    report.check("pin sides", not faults, "; ".join(faults[:3]) + (f" (and {len(faults) - 3} more)"
+                                                                  if len(faults) > 3 else "")
+                 or f"{len(edges)} ports on their interfaces' edges")
+
+
+def check_layers(report, layout, settings, macros):
+    low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    ok = low in SIGNAL_LAYERS and high == TOP_SIGNAL_LAYER and \
+        SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high)
+    report.check("routing layers", ok, f"signals on {low} to {high} (allowed {SIGNAL_LAYERS[0]} to {TOP_SIGNAL_LAYER})")
+
+    faults = []
+    boxes = [m["box"] for m in macros.values()] if macros else []
+    layers = defaultdict(int)
+    for wire in layout["wires"]:
+        layers[wire["layer"]] += 1
+        if wire["layer"] == RAIL_LAYER and wire["shape"] == "FOLLOWPIN" or wire["shape"] == "DRCFILL":
+            continue
+        if wire["layer"] not in STRAP_LAYERS:
+            faults.append(f"{wire['net']} strap on {wire['layer']}")
+        elif wire["layer"] == "Metal5" and not any(inside(wire["box"], box, wire["width"]) for box in boxes):
+            faults.append(f"{wire['net']} Metal5 strap off the macros at {wire['box'][:2]}")
+    if not layout["wires"]:
+        faults.append("no supply wires")
+    summary = ", ".join(f"{layer} {count}" for layer, count in sorted(layers.items()))
+    report.check("power layers", not faults, "; ".join(sorted(set(faults))[:3]) or
+                 f"rails on Metal1, straps on Metal5 over the macros and TopMetal1 ({summary})")
+
+    pitch_x, pitch_y = float(settings["TRACK_PITCH_X"]), float(settings["TRACK_PITCH_Y"])
+    wrong = []
+    for axis, start, step, layer in layout["tracks"]:
+        if layer in SIGNAL_LAYERS:
+            want = pitch_x if axis == "X" else pitch_y
+            if abs(int(step) / 1000.0 - want) > 1e-6:
+                wrong.append(f"{layer} {axis} {int(step) / 1000.0}")
+    report.check("tracks", not wrong and layout["tracks"], ", ".join(wrong) or
+                 f"Metal1 to Metal5 at {pitch_x} um in x and {pitch_y} um in y")
+
+
+def check_chains(report, layout, masters, settings, chain_file):
+    components = layout["components"]
+    nets = layout["nets"]
+    pin_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "PORT"
+        master = masters.get(components[inst]["master"], {"pins": {}})
+        return master["pins"].get(pin, ("INPUT", "SIGNAL"))[0]
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and direction(inst, pin) == "OUTPUT":
+                return inst
+        return None
+
+    # Clock of a register, back through gates, buffers and inverters
+    def clock_of(inst):
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            ports = [pin for i, pin in nets.get(net, []) if i == "PIN"]
+            if ports:
+                return ports[0]
+            source = driver(net)
+            if source is None:
+                return None
+            net = pin_net.get((source, "CLK"), pin_net.get((source, "A")))
+        return None
+
+    flops = {name for name, comp in components.items()
+             if "D" in masters.get(comp["master"], {"pins": {}})["pins"]
+             and "CLK" in masters[comp["master"]]["pins"]}
+    plain = sorted(name for name in flops if "SCD" not in masters[components[name]["master"]]["pins"])
+    report.check("scan flops", not plain, f"{len(plain)} flops without scan, such as {plain[0]}" if plain
+                 else f"all {len(flops)} flops are scan flops")
+
+    # Cells with one signal input and one output pass a chain on
+    def repeater(inst):
+        pins = masters.get(components[inst]["master"], {"pins": {}})["pins"]
+        signal = [(pin, info[0]) for pin, info in pins.items() if info[1] not in ("POWER", "GROUND")]
+        return len(signal) == 2 and sorted(d for _, d in signal) == ["INPUT", "OUTPUT"]
+
+    # Scan inputs and ports that a net reaches, through repeaters
+    def reached(net):
+        found, ports, todo, seen = [], [], [net], set()
+        while todo:
+            current = todo.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets.get(current, []):
+                if inst == "PIN":
+                    ports.append(pin)
+                elif pin == "SCD":
+                    found.append(inst)
+                elif inst not in flops and direction(inst, pin) == "INPUT" and repeater(inst):
+                    out = [p for p, info in masters[components[inst]["master"]]["pins"].items()
+                           if info[0] == "OUTPUT"]
+                    todo.append(pin_net.get((inst, out[0])))
+        return found, ports
+
+    # Walk each chain from its scan input to its scan output
+    chains = {}
+    faults = []
+    sync = settings.get("SCAN_SYNC_FIRST_STAGE", "*.stage1*").replace(".", r"\.").replace("*", ".*")
+    for index in sorted(CHAIN_CLOCKS):
+        net = f"{settings['SCAN_IN_PORT']}[{index}]"
+        target = f"{settings['SCAN_OUT_PORT']}[{index}]"
+        members = []
+        ended = False
+        for _ in range(len(flops) + 1):
+            found, ports = reached(net)
+            if target in ports:
+                ended = not found
+                break
+            if len(found) != 1:
+                break
+            members.append(found[0])
+            net = pin_net.get((found[0], "Q"))
+        chains[index] = members
+        if not ended:
+            faults.append(f"chain {index} does not reach {target}")
+        clocks = {clock_of(flop) for flop in members}
+        if not members:
+            faults.append(f"chain {index} holds no flop")
+        elif clocks != {CHAIN_CLOCKS[index]}:
+            faults.append(f"chain {index} holds flops of {sorted(str(c) for c in clocks)}, "
+                          f"not only {CHAIN_CLOCKS[index]}")
+        if members and re.fullmatch(sync, members[-1]):
+            faults.append(f"chain {index} ends on the synchronizer stage {members[-1]}")
+    stitched = [flop for members in chains.values() for flop in members]
+    if len(stitched) != len(set(stitched)):
+        faults.append("a flop stands in two chains")
+    missing = flops - set(stitched)
+    if missing:
+        faults.append(f"{len(missing)} flops are in no chain, such as {sorted(missing)[0]}")
+    lengths = ", ".join(str(len(chains[i])) for i in sorted(chains))
+    report.check("scan chains", not faults, "; ".join(faults[:3]) or
+                 f"{len(chains)} chains of {lengths} flops, 0 to {CORE_CHAINS - 1} on clk, {CORE_CHAINS} on reg_clk")
+
+    # The chain list written by the flow
+    listed = defaultdict(list)
+    for line in open(chain_file):
+        if line.startswith("#") or not line.strip():
+            continue
+        index, clock, position, name = line.split()[:4]
+        listed[int(index)].append(name.replace("\\", ""))
+    same = all(listed.get(i) == chains[i] for i in chains) and set(listed) == set(chains)
+    report.check("chain list", same, "matches the layout" if same else "differs from the layout")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed", required=True, help="placed and stitched layout")
+    parser.add_argument("--floorplan-def", required=True, help="layout as the floorplan left it")
+    parser.add_argument("--chains", required=True, help="chain list written by the flow")
+    parser.add_argument("--settings", required=True, help="the flow's make file")
+    parser.add_argument("--plan", help="floorplan numbers, for the channel's net count")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lef(args.lef)
+    plan_nets = 0
+    if args.plan:
+        import json
+        plan_nets = json.load(open(args.plan))["channel"]["nets"]
+    report = Report()
+    floorplan = read_def(args.floorplan_def)
+    placed = read_def(args.placed)
+
+    check_floorplan(report, floorplan, masters, settings)
+    check_die(report, placed, settings)
+    macros = check_macros(report, placed, masters, settings, plan_nets)
+    if macros:
+        check_keepouts(report, placed, masters, settings, macros)
+    check_pins(report, placed, macros or {})
+    check_layers(report, placed, settings, macros)
+    check_chains(report, placed, masters, settings, args.chains)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    sys.exit(1 if report.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
