@@ -11,6 +11,10 @@ PNR    = laypnr
 SIM    = poppy
 EQUIV  = eqcheck
 
+# Layout runs: a stage script with its log, or a script alone
+pnr_stage  = $(PNR) -exit -no_init -threads $(THREADS) -log $(1) $(2)
+pnr_script = $(PNR) -exit -no_init -threads $(THREADS) $(1)
+
 # Kit views read by synthesis
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
@@ -62,6 +66,20 @@ EQUIV_SCAN    ?= --scan
 equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 	$(EQUIV_RUN) $(BUILD)/eqcheck/$(EQUIV_NAME) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_SCAN)
 
+# ----------------------------------------------------------------------------
+# Tools on this machine
+# ----------------------------------------------------------------------------
+
+TOOLS_NEEDED = $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad signoff python3
+
+tools-check:
+	@missing=""; for tool in $(TOOLS_NEEDED); do \
+	    command -v $$tool > /dev/null 2>&1 || missing="$$missing $$tool"; done; \
+	test -z "$$missing" || { echo "missing tools:$$missing"; exit 1; }
+	@$(SYNTH) --version | head -1
+	@$(PNR) -version | head -1
+	@$(EQUIV) --version | head -1
+
 FORCE:
 
-.PHONY: synth equiv-synth equiv FORCE
+.PHONY: synth equiv-synth equiv tools-check FORCE
