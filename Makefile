@@ -1,0 +1,54 @@
+# ============================================================================
+# Makefile : build, checks and sign-off of the ipsg block
+# ============================================================================
+
+SHELL := /bin/bash
+BUILD := $(abspath build)
+
+include tools/flow.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+CONFIG  := signoff/ipsg.toml
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# Testbench runs on the RTL, as sign-off runs them
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Testbench, coverage and mutants
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Expected results of the testbench from the reference model
+cases:
+	python3 model/make_cases.py --stash-depth 12 --seed 1
+
+# The committed cases are the generator's, and the model agrees with a plain list of bindings
+cases-check:
+	python3 model/make_cases.py --self-check
+	rm -rf $(BUILD)/cases
+	python3 model/make_cases.py --stash-depth 12 --seed 1 --output $(BUILD)/cases > /dev/null
+	diff -r $(BUILD)/cases tests/cases/depth12
+
+# ----------------------------------------------------------------------------
+# Layout through placement
+# ----------------------------------------------------------------------------
+
+# Constraints and taps of the placed layout
+early: $(PNR_DIR)/detail.odb
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_DIR)/detail.def --out build/signoff/early
+
+placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: cases-check function placed equiv early
+
+.PHONY: bench function cases cases-check early placed ci
