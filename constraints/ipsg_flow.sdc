@@ -6,3 +6,10 @@
 # layout repairs hold on the scan shift paths too.
 source [file join [file dirname [info script]] ipsg_func_clocks.sdc]
 source [file join [file dirname [info script]] ipsg_func_budgets.sdc]
+
+# Test controls
+# Timed against clk alone, so that the scan enable and reset bypass trees
+# are built for a core period and get hold repair. A launch from reg_clk
+# would fall under the crossing bound and ask for a tree in 0.14 ns.
+set_input_delay  {*}$core_clock -max 2.5 [get_ports {test_mode scan_en}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]

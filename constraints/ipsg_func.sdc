@@ -10,3 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ipsg_func_budgets.sdc]
+
+# Test controls, static in use
+set_input_delay  {*}$core_clock -max 2.5 [get_ports {test_mode scan_en}]
+set_input_delay  {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay  {*}$port_clock -max 7.0 [get_ports {test_mode scan_en}] -add_delay
+set_input_delay  {*}$port_clock -min 0.0 [get_ports {test_mode scan_en}] -add_delay

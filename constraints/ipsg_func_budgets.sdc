@@ -22,12 +22,6 @@ set_input_delay  {*}$port_clock -min 0.0 [get_ports {reg_req reg_write reg_addr[
 set_output_delay {*}$port_clock -max 8.0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$port_clock -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Test controls, static in use
-set_input_delay  {*}$core_clock -max 2.5 [get_ports {test_mode scan_en}]
-set_input_delay  {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
-set_input_delay  {*}$port_clock -max 7.0 [get_ports {test_mode scan_en}] -add_delay
-set_input_delay  {*}$port_clock -min 0.0 [get_ports {test_mode scan_en}] -add_delay
-
 # Scan chains 0 to 7 on clk
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
