@@ -25,15 +25,17 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # Expected results of the testbench from the reference model
+STASH_DEPTH := 11
+
 cases:
-	python3 model/make_cases.py --stash-depth 12 --seed 1
+	python3 model/make_cases.py --stash-depth $(STASH_DEPTH) --seed 1
 
 # The committed cases are the generator's, and the model agrees with a plain list of bindings
 cases-check:
 	python3 model/make_cases.py --self-check
 	rm -rf $(BUILD)/cases
-	python3 model/make_cases.py --stash-depth 12 --seed 1 --output $(BUILD)/cases > /dev/null
-	diff -r $(BUILD)/cases tests/cases/depth12
+	python3 model/make_cases.py --stash-depth $(STASH_DEPTH) --seed 1 --output $(BUILD)/cases > /dev/null
+	diff -r $(BUILD)/cases tests/cases/depth$(STASH_DEPTH)
 
 # ----------------------------------------------------------------------------
 # Layout through placement

@@ -3,7 +3,11 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+
+# Port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
 load_stage cts
+set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)

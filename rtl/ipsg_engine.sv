@@ -5,7 +5,7 @@
 module ipsg_engine
     import ipsg_pkg::*;
 #(
-    parameter  int STASH_DEPTH = 12,
+    parameter  int STASH_DEPTH = 11,
     localparam int INDEX_WIDTH = $clog2(STASH_DEPTH + 1)
 ) (
     input  logic                   clk,

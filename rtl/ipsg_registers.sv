@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ipsg_registers #(
-    parameter int STASH_DEPTH = 12
+    parameter int STASH_DEPTH = 11
 ) (
     input  logic         clk,
     input  logic         core_rst_n,

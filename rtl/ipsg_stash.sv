@@ -5,7 +5,7 @@
 module ipsg_stash
     import ipsg_pkg::*;
 #(
-    parameter int STASH_DEPTH = 12
+    parameter int STASH_DEPTH = 11
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
