@@ -22,7 +22,7 @@ bench:
 
 # Testbench, coverage and mutants
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Expected results of the testbench from the reference model
 STASH_DEPTH := 11

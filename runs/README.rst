@@ -1,0 +1,36 @@
+==========================================
+Arabis-IPSG layout runs
+==========================================
+
+1. Runs
+=======
+
+Each run that decided something has a record in this folder. Setup and hold
+are at the slow and fast corners with 5% OCV, 0.2 ns setup and 0.05 ns hold
+uncertainty, from the layout flow's constraints. Before the clock tree the
+clocks are ideal, and every figure rests on parasitics estimated from the
+placement or the global route. No run has reached detailed routing, so the
+DRC column is empty.
+
+The runs are listed below. The commit is the one whose files the run used,
+and the record is named by its title.
+
+===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
+Run  Record                     Commit     Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Global-route overflow  DRC  Area (um2, util.)
+===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
+R1   First placement            note 1     repair               -1.24     -39.84    .          .                      .    .
+R2   RTL timing changes         43e2259    repair               0.00      0.00      .          .                      .    1,341,297 (58%)
+R2   RTL timing changes         43e2259    trial global route   -0.18     -0.93     -0.24      12 tracks at a mouth   .    1,364,097 (59%)
+R3   Trial tree and hold        43e2259    trial hold repair    -0.24     -1.64     0.00       .                      .    .
+R4   Stash depth                59d59df    repair               0.00      0.00      .          .                      .    1,323,383 (58%)
+R4   Stash depth                59d59df    trial global route   -0.57     -4.25     -0.20      9 tracks at a mouth    .    1,346,842 (59%)
+===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
+
+Note 1: R1 ran the RTL as first written, before the changes of commit
+6e19bbb, which were not committed on their own, with the constraints of
+commit 7b4f21c. Its figures are those of its repaired placement timed again
+with the constraints of commit 43e2259.
+
+Note 2: the trial global route reads the constraints with the tree built and
+clocks propagated from commit 59d59df on. R2's figures there were taken with
+that change applied by hand to the same database.
