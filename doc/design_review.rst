@@ -15,8 +15,14 @@ followed were reviewed in the same way, which gave findings 14 to 17.
 
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
-the top-level testbench. No test or run has been carried out yet, so every
-entry in the last column is still to be run.
+the top-level testbench, and all ten runs pass in the sign-off bench check at
+``STASH_DEPTH`` 11 (commit 59d59df). The handshake model and the engine model
+are the two Murphi models of Arabis-IPSG update protocol models (sections 1
+and 2). A named variant is a run of a model with one rule changed, which must
+end in its counterexample, and all sixteen runs end as expected. Runs R1 to R4
+are the layout runs recorded in Arabis-IPSG layout runs. None of them has
+reached detailed routing, and neither the four-state simulation nor the ECO
+has been run.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +40,9 @@ entry in the last column is still to be run.
      - Serious
      - Commands are acknowledged only at their end, so the in-flight register
        is empty whenever a command starts (section 5.2).
-     - ``+test=commands``, to be run
+     - ``+test=review`` (delete of an entry moved by an eight-move insert,
+       then an insert, back to back). Handshake model (start and acknowledge
+       only with the engine idle)
    * - 2
      - A binding pushed into the stash is updated with a new action. The
        insert finds no equal entry in the ways and adds a second copy, so two
@@ -42,7 +50,8 @@ entry in the last column is still to be run.
      - Serious
      - The insert's read compares the operand with the ways and the stash in
        exact mode and rewrites an equal entry in place (section 5.3).
-     - ``+test=full``, to be run
+     - ``+test=review`` and ``+test=capacity`` (stash entry updated in place).
+       Engine model (every entry in at most one searched place)
    * - 3
      - An upset in a permit entry is picked as a victim, passes unchecked
        through the in-flight register and becomes a live binding in its
@@ -51,14 +60,17 @@ entry in the last column is still to be run.
      - Parity enters the engine's decision. A bad word is never free, a victim
        or equal, stays in place, sets PARITY_SEEN and is repaired by
        RAW_WRITE. Parity bits move unchanged (section 5.3).
-     - ``+test=parity``, to be run
+     - ``+test=parity`` (bad word under the victim pointer, and every pointer
+       position over every set of bad candidates) and ``+test=review``.
+       Engine model, and its variant engine-bad-victim
    * - 4
      - A pulse on the management reset in traffic cleared all 1,024 bindings
        and held ``key_ready`` low for the clear.
      - Serious
      - Only ``rst_n`` starts the clear, and ``reg_rst_n`` resets the register
        side alone (sections 5.5 and 7.3).
-     - ``+test=regreset``, to be run
+     - ``+test=reg_reset`` and ``+test=review`` (``reg_rst_n`` alone in
+       traffic, idle and during a long insert)
    * - 5
      - A register-side reset a few ns into a write cleared the address and
        data while the core was capturing them, so the core ran a mixed
@@ -68,7 +80,9 @@ entry in the last column is still to be run.
      - Flops holding crossing data have no reset. ``reg_ack`` and its data
        hold until ``reg_req`` falls. The outcome of a request cut by either
        reset is specified (sections 7.2 and 7.3).
-     - ``+test=resets`` and ``+test=regreset``, to be run
+     - ``+test=core_reset`` and ``+test=reg_reset`` (each reset at points of a
+       read and of a write, an access at once after it). Handshake model, and
+       its variant handshake-reset-data
    * - 6
      - The ECO's status read-back had no provision. A register that reads zero
        keeps no read leg, and the read multiplexer lay 1.1 to 1.7 mm from the
@@ -77,7 +91,7 @@ entry in the last column is still to be run.
      - The read multiplexer and its read-data register sit beside the compare
        stage, which registers both bucket indices and the per-way parity
        results (sections 4.1, 10.2 and 15).
-     - Cell count and moved-cell count of the ECO run, to be run
+     - ECO: not run yet
    * - 7
      - Channel nets cannot use Metal5 over the macros. With the comparators in
        the channels about 392 nets crossed each mouth, 77% of its tracks.
@@ -85,29 +99,32 @@ entry in the last column is still to be run.
      - Comparators and parity trees moved to the mouths (about 280 nets).
        Metal5 straps stay off the channels, and the channel height is derived
        from the net count (section 10.3).
-     - Global-route congestion at each channel mouth in the first placement,
-       to be run
+     - Trial global routes of R2 and R4. The mouths use 69% to 91% of the
+       Metal3 and Metal5 tracks, with up to 12 (R2) and 9 (R4) tracks of
+       overflow, mostly at ways 1 and 3. Still open, for the routing run
    * - 8
      - Hold at the macro inputs was not budgeted, though the Liberty asks for
        up to 1.22 ns (data) and 1.38 ns (address) at the slow corner.
      - Minor
      - Budgeted with one delay cell on each data and address pin, about 580 in
        the channels (section 12.2).
-     - Hold at both corners and the delay-cell count in the first routed
-       sign-off run, to be run
+     - Trial hold repair of R3 and R4 (158 to 170 hold buffers, placement
+       parasitics, trial tree). Trial only, the routed run is still to come
    * - 9
      - The cell area was too low, since 5,000 flops alone take 317,500 um2.
      - Minor
      - Estimate raised to 580,000 um2, core near 1,890 x 1,350 um, outline
        set from the first synthesis (section 10.1).
-     - Area report of the first synthesis, to be run
+     - Synthesis of R4 (commit 59d59df), 438,034 um2 of cells and a core of
+       1,789.44 x 1,270.08 um
    * - 10
      - The stash depth was chosen against the synthesized count, but the
        target is a placed count. Placement adds 4,300 to 4,900 cells, more
        than the whole depth range moves the count.
      - Minor
      - ``STASH_DEPTH`` is chosen against the placed count (section 10.1).
-     - Cell count table of the first placement, to be run
+     - Placed counts of R4 at depths 10, 11 and 12 (29,955, 30,950 and
+       31,739), about 800 cells an entry
    * - 11
      - The plan gave 1,024 bits of read data. Four ways of 128 bits give 512.
      - Minor
@@ -121,7 +138,8 @@ entry in the last column is still to be run.
      - Minor
      - Ties are broken by content, deny first and then the longer prefix. The
        in-flight register has its own source code (sections 3.2 and 4.2).
-     - ``+test=moves``, to be run
+     - ``+test=review`` (equal-priority permit and deny across moves) and
+       ``+test=capacity`` (equal hits in several places)
    * - 13
      - The slot counter had no reset, so ``key_ready`` was unknown after reset
        in a four-state simulation. The ECO's flops would overload leaves of
@@ -130,8 +148,7 @@ entry in the last column is still to be run.
      - Every control flop is reset. Leaves near the compare stage drive at
        most six sinks, and the ECO's flops are listed as exceptions of the
        frozen tree (sections 11.1 and 15).
-     - Four-state simulation after reset and the ECO run's frozen-tree check,
-       to be run
+     - Four-state simulation: not run yet. ECO: not run yet
    * - 14
      - Stash and in-flight hits were registered without their priority,
        action and prefix. When a matching entry moved between a way and the
@@ -140,15 +157,20 @@ entry in the last column is still to be run.
      - Serious
      - Edge 2 registers priority, action and prefix with the best stash or
        in-flight hit (section 4.1).
-     - ``+test=moves``, to be run
+     - ``+test=review`` (deny entries moved over a wider permit entry),
+       ``+test=stash_rank`` (rank of stash hits against way entries) and
+       ``+test=workload``
    * - 15
      - After a reset of ``reg_clk`` alone, the core's acknowledge of the cut
        request completed the host's next request, which then returned stale
        data or lost its write.
      - Serious
-     - The core acknowledges only a request that is still high when it
-       finishes (section 7.3).
-     - ``+test=regreset``, to be run
+     - The core acknowledges a request only if it stayed high from its
+       capture until the core finished, and otherwise finishes without an
+       acknowledge (section 7.3).
+     - ``+test=reg_reset`` and ``+test=review`` (``reg_rst_n`` during a long
+       insert, then a new write at once). Handshake model, and its variant
+       handshake-still-high
    * - 16
      - An insert held across ``rst_n`` was carried out after the clear with
        the operand registers reset to zero. It stored a bogus entry and
@@ -156,11 +178,14 @@ entry in the last column is still to be run.
      - Serious
      - INSERT, DELETE and RAW_WRITE need every operand register written since
        ``rst_n``, or finish with NO_OPERANDS (section 5.2).
-     - ``+test=resets``, to be run
+     - ``+test=core_reset`` (an insert as the first request after ``rst_n``,
+       and an insert cut by ``rst_n``) and ``+test=review``. Handshake model,
+       and its variant handshake-literal-no-operands
    * - 17
      - Entries never left the stash. Once it was full, inserts into full
        buckets were refused while half the table stood empty.
      - Serious
      - After every DELETED result the engine drains the stash into free
        candidates (section 5.4).
-     - ``+test=full``, to be run
+     - ``+test=capacity`` and ``+test=review`` (delete, then the stash drains
+       into the freed place). Engine model

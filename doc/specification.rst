@@ -510,10 +510,16 @@ TopMetal2                       Left to the chip
 Placed cells                    About 31,000 (est.), at most 62,000
 ==============================  ==========================================================
 
-No synthesis, placement or routing has been run yet. The sizes and margins in
-sections 10 to 15 are derived by hand from the IHP SG13G2 Liberty and LEF
-views. Figures marked (est.) rest on estimates of cell count, wire length or
-activity, and are replaced by measured figures as the flow reaches each stage.
+The block has been synthesized at ``STASH_DEPTH`` 11 and taken through
+placement, a trial clock tree and a trial global route. These layout runs are
+named R1 to R4 and are recorded in Arabis-IPSG layout runs. No detailed
+routing, static IR drop analysis or sign-off run has been made, so routed
+timing and hold, DRC, LVS and the drop are not known yet. The ten testbench
+runs pass in the sign-off bench check at ``STASH_DEPTH`` 11 (commit 59d59df),
+with a latency of 5 cycles and 15.00 lookups in 16 cycles in the workload run.
+Sections 10 to 15 name the run behind each measured figure. Figures marked
+(est.) are still estimates of cell count, wire length or activity, derived by
+hand from the IHP SG13G2 Liberty and LEF views.
 
 10. Size and floorplan
 ======================
@@ -522,151 +528,283 @@ activity, and are replaced by measured figures as the flow reaches each stage.
 --------------
 
 Utilization is the area of standard cells and macros over the core area,
-measured on the synthesized netlist. The core is sized for 52% from the area
-estimate below. Its outline is set from the first synthesis and is then fixed
-at RTL freeze.
+measured on the synthesized netlist. The floorplan script sizes the core for
+52% from that area, on a die 1.4 wide to 1 tall. The outline is fixed at RTL
+freeze, which has not been reached yet.
 
-=====================================================  ==================  ================
-Item                                                   Count               Area (um2)
-=====================================================  ==================  ================
-Scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2)            5,000 (est.)        317,500 (est.)
-Other logic                                            21,500 (est.)       262,500 (est.)
-Standard cells                                         26,500 (est.)       580,000 (est.)
-Macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``)           8                   745,444
-Total                                                  .                   1,325,444 (est.)
-=====================================================  ==================  ================
+The synthesis at ``STASH_DEPTH`` 11 (commit 59d59df, the netlist of R4) gives
+the figures below.
 
-Each macro measures 784.48 x 118.78 um (93,180.5 um2). At 52% the core needs
-1,325,444 / 0.52 = 2,548,900 um2. A core 1.4 wide to 1 tall then measures
-(2,548,900 / 1.4)^0.5 = 1,349 um in height and 1,889 um in width. The core is
-set at 1,890 x 1,350 um (2,551,500 um2, 51.9%) (est.). The die adds 14 um on
-the west and east sides and 10 um on the north and south sides for the pins,
-which gives 1,918 x 1,370 um and keeps the ratio at 1.40 (est.).
+=================================================  =============
+Item                                               Value
+=================================================  =============
+Cells, macros included                             21,867
+Flops (``sg13g2_dfrbpq_1`` before scan insertion)  5,609
+Clock gates (``sg13g2_slgcp_1``)                   79
+Macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``)       8
+Area from the Liberty views                        1,183,352 um2
+Macro area                                         745,444 um2
+Standard-cell area from the LEF outlines           438,034 um2
+=================================================  =============
 
-After synthesis, placement adds about 4,300 to 4,900 cells (ties, hold delay
-cells, clock, scan-enable and reset buffers), which raises the placed
-utilization by about two points (est.). ``STASH_DEPTH`` is set after the first
-synthesis to the value from 8 to 16 whose placed count lies nearest 31,000.
-Each stash entry moves the count by about 320 cells (est.).
+Synthesis counts 437,908 um2 of standard cells from the Liberty areas, and the
+floorplan script 438,034 um2 from the LEF outlines. The core is sized from the
+LEF figure. The cell area came out well below the 580,000 um2 that was
+estimated. Note that synthesis maps the flops to ``sg13g2_dfrbpq_1``
+(49.0 um2), and that scan insertion in the layout flow turns them into
+``sg13g2_sdfrbpq_1`` (63.5 um2), which adds about 81,400 um2 after the core
+has been sized.
+
+At 52% the core needs (438,034 + 745,444) / 0.52 = 2,275,920 um2. The script
+solves for a die 1.4 wide to 1 tall around that core, with a margin of at
+least 10 um rounded up to the site grid (0.48 um) and the row grid (3.78 um),
+and then rounds the core down to whole rows and sites. The outline is listed
+below in die coordinates.
+
+===========  ======================================================
+Item         Value
+===========  ======================================================
+Die          1,809.86 x 1,292.76 um (1.40 to 1)
+Core         1,789.44 x 1,270.08 um (3,728 sites, 336 rows)
+Core origin  (10.08, 11.34) um
+Core margin  10.08 um west, 10.34 um east, 11.34 um south and north
+Core area    2,272,732 um2
+Utilization  52.07%
+===========  ======================================================
+
+The east margin is the wider one because the die width is rounded to 0.01 um
+and the core width to whole sites.
+
+``STASH_DEPTH`` is set to the value from 8 to 16 whose placed count lies
+nearest 31,000. The placed count is the synthesized standard cells plus the
+ties, hold delay cells, clock and fanout buffers that the layout adds, with
+macros and fill not counted. The counts of R4 are listed below. Its
+synthesized counts include the eight macros.
+
+=====  ===========  ============
+Depth  Synthesized  Placed count
+=====  ===========  ============
+10     21,157       29,955
+11     21,867       30,950
+12     22,543       31,739
+=====  ===========  ============
+
+Each stash entry adds about 700 synthesized and 800 placed cells, where 320
+was estimated, because each entry carries its own comparator, clock gate and a
+leg of the read-back and drain multiplexers. Depth 11 lies nearest 31,000 and
+is the depth of the design.
+
+The cells at depth 11 are listed below by kind, in the synthesized netlist and
+after the trial clock tree and trial hold repair of R4.
+
+=============  =========  ===========
+Kind           Synthesis  Placed (R4)
+=============  =========  ===========
+Logic          12,622     12,709
+Flops          5,609      5,609
+Buffers        1,467      4,593
+Inverters      2,080      3,200
+Ties           2          3,219
+Clock buffers  0          1,380
+Clock gates    79         79
+Hold buffers   0          161
+Total          21,859     30,950
+=============  =========  ===========
+
+The layout adds 9,091 cells, about twice the 4,300 to 4,900 that were
+estimated. The largest shares are the ties, placed one beside each tied pin so
+that no tie net takes channel tracks, and the buffers and inverters of repair.
+With scan flops, ties, buffers and the tree, the utilization reaches 58% after
+repair and 59% after the trial tree (R4).
+
+The synthesized cells are listed below by unit. The area of the ways leaves
+out their macros, which have a row of their own.
+
+=========================  =========  ======  ==========
+Unit                       Instances  Cells   Area (um2)
+=========================  =========  ======  ==========
+``ipsg_key_stage``         1          829     27,183
+``ipsg_way``               4          884     32,376
+Macros                     8          8       745,444
+``ipsg_compare``           4          1,273   19,835
+``ipsg_stash``             1          6,732   144,595
+``ipsg_resolve``           1          362     4,806
+``ipsg_engine``            1          3,136   43,194
+``ipsg_counters``          1          7,288   133,784
+``ipsg_registers``         1          933     23,463
+``ipsg_reg_port``          1          161     6,858
+``ipsg_reset_sync``        2          6       232
+``ipsg``, top level alone  1          255     1,582
+Total                      .          21,867  1,183,352
+=========================  =========  ======  ==========
+
+The deny counters and the stash are the largest units, and the stash is the
+one that ``STASH_DEPTH`` scales.
 
 10.2 Floorplan
 --------------
 
-The floorplan follows the read data. The eight macros
-stand in two columns, flush with the north edge and with the west and east
-edges. The h0 ways (0 and 1) fill the west column and the h1 ways (2 and 3)
-the east column. A macro has all its signal pins on Metal2 along its south
-edge in R0, with the clock at 386.4 um from its west end and the address and
-controls beside it. Word 0 of each way is placed R0 with its pins facing south,
-and word 1 is placed MX below it with its pins facing north, so the two words
-of a way face each other across a horizontal channel. Word 0 of way 1 (and of
-way 3) stands back to back with word 1 of way 0 (and of way 2), with no channel
-between them.
+The floorplan follows the read data. The eight macros stand in two columns,
+flush with the north edge and with the west and east edges of the core. The
+h0 ways (0 and 1) fill the west column and the h1 ways (2 and 3) the east
+column. A macro has all its signal pins on Metal2 along its south edge in R0,
+with the clock at 386.4 um from its west end and the address and controls
+beside it. Word 0 of each way is placed R0 with its pins facing south, and
+word 1 is placed MX below it with its pins facing north, so the two words of a
+way face each other across a horizontal channel. Word 0 of way 1 (and of way
+3) stands back to back with word 1 of way 0 (and of way 2), 7.56 um (two rows)
+below it.
+
+The lower-left corners of the macros are listed below in die coordinates
+(R4).
+
+===  ====  ===========  ===========  =======  =======
+Way  Word  Orientation  Pins facing  x (um)   y (um)
+===  ====  ===========  ===========  =======  =======
+0    0     R0           south        10.08    1162.64
+0    1     MX           north        10.08    911.56
+1    0     R0           south        10.08    785.22
+1    1     MX           north        10.08    534.14
+2    0     R0           south        1015.04  1162.64
+2    1     MX           north        1015.04  911.56
+3    0     R0           south        1015.04  785.22
+3    1     MX           north        1015.04  534.14
+===  ====  ===========  ===========  =======  =======
 
 Figure 1 shows the core with the positions of the macros and channels.
 
 ::
 
         y (um)
-        1350 +------------------------+-------------+------------------------+
+     1281.42 +------------------------+-------------+------------------------+
              | way 0 word 0   R0      |             | way 2 word 0   R0      |
-        1231 +-------- pins S --------+   central   +-------- pins S --------+
-             | channel 0   120 um     |   column    | channel 2              |
-        1111 +-------- pins N --------+             +-------- pins N --------+
+     1162.64 +-------- pins S --------+   central   +-------- pins S --------+
+             | channel 0   132.30 um  |   column    | channel 2              |
+     1030.34 +-------- pins N --------+             +-------- pins N --------+
              | way 0 word 1   MX      | comparators | way 2 word 1   MX      |
-         992 +------------------------+ and parity  +------------------------+
-             | way 1 word 0   R0      | engine      | way 3 word 0   R0      |
-         874 +-------- pins S --------+ address     +-------- pins S --------+
-             | channel 1              | registers   | channel 3              |
-         754 +-------- pins N --------+ read mux    +-------- pins N --------+
+      911.56 +------------------------+ and parity  +------------------------+
+      904.00 +------------------------+ trees,      +------------------------+
+             | way 1 word 0   R0      | engine,     | way 3 word 0   R0      |
+      785.22 +-------- pins S --------+ address     +-------- pins S --------+
+             | channel 1              | registers,  | channel 3              |
+      652.92 +-------- pins N --------+ read mux    +-------- pins N --------+
              | way 1 word 1   MX      |             | way 3 word 1   MX      |
-         635 +------------------------+-------------+------------------------+
+      534.14 +------------------------+-------------+------------------------+
        west  | reset, test                               stash               | east
              |                                                               |
              | key pipeline      resolve           counters    register port |
              |                                                               |
              | clk    key pins                 verdict pins                  |
-           0 +---------------------------------------------------------------+
-             0                       784           1106                   1890
+       11.34 +---------------------------------------------------------------+
+           10.08                   794.56       1015.04                 1799.52
                                                                         x (um)
 
-Figure 1. Floorplan of the core (1,890 x 1,350 um, est.).
+Figure 1. Floorplan of the core (1,789.44 x 1,270.08 um, die coordinates).
 
-Each column is 4 x 118.78 + 2 x 120 = 715.1 um tall, so the lower band is
-1,350 - 715.1 = 634.9 um tall. The channel between the two words of a way holds
-the 128 read-data registers at the pins, the write-data and address drivers,
-and the hold delay cells of section 12.2. A halo keeps cells off each pin edge
-so that every pin can be reached on Metal2 and Metal3.
+Each column is 4 x 118.78 + 2 x 132.30 + 7.56 = 747.28 um tall, so the lower
+band is 1,270.08 - 747.28 = 522.80 um tall. The channel between the two words
+of a way holds the 128 read-data registers at the pins, the write-data and
+address drivers, and the hold delay cells of section 12.2. Placement
+blockages 7.56 um (two rows) deep keep cells off each pin edge, so that every
+pin can be reached on Metal2 and Metal3, and the rows stop 2 um short of every
+macro edge.
 
 The channels open into the central column, which is what remains of the core
-width: 1,890 - 2 x 784.48 = 321 um. It holds the comparators and parity trees
-at the channel mouths, the update engine, the address registers, and the final
-register read multiplexer with its read-data register (the engine's 128-bit
-entry read-back is its widest input). The farthest read-data bit, at the outer
-end of a channel, lies about 1.1 mm from the engine. The column offers 668
-vertical tracks on each of Metal2 and Metal4 (pitch 0.48 um). Its busiest cut
-carries about 450 nets (256 read data, 128 write data, addresses and control),
-which is 34% of those 1,336 tracks (est.).
+width: 1,789.44 - 2 x 784.48 = 220.48 um. It is narrower than the 321 um first
+planned, because the cell area came out smaller than estimated. The column
+holds the comparators and parity trees at the channel mouths, the update
+engine, the address registers, and the final register read multiplexer with
+its read-data register (the engine's 128-bit entry read-back is its widest
+input). The comparator of each way is fenced into the half of the column
+beside its channel mouth, over the height of the channel. The farthest
+read-data bit, at the outer end of a channel, lies about 1.1 mm from the
+engine. The column offers 459 vertical tracks on each of Metal2 and Metal4
+(pitch 0.48 um). Its busiest cut carries about 450 nets (256 read data, 128
+write data, addresses and control), which is 49% of those 918 tracks (est.).
 
 The lower band holds the key pipeline, the resolve, the deny counters and the
-register side of the register port. The stash sits at the north edge of the
-band, east of the foot of the central column.
+register side of the register port. The stash is planned at the north edge of
+the band, east of the foot of the central column. The placement does not hold
+it there yet, and in R4 its cells spread over the lower band, centred near
+x = 430 um and y = 270 um.
 
 10.3 Channel height
 -------------------
 
 A net over a macro cannot reach the channel, because the macro blocks Metal1
 to Metal4 and TopMetal1 carries power. The only horizontal capacity at a
-channel mouth is therefore Metal3 and Metal5 inside the channel. The nets that
-cross each mouth are counted below.
+channel mouth is therefore Metal3 and Metal5 inside the channel. The layout
+makes the tracks of Metal1 to Metal5 at 0.48 um in x and 0.42 um in y, so
+Metal3 and Metal5 run at their LEF pitch of 0.42 um.
 
-==========================================================  ========
-Group                                                       Nets
-==========================================================  ========
-Read data of the two words                                  128
-Write data of the two words                                 128
-Address, shared by the two words                            8
-Memory, write and read enables of the two macros            6
-Scan in, scan out, scan enable, reset, clock-gate enables   about 6
-Total                                                       about 280
-==========================================================  ========
+The floorplan script counts the nets that cross each mouth in the synthesized
+netlist, which are the nets that join a cell of the way to a cell or port
+outside it. The first trial global route showed local wiring, the clock and
+the supply vias taking a further 30% to 40% of the tracks at the mouths, so
+the crossing nets are allowed 45% of the tracks of the two layers. The channel
+height follows from the figures below.
 
-The IHP SG13G2 technology LEF gives Metal3 and Metal5 a pitch of 0.42 um, so a
-channel of height h offers 2h / 0.42 tracks. The via stacks that join the
-TopMetal1 straps to the Metal1 rails take about one Metal3 and one Metal5 track
-over each rail, and rails lie every 3.78 um, so 2h / 3.78 tracks are lost
-(est.). The nets take at most 60% of the remaining tracks when
-280 <= 0.6 x (2h / 0.42 - 2h / 3.78), which gives h >= 110 um.
+=====================================================  =========
+Item                                                   Value
+=====================================================  =========
+Nets that cross each mouth in the synthesized netlist  279
+Nets that scan insertion adds                          4
+Share of the Metal3 and Metal5 tracks allowed to them  45%
+Height needed, 283 / 0.45 x 0.42 um / 2                132.1 um
+Height set, 35 rows of 3.78 um                         132.30 um
+=====================================================  =========
 
-The channel is set at 120 um. It offers 571 tracks, of which 508 are free of
-via stacks, so the nets take 55% of the free tracks (49% of all). The tracks of
-Metal3 and Metal5 must be made at the LEF pitch, because on a 0.48 um grid the
-same channel reaches 64%. Metal5 straps of the power grid are kept off the
-channels for the same reason.
+The channel of 132.30 um offers 630 tracks, of which the 283 nets take 45%.
+The count agrees with the estimate of about 280 nets (128 read data, 128 write
+data, the address, the enables of both macros, and the reset and clock-gate
+enables). Metal5 straps of the power grid are kept off the channels, so that
+the channels keep their Metal5 tracks for signals.
+
+The trial global routes of R2 and R4 still find the mouths crowded. In the
+last 21.6 um of each channel the nets use 69% to 84% of the Metal3 tracks and
+82% to 91% of the Metal5 tracks, with up to 12 tracks of overflow in R2 and 9
+in R4, mostly at the mouths of ways 1 and 3. The hot gcells lie along the two
+pin edges of each channel, where the read-data registers sit, so their
+outputs and the write data run along the edge rows instead of spreading over
+the channel height. The lower channels also carry nets between the lower band
+and the central column. A trial with 170 um channels (R2) brought the use only
+down to 62% to 84%. The congestion is open and is left to the routing run.
 
 The channel's cells (128 read-data flops, 128 write-data drivers, up to 300
 hold delay cells and the clock buffers) take about 15,000 um2 of its
-94,100 um2 (est.), so its height is set by routing and not by area.
+103,800 um2 (est.), so its height is set by routing and not by area.
 
 10.4 Pins
 ---------
 
-The pins are placed by edge as listed below. Pins on the south edge use Metal4,
-and pins on the west and east edges use Metal3. The north edge has no pins.
+The pin script places the ports by interface and edge from the floorplan, as
+listed below. Pins on the south edge use Metal2, and pins on the west and east
+edges use Metal3. The north edge has no pins. Within a group the ports follow
+the order of the table, and the bits of a bus rise along the edge, from west
+to east or from south to north. Every pin lies on a routing track, and the
+positions are in die coordinates (R4).
 
-======================  ====================================================================  =====
-Edge                    Ports                                                                 Pins
-======================  ====================================================================  =====
-South, west half        ``clk`` at the southwest corner, ``key_valid``, ``key_ready``,        115
-                        ``key_data``
-South, east half        ``verdict_valid``, ``verdict_data``                                   25
-West, south half        ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``      21
-East, below the macros  ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,               81
-                        ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-======================  ====================================================================  =====
+=====  ===========================================  ======  =====================  ==========  ====
+Edge   Ports, in order                              Layer   Position (um)          Pitch (um)  Pins
+=====  ===========================================  ======  =====================  ==========  ====
+South  ``clk``                                      Metal2  x = 20.16              .           1
+South  ``key_valid``, ``key_ready``,                Metal2  x = 39.84 to 885.12    about 7.5   114
+       ``key_data``
+South  ``verdict_valid``,                           Metal2  x = 924.96 to 1164.96  10.0        25
+       ``verdict_data``
+East   ``reg_clk``, ``reg_rst_n``, ``reg_req``,     Metal3  y = 31.50 to 514.08    about 6.0   81
+       ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+West   ``rst_n``, ``test_mode``, ``scan_en``,       Metal3  y = 223.02 to 423.36   about 10.0  21
+       ``scan_in``, ``scan_out``
+=====  ===========================================  ======  =====================  ==========  ====
 
-The key pins face the parser and the verdict pins face the policy stage. The
-supplies leave on the TopMetal1 straps of section 13.
+The clock pin lies 20 um from the southwest corner. The key pins span the
+west half of the south edge and face the parser, and the verdict pins start
+just east of its middle and face the policy stage. The register port spreads
+over the height of the lower band on the east edge, below the macro columns,
+and the reset and test pins are centred on the south half of the west edge.
+The supplies leave on the TopMetal1 straps of section 13.
 
 11. Clock tree
 ==============
@@ -676,12 +814,12 @@ supplies leave on the TopMetal1 straps of section 13.
 
 The clock enters at the southwest corner, where the chip's clock spine ends. A
 buffered trunk on Metal4 and Metal5, with double width and spacing, runs about
-1.6 mm to the foot of the central column. There it branches to the lower band
+1.4 mm to the foot of the central column. There it branches to the lower band
 and up the central column to the four channel mouths. In each channel a spine
 runs along the middle of the channel. It feeds the macro clock pins at the
 middle of the channel and the leaf buffers of the channel's registers out to
 its far end. The farthest sinks, at the outer ends of channels 0 and 2, lie
-about 3.0 mm from the root along the tree. The trunk, the branches and the
+about 2.8 mm from the root along the tree. The trunk, the branches and the
 spines are built by script before the automatic tree, which then builds the
 leaf levels and balances them.
 
@@ -690,7 +828,7 @@ so that the ECO's flops can join them within the fanout limit of eight. The
 lower band lies near the root, so its branch carries its balancing delay
 (about 1 ns, est.) as a few buffers at its start rather than at its leaves.
 ``reg_clk`` has a small tree of its own for the register side at the east edge
-(about 130 flops, est.).
+(84 flops in R4).
 
 11.2 Insertion delay and skew
 -----------------------------
@@ -704,11 +842,11 @@ from the technology LEF, so the segment figures are estimates.
 Segment                                                    Length          Budget (ns)
 =========================================================  ==============  ============
 Clock port and root buffer                                 .               0.15
-Trunk, southwest corner to the foot of the central column  1.6 mm          0.60
-Central column branch to the channel mouths                up to 0.55 mm   0.35
-Channel spine, mouth to the far end of the channel         up to 0.79 mm   0.40
+Trunk, southwest corner to the foot of the central column  1.4 mm          0.60
+Central column branch to the channel mouths                up to 0.56 mm   0.35
+Channel spine, mouth to the far end of the channel         up to 0.78 mm   0.40
 Clock gate and leaf buffers                                .               0.70
-Farthest register                                          about 3.0 mm    2.20 (est.)
+Farthest register                                          about 2.8 mm    2.20 (est.)
 Reserve against 2.7 ns                                     .               0.50 (est.)
 =========================================================  ==============  ============
 
@@ -731,6 +869,30 @@ The port delays of section 9 count from the mean clock arrival at the
 registers, so the flops at the key, verdict and register-port pins are kept
 within 0.1 ns of that mean. The hold of the key inputs is then met without
 delay cells.
+
+11.3 Trial tree
+---------------
+
+The layout flow builds only the automatic tree so far, with leaf clusters of
+six sinks and without the trunk, branches and spines of section 11.1. Its
+insertion delay and skew over every sink of ``clk``, the eight macro clock
+pins included, are listed below with placement parasitics.
+
+===  =====  ======  =====  =============  ===========  =========  ======
+Run  Depth  Corner  Sinks  Earliest (ns)  Latest (ns)  Skew (ns)  Result
+===  =====  ======  =====  =============  ===========  =========  ======
+R3   12     slow    5,675  1.308          2.001        0.692      misses
+R3   12     fast    5,675  0.604          0.967        0.363      meets
+R4   11     slow    5,533  1.104          1.826        0.722      misses
+R4   11     fast    5,533  0.512          0.874        0.362      meets
+===  =====  ======  =====  =============  ===========  =========  ======
+
+The insertion delay is within 2.7 ns at both corners, at 1.83 ns slow and
+0.87 ns fast in R4. The skew misses 0.6 ns at the slow corner because the
+macro clock pins arrive up to 0.72 ns ahead of the registers, against the lead
+of 0.2 ns in the skew budget of section 11.2. The registers alone spread over
+0.09 ns (R4, slow corner). The planned trunk, whose channel spines set the
+macro lead, is not built yet.
 
 12. Timing budget
 =================
@@ -764,9 +926,9 @@ main paths are listed below. Edge numbers refer to section 4.1.
      - 1 to 2
      - 6.94
      - 3.1 (est.)
-     - Key to the stash, about 0.9 mm (0.5). Masked compare of up to 17
-       entries (1.3). Each hit registered with its priority, action and
-       prefix.
+     - Key to the stash, about 0.9 mm (0.5). Masked compare of the 11 stash
+       entries and the in-flight register, 17 at a depth of 16 (1.3). Each
+       hit registered with its priority, action and prefix.
    * - Stash best hit
      - 2 to 3
      - 6.94
@@ -847,6 +1009,14 @@ The alternate bucket of every way is hashed in parallel with the parity tree
 and selected with the entry, so it adds no step. The decision keeps about
 2.0 ns of its 6.94 ns (est.).
 
+The layout has timed these paths with placement and global-route parasitics
+only. After repair with ideal clocks, setup is met on every path of ``clk``
+in R4. The tightest path is the macro read into the read-data registers of
+way 2, which arrives at 6.20 ns against a required time of 6.39 ns (0.19 ns of
+slack). With the clocks of the trial tree propagated, the trial global route
+of R4 reads -0.57 ns (TNS -4.25 ns) at the engine's slot address, because the
+flow has no repair after the tree yet.
+
 Data that crosses between ``clk`` and ``reg_clk`` is bounded at 7.14 ns, and
 its hold is not checked. Its qualifying level passes two synchronizer flops of
 the capturing clock, so the data has been stable for at least one capturing
@@ -885,6 +1055,15 @@ in the channels and take 9,400 to 19,200 um2 (est.).
 
 Read data leaves a macro at least 1.85 ns after its clock at the fast corner,
 so the read-data registers need no delay cells despite the lead.
+
+A trial hold repair with 0.05 ns of margin and placement parasitics, on the
+trial tree and with the port budgets counted from the mean clock arrival, met
+hold with 158 hold buffers at ``STASH_DEPTH`` 12 (R3), and with 161 at 11 and
+170 at 10 (R4). That is far below the 580 delay cells estimated above, because
+the macro clock pins of the trial tree lead the registers by up to 0.72 ns,
+which eases hold into the macros. The planned tree, with its lead of 0.2 ns,
+will need more. The repair is not part of the flow yet, and hold after routing
+has not been checked.
 
 13. Power grid
 ==============
@@ -943,31 +1122,39 @@ and the straps are sized by the TopMetal1 density rule instead. Two 12 um
 straps in every 80 um cover 30% of the layer, against its minimum density of
 25%.
 
+The power stage of the layout flow builds the grid with narrower straps than
+the table above. Its TopMetal1 straps are 2.2 um wide, with one ``VDD`` and one
+``VSS`` strap in every 75.6 um, and its Metal5 straps over the macros are
+2.0 um wide and repeat every 20 um. The drop figures above assume the table's
+widths and the core height of 1,350 um that was planned before synthesis.
+Neither the drop nor the TopMetal1 density has been checked on the layout.
+
 14. Scan
 ========
 
 Scan uses nine chains, stitched by location after the first global placement.
-The chains are listed below.
+The chains of R4 are listed below.
 
-=========  ===========  ===============  =====================================================
-Chain      Clock        Flops            Region
-=========  ===========  ===============  =====================================================
-0 to 7     ``clk``      about 610 each   Lower band, central column and channels, by location
-8          ``reg_clk``  about 130        Register side at the east edge
-=========  ===========  ===============  =====================================================
+=========  ===========  ================  =====================================================
+Chain      Clock        Flops             Region
+=========  ===========  ================  =====================================================
+0 to 7     ``clk``      690 or 691 each   Lower band, central column and channels, by location
+8          ``reg_clk``  84                Register side at the east edge
+=========  ===========  ================  =====================================================
 
 No chain mixes clocks, so no lockup latch is needed. In shift mode both clocks
-run at 25 MHz, and loading a pattern takes about 610 x 40 ns = 24.4 us (est.).
+run at 25 MHz, and loading a pattern takes 691 x 40 ns = 27.6 us.
 The scan ports lie on the west edge (section 10.4). Chain 8 runs from there
 across the lower band to the register side and back, about 1.9 mm each way,
 which the 40 ns shift period covers.
 
-``scan_en`` reaches about 5,000 scan-enable pins and the test enable of every
-clock gate. With at most eight loads on a driver its buffer tree has about 720
-buffers (est.), which are part of the placed count. ``test_mode`` bypasses both
-reset synchronizers, so the resets of all flops are controlled from ``rst_n``
-and ``reg_rst_n`` during test. One of chains 0 to 7 runs through the compare
-stage in the central column, so that the ECO's flops can join it.
+``scan_en`` reaches the scan-enable pins of all 5,609 flops and the test enable
+of every clock gate. With at most eight loads on a driver its buffer tree has
+about 810 buffers (est.), which are part of the placed count. ``test_mode``
+bypasses both reset synchronizers, so the resets of all flops are controlled
+from ``rst_n`` and ``reg_rst_n`` during test. Chains 6 and 7 run through the
+compare stage in the central column (R4), so that the ECO's flops can join
+them.
 
 15. ECO provisions
 ==================
