@@ -24,6 +24,7 @@ R2   RTL timing changes         43e2259    trial global route   -0.18     -0.93 
 R3   Trial tree and hold        43e2259    trial hold repair    -0.24     -1.64     0.00       .                      .    .
 R4   Stash depth                59d59df    repair               0.00      0.00      .          .                      .    1,323,383 (58%)
 R4   Stash depth                59d59df    trial global route   -0.57     -4.25     -0.20      9 tracks at a mouth    .    1,346,842 (59%)
+R5   Stash region               note 3     trial global route   -1.47     -22.03    -0.86      97 tracks at a mouth   .    .
 ===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -34,3 +35,6 @@ with the constraints of commit 43e2259.
 Note 2: the trial global route reads the constraints with the tree built and
 clocks propagated from commit 59d59df on. R2's figures there were taken with
 that change applied by hand to the same database.
+
+Note 3: R5 ran commit 0902524 with a placement region for the stash added
+by hand. The change was not kept.
