@@ -8,6 +8,8 @@ BUILD := $(abspath build)
 include tools/flow.mk
 include flow/flow.mk
 include model/model.mk
+include tests/scan/scan.mk
+include tests/four_state/four_state.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/ipsg.toml
@@ -51,6 +53,6 @@ placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check function placed equiv early
+ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad
 
 .PHONY: bench function cases cases-check early placed ci
