@@ -21,8 +21,8 @@ are the two Murphi models of Arabis-IPSG update protocol models (sections 1
 and 2). A named variant is a run of a model with one rule changed, which must
 end in its counterexample, and all sixteen runs end as expected. Runs R1 to R4
 are the layout runs recorded in Arabis-IPSG layout runs. None of them has
-reached detailed routing, and neither the four-state simulation nor the ECO
-has been run.
+reached detailed routing, and the ECO has not been run. The four-state
+reset simulation runs in CI on the RTL and on the placed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,9 @@ has been run.
      - Every control flop is reset. Leaves near the compare stage drive at
        most six sinks, and the ECO's flops are listed as exceptions of the
        frozen tree (sections 11.1 and 15).
-     - Four-state simulation: not run yet. ECO: not run yet
+     - Four-state reset simulation on the RTL and the placed netlist (no
+       unknown control output; it fails on an RTL copy without the slot
+       counter's reset). Leaves of six: not built yet. ECO: not run yet
    * - 14
      - Stash and in-flight hits were registered without their priority,
        action and prefix. When a matching entry moved between a way and the
