@@ -7,6 +7,10 @@ BUILD := $(abspath build)
 
 include tools/flow.mk
 include flow/flow.mk
+
+SCAN_SHIFT_TARGET := scan-shift
+FOUR_STATE_TARGET := four-state
+include signoff/signoff.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk

@@ -1,0 +1,140 @@
+# ============================================================================
+# signoff.mk : whole sign-off run and hand-off views
+# ============================================================================
+
+# Needs the layout flow's make include (PNR_DIR, THREADS, the kit's views and
+# pnr_script) to be included first.
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/ipsg.toml
+SIGNOFF_LOGS   ?= build/signoff/logs
+PENDING        ?= signoff/pending
+
+# ----------------------------------------------------------------------------
+# Layout under sign-off
+# ----------------------------------------------------------------------------
+
+# LAYOUT_FINAL is the target of the flow's last stage, and LAYOUT the path of
+# the database, DEF and GDS that it writes, without the extension.
+LAYOUT_FINAL ?= pnr-route
+LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/final
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Each entry is KEY=TARGET. The key is the one that the pending list uses.
+SCAN_SHIFT_TARGET ?=
+FOUR_STATE_TARGET ?=
+OWN_CHECKS = pnr-check=pnr-check pnr-clock=pnr-clock \
+             scan-shift=$(SCAN_SHIFT_TARGET) four-state=$(FOUR_STATE_TARGET)
+
+# ----------------------------------------------------------------------------
+# Whole run
+# ----------------------------------------------------------------------------
+
+# Everything from synthesis to the GDS is rebuilt first. A build that fails
+# stops the run, because there is nothing to judge.
+signoff-build:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(LAYOUT_FINAL)
+
+# Every check runs, even after a failure, so that one run shows every miss.
+# An own check that fails under a key of the pending list is open, not
+# failed, as the sign-off command treats its own rows.
+signoff: signoff-build
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed=1; \
+	printf '%-12s %s\n' signoff "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)"; \
+	for check in $(OWN_CHECKS); do \
+	    key=$${check%%=*}; target=$${check#*=}; log=$(SIGNOFF_LOGS)/$$key.log; \
+	    if [ -z "$$target" ]; then \
+	        echo "no target is set for $$key" > $$log; result=FAIL; \
+	    elif $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	        result=PASS; \
+	    else \
+	        result=FAIL; \
+	    fi; \
+	    if [ $$result = FAIL ] && grep -q "^$$key[[:space:]]" $(PENDING) 2> /dev/null; then \
+	        result=OPEN; \
+	    fi; \
+	    [ $$result = FAIL ] && failed=1; \
+	    printf '%-12s %s (%s)\n' $$key $$result $$log; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR ?= build/handoff
+VIEW_WORK   ?= build/views
+VIEW_DIR    := $(ROOT)/flow/views
+
+export VIEW_TREE_BUILT     ?= 1
+export VIEW_PHYSICAL_CELLS  = sg13g2_fill_* sg13g2_decap_*
+export VIEW_RCX_RULES       = $(KIT)/rcx_patterns.rules
+
+# Corners of the timing views, named as the kit's Liberty files end
+VIEW_CORNERS         = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
+LIBS_typ_1p20V_25C   = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib
+LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+
+# The timing views read the extracted parasitics. With HANDOFF_SPEF empty they
+# estimate them from the placement instead, which serves a placed database.
+HANDOFF_SPEF ?= $(HANDOFF_DIR)/ipsg.spef
+HANDOFF_VIEWS = $(HANDOFF_DIR)/ipsg.gds $(HANDOFF_DIR)/ipsg.lef $(HANDOFF_DIR)/ipsg.v $(HANDOFF_SPEF) \
+                $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/ipsg_$(corner).lib) \
+                $(HANDOFF_DIR)/ipsg_func.sdc $(HANDOFF_DIR)/ipsg_shift.sdc $(HANDOFF_DIR)/ipsg_pins.csv
+
+# One view a session: name, script and the script's settings
+define view_run
+	@mkdir -p $(@D) $(VIEW_WORK)
+	$(3) $(call pnr_script,$(VIEW_DIR)/$(2)) > $(VIEW_WORK)/$(1).log 2>&1 \
+	    || { tail -n 20 $(VIEW_WORK)/$(1).log; exit 1; }
+endef
+
+# Constraints without set_driving_cell, for the timing views. The clock port's
+# driver would otherwise be counted into every arc of the model.
+$(VIEW_WORK)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm -f $@; exit 1; }
+
+VIEW_SDC_COPIES = $(patsubst constraints/%,$(VIEW_WORK)/constraints/%,$(wildcard constraints/*.sdc))
+
+$(HANDOFF_DIR)/ipsg.gds: $(LAYOUT).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ipsg.lef: $(LAYOUT).odb $(VIEW_DIR)/abstract.tcl
+	$(call view_run,lef,abstract.tcl,VIEW_DATABASE=$(abspath $<) VIEW_LEF=$(abspath $@))
+
+$(HANDOFF_DIR)/ipsg.v: $(LAYOUT).odb $(VIEW_DIR)/netlist.tcl
+	$(call view_run,netlist,netlist.tcl,VIEW_DATABASE=$(abspath $<) VIEW_NETLIST=$(abspath $@))
+
+$(HANDOFF_DIR)/ipsg.spef: $(LAYOUT).odb $(VIEW_DIR)/spef.tcl
+	$(call view_run,spef,spef.tcl,VIEW_DATABASE=$(abspath $<) VIEW_SPEF=$(abspath $@))
+
+$(HANDOFF_DIR)/ipsg_%.lib: $(LAYOUT).odb $(HANDOFF_SPEF) $(VIEW_SDC_COPIES) $(VIEW_DIR)/timing_model.tcl
+	$(call view_run,liberty_$*,timing_model.tcl,VIEW_DATABASE=$(abspath $<) VIEW_CORNER=$* \
+	    VIEW_LIB_FILES="$(LIBS_$*)" VIEW_SDC=$(abspath $(VIEW_WORK)/constraints/ipsg_func.sdc) \
+	    VIEW_SPEF=$(if $(HANDOFF_SPEF),$(abspath $(HANDOFF_SPEF))) VIEW_LIBERTY=$(abspath $@))
+
+$(HANDOFF_DIR)/ipsg_%.sdc: $(LAYOUT).odb $(wildcard constraints/*.sdc) $(VIEW_DIR)/mode_sdc.tcl
+	$(call view_run,sdc_$*,mode_sdc.tcl,VIEW_DATABASE=$(abspath $<) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    VIEW_MODE_SDC=$(abspath constraints/ipsg_$*.sdc) VIEW_SDC_OUT=$(abspath $@))
+
+$(HANDOFF_DIR)/ipsg_pins.csv: $(LAYOUT).odb $(VIEW_DIR)/pin_order.tcl
+	$(call view_run,pins,pin_order.tcl,VIEW_DATABASE=$(abspath $<) VIEW_PIN_ORDER=$(abspath $@))
+
+# The layout is brought up to date first, then every view that is older
+handoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
+
+.PHONY: signoff signoff-build handoff handoff-views
