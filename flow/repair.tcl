@@ -8,6 +8,11 @@ load_stage detail
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# Port buffers
+# Every switching port gets its own buffer, so that the port's load and slew
+# are isolated from the flops behind it.
+buffer_ports -inputs -outputs
+
 # Slew, capacitance and fanout
 repair_design
 join_fences
