@@ -117,9 +117,51 @@ export SETUP_SLACK_MARGIN     = 0.0
 # Clock tree and global route
 # ----------------------------------------------------------------------------
 
-# Leaves drive at most six sinks, so that later flops can join them within the
-# fanout limit of eight.
-export CTS_CLUSTER_SIZE = 6
+# Trunk of buf_16 from the port to the foot of the central column, and
+# non-leaf clock nets on Metal4 and Metal5
+export CTS_TRUNK_BUFFER       = sg13g2_buf_16
+export CTS_TRUNK_SPACING      = 700
+export CTS_TRUNK_LAYERS       = Metal4-Metal5
+export CTS_SPINE_STAGES       = 1
+export CTS_EDGE_GAP           = 10
+export CTS_MACRO_CLOCK_PIN    = A_CLK
+export CTS_PIN_REACH          = 10
+export CTS_SECOND_CLOCK       = reg_clk
+# Leaves in the central column and the channels drive at most six sinks, so
+# that later flops can join them within the fanout limit of eight.
+export CTS_CLUSTER_SIZE       = 6
+export CTS_BAND_CLUSTER_SIZE  = 8
+export CTS_MAX_FANOUT         = 8
+# Balance between the taps, and the lead of the macro clock pins
+export CTS_MACRO_LEAD         = 0.2
+export CTS_PAD_BUFFER         = sg13g2_buf_2
+export CTS_PAD_DELAY          = 0.105
+export CTS_SHARED_PAD_BUFFER  = sg13g2_buf_4
+export CTS_SHARED_PAD_DELAY   = 0.15
+export CTS_BALANCE_ROUNDS     = 20
+# Hold into the SRAM inputs needs 0.1 ns in hand at sign-off.
+export HOLD_SLACK_MARGIN      = 0.1
+# Cells of setup and hold repair, by name
+export REPAIR_CHAIN_PREFIX    = rebuffer
+export REPAIR_CHAIN_LIMIT     = 6
+export REPAIR_HOLD_PREFIX     = hold
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+# Routing starts from the database of the last stage before it
+export ROUTE_FROM     ?= cts
+# No capacity is held back on any layer. The central column below the lower
+# channels needs 94% of its Metal2 and Metal4 tracks, and the gcells at the
+# channel mouths that straddle a macro edge overflow under any cut of Metal3
+# or Metal5. Without a cut, fewer than 2% of the lower band's gcells pass 80%.
+export GRT_ADJUSTMENTS = Metal2 0 Metal3 0 Metal4 0 Metal5 0
+export ANTENNA_DIODE   = sg13g2_antennanp
+export ANTENNA_MARGIN  = 30
+export ANTENNA_ROUNDS  = 3
+# Fill without decap cells, whose Metal1 breaks rule M1.b beside the rails
+export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -127,7 +169,7 @@ export CTS_CLUSTER_SIZE = 6
 # A stage reruns when the sum of its inputs changes: scripts, the previous
 # database and its own settings. Dates play no part.
 
-STAGES = floorplan pins scan power place stitch detail repair cts route
+STAGES = floorplan pins scan power place stitch detail repair cts route groute droute final
 
 floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl
 pins_after      = $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl
@@ -137,8 +179,12 @@ place_after     = $(PNR_DIR)/power.odb $(PNR_DIR)/plan.tcl
 stitch_after    = $(PNR_DIR)/place.odb
 detail_after    = $(PNR_DIR)/stitch.odb
 repair_after    = $(PNR_DIR)/detail.odb
-cts_after       = $(PNR_DIR)/repair.odb
+cts_after       = $(PNR_DIR)/repair.odb $(PNR_DIR)/plan.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl \
+                  $(FLOW_DIR)/clock_reports.tcl
 route_after     = $(PNR_DIR)/cts.odb
+groute_after    = $(PNR_DIR)/$(ROUTE_FROM).odb
+droute_after    = $(PNR_DIR)/groute.odb
+final_after     = $(PNR_DIR)/droute.odb
 
 plan_settings      = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MACRO_NAMES \
                      CHANNEL_LAYERS CHANNEL_TRACK_SHARE CHANNEL_SCAN_NETS MACRO_HALO MACRO_PIN_HALO \
@@ -156,8 +202,16 @@ stitch_settings    = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CORE_CLOCK SCAN_REG_CLOCK S
                      SCAN_SYNC_FIRST_STAGE SCAN_OUT_BUFFER
 detail_settings    =
 repair_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN
-cts_settings       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_CLUSTER_SIZE
+cts_settings       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_MASTER \
+                     CLOCK_NAME CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TRUNK_LAYERS \
+                     CTS_SPINE_STAGES CTS_EDGE_GAP CTS_MACRO_CLOCK_PIN CTS_PIN_REACH CTS_SECOND_CLOCK \
+                     CTS_CLUSTER_SIZE CTS_BAND_CLUSTER_SIZE CTS_MAX_FANOUT CTS_MACRO_LEAD CTS_PAD_BUFFER CTS_PAD_DELAY \
+                     CTS_SHARED_PAD_BUFFER CTS_SHARED_PAD_DELAY CTS_BALANCE_ROUNDS REPAIR_CHAIN_PREFIX \
+                     REPAIR_CHAIN_LIMIT REPAIR_HOLD_PREFIX
 route_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT
+groute_settings    = ROUTE_FROM MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
+droute_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS
+final_settings     = FILL_CELLS
 common_settings    = DESIGN THREADS TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS \
                      TIE_CELLS BUFFER_CELLS \
                      INVERTER_CELLS
@@ -285,6 +339,52 @@ $(PNR_DIR)/reports/mouths.rpt: $(PNR_DIR)/route.odb $(PNR_DIR)/plan.json $(ROOT)
 	    --adjustment $(GRT_LAYER_ADJUSTMENT) \
 	    --report $@ --pictures $(PNR_DIR)/pictures
 
+# Congestion at the channel mouths after the global route of the routing
+# stages. The map's usage already counts the tracks held back from the router,
+# so the report adds no adjustment of its own.
+$(PNR_DIR)/reports/mouths_groute.rpt: $(PNR_DIR)/groute.odb $(PNR_DIR)/plan.json $(ROOT)/scripts/congestion_pictures.py
+	@mkdir -p $(PNR_DIR)/pictures/groute
+	$(PYTHON) $(ROOT)/scripts/congestion_pictures.py --plan $(PNR_DIR)/plan.json \
+	    --congestion $(PNR_DIR)/reports/groute_congestion.csv --mouth-width $(MOUTH_LENGTH) --adjustment 0 \
+	    --report $@ --pictures $(PNR_DIR)/pictures/groute
+
+# ----------------------------------------------------------------------------
+# GDS and pin order
+# ----------------------------------------------------------------------------
+
+KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),$(PYTHON))
+KLAYOUT_TECH        = $(KIT)/sg13g2.lyt
+GDS_LIBRARIES       = $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(MACRO_MASTER).gds
+# The SRAM library holds empty placeholder cells of its bit array
+GDS_ALLOW_EMPTY     = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+# Pins of the layer map on datatype 2, drawn metal on datatype 0
+GDS_PIN_DATATYPE    = 2
+GDS_METAL_DATATYPE  = 0
+# The layer map has no purpose for placement blockages and regions
+GDS_KNOWN_WARNINGS  = purpose 'BLOCKAGE'|purpose 'REGION'
+gds_settings        = KLAYOUT_TECH GDS_LIBRARIES GDS_ALLOW_EMPTY GDS_PIN_DATATYPE GDS_METAL_DATATYPE \
+                      GDS_KNOWN_WARNINGS
+pin_order_settings  =
+
+$(PNR_DIR)/gds.sum: $(ROOT)/scripts/merge_gds.py $(PNR_DIR)/final.odb $(KLAYOUT_TECH) $(GDS_LIBRARIES) FORCE
+	$(call sum_of,gds_settings)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sum
+	@rm -f $@
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/merge_gds.py --def $(PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(LEF_FILES) --gds $(GDS_LIBRARIES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --pin-datatype $(GDS_PIN_DATATYPE) --metal-datatype $(GDS_METAL_DATATYPE) --out $@ \
+	    > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -5 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@if grep -i "warning\|error" $(PNR_DIR)/logs/gds.log | grep -Ev "$(GDS_KNOWN_WARNINGS)"; then \
+	    rm -f $@; echo "the GDS merge gave the messages above"; exit 1; fi
+	@grep "^merge_gds:" $(PNR_DIR)/logs/gds.log
+
+$(PNR_DIR)/pin_order.sum: $(ROOT)/scripts/pin_order.py $(PNR_DIR)/final.odb FORCE
+	$(call sum_of,pin_order_settings)
+
+$(PNR_DIR)/$(DESIGN)_pin_order.txt: $(PNR_DIR)/pin_order.sum
+	$(PYTHON) $(ROOT)/scripts/pin_order.py --def $(PNR_DIR)/final.def --out $@
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -293,6 +393,11 @@ $(PNR_DIR)/reports/mouths.rpt: $(PNR_DIR)/route.odb $(PNR_DIR)/plan.json $(ROOT)
 $(foreach stage,$(STAGES),$(eval pnr-$(stage): $(PNR_DIR)/$(stage).odb))
 pnr-route: $(PNR_DIR)/reports/mouths.rpt
 pnr-pictures: $(PNR_DIR)/pictures/placed.png $(PNR_DIR)/reports/mouths.rpt
+pnr-groute: $(PNR_DIR)/reports/mouths_groute.rpt
+pnr-gds: $(PNR_DIR)/final.gds
+pnr-pin-order: $(PNR_DIR)/$(DESIGN)_pin_order.txt
+
+.PHONY: pnr-gds pnr-pin-order
 
 .PHONY: $(addprefix pnr-,$(STAGES)) pnr-pictures pnr-check pnr-check-bad pnr-clock pnr-clock-bad pnr-clean \
         pnr-script FORCE

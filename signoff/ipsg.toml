@@ -38,6 +38,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
+# Macro pins
+# The SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in pF, which
+# no load can meet. Each read-data register sits beside its pin, so the
+# real load is one flop input and a short wire.
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/A_DOUT*"]
+reason = "the macro's Liberty limits A_DOUT to 6.4e-14 pF, a unit slip that no load meets"
+
 # ============================================================================
 # Crossings
 # ============================================================================

@@ -16,7 +16,7 @@ PENDING        ?= signoff/pending
 
 # LAYOUT_FINAL is the target of the flow's last stage, and LAYOUT the path of
 # the database, DEF and GDS that it writes, without the extension.
-LAYOUT_FINAL ?= pnr-route
+LAYOUT_FINAL ?= pnr-gds pnr-pin-order
 LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/final
 
 # ----------------------------------------------------------------------------
@@ -87,7 +87,7 @@ LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
 HANDOFF_SPEF ?= $(HANDOFF_DIR)/ipsg.spef
 HANDOFF_VIEWS = $(HANDOFF_DIR)/ipsg.gds $(HANDOFF_DIR)/ipsg.lef $(HANDOFF_DIR)/ipsg.v $(HANDOFF_SPEF) \
                 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/ipsg_$(corner).lib) \
-                $(HANDOFF_DIR)/ipsg_func.sdc $(HANDOFF_DIR)/ipsg_shift.sdc $(HANDOFF_DIR)/ipsg_pins.csv
+                $(HANDOFF_DIR)/ipsg_func.sdc $(HANDOFF_DIR)/ipsg_shift.sdc $(HANDOFF_DIR)/ipsg_pin_order.txt
 
 # One view a session: name, script and the script's settings
 define view_run
@@ -127,8 +127,9 @@ $(HANDOFF_DIR)/ipsg_%.sdc: $(LAYOUT).odb $(wildcard constraints/*.sdc) $(VIEW_DI
 	$(call view_run,sdc_$*,mode_sdc.tcl,VIEW_DATABASE=$(abspath $<) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
 	    VIEW_MODE_SDC=$(abspath constraints/ipsg_$*.sdc) VIEW_SDC_OUT=$(abspath $@))
 
-$(HANDOFF_DIR)/ipsg_pins.csv: $(LAYOUT).odb $(VIEW_DIR)/pin_order.tcl
-	$(call view_run,pins,pin_order.tcl,VIEW_DATABASE=$(abspath $<) VIEW_PIN_ORDER=$(abspath $@))
+$(HANDOFF_DIR)/ipsg_pin_order.txt: $(PNR_DIR)/$(DESIGN)_pin_order.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The layout is brought up to date first, then every view that is older
 handoff:
