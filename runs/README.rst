@@ -9,8 +9,8 @@ Each run that decided something has a record in this folder. Setup and hold
 are at the slow and fast corners with 5% OCV, 0.2 ns setup and 0.05 ns hold
 uncertainty, from the layout flow's constraints. Before the clock tree the
 clocks are ideal, and every figure rests on parasitics estimated from the
-placement or the global route. No run has reached detailed routing, so the
-DRC column is empty.
+placement or the global route, except where a record names the sign-off
+run. The DRC column counts the router's markers.
 
 The runs are listed below. The commit is the one whose files the run used,
 and the record is named by its title.
@@ -25,6 +25,10 @@ R3   Trial tree and hold        43e2259    trial hold repair    -0.24     -1.64 
 R4   Stash depth                59d59df    repair               0.00      0.00      .          .                      .    1,323,383 (58%)
 R4   Stash depth                59d59df    trial global route   -0.57     -4.25     -0.20      9 tracks at a mouth    .    1,346,842 (59%)
 R5   Stash region               note 3     trial global route   -1.47     -22.03    -0.86      97 tracks at a mouth   .    .
+R6   Planned tree, routed       b0240ad    repaired tree        0.45      0.00      0.10       .                      .    1,353,515 (60%)
+R6   Planned tree, routed       b0240ad    global route         -0.04     -0.07     0.00       0                      .    1,353,515 (60%)
+R6   Planned tree, routed       b0240ad    detailed route, GDS  .         .         .          .                      0    1,353,515 (60%)
+R7   First sign-off             b0240ad    sign-off             -0.086    -0.21     0.039      0                      0    1,353,515 (59.6%)
 ===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
