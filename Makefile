@@ -58,5 +58,6 @@ placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
 # ----------------------------------------------------------------------------
 
 ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad
+	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: bench function cases cases-check early placed ci

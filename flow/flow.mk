@@ -164,12 +164,27 @@ export ANTENNA_ROUNDS  = 3
 export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ----------------------------------------------------------------------------
+# Timing ECO on the routed layout
+# ----------------------------------------------------------------------------
+
+# Extraction by the kit's rules, with the capacitance of each corner scaled
+# by the spread of the kit's other rule sets
+export RCX_RULES        = $(KIT)/rcx_patterns.rules
+export ECO_CAP_SCALE    = slow 1.12 fast 0.88
+# Setup slack kept in hand for the nets that the repair adds or changes,
+# which are timed from the placement until they are routed
+export ECO_SETUP_MARGIN = 0.1
+# On extracted wires the flow's constraints read hold lower than sign-off's
+# modes do, so the repair mends only ends that miss.
+export ECO_HOLD_MARGIN  = 0.0
+
+# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 # A stage reruns when the sum of its inputs changes: scripts, the previous
 # database and its own settings. Dates play no part.
 
-STAGES = floorplan pins scan power place stitch detail repair cts route groute droute final
+STAGES = floorplan pins scan power place stitch detail repair cts route groute droute final eco
 
 floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl
 pins_after      = $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl
@@ -185,6 +200,7 @@ route_after     = $(PNR_DIR)/cts.odb
 groute_after    = $(PNR_DIR)/$(ROUTE_FROM).odb
 droute_after    = $(PNR_DIR)/groute.odb
 final_after     = $(PNR_DIR)/droute.odb
+eco_after       = $(PNR_DIR)/final.odb
 
 plan_settings      = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MACRO_NAMES \
                      CHANNEL_LAYERS CHANNEL_TRACK_SHARE CHANNEL_SCAN_NETS MACRO_HALO MACRO_PIN_HALO \
@@ -212,6 +228,8 @@ route_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT
 groute_settings    = ROUTE_FROM MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
 droute_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS
 final_settings     = FILL_CELLS
+eco_settings       = RCX_RULES ECO_CAP_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS FILL_CELLS
 common_settings    = DESIGN THREADS TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS \
                      TIE_CELLS BUFFER_CELLS \
                      INVERTER_CELLS
@@ -280,7 +298,7 @@ pnr-check-bad:
 	@mkdir -p $(PNR_DIR)
 	@$(CHECK_RUN) --def $(BAD_CASE)/layout.def --floorplan-def $(BAD_CASE)/layout.def \
 	    --chains $(BAD_CASE)/scan_chains.txt > $(PNR_DIR)/check_bad.log; \
-	status=$$?; cat $(PNR_DIR)/check_bad.log; \
+	status=$$?; sed "s/^/bad layout: /" $(PNR_DIR)/check_bad.log; \
 	test $$status -eq 1 || { echo "the check passed a bad layout"; exit 1; }; \
 	for name in "die aspect" "macro orientation" "macro keep-outs" "pin sides" "power layers" \
 	            "scan flops" "scan chains"; do \
@@ -352,6 +370,8 @@ $(PNR_DIR)/reports/mouths_groute.rpt: $(PNR_DIR)/groute.odb $(PNR_DIR)/plan.json
 # GDS and pin order
 # ----------------------------------------------------------------------------
 
+# Last stage of the layout, which the GDS and the pin order are taken from
+LAYOUT_STAGE       ?= eco
 KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),$(PYTHON))
 KLAYOUT_TECH        = $(KIT)/sg13g2.lyt
 GDS_LIBRARIES       = $(KIT)/gds/sg13g2_stdcell.gds $(KIT)/gds/$(MACRO_MASTER).gds
@@ -366,12 +386,12 @@ gds_settings        = KLAYOUT_TECH GDS_LIBRARIES GDS_ALLOW_EMPTY GDS_PIN_DATATYP
                       GDS_KNOWN_WARNINGS
 pin_order_settings  =
 
-$(PNR_DIR)/gds.sum: $(ROOT)/scripts/merge_gds.py $(PNR_DIR)/final.odb $(KLAYOUT_TECH) $(GDS_LIBRARIES) FORCE
+$(PNR_DIR)/gds.sum: $(ROOT)/scripts/merge_gds.py $(PNR_DIR)/$(LAYOUT_STAGE).odb $(KLAYOUT_TECH) $(GDS_LIBRARIES) FORCE
 	$(call sum_of,gds_settings)
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sum
+$(PNR_DIR)/$(LAYOUT_STAGE).gds: $(PNR_DIR)/gds.sum
 	@rm -f $@
-	$(KLAYOUT_PYTHON) $(ROOT)/scripts/merge_gds.py --def $(PNR_DIR)/final.def --tech $(KLAYOUT_TECH) \
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/merge_gds.py --def $(PNR_DIR)/$(LAYOUT_STAGE).def --tech $(KLAYOUT_TECH) \
 	    --lef $(LEF_FILES) --gds $(GDS_LIBRARIES) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	    --pin-datatype $(GDS_PIN_DATATYPE) --metal-datatype $(GDS_METAL_DATATYPE) --out $@ \
 	    > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -5 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
@@ -379,11 +399,11 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.sum
 	    rm -f $@; echo "the GDS merge gave the messages above"; exit 1; fi
 	@grep "^merge_gds:" $(PNR_DIR)/logs/gds.log
 
-$(PNR_DIR)/pin_order.sum: $(ROOT)/scripts/pin_order.py $(PNR_DIR)/final.odb FORCE
+$(PNR_DIR)/pin_order.sum: $(ROOT)/scripts/pin_order.py $(PNR_DIR)/$(LAYOUT_STAGE).odb FORCE
 	$(call sum_of,pin_order_settings)
 
 $(PNR_DIR)/$(DESIGN)_pin_order.txt: $(PNR_DIR)/pin_order.sum
-	$(PYTHON) $(ROOT)/scripts/pin_order.py --def $(PNR_DIR)/final.def --out $@
+	$(PYTHON) $(ROOT)/scripts/pin_order.py --def $(PNR_DIR)/$(LAYOUT_STAGE).def --out $@
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -394,7 +414,7 @@ $(foreach stage,$(STAGES),$(eval pnr-$(stage): $(PNR_DIR)/$(stage).odb))
 pnr-route: $(PNR_DIR)/reports/mouths.rpt
 pnr-pictures: $(PNR_DIR)/pictures/placed.png $(PNR_DIR)/reports/mouths.rpt
 pnr-groute: $(PNR_DIR)/reports/mouths_groute.rpt
-pnr-gds: $(PNR_DIR)/final.gds
+pnr-gds: $(PNR_DIR)/$(LAYOUT_STAGE).gds
 pnr-pin-order: $(PNR_DIR)/$(DESIGN)_pin_order.txt
 
 .PHONY: pnr-gds pnr-pin-order
