@@ -19,9 +19,9 @@ the top-level testbench, and all ten runs pass in the sign-off bench check at
 ``STASH_DEPTH`` 11 (commit 59d59df). The handshake model and the engine model
 are the two Murphi models of Arabis-IPSG update protocol models (sections 1
 and 2). A named variant is a run of a model with one rule changed, which must
-end in its counterexample, and all sixteen runs end as expected. Runs R1 to R4
-are the layout runs recorded in Arabis-IPSG layout runs. None of them has
-reached detailed routing, and the ECO has not been run. The four-state
+end in its counterexample, and all sixteen runs end as expected. Runs R1 to R7
+are the layout runs recorded in Arabis-IPSG layout runs. R6 is the first
+routed layout and R7 its first whole sign-off run. The ECO has not been run. The four-state
 reset simulation runs in CI on the RTL and on the placed netlist.
 
 .. list-table::
@@ -99,17 +99,19 @@ reset simulation runs in CI on the RTL and on the placed netlist.
      - Comparators and parity trees moved to the mouths (about 280 nets).
        Metal5 straps stay off the channels, and the channel height is derived
        from the net count (section 10.3).
-     - Trial global routes of R2 and R4. The mouths use 69% to 91% of the
-       Metal3 and Metal5 tracks, with up to 12 (R2) and 9 (R4) tracks of
-       overflow, mostly at ways 1 and 3. Still open, for the routing run
+     - Trial global routes of R2 and R4 (69% to 91% of the Metal3 and
+       Metal5 tracks at the mouths, up to 12 tracks of overflow at ways 1
+       and 3). R6 routes with no capacity held back: no overflow, no router
+       DRC marker, and the routing check of the sign-off run R7 passes
    * - 8
      - Hold at the macro inputs was not budgeted, though the Liberty asks for
        up to 1.22 ns (data) and 1.38 ns (address) at the slow corner.
      - Minor
      - Budgeted with one delay cell on each data and address pin, about 580 in
        the channels (section 12.2).
-     - Trial hold repair of R3 and R4 (158 to 170 hold buffers, placement
-       parasitics, trial tree). Trial only, the routed run is still to come
+     - R6 and the sign-off run R7: 45 delay cells at the macro inputs and 20
+       elsewhere, hold met at every mode and corner with extracted
+       parasitics (0.039 ns worst, fast corner)
    * - 9
      - The cell area was too low, since 5,000 flops alone take 317,500 um2.
      - Minor
@@ -150,7 +152,8 @@ reset simulation runs in CI on the RTL and on the placed netlist.
        frozen tree (sections 11.1 and 15).
      - Four-state reset simulation on the RTL and the placed netlist (no
        unknown control output; it fails on an RTL copy without the slot
-       counter's reset). Leaves of six: not built yet. ECO: not run yet
+       counter's reset). R6: leaves of at most six sinks in the central column
+       and the channels. ECO: not run yet
    * - 14
      - Stash and in-flight hits were registered without their priority,
        action and prefix. When a matching entry moved between a way and the
