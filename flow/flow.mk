@@ -174,8 +174,8 @@ export ECO_CAP_SCALE    = slow 1.12 fast 0.88
 # Setup slack kept in hand for the nets that the repair adds or changes,
 # which are timed from the placement until they are routed
 export ECO_SETUP_MARGIN = 0.1
-# On extracted wires the flow's constraints read hold lower than sign-off's
-# modes do, so the repair mends only ends that miss.
+# On extracted wires the flow's hold agrees with sign-off's, so the repair
+# pads only ends that miss and keeps no placement margin.
 export ECO_HOLD_MARGIN  = 0.0
 
 # ----------------------------------------------------------------------------

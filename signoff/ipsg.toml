@@ -8,7 +8,7 @@ design  = "design.json"
 # Layout under judgement, moved by -D for a partial run on an earlier stage
 [vars]
 synth  = "build/synth/ipsg.synth.v"
-layout = "build/pnr/final"
+layout = "build/pnr/eco"
 
 [files]
 synth = "$synth"

@@ -9,6 +9,8 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/ipsg.toml
 SIGNOFF_LOGS   ?= build/signoff/logs
 PENDING        ?= signoff/pending
+# --record after a change that moves the main figures
+SIGNOFF_FLAGS  ?=
 
 # ----------------------------------------------------------------------------
 # Layout under sign-off
@@ -17,7 +19,7 @@ PENDING        ?= signoff/pending
 # LAYOUT_FINAL is the target of the flow's last stage, and LAYOUT the path of
 # the database, DEF and GDS that it writes, without the extension.
 LAYOUT_FINAL ?= pnr-gds pnr-pin-order
-LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/final
+LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/$(LAYOUT_STAGE)
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -45,7 +47,7 @@ signoff-build:
 signoff: signoff-build
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed=1; \
 	printf '%-12s %s\n' signoff "$$(tail -n 1 $(SIGNOFF_LOGS)/signoff.log)"; \
 	for check in $(OWN_CHECKS); do \
 	    key=$${check%%=*}; target=$${check#*=}; log=$(SIGNOFF_LOGS)/$$key.log; \
