@@ -510,16 +510,19 @@ TopMetal2                       Left to the chip
 Placed cells                    About 31,000 (est.), at most 62,000
 ==============================  ==========================================================
 
-The block has been synthesized at ``STASH_DEPTH`` 11 and taken through
-placement, a trial clock tree and a trial global route. These layout runs are
-named R1 to R4 and are recorded in Arabis-IPSG layout runs. No detailed
-routing, static IR drop analysis or sign-off run has been made, so routed
-timing and hold, DRC, LVS and the drop are not known yet. The ten testbench
-runs pass in the sign-off bench check at ``STASH_DEPTH`` 11 (commit 59d59df),
-with a latency of 5 cycles and 15.00 lookups in 16 cycles in the workload run.
-Sections 10 to 15 name the run behind each measured figure. Figures marked
-(est.) are still estimates of cell count, wire length or activity, derived by
-hand from the IHP SG13G2 Liberty and LEF views.
+The base revision has been taken at ``STASH_DEPTH`` 11 from synthesis
+through placement, the planned clock tree, routing, a timing ECO on the
+routed layout and the GDS. The layout runs are named R1 to R8 and are
+recorded in Arabis-IPSG layout runs. The whole sign-off run R8 (commit
+fda356e) gave SIGNOFF PASS for the base revision, and the scan shift
+simulation, the four-state reset simulation and the floorplan, scan and
+clock checks passed in it. Its ten testbench runs pass, with a latency of
+5 cycles and 15.00 lookups in 16 cycles in the workload run. The revised
+revision with the fail-closed parity change (section 15) has not been built,
+so it has been neither routed nor signed off. Sections 10 to 15 name the run
+behind each measured figure. Figures marked (est.) are still estimates of
+cell count, wire length, delay or activity, derived by hand from the IHP
+SG13G2 Liberty and LEF views.
 
 10. Size and floorplan
 ======================
@@ -529,8 +532,8 @@ hand from the IHP SG13G2 Liberty and LEF views.
 
 Utilization is the area of standard cells and macros over the core area,
 measured on the synthesized netlist. The floorplan script sizes the core for
-52% from that area, on a die 1.4 wide to 1 tall. The outline is fixed at RTL
-freeze, which has not been reached yet.
+52% from that area, on a die 1.4 wide to 1 tall. The outline was fixed at
+RTL freeze (commit 59d59df).
 
 The synthesis at ``STASH_DEPTH`` 11 (commit 59d59df, the netlist of R4) gives
 the figures below.
@@ -760,15 +763,12 @@ data, the address, the enables of both macros, and the reset and clock-gate
 enables). Metal5 straps of the power grid are kept off the channels, so that
 the channels keep their Metal5 tracks for signals.
 
-The trial global routes of R2 and R4 still find the mouths crowded. In the
-last 21.6 um of each channel the nets use 69% to 84% of the Metal3 tracks and
-82% to 91% of the Metal5 tracks, with up to 12 tracks of overflow in R2 and 9
-in R4, mostly at the mouths of ways 1 and 3. The hot gcells lie along the two
-pin edges of each channel, where the read-data registers sit, so their
-outputs and the write data run along the edge rows instead of spreading over
-the channel height. The lower channels also carry nets between the lower band
-and the central column. A trial with 170 um channels (R2) brought the use only
-down to 62% to 84%. The congestion is open and is left to the routing run.
+The trial global routes of R2 and R4 found the mouths crowded, with up to 12
+and 9 tracks of overflow, mostly at the mouths of ways 1 and 3, where the
+outputs of the read-data registers along the pin edges meet the nets between
+the lower band and the central column. A trial with 170 um channels (R2)
+brought little relief, so the height above was kept. The routed layout has no
+overflow (section 10.5).
 
 The channel's cells (128 read-data flops, 128 write-data drivers, up to 300
 hold delay cells and the clock buffers) take about 15,000 um2 of its
@@ -806,6 +806,29 @@ over the height of the lower band on the east edge, below the macro columns,
 and the reset and test pins are centred on the south half of the west edge.
 The supplies leave on the TopMetal1 straps of section 13.
 
+10.5 Routing
+------------
+
+Signals are routed on Metal2 to Metal5. Global routing holds no capacity back
+on any layer. A cut of Metal2 or Metal4 overflows the central column by
+about 160 tracks, and a cut of Metal3 or Metal5 overflows the gcells of the
+channel mouths that straddle a macro edge by 3 to 14 tracks (R6). The results
+of the routed layout are listed below.
+
+==========================================  ============================  ====
+Item                                        Value                         Run
+==========================================  ============================  ====
+Global-route overflow                       0                             R6
+Router DRC markers after detailed routing   0                             R6
+Antenna violations after fill               0                             R6
+Wire length                                 2,934,194 um, 268,667 vias    R8
+DRC of the routed GDS                       0 violations                  R8
+LVS                                         Pass                          R8
+==========================================  ============================  ====
+
+The DRC of R8 checked the macros as black boxes and ran no density rule
+(section 13).
+
 11. Clock tree
 ==============
 
@@ -813,22 +836,25 @@ The supplies leave on the TopMetal1 straps of section 13.
 ---------
 
 The clock enters at the southwest corner, where the chip's clock spine ends. A
-buffered trunk on Metal4 and Metal5, with double width and spacing, runs about
-1.4 mm to the foot of the central column. There it branches to the lower band
-and up the central column to the four channel mouths. In each channel a spine
-runs along the middle of the channel. It feeds the macro clock pins at the
-middle of the channel and the leaf buffers of the channel's registers out to
-its far end. The farthest sinks, at the outer ends of channels 0 and 2, lie
-about 2.8 mm from the root along the tree. The trunk, the branches and the
-spines are built by script before the automatic tree, which then builds the
-leaf levels and balances them.
+trunk of ``sg13g2_buf_16`` repeaters on Metal4 and Metal5, with double width
+and spacing, runs about 1.4 mm to the foot of the central column. There it
+branches to the lower band and up the central column, with one buffer at the
+height of each pair of channels. At each channel mouth a buffer feeds the taps
+of the channel's registers and a spine along the middle of the channel, which
+drives only the two macro clock pins at the channel middle. The farthest
+sinks, at the outer ends of channels 0 and 2, lie about 2.8 mm from the root
+along the tree.
+
+The trunk, the branches, the spines and a tap for the registers and one for
+the clock gates of each region are built by script before the automatic tree
+(21 buffers in R6). The automatic tree then builds the leaf levels below the
+taps, and balancing delay is added as buffers in series at the taps and the
+clock gates. The same balancing sets the lead of the macro clock pins.
 
 Leaf buffers in the central column and the channels drive at most six sinks,
-so that the ECO's flops can join them within the fanout limit of eight. The
-lower band lies near the root, so its branch carries its balancing delay
-(about 1 ns, est.) as a few buffers at its start rather than at its leaves.
-``reg_clk`` has a small tree of its own for the register side at the east edge
-(84 flops in R4).
+so that the ECO's flops can join them within the fanout limit of eight. Leaf
+buffers in the lower band drive at most eight (R6). ``reg_clk`` has taps of
+its own for the register side at the east edge (84 flops).
 
 11.2 Insertion delay and skew
 -----------------------------
@@ -836,7 +862,8 @@ lower band lies near the root, so its branch carries its balancing delay
 The insertion delay of ``clk`` is at most 2.7 ns. It is shared out over the
 tree segments below. A stage of ``sg13g2_buf_16`` or ``sg13g2_buf_8`` takes
 0.16 to 0.21 ns into 20 to 100 fF at the slow corner, and the wire loads follow
-from the technology LEF, so the segment figures are estimates.
+from the technology LEF, so the segment figures are estimates. The built tree
+reaches its latest sink in 1.84 ns (section 11.3).
 
 =========================================================  ==============  ============
 Segment                                                    Length          Budget (ns)
@@ -851,48 +878,57 @@ Reserve against 2.7 ns                                     .               0.50 
 =========================================================  ==============  ============
 
 Skew is at most 0.6 ns over every sink of ``clk``, macros included, at each
-corner. It is shared out as follows.
+corner. It is shared out as follows, with the figures of R6 at the slow
+corner.
 
-=================================================================  ============
-Item                                                               Budget (ns)
-=================================================================  ============
-Spread of the register clock arrivals                              0.30
-Lead of the macro clock pins over the registers of their channel   0.20
-Variation between corners                                          0.10
-Total                                                              0.60
-=================================================================  ============
+=================================================================  ============  ============
+Item                                                               Budget (ns)   R6 (ns)
+=================================================================  ============  ============
+Spread of the register clock arrivals                              0.30          0.12
+Lead of the macro clock pins over the registers of their channel   0.20          0.15 to 0.24
+Variation between corners                                          0.10          .
+Total                                                              0.60          0.31
+=================================================================  ============  ============
 
-The macro clock pins run 0.2 ns ahead of the read-data registers of their
-channel. The lead gives the read path 0.2 ns more (section 12.1) and saves one
-delay cell on each macro input (section 12.2).
+The macro clock pins are set to run 0.2 ns ahead of the read-data registers
+of their channel. The lead is made of buffer delay, so it measures 0.15 to
+0.24 ns at the slow corner and shrinks to 0.07 to 0.11 ns at the fast corner
+(R6). It gives the read path more time (section 12.1) and eases the hold of
+the macro inputs (section 12.2).
+
 The port delays of section 9 count from the mean clock arrival at the
-registers, so the flops at the key, verdict and register-port pins are kept
-within 0.1 ns of that mean. The hold of the key inputs is then met without
-delay cells.
+registers, so the flops at the key, verdict and register-port pins are placed
+close to that mean. In R8 they lie within 0.11 ns of it at the slow corner.
 
-11.3 Trial tree
----------------
+11.3 Measured tree
+------------------
 
-The layout flow builds only the automatic tree so far, with leaf clusters of
-six sinks and without the trunk, branches and spines of section 11.1. Its
-insertion delay and skew over every sink of ``clk``, the eight macro clock
-pins included, are listed below with placement parasitics.
+The insertion delay and skew of the built tree over every sink of ``clk``,
+the eight macro clock pins included, are listed below (R6, placement
+parasitics).
 
-===  =====  ======  =====  =============  ===========  =========  ======
-Run  Depth  Corner  Sinks  Earliest (ns)  Latest (ns)  Skew (ns)  Result
-===  =====  ======  =====  =============  ===========  =========  ======
-R3   12     slow    5,675  1.308          2.001        0.692      misses
-R3   12     fast    5,675  0.604          0.967        0.363      meets
-R4   11     slow    5,533  1.104          1.826        0.722      misses
-R4   11     fast    5,533  0.512          0.874        0.362      meets
-===  =====  ======  =====  =============  ===========  =========  ======
+======  =========  =====  =============  ===========  =========
+Corner  Sinks      Count  Earliest (ns)  Latest (ns)  Skew (ns)
+======  =========  =====  =============  ===========  =========
+slow    all        5,533  1.534          1.843        0.309
+slow    macros     8      1.534          1.675        0.142
+slow    registers  5,525  1.726          1.843        0.117
+fast    all        5,533  0.709          0.862        0.153
+fast    macros     8      0.709          0.759        0.050
+fast    registers  5,525  0.787          0.862        0.075
+======  =========  =====  =============  ===========  =========
 
-The insertion delay is within 2.7 ns at both corners, at 1.83 ns slow and
-0.87 ns fast in R4. The skew misses 0.6 ns at the slow corner because the
-macro clock pins arrive up to 0.72 ns ahead of the registers, against the lead
-of 0.2 ns in the skew budget of section 11.2. The registers alone spread over
-0.09 ns (R4, slow corner). The planned trunk, whose channel spines set the
-macro lead, is not built yet.
+The insertion delay is 1.84 ns at the slow corner and 0.86 ns at the fast
+corner, and the skew 0.31 ns and 0.15 ns, against limits of 2.7 ns and
+0.6 ns. The macro clock pins of way 0 arrive first and the stash registers
+in the lower band last. The project's clock report times this tree with
+placement parasitics and gives the same figures in R8. With parasitics
+extracted from the routed layout after the timing ECO, the sign-off run R8
+reads a mean latency of 1.83 ns and a skew of 0.25 ns.
+
+The trial tree of R3 and R4, built by the automatic tree alone, met the
+insertion delay (1.83 ns slow in R4) but missed the skew at 0.72 ns, because
+it let the macro clock pins run up to 0.72 ns ahead of the registers.
 
 12. Timing budget
 =================
@@ -1007,15 +1043,10 @@ With 5% derate                                                         4.88
 
 The alternate bucket of every way is hashed in parallel with the parity tree
 and selected with the entry, so it adds no step. The decision keeps about
-2.0 ns of its 6.94 ns (est.).
-
-The layout has timed these paths with placement and global-route parasitics
-only. After repair with ideal clocks, setup is met on every path of ``clk``
-in R4. The tightest path is the macro read into the read-data registers of
-way 2, which arrives at 6.20 ns against a required time of 6.39 ns (0.19 ns of
-slack). With the clocks of the trial tree propagated, the trial global route
-of R4 reads -0.57 ns (TNS -4.25 ns) at the engine's slot address, because the
-flow has no repair after the tree yet.
+2.0 ns of its 6.94 ns (est.). On the routed layout it is the tightest path of
+``clk`` all the same, with 0.131 ns of slack in R8 (section 12.3). The
+estimate leaves out the wire to the engine's capture register, which
+placement put in the lower band (R7).
 
 Data that crosses between ``clk`` and ``reg_clk`` is bounded at 7.14 ns, and
 its hold is not checked. Its qualifying level passes two synchronizer flops of
@@ -1050,20 +1081,51 @@ corner and 0.25 ns at the fast corner after derate, so each data and address
 pin needs one. That is 72 cells for each macro and about 580 for the eight
 (est.). Without the lead, data and address pins need two cells and the enables
 one, about 1,180 (est.). The table maxima apply only to a clock slew near
-0.6 ns, which the tree never gives. The cells sit in rows along the pin edges
-in the channels and take 9,400 to 19,200 um2 (est.).
+0.6 ns, which the tree never gives.
 
 Read data leaves a macro at least 1.85 ns after its clock at the fast corner,
 so the read-data registers need no delay cells despite the lead.
 
-A trial hold repair with 0.05 ns of margin and placement parasitics, on the
-trial tree and with the port budgets counted from the mean clock arrival, met
-hold with 158 hold buffers at ``STASH_DEPTH`` 12 (R3), and with 161 at 11 and
-170 at 10 (R4). That is far below the 580 delay cells estimated above, because
-the macro clock pins of the trial tree lead the registers by up to 0.72 ns,
-which eases hold into the macros. The planned tree, with its lead of 0.2 ns,
-will need more. The repair is not part of the flow yet, and hold after routing
-has not been checked.
+The hold repair after the planned tree of R6 needed far fewer cells, with
+0.1 ns of margin and placement parasitics. It added 45 delay cells at the
+macro inputs and 20 elsewhere, against the estimate of about 580. The slew
+buffers that the repair stage before the tree puts on the write data and
+address already cover most of the Liberty hold, so few pins need a delay
+cell. The timing ECO of R8 added 18 hold buffers at the ends that missed on
+the routed wires (section 12.3).
+
+12.3 Sign-off
+-------------
+
+The routed layout is timed by the sign-off command in both modes at the slow,
+typical and fast corners, with parasitics extracted from the layout, 5% OCV
+and the uncertainties of section 9. The slack of the base revision is
+listed below (R8).
+
+=====  ===============  ==========  =========
+Mode   Corner           Setup (ns)  Hold (ns)
+=====  ===============  ==========  =========
+func   slow_1p08V_125C  0.131       0.256
+func   typ_1p20V_25C    2.089       0.151
+func   fast_1p32V_m40C  2.560       0.075
+shift  slow_1p08V_125C  6.170       0.256
+shift  typ_1p20V_25C    6.573       0.151
+shift  fast_1p32V_m40C  6.780       0.075
+=====  ===============  ==========  =========
+
+The tightest setup path runs from a read-data register of way 2 to the
+engine's capture register. The first sign-off run R7 missed setup at the
+slow corner by 0.086 ns on 4 endpoints, all from the read data of way 1 to
+that register in the lower band. On the way one ``sg13g2_nand3_1`` drove
+108 fF with a slew of 1.47 ns, on a net that the repair after the tree had
+seen only with placement parasitics.
+
+A timing ECO stage on the routed database therefore extracts the routed
+wires, repairs setup with 0.1 ns of margin and hold only at the ends that
+miss, keeps every unchanged cell in place and reroutes the touched nets. In
+R8 it resized 9 cells, added 18 hold buffers and rerouted 63 nets, with no
+router DRC marker and no antenna violation. The stage belongs to the flow of
+the base revision and is separate from the parity change of section 15.
 
 13. Power grid
 ==============
@@ -1073,61 +1135,56 @@ macros (``VDDARRAY!``) is joined to ``VDD``. The grid has Metal1 rails along
 the cell rows, TopMetal1 straps running north to south over the whole core as
 the block's supply pins, and Metal5 straps along every macro that reach its
 Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) through vias where
-they cross. The TopMetal1 straps drop to the Metal1 rails through via stacks
-in the lower band, the central column and the channels. Metal5 straps are kept
-off the channels (section 10.3). TopMetal2 is left to the chip, which joins its
-own straps to the TopMetal1 straps.
+they cross and join the TopMetal1 straps above. The TopMetal1 straps drop to
+the Metal1 rails through via stacks in the lower band, the central column and
+the channels. Metal5 straps are kept off the channels (section 10.3). TopMetal2
+is left to the chip, which joins its own straps to the TopMetal1 straps.
 
-The layers of the grid are listed below.
+The layers of the grid as built are listed below.
 
-==========  ===========================================================  ========  ================================
-Layer       Use                                                          Width     Pitch
-==========  ===========================================================  ========  ================================
-Metal1      Rails, ``VDD`` and ``VSS`` in turn                           0.44 um   3.78 um (one row)
-Metal5      Two ``VDD`` straps (over ``VDD!`` and over ``VDDARRAY!``)    5 um      Four straps along each macro
-            and two ``VSS`` straps along each macro
-TopMetal1   Straps north to south, ``VDD`` and ``VSS`` in turn           12 um     40 um, so 80 um for each net
-==========  ===========================================================  ========  ================================
+==========  ===========================================  ========  ======================================
+Layer       Use                                          Width     Pitch
+==========  ===========================================  ========  ======================================
+Metal1      Rails, ``VDD`` and ``VSS`` in turn           0.44 um   3.78 um (one row)
+Metal5      Straps along each macro, ``VDD`` and         2.0 um    20 um for each net, six of each net
+            ``VSS`` in turn                                        along a macro
+TopMetal1   Straps north to south, ``VDD`` and ``VSS``   2.2 um    75.6 um for each net (23 ``VDD``,
+            in turn                                                24 ``VSS``)
+==========  ===========================================  ========  ======================================
 
 Static drop is at most 3% of the 1.20 V supply on each rail, which is 36 mV,
 counted from the TopMetal1 pins. The chip's drop to those pins is part of the
-chip's own share, because the drops of the two levels add. The block's power
-is estimated below at the typical corner, at which the drop is checked.
+chip's own share, because the drops of the two levels add. The sign-off
+analysis feeds each TopMetal1 strap at its south and north ends only, which
+is the weakest feed that the chip can give. The power of the workload run at
+the typical corner is listed below with the plan's estimate.
 
-=====================================================================  ============
-Consumer                                                               Power (mW)
-=====================================================================  ============
-Macros, one read every cycle at 49.6 pJ (Liberty), 8 x 140 MHz         55.6
-Logic and clock tree                                                   25 (est.)
-Total, 67 mA at 1.20 V                                                 80 (est.)
-=====================================================================  ============
+=====================================================  ============  ============
+Consumer                                               Plan (mW)     R8 (mW)
+=====================================================  ============  ============
+Macros                                                 55.6          53.04
+Logic, flops and clock tree                            25 (est.)     29.71
+Total                                                  80 (est.)     82.75
+=====================================================  ============  ============
 
-The drop of each part of the path is estimated below. The rail current is
-0.14 uA for each um of row at full local density, and the macros draw 5.8 mA
-each.
+The static drop of R8 is listed below.
 
-=====================================================================  ============
-Part                                                                   Drop (mV)
-=====================================================================  ============
-TopMetal1 strap, 2.8 mA over 1,350 um, fed at its two ends only        0.8 (est.)
-Via stack from TopMetal1 to a rail, about 3 ohm at 11 uA               0.03 (est.)
-Metal1 rail between via stacks 80 um apart                             0.03 (est.)
-Metal5 strap along a macro and its vias to the Metal4 pins             0.1 (est.)
-Total                                                                  about 1 (est.)
-=====================================================================  ============
+======  =========  ======  ===========
+Rail    Drop (mV)  Drop    Limit
+======  =========  ======  ===========
+VDD     5.65       0.47%   3% (36 mV)
+VSS     5.19       0.43%   3% (36 mV)
+======  =========  ======  ===========
 
-A strap fed along its whole length drops almost nothing, so the TopMetal1
-figure bounds the chip's way of feeding it. The drop is far inside the limit,
-and the straps are sized by the TopMetal1 density rule instead. Two 12 um
-straps in every 80 um cover 30% of the layer, against its minimum density of
-25%.
-
-The power stage of the layout flow builds the grid with narrower straps than
-the table above. Its TopMetal1 straps are 2.2 um wide, with one ``VDD`` and one
-``VSS`` strap in every 75.6 um, and its Metal5 straps over the macros are
-2.0 um wide and repeat every 20 um. The drop figures above assume the table's
-widths and the core height of 1,350 um that was planned before synthesis.
-Neither the drop nor the TopMetal1 density has been checked on the layout.
+The plan had TopMetal1 straps 12 um wide, 40 um apart, and the layout
+builds them 2.2 um wide, 37.8 um apart. A strap of 2.2 um has about 5.5
+times the resistance, which raises the strap drop estimated for the plan
+from 0.8 mV to about 4.4 mV (est.) at the current of R8 and the core height
+of 1,270 um. That is still far inside 36 mV, and R8 measures 5.65 mV for the
+whole path from the strap ends to the cells. The straps cover about 6% of
+TopMetal1, against the kit's minimum global density of 25% for that layer,
+which the planned straps were sized to meet. The DRC of R8 ran no density
+rule, so the density of TopMetal1 has not been checked.
 
 14. Scan
 ========
