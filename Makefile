@@ -14,6 +14,7 @@ include signoff/signoff.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/ipsg.toml
@@ -57,7 +58,7 @@ placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad
+ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad eco-function
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: bench function cases cases-check early placed ci

@@ -1,0 +1,77 @@
+# ============================================================================
+# eco.mk : fail-closed parity revision as a patched copy
+# ============================================================================
+
+# The base revision's sources stay as they are. The revised revision is the
+# patches below applied to a copy in ECO_DIR, with its own design JSON and
+# the testbench cases regenerated there by the patched generator.
+
+SIGNOFF     ?= signoff
+ECO_DIR     := build/eco
+ECO_CONFIG  := signoff/ipsg_eco.toml
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# Paths of the copy, the cases folder passed to every run, and the run of
+# the revised rule
+define ECO_DESIGN_SCRIPT
+import json
+import sys
+
+folder = sys.argv[1]
+with open("design.json") as handle:
+    design = json.load(handle)
+design["files"] = [folder + "/" + name for name in design["files"]]
+bench = design["bench"]
+bench["files"] = [folder + "/" + name for name in bench["files"]]
+bench["data"] = [folder + "/" + name for name in bench["data"]]
+bench["plusargs"].append("+test=fail_closed +seed=11")
+bench["plusargs"] = [run + " +cases=" + folder + "/tests/cases" for run in bench["plusargs"]]
+design["model"] = folder + "/" + design["model"]
+with open(folder + "/design.json", "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+endef
+export ECO_DESIGN_SCRIPT
+
+eco-copy:
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/tests
+	cp -r rtl tb model $(ECO_DIR)/
+	cp -r tests/cases $(ECO_DIR)/tests/
+	cp design.json $(ECO_DIR)/
+	rm -rf $(ECO_DIR)/model/__pycache__
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; \
+	done
+	python3 -c "$$ECO_DESIGN_SCRIPT" $(ECO_DIR)
+
+# The cases of the revised rule replace the copied ones
+eco-cases: eco-copy
+	python3 $(ECO_DIR)/model/make_cases.py --self-check
+	python3 $(ECO_DIR)/model/make_cases.py --seed 1
+
+eco: eco-cases
+
+# ----------------------------------------------------------------------------
+# Checks of the revised revision
+# ----------------------------------------------------------------------------
+
+# Testbench runs on the patched RTL
+eco-bench: eco
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j $(ECO_THREADS) --out $(ECO_DIR)/so
+
+# Testbench, coverage and mutants on the patched RTL
+eco-function: eco
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench,coverage,mutants -j $(ECO_THREADS) --out $(ECO_DIR)/so
+
+# Synthesis of the patched RTL, for its cell and flop counts
+eco-synth: eco
+	$(SYNTH) tools/synth.tcl $(ECO_DIR)/design.json $(ECO_DIR)/synth > $(ECO_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/synth.log; exit 1; }
+
+.PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth
