@@ -15,23 +15,23 @@ run. The DRC column counts the router's markers.
 The runs are listed below. The commit is the one whose files the run used,
 and the record is named by its title.
 
-===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
-Run  Record                     Commit     Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Global-route overflow  DRC  Area (um2, util.)
-===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
-R1   First placement            note 1     repair               -1.24     -39.84    .          .                      .    .
-R2   RTL timing changes         43e2259    repair               0.00      0.00      .          .                      .    1,341,297 (58%)
-R2   RTL timing changes         43e2259    trial global route   -0.18     -0.93     -0.24      12 tracks at a mouth   .    1,364,097 (59%)
-R3   Trial tree and hold        43e2259    trial hold repair    -0.24     -1.64     0.00       .                      .    .
-R4   Stash depth                59d59df    repair               0.00      0.00      .          .                      .    1,323,383 (58%)
-R4   Stash depth                59d59df    trial global route   -0.57     -4.25     -0.20      9 tracks at a mouth    .    1,346,842 (59%)
-R5   Stash region               note 3     trial global route   -1.47     -22.03    -0.86      97 tracks at a mouth   .    .
-R6   Planned tree, routed       b0240ad    repaired tree        0.45      0.00      0.10       .                      .    1,353,515 (60%)
-R6   Planned tree, routed       b0240ad    global route         -0.04     -0.07     0.00       0                      .    1,353,515 (60%)
-R6   Planned tree, routed       b0240ad    detailed route, GDS  .         .         .          .                      0    1,353,515 (60%)
-R7   First sign-off             b0240ad    sign-off             -0.086    -0.21     0.039      0                      0    1,353,515 (59.6%)
-R8   ECO and sign-off           fda356e    sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
-R9   Clean-checkout sign-off    a5607fa    sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
-===  =========================  =========  ===================  ========  ========  =========  ====================  ===  ==================
+===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
+Run  Record                   Commit   Stage reached        WNS (ns)  TNS (ns)  Hold (ns)  Global-route overflow  DRC  Area (um2, util.)
+===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
+R1   First placement          note 1   repair               -1.24     -39.84    .          .                      .    .
+R2   RTL timing changes       43e2259  repair               0.00      0.00      .          .                      .    1,341,297 (58%)
+R2   RTL timing changes       43e2259  trial global route   -0.18     -0.93     -0.24      12 tracks at a mouth   .    1,364,097 (59%)
+R3   Trial tree and hold      43e2259  trial hold repair    -0.24     -1.64     0.00       .                      .    .
+R4   Stash depth              59d59df  repair               0.00      0.00      .          .                      .    1,323,383 (58%)
+R4   Stash depth              59d59df  trial global route   -0.57     -4.25     -0.20      9 tracks at a mouth    .    1,346,842 (59%)
+R5   Stash region             note 3   trial global route   -1.47     -22.03    -0.86      97 tracks at a mouth   .    .
+R6   Planned tree, routed     b0240ad  repaired tree        0.45      0.00      0.10       .                      .    1,353,515 (60%)
+R6   Planned tree, routed     b0240ad  global route         -0.04     -0.07     0.00       0                      .    1,353,515 (60%)
+R6   Planned tree, routed     b0240ad  detailed route, GDS  .         .         .          .                      0    1,353,515 (60%)
+R7   First sign-off           b0240ad  sign-off             -0.086    -0.21     0.039      0                      0    1,353,515 (59.6%)
+R8   ECO and sign-off         fda356e  sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
+R9   Clean-checkout sign-off  a5607fa  sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
+===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
 6e19bbb, which were not committed on their own, with the constraints of

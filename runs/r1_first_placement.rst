@@ -56,14 +56,14 @@ changes add 260 flops.
 
 The worst slack of each path at the slow corner after repair is listed below.
 
-==========================================  ===========  ============
-Path                                        R1 (ns)      R2 (ns)
-==========================================  ===========  ============
-Stash best hit                              -1.24        met
-Engine slot address                         -1.04        met
-Engine capture of a stash entry             -0.57        met
-Whole design, clk group (WNS / TNS)         -1.24 / -39.84  0.00 / 0.00
-==========================================  ===========  ============
+===================================  ==============  ===========
+Path                                 R1 (ns)         R2 (ns)
+===================================  ==============  ===========
+Stash best hit                       -1.24           met
+Engine slot address                  -1.04           met
+Engine capture of a stash entry      -0.57           met
+Whole design, clk group (WNS / TNS)  -1.24 / -39.84  0.00 / 0.00
+===================================  ==============  ===========
 
 Not checked in R1: hold, the clock tree and the global route with the fixed
 constraints.

@@ -21,15 +21,15 @@ with 8 threads.
 
 The figures against R4 are listed below.
 
-===================================  ===========  ===========
-Figure                               R4           R5
-===================================  ===========  ===========
-Setup after repair (WNS / TNS)       0.00 / 0.00  0.00 / 0.00
-Setup after the tree (WNS / TNS)     -0.57 / -4.25  -1.47 / -22.03
-Hold after the tree (WNS / TNS)      -0.20 / -5.18  -0.86 / -116.10
-Overflow at the mouth of way 1       9 / 8        18 / 17
-Overflow at the mouth of way 3       4 / 3        97 / 92
-===================================  ===========  ===========
+================================  =============  ===============
+Figure                            R4             R5
+================================  =============  ===============
+Setup after repair (WNS / TNS)    0.00 / 0.00    0.00 / 0.00
+Setup after the tree (WNS / TNS)  -0.57 / -4.25  -1.47 / -22.03
+Hold after the tree (WNS / TNS)   -0.20 / -5.18  -0.86 / -116.10
+Overflow at the mouth of way 1    9 / 8          18 / 17
+Overflow at the mouth of way 3    4 / 3          97 / 92
+================================  =============  ===============
 
 The overflow pairs are Metal3 / Metal5. The worst paths after the tree are
 the scan enable of the stash flops and the stash's exact compare for the

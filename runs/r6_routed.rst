@@ -3,7 +3,7 @@ R6 Planned tree and first routed layout
 ==========================================
 
 1. Run
-=====
+======
 
 R6 ran commit b0240ad from synthesis to the GDS with 8 threads: the planned
 clock tree with repair after it, global and detailed routing, antenna

@@ -1,6 +1,6 @@
-==========================================
+===============================================
 R8 Timing ECO and sign-off of the base revision
-==========================================
+===============================================
 
 1. ECO stage
 ============

@@ -21,14 +21,14 @@ wrote, and passed. The figures below are equal to R8's to the last digit
 that the report prints, which shows that the flow repeats exactly at its
 pinned thread count.
 
-=============================  ==========  ==========
-Figure                         R8          R9
-=============================  ==========  ==========
-Setup slack (ns)               0.131354    0.131354
-Hold slack (ns)                0.074779    0.074779
-Placed cells                   31,093      31,093
-Static IR drop (%)             0.471       0.471
-Clock latency, skew (ns)       1.829, 0.252  1.829, 0.252
-Power (mW)                     82.750      82.750
-Wire length (um)               2,934,194   2,934,194
-=============================  ==========  ==========
+========================  ============  ============
+Figure                    R8            R9
+========================  ============  ============
+Setup slack (ns)          0.131354      0.131354
+Hold slack (ns)           0.074779      0.074779
+Placed cells              31,093        31,093
+Static IR drop (%)        0.471         0.471
+Clock latency, skew (ns)  1.829, 0.252  1.829, 0.252
+Power (mW)                82.750        82.750
+Wire length (um)          2,934,194     2,934,194
+========================  ============  ============
