@@ -21,14 +21,14 @@ PORT_ENABLE is permitted, both without a count.
 PARITY_STATUS (0x00E) has the fields below. The status is taken from every
 lookup, whatever its port.
 
-=====  ========  =================================================================
-Bits   Field     Description
-=====  ========  =================================================================
-7:0    bucket    Bucket of the failing way (h0 for ways 0 and 1, h1 for ways 2 and 3)
-9:8    way       Lowest failing way of the lookup
-10     valid     A failure has been latched since the last clear
-31:11  .         Zero
-=====  ========  =================================================================
+=====  ======  ====================================================================
+Bits   Field   Description
+=====  ======  ====================================================================
+7:0    bucket  Bucket of the failing way (h0 for ways 0 and 1, h1 for ways 2 and 3)
+9:8    way     Lowest failing way of the lookup
+10     valid   A failure has been latched since the last clear
+31:11  .       Zero
+=====  ======  ====================================================================
 
 Only the first failing lookup after a clear is latched. A write of any value
 clears the register, and a failure at the edge of the clearing write is
@@ -75,20 +75,37 @@ on every run and the run ``+test=fail_closed +seed=11``. The patched
 generator then replaces the copied cases. Nothing outside ``build/eco`` is
 written.
 
-=================  ========================================================================
-Target             Action
-=================  ========================================================================
-``eco``            Copy, patch, write the design JSON and regenerate the cases
-``eco-bench``      Sign-off checks ``design`` and ``bench`` on the copy
-``eco-function``   Sign-off checks ``design``, ``bench``, ``coverage`` and ``mutants``
-``eco-synth``      Synthesis of the copy into ``build/eco/synth`` (needs the tool include)
-=================  ========================================================================
+===================  ========================================================================
+Target               Action
+===================  ========================================================================
+``eco``              Copy, patch, write the design JSON and regenerate the cases
+``eco-bench``        Sign-off checks ``design`` and ``bench`` on the copy
+``eco-function``     Sign-off checks ``design``, ``bench``, ``coverage`` and ``mutants``
+``eco-synth``        Synthesis of the copy into ``build/eco/synth`` (needs the tool include)
+``eco-netlist``      Netlist of the signed-off base layout, for the patch
+``eco-layout``       The patch applied to the routed base layout (``eco_parity`` database)
+``eco-layout-gds``   GDS of the patched layout
+``eco-equiv``        Equivalence of the patched layout's netlist with the patched RTL
+===================  ========================================================================
 
 The sign-off configuration of the revision is ``signoff/ipsg_eco.toml``. It
 includes the same locked limits file as the base revision and reads its
-design from ``build/eco/design.json``. The sign-off command was seen to
-accept a design file under ``build/``. The layout ECO is not part of these
-targets, so the configuration holds no layout files and no frozen table yet.
+design from ``build/eco/design.json``, and was seen to accept a design file
+under ``build/``. It reads the patched layout ``eco_parity`` and holds the
+base layout in a ``[frozen]`` table: pins, pin order, outline, clock tree
+(the 11 status flops excepted, as new sinks of existing leaves) and the
+TopMetal1 straps of the grid. Placement is not frozen, since the patch
+removes the gates of the old cones.
+
+The layout ECO is written by ``eco/patch.py`` and ``eco/layout.tcl``. The
+patch script finds the registers whose next state changed by simulating the
+base netlist against the patched synthesized netlist, and copies their
+fan-in cones from the patched netlist down to the first net that the base
+already carries. The layout script makes the edits, sweeps the dead gates,
+places the new cells beside the compare stage, hangs the 11 flops on clock
+leaves of the central column within the fanout limit of eight, inserts them
+into scan chain 7, legalizes with every other cell locked, reroutes the
+changed nets, repairs timing on the extracted wires and fills.
 
 4. Verification
 ===============
@@ -130,18 +147,46 @@ edge while valid, and on one that selects the bucket of the wrong group.
 
 The results on the copy are listed below.
 
-=========================  ==============================================================
-Check                      Result
-=========================  ==============================================================
-``bench``                  11 runs pass, latency 5 cycles, 15 lookups in 16 cycles
-``coverage``               Lines 100% (699 of 699), branches 99.19% (245 of 247)
-``mutants``                30 of 30 caught, and 19 of 20 in control logic
-Synthesis                  21,922 cells against 21,867, 11 flops more, 1,285 um2 more
-=========================  ==============================================================
+============  ==========================================================
+Check         Result
+============  ==========================================================
+``bench``     11 runs pass, latency 5 cycles, 15 lookups in 16 cycles
+``coverage``  Lines 100% (699 of 699), branches 99.19% (245 of 247)
+``mutants``   30 of 30 caught, and 19 of 20 in control logic
+Synthesis     21,922 cells against 21,867, 11 flops more, 1,285 um2 more
+============  ==========================================================
 
 The mutant that survives leaves ``u_engine.cmd_done`` without reset. It is
 the base revision's own survivor and lies outside the change. Synthesis places
 55 cells more in ``u_registers`` (11 of them flops) and 19 more in
-``u_resolve``, while the other units come out 19 cells smaller. Gate-level
-simulation, equivalence and every layout check have not been run on the
-revised revision.
+``u_resolve``, while the other units come out 19 cells smaller.
+
+5. Layout ECO
+=============
+
+The layout ECO ran once on a copy of the signed-off base layout (R8) with 8
+threads, and was checked with the sign-off command's frozen, equiv, slack,
+routing and placement checks on the revision's configuration. All five
+passed. The figures are listed below.
+
+===================================  =========================================
+Figure                               Value
+===================================  =========================================
+Gates copied from the patched cones  231; 155 old gates swept, so 87 cells net
+Cells added, removed, resized        563, 155, 124 (repair added 321 buffers)
+Existing cells moved                 49, against the limit of 200
+Setup, hold (sign-off)               0.237 ns, 0.075 ns (worst, both modes)
+Router DRC, antennas                 0, 0
+Equivalence with the patched RTL     EQUIVALENT (eqcheck, exit 0, 7 s)
+===================================  =========================================
+
+The patch is larger than the few dozen gates that the requirements plan,
+because each read-data bit's multiplexer path is copied down to the first
+net that does not read the new flops, and because repair on the extracted
+wires then buffered the copies. The random matching of ``eco/patch.py`` was
+fooled once at 4,096 patterns, which the equivalence check caught; it now
+uses 65,536, and the equivalence check remains the proof.
+
+Not run on the revised layout: the scan shift through the lengthened chain
+7, gate-level simulation, and the sign-off command's electrical, antenna,
+grid, DRC, LVS, crossings and macros checks, and so no whole sign-off run.

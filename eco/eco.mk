@@ -74,4 +74,41 @@ eco-synth: eco
 	$(SYNTH) tools/synth.tcl $(ECO_DIR)/design.json $(ECO_DIR)/synth > $(ECO_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(ECO_DIR)/synth.log; exit 1; }
 
-.PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth
+# ----------------------------------------------------------------------------
+# Layout patch
+# ----------------------------------------------------------------------------
+
+# The revised netlist is copied into the routed base layout, cone by cone,
+# and the result is proved equal to the revised RTL.
+ECO_BASE          ?= eco
+ECO_STAGE         ?= eco_parity
+ECO_SYNTH_DIR     ?= $(ECO_DIR)/synth
+ECO_NETLIST       ?= $(ECO_SYNTH_DIR)/ipsg.synth.v
+ECO_LIBERTY        = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
+ECO_REPAIR_ROUNDS ?= 3
+ECO_SPLIT_BUFFER  ?= sg13g2_buf_2
+export ECO_BASE ECO_STAGE ECO_REPAIR_ROUNDS ECO_SPLIT_BUFFER
+
+# Synthesis of the revised RTL with the stages that the equivalence proof reads
+eco-netlist:
+	$(MAKE) --no-print-directory BUILD=$(dir $(ECO_SYNTH_DIR)) DESIGN_JSON=$(ECO_DIR)/design.json synth
+
+eco-layout:
+	@mkdir -p $(PNR_DIR)/logs
+	cd $(PNR_DIR) && $(call pnr_script,$(ROOT)/eco/base_netlist.tcl) > $(PNR_DIR)/logs/$(ECO_STAGE)_base.log 2>&1
+	$(PYTHON) eco/patch.py --base $(PNR_DIR)/$(ECO_BASE)_base.v --revised $(ECO_NETLIST) \
+	    --liberty $(ECO_LIBERTY) --tcl $(PNR_DIR)/$(ECO_STAGE)_patch.tcl
+	cd $(PNR_DIR) && ECO_PATCH=$(PNR_DIR)/$(ECO_STAGE)_patch.tcl \
+	    $(call pnr_stage,$(PNR_DIR)/logs/$(ECO_STAGE).log,$(ROOT)/eco/layout.tcl) > /dev/null \
+	    || { tail -20 $(PNR_DIR)/logs/$(ECO_STAGE).log; exit 1; }
+	@grep "^eco:" $(PNR_DIR)/logs/$(ECO_STAGE).log
+
+eco-layout-gds:
+	$(MAKE) --no-print-directory LAYOUT_STAGE=$(ECO_STAGE) $(PNR_DIR)/$(ECO_STAGE).gds
+
+# Patched layout against the revised RTL
+eco-equiv:
+	$(MAKE) --no-print-directory BUILD=$(dir $(ECO_SYNTH_DIR)) DESIGN_JSON=$(ECO_DIR)/design.json \
+	    EQUIV_NETLIST=$(PNR_DIR)/$(ECO_STAGE).v EQUIV_NAME=$(ECO_STAGE) equiv
+
+.PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv
