@@ -187,6 +187,12 @@ wires then buffered the copies. The random matching of ``eco/patch.py`` was
 fooled once at 4,096 patterns, which the equivalence check caught; it now
 uses 65,536, and the equivalence check remains the proof.
 
-Not run on the revised layout: the scan shift through the lengthened chain
-7, gate-level simulation, and the sign-off command's electrical, antenna,
-grid, DRC, LVS, crossings and macros checks, and so no whole sign-off run.
+A second run on the signed-off base layout (run R10 of the run records)
+then took the whole flow of the revision: ``make eco eco-netlist``, then
+``make eco-layout eco-layout-gds eco-equiv`` with ``PNR_DIR`` set to a copy
+of the base layout folder, and ``signoff run signoff/ipsg_eco.toml -D
+layout=FOLDER/eco_parity -D base=FOLDER/eco``. The scan shift through the
+nine chains (chain 7 now 702 flops) and the four-state reset simulation
+passed on the patched netlist, and the whole sign-off run passed every check
+but record, which needs a first run with ``--record``. These steps are not
+yet part of ``make signoff``.

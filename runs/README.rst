@@ -31,6 +31,7 @@ R6   Planned tree, routed     b0240ad  detailed route, GDS  .         .         
 R7   First sign-off           b0240ad  sign-off             -0.086    -0.21     0.039      0                      0    1,353,515 (59.6%)
 R8   ECO and sign-off         fda356e  sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
 R9   Clean-checkout sign-off  a5607fa  sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
+R10  Parity revision          9b9325c  ECO sign-off         0.237     0.00      0.075      0                      0    (59.8%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
