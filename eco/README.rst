@@ -194,5 +194,7 @@ of the base layout folder, and ``signoff run signoff/ipsg_eco.toml -D
 layout=FOLDER/eco_parity -D base=FOLDER/eco``. The scan shift through the
 nine chains (chain 7 now 702 flops) and the four-state reset simulation
 passed on the patched netlist, and the whole sign-off run passed every check
-but record, which needs a first run with ``--record``. These steps are not
-yet part of ``make signoff``.
+but record, which needs a first run with ``--record``. The target
+``eco-signoff`` chains these steps with the scan shift, and ``make signoff``
+runs it as one of the project's checks; it has not yet run end to end as one
+target.

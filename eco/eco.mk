@@ -111,4 +111,22 @@ eco-equiv:
 	$(MAKE) --no-print-directory BUILD=$(dir $(ECO_SYNTH_DIR)) DESIGN_JSON=$(ECO_DIR)/design.json \
 	    EQUIV_NETLIST=$(PNR_DIR)/$(ECO_STAGE).v EQUIV_NAME=$(ECO_STAGE) equiv
 
-.PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv
+# Whole run of the revision on a copy of the signed-off base layout, with its
+# scan shift, as one of the project's checks of make signoff
+ECO_PNR_DIR    ?= $(BUILD)/pnr_parity
+ECO_LAYOUT_DIR  = $(patsubst $(ROOT)/%,%,$(ECO_PNR_DIR))
+
+eco-signoff:
+	$(MAKE) --no-print-directory eco eco-netlist
+	rm -rf $(ECO_PNR_DIR)
+	cp -r $(PNR_DIR) $(ECO_PNR_DIR)
+	$(MAKE) --no-print-directory eco-layout eco-layout-gds eco-equiv PNR_DIR=$(ECO_PNR_DIR)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/$(ECO_STAGE).v \
+	    SCAN_CHAINS=$(ECO_PNR_DIR)/$(ECO_STAGE)_scan_chains.txt SCAN_BUILD=$(BUILD)/scan_parity
+	$(SIGNOFF) run signoff/ipsg_eco.toml -D layout=$(ECO_LAYOUT_DIR)/$(ECO_STAGE) \
+	    -D base=$(ECO_LAYOUT_DIR)/$(ECO_BASE) $(SIGNOFF_FLAGS)
+
+OWN_CHECKS += eco-signoff=eco-signoff
+
+.PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv \
+        eco-signoff
