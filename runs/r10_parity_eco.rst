@@ -54,3 +54,16 @@ The patch is larger than the few dozen gates that the requirements plan:
 repair on the extracted wires added 321 buffers. Each read-data bit's
 multiplexer path is copied down to the first net that does not read the new
 flops, which a patch built around the read-data register would avoid.
+
+3. Recording run (R11)
+======================
+
+R11 repeated the revision's whole sign-off run on the same layout with
+``--record`` (commit 2c7627e, 23.9 minutes). It wrote the revision's 15 main
+figures to the record of sign-off figures and gave::
+
+   SIGNOFF PASS ipsg_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures equal those of R10. The layout was built by the commands of
+section 1, not by the ``eco-signoff`` target of ``make signoff``, which has
+not yet run end to end.
