@@ -11,6 +11,7 @@ include flow/flow.mk
 SCAN_SHIFT_TARGET := scan-shift
 FOUR_STATE_TARGET := four-state
 include signoff/signoff.mk
+include signoff/handoff.mk
 include model/model.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk

@@ -89,3 +89,11 @@ min    = 15.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 7.0
+
+# Outline fixed at RTL freeze
+# 52% utilization of the frozen RTL's synthesized area (1,183,352 um2) in a
+# 1.4:1 die gives 1809.86 x 1292.76 um.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2339715.0

@@ -48,14 +48,6 @@ sdc  = ["constraints/ipsg_func.sdc"]
 name = "shift"
 sdc  = ["constraints/ipsg_shift.sdc"]
 
-# Outline at RTL freeze
-# The die that 52% utilization and 1.4:1 give for the frozen RTL's
-# synthesized area of 1,183,352 um2 (1809.86 x 1292.76 um).
-
-[[goal]]
-figure = "die_area_um2"
-max    = 2339714.7
-
 # Macros
 
 [[macro]]
