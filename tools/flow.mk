@@ -15,6 +15,10 @@ EQUIV  = eqcheck
 pnr_stage  = $(PNR) -exit -no_init -threads $(THREADS) -log $(1) $(2)
 pnr_script = $(PNR) -exit -no_init -threads $(THREADS) $(1)
 
+# Commands of the layout tool that OpenROAD lacks, behind procedures that
+# the layout scripts call
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 # Kit views read by synthesis
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
