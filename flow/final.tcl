@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(LAYOUT_HOOKS)
 
 set ::clock_tree_built 1
 load_stage droute
@@ -26,7 +27,7 @@ detailed_route -check_only -output_drc $::pnr_dir/reports/final_drc.rpt
 set report [open $::pnr_dir/reports/final_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "final: $markers router DRC markers, $faults wiring faults, $antennas antenna violations"
 
 write_report final {

@@ -199,7 +199,7 @@ cts_after       = $(PNR_DIR)/repair.odb $(PNR_DIR)/plan.tcl $(FLOW_DIR)/clock_tr
 route_after     = $(PNR_DIR)/cts.odb
 groute_after    = $(PNR_DIR)/$(ROUTE_FROM).odb
 droute_after    = $(PNR_DIR)/groute.odb
-final_after     = $(PNR_DIR)/droute.odb
+final_after     = $(PNR_DIR)/droute.odb $(LAYOUT_HOOKS)
 eco_after       = $(PNR_DIR)/final.odb
 
 plan_settings      = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MACRO_NAMES \
