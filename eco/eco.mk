@@ -78,16 +78,19 @@ eco-synth: eco
 # Layout patch
 # ----------------------------------------------------------------------------
 
-# The revised netlist is copied into the routed base layout, cone by cone,
-# and the result is proved equal to the revised RTL.
+# The gate list of eco/patch.tcl is applied to the routed base layout, and
+# the result is proved equal to the revised RTL. The revised netlist gives
+# the new flops their names.
 ECO_BASE          ?= eco
 ECO_STAGE         ?= eco_parity
 ECO_SYNTH_DIR     ?= $(ECO_DIR)/synth
 ECO_NETLIST       ?= $(ECO_SYNTH_DIR)/ipsg.synth.v
-ECO_LIBERTY        = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
+ECO_PATCH         ?= $(ROOT)/eco/patch.tcl
 ECO_REPAIR_ROUNDS ?= 3
-ECO_SPLIT_BUFFER  ?= sg13g2_buf_2
-export ECO_BASE ECO_STAGE ECO_REPAIR_ROUNDS ECO_SPLIT_BUFFER
+# Metal5 holds the grid's stripes over the macros, so the patch's nets are
+# routed below it.
+ECO_MAX_ROUTING_LAYER ?= Metal4
+export ECO_BASE ECO_STAGE ECO_REPAIR_ROUNDS ECO_PATCH ECO_MAX_ROUTING_LAYER
 
 # Synthesis of the revised RTL with the stages that the equivalence proof reads
 eco-netlist:
@@ -95,10 +98,7 @@ eco-netlist:
 
 eco-layout:
 	@mkdir -p $(PNR_DIR)/logs
-	cd $(PNR_DIR) && $(call pnr_script,$(ROOT)/eco/base_netlist.tcl) > $(PNR_DIR)/logs/$(ECO_STAGE)_base.log 2>&1
-	$(PYTHON) eco/patch.py --base $(PNR_DIR)/$(ECO_BASE)_base.v --revised $(ECO_NETLIST) \
-	    --liberty $(ECO_LIBERTY) --tcl $(PNR_DIR)/$(ECO_STAGE)_patch.tcl
-	cd $(PNR_DIR) && ECO_PATCH=$(PNR_DIR)/$(ECO_STAGE)_patch.tcl \
+	cd $(PNR_DIR) && ECO_NETLIST=$(abspath $(ECO_NETLIST)) \
 	    $(call pnr_stage,$(PNR_DIR)/logs/$(ECO_STAGE).log,$(ROOT)/eco/layout.tcl) > /dev/null \
 	    || { tail -20 $(PNR_DIR)/logs/$(ECO_STAGE).log; exit 1; }
 	@grep "^eco:" $(PNR_DIR)/logs/$(ECO_STAGE).log
@@ -111,22 +111,77 @@ eco-equiv:
 	$(MAKE) --no-print-directory BUILD=$(dir $(ECO_SYNTH_DIR)) DESIGN_JSON=$(ECO_DIR)/design.json \
 	    EQUIV_NETLIST=$(PNR_DIR)/$(ECO_STAGE).v EQUIV_NAME=$(ECO_STAGE) equiv
 
-# Whole run of the revision on a copy of the signed-off base layout, with its
-# scan shift, as one of the project's checks of make signoff
+# ----------------------------------------------------------------------------
+# Whole run of the revision
+# ----------------------------------------------------------------------------
+
+# The revision is built on a copy of the signed-off base layout, after the
+# base revision's own build, and each of its checks is one of the project's
+# own checks of make signoff.
 ECO_PNR_DIR    ?= $(BUILD)/pnr_parity
 ECO_LAYOUT_DIR  = $(patsubst $(ROOT)/%,%,$(ECO_PNR_DIR))
+ECO_LAYOUT      = $(ECO_PNR_DIR)/$(ECO_STAGE)
+ECO_BAD_DIR     = $(BUILD)/eco_bad
 
-eco-signoff:
+eco-build:
 	$(MAKE) --no-print-directory eco eco-netlist
 	rm -rf $(ECO_PNR_DIR)
 	cp -r $(PNR_DIR) $(ECO_PNR_DIR)
+	rm -f $(ECO_PNR_DIR)/reports/$(ECO_STAGE)_rerouted.txt
 	$(MAKE) --no-print-directory eco-layout eco-layout-gds eco-equiv PNR_DIR=$(ECO_PNR_DIR)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_PNR_DIR)/$(ECO_STAGE).v \
-	    SCAN_CHAINS=$(ECO_PNR_DIR)/$(ECO_STAGE)_scan_chains.txt SCAN_BUILD=$(BUILD)/scan_parity
-	$(SIGNOFF) run signoff/ipsg_eco.toml -D layout=$(ECO_LAYOUT_DIR)/$(ECO_STAGE) \
+
+REVISION_BUILDS += eco-build
+
+eco-signoff:
+	$(SIGNOFF) run $(ECO_CONFIG) -D layout=$(ECO_LAYOUT_DIR)/$(ECO_STAGE) \
 	    -D base=$(ECO_LAYOUT_DIR)/$(ECO_BASE) $(SIGNOFF_FLAGS)
 
-OWN_CHECKS += eco-signoff=eco-signoff
+# Floorplan and scan targets, with the macros held to the base layout
+eco-floorplan:
+	$(CHECK_RUN) --def $(ECO_LAYOUT).def --floorplan-def $(ECO_PNR_DIR)/floorplan.def \
+	    --base-def $(ECO_PNR_DIR)/$(ECO_BASE).def --chains $(ECO_LAYOUT)_scan_chains.txt \
+	    --plan $(ECO_PNR_DIR)/plan.json
+
+# The grid on every layer as in the base, and the patch's nets off Metal5
+ECO_GRID_CHECK = $(PYTHON) $(ROOT)/eco/grid_check.py --patch-prefix eco_parity_ --layers Metal5 Via4
+
+eco-grid:
+	$(ECO_GRID_CHECK) --base $(ECO_PNR_DIR)/$(ECO_BASE).def --revised $(ECO_LAYOUT).def
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT).v \
+	    SCAN_CHAINS=$(ECO_LAYOUT)_scan_chains.txt SCAN_BUILD=$(BUILD)/scan_parity
+
+eco-four-state:
+	$(MAKE) --no-print-directory four-state-placed FOUR_STATE_NETLIST=$(ECO_LAYOUT).v \
+	    FOUR_STATE_BUILD=$(BUILD)/four_state_parity
+
+OWN_CHECKS += eco-signoff=eco-signoff eco-floorplan=eco-floorplan eco-grid=eco-grid \
+              eco-scan-shift=eco-scan-shift eco-four-state=eco-four-state
+
+# Both own checks of the revision must fail on a broken copy of a layout:
+# a macro moved by one site in the base, and a grid stripe cut short in the
+# revision.
+eco-checks-bad:
+	@mkdir -p $(ECO_BAD_DIR)
+	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); \
+	    m = re.compile(r"u_macro \S+ \+ FIXED \( (\d+) ").search(t, t.index("COMPONENTS")); \
+	    sys.stdout.write(t[:m.start(1)] + str(int(m.group(1)) + 480) + t[m.end(1):])' \
+	    $(ECO_PNR_DIR)/$(ECO_BASE).def > $(ECO_BAD_DIR)/moved_macro.def
+	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); \
+	    m = re.compile(r"STRIPE \( (\d+) (\d+) \) \( (\d+) \2 \)").search(t, t.index("SPECIALNETS")); \
+	    sys.stdout.write(t[:m.start(3)] + str(int(m.group(3)) - 2000) + t[m.end(3):])' \
+	    $(ECO_LAYOUT).def > $(ECO_BAD_DIR)/short_stripe.def
+	@! $(CHECK_RUN) --def $(ECO_LAYOUT).def --floorplan-def $(ECO_PNR_DIR)/floorplan.def \
+	    --base-def $(ECO_BAD_DIR)/moved_macro.def --chains $(ECO_LAYOUT)_scan_chains.txt \
+	    > $(ECO_BAD_DIR)/floorplan.log
+	@grep "^FAIL" $(ECO_BAD_DIR)/floorplan.log
+	@grep -q "^FAIL  macros as in base" $(ECO_BAD_DIR)/floorplan.log
+	@! $(ECO_GRID_CHECK) --base $(ECO_PNR_DIR)/$(ECO_BASE).def --revised $(ECO_BAD_DIR)/short_stripe.def \
+	    > $(ECO_BAD_DIR)/grid.log
+	@grep "^FAIL" $(ECO_BAD_DIR)/grid.log
+	@grep -q "^FAIL  power grid" $(ECO_BAD_DIR)/grid.log
+	@echo "eco: the floorplan and grid checks failed on the broken layouts, as they should"
 
 .PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv \
-        eco-signoff
+        eco-build eco-signoff eco-floorplan eco-grid eco-scan-shift eco-four-state eco-checks-bad

@@ -3,13 +3,13 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(LAYOUT_HOOKS)
 
 set ::clock_tree_built 1
 load_stage $::env(ECO_BASE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-source $::env(ECO_PATCH)
 
 # ----------------------------------------------------------------------------
 # Base layout
@@ -50,7 +50,8 @@ proc net_state {} {
 set cells_before [cell_state]
 set nets_before  [net_state]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The patch's global routes end below the grid's Metal5 stripes
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_MAX_ROUTING_LAYER)
 foreach {layer share} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
@@ -108,14 +109,13 @@ proc driver_point {net} {
     return ""
 }
 
-# Nearest net of a list that can take one more sink within the fanout limit,
-# or with -any the nearest one
-proc nearest_net {names point {room 1}} {
+# Nearest net of a list that can take one more sink within the fanout limit
+proc nearest_net {names point} {
     set best ""
     set best_distance 0
     foreach name $names {
         set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || ($room && [sink_count $net] >= $::env(CTS_MAX_FANOUT))} {
+        if {$net eq "NULL" || [$net isSpecial] || [sink_count $net] >= $::env(CTS_MAX_FANOUT)} {
             continue
         }
         set from [driver_point $net]
@@ -132,136 +132,133 @@ proc nearest_net {names point {room 1}} {
 }
 
 # ----------------------------------------------------------------------------
-# New cells and nets
+# Patch commands
 # ----------------------------------------------------------------------------
 
-set added_insts {}
-set overloaded [dict create]
-set net_of [dict create]
-set anchor_point [dict create]
-dict for {label group} $eco_anchors {
-    set points {}
-    foreach name $group {
-        lappend points [inst_center [find_inst $name]]
+# Registers by their RTL names, as synthesis wrote them with a suffix for
+# the flop type
+set register_of [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential]} {
+        set name [regsub {\$_[A-Z0-9_]+$} [string map {\\ ""} [$inst getName]] ""]
+        dict set register_of $name $inst
     }
-    dict set anchor_point $label [centroid $points]
 }
 
-# A net of the patch is new, or one of the base nets that carry its function.
-proc patch_net {label} {
-    global net_of eco_picks anchor_point
-    if {[dict exists $net_of $label]} {
-        set net [dict get $net_of $label]
-        if {![dict exists $eco_picks $label] || [sink_count $net] < $::env(CTS_MAX_FANOUT)} {
-            return $net
-        }
+proc register_inst {name} {
+    if {![dict exists $::register_of $name]} {
+        error "eco: register $name not found"
     }
-    set block [ord::get_db_block]
-    if {[dict exists $eco_picks $label]} {
-        set net [nearest_net [dict get $eco_picks $label] [dict get $anchor_point $label]]
-        if {$net eq ""} {
-            set net [nearest_net [dict get $eco_picks $label] [dict get $anchor_point $label] 0]
-            dict set ::overloaded [$net getName] $net
-        }
-    } else {
-        set net [odb::dbNet_create $block $label]
+    dict get $::register_of $name
+}
+
+proc register_net {name pin} {
+    set net [[[register_inst $name] findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "eco: $name/$pin is not connected"
     }
-    dict set net_of $label $net
     return $net
 }
 
-proc add_cell {name master connections} {
-    global added_insts
-    set cell [[ord::get_db] findMaster $master]
-    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
-    foreach {pin label} $connections {
-        [$inst findITerm $pin] connect [patch_net $label]
+proc register_nets {pattern pin} {
+    set names {}
+    dict for {name inst} $::register_of {
+        if {[string match $pattern $name]} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                lappend names [$net getName]
+            }
+        }
     }
-    lappend added_insts $inst
+    lsort -unique $names
+}
+
+# A connection names a base net, found above, or a new net by its label
+set added_insts {}
+set new_flops   {}
+set patch_nets  [dict create]
+
+proc patch_net {value} {
+    if {[string match "*_p_odb__dbNet" $value]} {
+        set net $value
+    } else {
+        set name eco_parity_$value
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [ord::get_db_block] $name]
+        }
+    }
+    dict set ::patch_nets [$net getName] $net
+    return $net
+}
+
+proc place_cell {name master connections} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no cell $master"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    foreach {pin value} $connections {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: $master has no pin $pin"
+        }
+        $iterm connect [patch_net $value]
+    }
+    lappend ::added_insts $inst
     return $inst
 }
 
-set new_flops {}
-foreach flop $eco_flops {
-    lassign $flop name master connections
-    lappend new_flops [add_cell $name $master $connections]
-}
-foreach cell $eco_cells {
-    add_cell {*}$cell
+proc eco_gate {label master connections} {
+    place_cell eco_parity_gate_$label $master $connections
 }
 
-# Changed registers take their new cones
-set old_nets {}
-foreach rewire $eco_rewires {
-    lassign $rewire name pin label
-    set iterm [[find_inst $name] findITerm $pin]
-    lappend old_nets [$iterm getNet]
+# A new flop takes the name that synthesis of the revised RTL gives it
+proc eco_flop {name master connections} {
+    set start [string first "\\$name\$_" $::revised_text]
+    if {$start < 0} {
+        error "eco: register $name not found in the revised netlist"
+    }
+    regexp -start $start {\S+} $::revised_text synthesized
+    set suffix [string range $synthesized [string length "\\$name"] end]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    lappend ::new_flops [place_cell $escaped$suffix $master $connections]
+}
+
+set rewired_insts {}
+
+proc eco_rewire {name pin value} {
+    set inst [register_inst $name]
+    lappend ::rewired_insts $inst
+    set iterm [$inst findITerm $pin]
+    patch_net [$iterm getNet]
     $iterm disconnect
-    $iterm connect [patch_net $label]
+    $iterm connect [patch_net $value]
 }
 
+set revised [open $::env(ECO_NETLIST)]
+set revised_text [read $revised]
+close $revised
+
 # ----------------------------------------------------------------------------
-# Sweep
+# Patch
 # ----------------------------------------------------------------------------
 
-# Gates of the old cones that drive nothing any more are removed, back to the
-# first net that still has a load.
-set swept 0
-set pending $old_nets
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[$net isSpecial] || [llength [$net getBTerms]] > 0 || [sink_count $net] > 0} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver ne ""} {
-        set master [$driver getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
-            continue
-        }
-        foreach iterm [$driver getITerms] {
-            set input [$iterm getNet]
-            if {[$iterm isInputSignal] && $input ne "NULL" && $input ni $pending} {
-                lappend pending $input
-            }
-        }
-        odb::dbInst_destroy $driver
-        incr swept
-    }
-    odb::dbNet_destroy $net
-}
-puts "eco: [llength $added_insts] cells added, $swept swept"
+source $::env(ECO_PATCH)
+
+set flop_count [llength $new_flops]
+set gate_count [expr {[llength $added_insts] - $flop_count}]
+puts "eco: $gate_count gates and $flop_count flops added"
 
 # ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
-# Every new cell starts at its anchors and moves to the mean of its pins.
+# Each flop stands beside the compare-stage registers that feed it, found
+# back through the new gates.
 set position [dict create]
-foreach inst $added_insts {
-    set points {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $anchor_point [$net getName]]} {
-            lappend points [dict get $anchor_point [$net getName]]
-        }
-    }
-    if {[llength $points] == 0} {
-        set points [dict values $anchor_point]
-    }
-    dict set position $inst [centroid $points]
-}
-# The new flops stand at the mean of the compare stage cells that feed their
-# cones, in the central column, and stay there while the gates settle.
 foreach flop $new_flops {
     set points {}
-    set stage_points {}
     set seen {}
     set pending [list [[$flop findITerm D] getNet]]
     while {[llength $pending] > 0} {
@@ -276,31 +273,48 @@ foreach flop $new_flops {
                 continue
             }
             set driver [$iterm getInst]
+            if {$driver in $new_flops} {
+                continue
+            }
             if {$driver in $added_insts} {
-                if {$driver ni $new_flops} {
-                    foreach input [$driver getITerms] {
-                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                            lappend pending [$input getNet]
-                        }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend pending [$input getNet]
                     }
                 }
-            } else {
+            } elseif {[string match "*$::env(MOUTH_MODULE).*" [$driver getName]]} {
                 lappend points [inst_center $driver]
-                if {[string match "*$::env(MOUTH_MODULE).*" [$driver getName]]} {
-                    lappend stage_points [inst_center $driver]
-                }
             }
         }
     }
-    if {[llength $stage_points] > 0} {
-        dict set position $flop [centroid $stage_points]
-    } elseif {[llength $points] > 0} {
-        dict set position $flop [centroid $points]
+    if {[llength $points] == 0} {
+        error "eco: [$flop getName] reads no compare-stage register"
+    }
+    dict set position $flop [centroid $points]
+}
+set stage_center [centroid [dict values $position]]
+foreach inst $added_insts {
+    if {![dict exists $position $inst]} {
+        dict set position $inst $stage_center
     }
 }
+
+# A gate that feeds a base register stands beside it, so that the register's
+# old input keeps its short wire and only the patch's own signal travels.
+set anchored $new_flops
+foreach inst $rewired_insts {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getInst] in $added_insts} {
+            dict set position [$iterm getInst] [inst_center $inst]
+            lappend anchored [$iterm getInst]
+        }
+    }
+}
+
+# Each other gate then moves to the mean of the cells on its pins.
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added_insts {
-        if {$inst in $new_flops} {
+        if {$inst in $anchored} {
             continue
         }
         set points {}
@@ -331,38 +345,31 @@ dict for {inst point} $position {
     $inst setPlacementStatus PLACED
 }
 
-# A base net that the patch takes past the fanout limit hands its new loads,
-# and the nearest old ones, to a buffer of its own.
-set split 0
-dict for {name net} $overloaded {
-    set excess [expr {[sink_count $net] - $::env(CTS_MAX_FANOUT) + 1}]
-    if {$excess <= 1} {
-        continue
+# New flops get the core reset from the nearest branch with room
+foreach flop $new_flops {
+    set net [nearest_net $reset_nets [inst_center $flop]]
+    if {$net eq ""} {
+        error "eco: no reset branch can take [$flop getName]"
     }
-    set new_pins {}
-    set old_pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {$inst in $added_insts} {
-            lappend new_pins $iterm
-        } else {
-            lappend old_pins $iterm
-        }
-    }
-    set center [centroid [lmap iterm $new_pins {dict get $position [$iterm getInst]}]]
-    set old_pins [lsort -command [list apply {{center a b} {
-        expr {[distance [inst_center [$a getInst]] $center] - [distance [inst_center [$b getInst]] $center]}
-    }} $center] $old_pins]
-    set moved_pins [concat $new_pins [lrange $old_pins 0 [expr {$excess - [llength $new_pins] - 1}]]]
-    set pins [lmap iterm $moved_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins $pins -location [lmap value $center {expr {$value / 1000.0}}] \
-        -buffer_name eco_parity_split -net_name eco_parity_split
-    incr split
+    [$flop findITerm RESET_B] connect $net
+    dict set patch_nets [$net getName] $net
 }
-puts "eco: $split base nets split at the fanout limit"
+
+# Every new net has a driver and a load, and none passes the fanout limit
+dict for {name net} $patch_nets {
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers != 1 || [sink_count $net] == 0} {
+        error "eco: net $name has $drivers drivers and [sink_count $net] loads"
+    }
+    if {[sink_count $net] > $::env(CTS_MAX_FANOUT)} {
+        error "eco: net $name has [sink_count $net] loads"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -550,11 +557,35 @@ proc legalize_changed {} {
     }
 }
 
-# Every net on a new, resized or moved cell, or whose pins changed, loses its
-# wires and is routed again.
+proc wire_above {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set shapes [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via ne "NULL" && [[$via getTopLayer] getName] ne $::env(ECO_MAX_ROUTING_LAYER)
+                && [[$via getBottomLayer] getName] eq $::env(ECO_MAX_ROUTING_LAYER)} {
+                return 1
+            }
+        } elseif {[[$shape getTechLayer] getRoutingLevel] > [[[ord::get_db_tech] findLayer $::env(ECO_MAX_ROUTING_LAYER)] getRoutingLevel]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A net on a new, resized or moved cell, or whose pins changed, is routed.
+# One that only gained pins keeps its wire and is extended. Any other loses
+# its wire and is routed again.
 proc reroute_changes {cells nets} {
     set block [ord::get_db_block]
     set touched [dict create]
+    set cleared [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -564,27 +595,58 @@ proc reroute_changes {cells nets} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set touched [$net getName] $net
+                if {[dict exists $cells $name]} {
+                    dict set cleared [$net getName] $net
+                }
             }
         }
     }
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[$net isSpecial] || [dict exists $touched $name]} {
+        if {[$net isSpecial]} {
             continue
         }
-        if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+        if {![dict exists $nets $name]} {
             dict set touched $name $net
+            dict set cleared $name $net
+            continue
+        }
+        set pins [net_pins $net]
+        set old_pins [dict get $nets $name]
+        if {$old_pins ne $pins} {
+            dict set touched $name $net
+            foreach pin $old_pins {
+                if {$pin ni $pins} {
+                    dict set cleared $name $net
+                    break
+                }
+            }
         }
     }
-    dict for {name net} $touched {
+    set list [open $::pnr_dir/reports/$::env(ECO_STAGE)_rerouted.txt a]
+    puts $list [join [dict keys $touched] \n]
+    close $list
+    dict for {name net} $cleared {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental -congestion_report_file $::pnr_dir/reports/$::env(ECO_STAGE)_congestion.rpt
+
+    # Every net without wire on Metal5, which holds the grid's stripes over
+    # the macros, keeps below it: the patch's nets, and the neighbours that
+    # the router moves to make way for them.
+    set below {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![wire_above $net]} {
+            lappend below [get_nets [$net getName]]
+        }
+    }
+    keep_nets_on_layers $::env(MIN_ROUTING_LAYER)-$::env(ECO_MAX_ROUTING_LAYER) $below
+    global_route -end_incremental -allow_congestion -congestion_report_file $::pnr_dir/reports/$::env(ECO_STAGE)_congestion.rpt
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
         -output_drc $::pnr_dir/reports/$::env(ECO_STAGE)_drc.rpt -verbose 1
+    puts "eco: [dict size $touched] nets routed, [dict size $cleared] of them from scratch"
     return [dict size $touched]
 }
 
@@ -639,19 +701,83 @@ legalize_changed
 set rerouted [reroute_changes $cells_before $nets_before]
 puts "eco: $rerouted nets routed for the patch"
 
+# Registers whose inputs the patch feeds: the rewired ones and the new flops
+set patch_endpoints {}
+foreach inst [concat $rewired_insts $new_flops] {
+    foreach pin {D RESET_B} {
+        lappend patch_endpoints [get_pins "[$inst getName]/$pin"]
+    }
+}
+
+proc patch_slack {kind} {
+    set worst ""
+    foreach pin $::patch_endpoints {
+        set slack [get_property $pin slack_$kind]
+        if {$slack eq "" || $slack eq "INF"} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Repair acts on the patch alone. Every base cell and every base net that
+# the patch left as it was is held meanwhile.
+proc hold_base {flag} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $::cells_before [$inst getName]]} {
+            $inst setDoNotTouch $flag
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && [dict exists $::nets_before $name] && ![dict exists $::patch_nets $name]} {
+            $net setDoNotTouch $flag
+        }
+    }
+}
+
 # Repair on extracted wires, then route what it changed
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     read_routed_parasitics $::env(ECO_STAGE)_round$round
     report_corner_timing round$round
-    if {[worst_slack -max] >= $::env(ECO_SETUP_MARGIN) && [worst_slack -min] >= 0} {
+    set setup [patch_slack max]
+    set hold [patch_slack min]
+    puts [format "eco: round %d, patch endpoints setup %.4f hold %.4f ns" $round $setup $hold]
+    if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
         break
     }
+    report_checks -path_delay max -to $patch_endpoints -format full_clock_expanded -fields {cap slew fanout}
+    report_checks -path_delay min -to $patch_endpoints
     global_route -start_incremental
     set cells [cell_state]
     set nets [net_state]
+    hold_base 1
+    repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    hold_base 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        if {![dict exists $cells $name]} {
+            set nets_on {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend nets_on [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
+                }
+            }
+            puts "eco: repair added $name [[$inst getMaster] getName] $nets_on"
+        } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+            puts "eco: repair resized $name [lindex [dict get $cells $name] 0] to [[$inst getMaster] getName]"
+        }
+    }
     legalize_changed
     set count [reroute_changes $cells $nets]
     puts "eco: round $round, $count nets routed again after repair"

@@ -99,8 +99,9 @@ def read_def(path):
     nets = {}
     for block in re.split(r"\n\s*-\s+", section(text, "NETS"))[1:]:
         name = block.split()[0]
+        connections = block.split(" + ")[0]
         nets[name.replace("\\", "")] = [(inst.replace("\\", ""), pin)
-                                        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
+                                        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     wires = []
     for block in re.split(r"\n\s*-\s+", section(text, "SPECIALNETS"))[1:]:
         net = block.split()[0]
@@ -484,6 +485,18 @@ def check_chains(report, layout, masters, settings, chain_file):
 # Main
 # ----------------------------------------------------------------------------
 
+def check_base_macros(report, layout, base, masters):
+    def macros_of(design):
+        return {name: (comp["x"], comp["y"], comp["orient"], comp["status"])
+                for name, comp in design["components"].items()
+                if masters.get(comp["master"], {}).get("class") == "BLOCK"}
+    revised = macros_of(layout)
+    held = macros_of(base)
+    moved = [name for name in sorted(set(revised) | set(held)) if revised.get(name) != held.get(name)]
+    report.check("macros as in base", bool(held) and not moved,
+                 ", ".join(moved) or f"{len(held)} macros at the base layout's places and orientations")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed and stitched layout")
@@ -491,6 +504,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the flow")
     parser.add_argument("--settings", required=True, help="the flow's make file")
     parser.add_argument("--plan", help="floorplan numbers, for the channel's net count")
+    parser.add_argument("--base-def", help="signed-off layout that a revised layout keeps the macros of")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -512,6 +526,8 @@ def main():
     check_pins(report, placed, macros or {})
     check_layers(report, placed, settings, macros)
     check_chains(report, placed, masters, settings, args.chains)
+    if args.base_def:
+        check_base_macros(report, placed, read_def(args.base_def), masters)
 
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

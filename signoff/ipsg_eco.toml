@@ -21,15 +21,16 @@ def   = "$layout.def"
 gds   = "$layout.gds"
 
 # Base layout kept as it was signed off
-# The power grid is held by its TopMetal1 straps and their vias, which no
-# signal uses. Placement is left out because the patch removes the gates of
-# the old cones and repair may resize a few cells, while the macros stay
-# FIRM. The 11 status flops join existing clock leaves, each of which stays
-# within the fanout limit of eight.
+# No base cell moves or is removed, and the macros stay FIRM. The 11 status
+# flops join existing clock leaves, each of which stays within the fanout
+# limit of eight. The grid's TopMetal1 straps and their vias carry no signal
+# and are held as layers. Metal5 and Via4 also carry signal wires, which the
+# router moves beside the patch's new cells, so the grid's Metal5 stripes and
+# Via4 cuts are held by the project's own grid check instead.
 
 [frozen]
 start  = "$base.def"
-keep   = ["pins", "pin_order", "outline", "clock_tree"]
+keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
     "u_registers.parity_status_valid*",
@@ -37,6 +38,19 @@ except = [
     "u_registers.parity_status_bucket*"
 ]
 reason = "the status flops of the revised RTL are new sinks of existing clock leaves, and the tree is otherwise unchanged"
+
+# Size of the patch
+# The gate list of the specification's ECO section has 62 cells. Each of the
+# 12 nets that run between the compare stage and the register side may take
+# one repair buffer, which bounds the cells added at 74.
+
+[[goal]]
+figure = "cells_added"
+max    = 74
+
+[[goal]]
+figure = "cells_moved"
+max    = 200
 
 # Modes
 

@@ -35,11 +35,15 @@ OWN_CHECKS = pnr-check=pnr-check pnr-clock=pnr-clock \
 # Whole run
 # ----------------------------------------------------------------------------
 
-# Everything from synthesis to the GDS is rebuilt first. A build that fails
-# stops the run, because there is nothing to judge.
+# Everything from synthesis to the GDS is rebuilt first, the revisions'
+# layouts included. A build that fails stops the run, because there is
+# nothing to judge.
+REVISION_BUILDS ?=
+
 signoff-build:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory $(LAYOUT_FINAL)
+	$(if $(strip $(REVISION_BUILDS)),$(MAKE) --no-print-directory $(REVISION_BUILDS))
 
 # Every check runs, even after a failure, so that one run shows every miss.
 # An own check that fails under a key of the pending list is open, not
