@@ -1,39 +1,62 @@
 # ============================================================================
-# handoff.mk : hand-off views of the signed-off layout
+# handoff.mk : hand-off views of both revisions and their checks
 # ============================================================================
 
 # Needs the layout flow's make include and signoff.mk to be included first.
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Revisions
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR ?= build/handoff
-VIEW_WORK   ?= build/views
-VIEW_DIR    := $(ROOT)/flow/views
+# Each revision's views are written from the database that its own sign-off
+# run judged. Nothing here rebuilds a layout, so that the views stay those of
+# the signed-off databases. The parity revision's database and report are
+# where eco-signoff leaves them.
+HANDOFF_DIR           ?= build/handoff
+VIEW_WORK             ?= build/views
+HANDOFF_REVISIONS      = base parity
+HANDOFF_LAYOUT_base   ?= $(LAYOUT)
+HANDOFF_LAYOUT_parity ?= build/pnr_parity/eco_parity
+HANDOFF_REPORT_base   ?= build/signoff/ipsg/report.json
+HANDOFF_REPORT_parity ?= build/signoff/ipsg_eco/report.json
+HANDOFF_SCRIPTS        = $(ROOT)/scripts/handoff
+
+# Commit of the checkout, marked when the work tree differs from it
+HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain 2> /dev/null),-dirty)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+VIEW_DIR := $(ROOT)/flow/views
 
 export VIEW_TREE_BUILT     ?= 1
 export VIEW_PHYSICAL_CELLS  = sg13g2_fill_* sg13g2_decap_*
-export VIEW_RCX_RULES       = $(KIT)/rcx_patterns.rules
+export VIEW_RCX_RULES       = $(RCX_RULES)
+export VIEW_CAP_SCALE       = $(ECO_CAP_SCALE)
 
-# Corners of the timing views, named as the kit's Liberty files end
+# Corners of the timing views, named as the kit's Liberty files end, and the
+# parasitics that each one reads
 VIEW_CORNERS         = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LIBS_slow_1p08V_125C = $(SLOW_LIB_FILES)
 LIBS_typ_1p20V_25C   = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/lib/$(MACRO_MASTER)_typ_1p20V_25C.lib
 LIBS_fast_1p32V_m40C = $(FAST_LIB_FILES)
+RC_slow_1p08V_125C   = slow
+RC_typ_1p20V_25C     = nominal
+RC_fast_1p32V_m40C   = fast
 
-# The timing views read the extracted parasitics. With HANDOFF_SPEF empty they
-# estimate them from the placement instead, which serves a placed database.
-HANDOFF_SPEF ?= $(HANDOFF_DIR)/ipsg.spef
-HANDOFF_VIEWS = $(HANDOFF_DIR)/ipsg.gds $(HANDOFF_DIR)/ipsg.lef $(HANDOFF_DIR)/ipsg.v $(HANDOFF_SPEF) \
-                $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/ipsg_$(corner).lib) \
-                $(HANDOFF_DIR)/ipsg_func.sdc $(HANDOFF_DIR)/ipsg_shift.sdc $(HANDOFF_DIR)/ipsg_pin_order.txt
+# Views of each revision, under the same names. The nominal parasitics serve
+# only the typical Liberty and stay in the work folder.
+HANDOFF_VIEWS = ipsg.gds ipsg.lef ipsg.v ipsg_slow.spef ipsg_fast.spef \
+                $(foreach corner,$(VIEW_CORNERS),ipsg_$(corner).lib) \
+                ipsg_func.sdc ipsg_shift.sdc ipsg_pin_order.txt
 
-# One view a session: name, script and the script's settings
+# One view a session: log name, script and the script's settings
 define view_run
-	@mkdir -p $(@D) $(VIEW_WORK)
+	@mkdir -p $(@D) $(dir $(VIEW_WORK)/$(1))
+	@rm -f $@
 	$(3) $(call pnr_script,$(VIEW_DIR)/$(2)) > $(VIEW_WORK)/$(1).log 2>&1 \
-	    || { tail -n 20 $(VIEW_WORK)/$(1).log; exit 1; }
+	    || { tail -n 20 $(VIEW_WORK)/$(1).log; rm -f $@; exit 1; }
 endef
 
 # Constraints without set_driving_cell, for the timing views. The clock port's
@@ -45,37 +68,177 @@ $(VIEW_WORK)/constraints/%.sdc: constraints/%.sdc
 
 VIEW_SDC_COPIES = $(patsubst constraints/%,$(VIEW_WORK)/constraints/%,$(wildcard constraints/*.sdc))
 
-$(HANDOFF_DIR)/ipsg.gds: $(LAYOUT).gds
+# The commit file changes only when the commit does, and every stamped view
+# follows it.
+$(VIEW_WORK)/%/commit.txt: FORCE
 	@mkdir -p $(@D)
-	cp $< $@
+	@echo "$(HANDOFF_COMMIT)" | grep -Eq '^[0-9a-f]{7,}(-dirty)?$$' \
+	    || { echo "the commit of the checkout can't be read ($(HANDOFF_COMMIT))"; exit 1; }
+	@echo "$(HANDOFF_COMMIT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF_DIR)/ipsg.lef: $(LAYOUT).odb $(VIEW_DIR)/abstract.tcl
-	$(call view_run,lef,abstract.tcl,VIEW_DATABASE=$(abspath $<) VIEW_LEF=$(abspath $@))
+# Views of one revision, first written into the work folder and then copied
+# into the hand-off folder with a line that names the revision and commit
+define revision_views
+$(VIEW_WORK)/$(1)/ipsg.lef: $(HANDOFF_LAYOUT_$(1)).odb $(VIEW_DIR)/abstract.tcl
+	$$(call view_run,$(1)/lef,abstract.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_LEF=$$(abspath $$@))
 
-$(HANDOFF_DIR)/ipsg.v: $(LAYOUT).odb $(VIEW_DIR)/netlist.tcl
-	$(call view_run,netlist,netlist.tcl,VIEW_DATABASE=$(abspath $<) VIEW_NETLIST=$(abspath $@))
+$(VIEW_WORK)/$(1)/ipsg.v: $(HANDOFF_LAYOUT_$(1)).odb $(VIEW_DIR)/netlist.tcl
+	$$(call view_run,$(1)/netlist,netlist.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_NETLIST=$$(abspath $$@))
 
-$(HANDOFF_DIR)/ipsg.spef: $(LAYOUT).odb $(VIEW_DIR)/spef.tcl
-	$(call view_run,spef,spef.tcl,VIEW_DATABASE=$(abspath $<) VIEW_SPEF=$(abspath $@))
+$(VIEW_WORK)/$(1)/ipsg_nominal.spef $(VIEW_WORK)/$(1)/ipsg_slow.spef $(VIEW_WORK)/$(1)/ipsg_fast.spef &: \
+        $(HANDOFF_LAYOUT_$(1)).odb $(VIEW_DIR)/spef.tcl
+	@rm -f $(foreach rc,nominal slow fast,$(VIEW_WORK)/$(1)/ipsg_$(rc).spef)
+	$$(call view_run,$(1)/spef,spef.tcl,VIEW_DATABASE=$$(abspath $$<) \
+	    VIEW_SPEF_PREFIX=$$(abspath $(VIEW_WORK)/$(1)/ipsg))
 
-$(HANDOFF_DIR)/ipsg_%.lib: $(LAYOUT).odb $(HANDOFF_SPEF) $(VIEW_SDC_COPIES) $(VIEW_DIR)/timing_model.tcl
-	$(call view_run,liberty_$*,timing_model.tcl,VIEW_DATABASE=$(abspath $<) VIEW_CORNER=$* \
-	    VIEW_LIB_FILES="$(LIBS_$*)" VIEW_SDC=$(abspath $(VIEW_WORK)/constraints/ipsg_func.sdc) \
-	    VIEW_SPEF=$(if $(HANDOFF_SPEF),$(abspath $(HANDOFF_SPEF))) VIEW_LIBERTY=$(abspath $@))
+$(VIEW_WORK)/$(1)/ipsg_%.sdc: $(HANDOFF_LAYOUT_$(1)).odb $(wildcard constraints/*.sdc) $(VIEW_DIR)/mode_sdc.tcl
+	$$(call view_run,$(1)/sdc_$$*,mode_sdc.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	    VIEW_MODE_SDC=$$(abspath constraints/ipsg_$$*.sdc) VIEW_SDC_OUT=$$(abspath $$@))
 
-$(HANDOFF_DIR)/ipsg_%.sdc: $(LAYOUT).odb $(wildcard constraints/*.sdc) $(VIEW_DIR)/mode_sdc.tcl
-	$(call view_run,sdc_$*,mode_sdc.tcl,VIEW_DATABASE=$(abspath $<) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
-	    VIEW_MODE_SDC=$(abspath constraints/ipsg_$*.sdc) VIEW_SDC_OUT=$(abspath $@))
+$(VIEW_WORK)/$(1)/ipsg_pin_order.txt: $(HANDOFF_LAYOUT_$(1)).def $(ROOT)/scripts/pin_order.py
+	@mkdir -p $$(@D)
+	$(PYTHON) $(ROOT)/scripts/pin_order.py --def $$< --out $$@
 
-$(HANDOFF_DIR)/ipsg_pin_order.txt: $(PNR_DIR)/$(DESIGN)_pin_order.txt
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/$(1)/ipsg.gds: $(HANDOFF_LAYOUT_$(1)).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-# The layout is brought up to date first, then every view that is older
-handoff:
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory handoff-views
+$(HANDOFF_DIR)/$(1)/%: $(VIEW_WORK)/$(1)/% $(VIEW_WORK)/$(1)/commit.txt $(HANDOFF_SCRIPTS)/views.py
+	@mkdir -p $$(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/views.py stamp --revision $(1) --commit-file $(VIEW_WORK)/$(1)/commit.txt \
+	    --layout $(HANDOFF_LAYOUT_$(1)) --out $$@ $$<
 
-handoff-views: $(HANDOFF_VIEWS)
+$(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS)) \
+        $(VIEW_WORK)/$(1)/commit.txt $(wildcard $(HANDOFF_REPORT_$(1))) $(HANDOFF_SCRIPTS)/views.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/views.py manifest --revision $(1) --commit-file $(VIEW_WORK)/$(1)/commit.txt \
+	    --layout $(HANDOFF_LAYOUT_$(1)) --report $(HANDOFF_REPORT_$(1)) --out $$@ \
+	    $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+endef
 
-.PHONY: handoff handoff-views
+# Liberty of one revision at one corner, from the parasitics of that corner
+define revision_liberty
+$(VIEW_WORK)/$(1)/ipsg_$(2).lib: $(HANDOFF_LAYOUT_$(1)).odb $(VIEW_WORK)/$(1)/ipsg_$(RC_$(2)).spef \
+        $(VIEW_SDC_COPIES) $(VIEW_DIR)/timing_model.tcl
+	$$(call view_run,$(1)/liberty_$(2),timing_model.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_CORNER=$(2) \
+	    VIEW_LIB_FILES="$(LIBS_$(2))" VIEW_SDC=$$(abspath $(VIEW_WORK)/constraints/ipsg_func.sdc) \
+	    VIEW_SPEF=$$(abspath $(VIEW_WORK)/$(1)/ipsg_$(RC_$(2)).spef) VIEW_LIBERTY=$$(abspath $$@))
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call revision_views,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call revision_liberty,$(revision),$(corner)))))
+
+HANDOFF_MANIFESTS = $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.txt)
+
+# The constraints of each mode are kept in the work folder with the rest.
+.SECONDARY: $(foreach revision,$(HANDOFF_REVISIONS),$(VIEW_WORK)/$(revision)/ipsg_func.sdc \
+                $(VIEW_WORK)/$(revision)/ipsg_shift.sdc)
+
+handoff-views: $(HANDOFF_MANIFESTS)
+
+.PHONY: handoff-views
+
+# ----------------------------------------------------------------------------
+# Checks on the views
+# ----------------------------------------------------------------------------
+
+# Largest difference allowed between a port slack of the test top and the
+# sign-off figure that it is compared with, in ns, as derived in
+# Arabis-IPSG integration notes, section 3.3
+HANDOFF_TOLERANCE = 0.15
+HANDOFF_MAP       = $(KIT)/sg13g2.map
+HANDOFF_CHECKS    = $(VIEW_WORK)/checks
+OPENROAD         ?= openroad
+
+# One check: command, log and title. It fails on a non-zero exit and on a log
+# without a PASS line, and its result lines are shown.
+define check_step
+	{ $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|  )' $(2); \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(2); then failed=1; \
+	      grep -q '^FAIL' $(2) || { echo "FAIL  $(3): no result (exit $$status), see $(2)"; tail -n 5 $(2); }; \
+	  fi; };
+endef
+
+# The same check on a broken view must fail, with the given words in its log.
+define check_bad_step
+	{ $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|  )' $(2) | sed 's/^/$(3): /'; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL' $(2) || ! grep -Eq '$(4)' $(2); then failed=1; \
+	      echo "$(3): the check did not fail with '$(4)', see $(2)"; fi; };
+endef
+
+# Test top of one revision at one corner, with its Liberty and LEF
+handoff_timing = CHECK_LABEL="$(1) $(2)" CHECK_CORNER=$(2) CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+    CHECK_LEF_FILES="$(TECH_LEF) $(SC_LEF)" CHECK_LIB_FILES="$(firstword $(LIBS_$(2)))" \
+    CHECK_VIEW_LIB=$(strip $(3)) CHECK_VIEW_LEF=$(strip $(4)) CHECK_SDC=$(HANDOFF_DIR)/$(1)/ipsg_func.sdc \
+    CHECK_REPORT=$(HANDOFF_REPORT_$(1)) CHECK_WORK=$(HANDOFF_CHECKS)/$(1)_$(2) \
+    timeout 600 $(OPENROAD) -exit -no_init -threads $(THREADS) $(HANDOFF_SCRIPTS)/port_timing.tcl
+
+handoff_gds  = $(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_pins.py --label $(1) --gds $(2) \
+    --lef $(HANDOFF_DIR)/$(1)/ipsg.lef --map $(HANDOFF_MAP)
+
+handoff_spef = $(PYTHON) $(HANDOFF_SCRIPTS)/spef_nets.py --label $(1) --netlist $(HANDOFF_DIR)/$(1)/ipsg.v \
+    --spef $(2)
+
+# Liberty and LEF in a test top, at every corner, against sign-off's port slacks
+handoff-timing: $(HANDOFF_MANIFESTS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),\
+	    $(call check_step,$(call handoff_timing,$(revision),$(corner),$(HANDOFF_DIR)/$(revision)/ipsg_$(corner).lib,\
+	        $(HANDOFF_DIR)/$(revision)/ipsg.lef),\
+	        $(HANDOFF_CHECKS)/timing_$(revision)_$(corner).log,timing $(revision) $(corner)))) \
+	exit $$failed
+
+# Top cell, size and pin labels of the GDS against the LEF
+handoff-gds: $(HANDOFF_MANIFESTS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	$(foreach revision,$(HANDOFF_REVISIONS),\
+	    $(call check_step,$(call handoff_gds,$(revision),$(HANDOFF_DIR)/$(revision)/ipsg.gds),\
+	        $(HANDOFF_CHECKS)/gds_$(revision).log,gds $(revision))) \
+	exit $$failed
+
+# Nets of both parasitics files against the netlist
+handoff-spef: $(HANDOFF_MANIFESTS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	$(foreach revision,$(HANDOFF_REVISIONS),\
+	    $(call check_step,$(call handoff_spef,$(revision),$(HANDOFF_DIR)/$(revision)/ipsg_slow.spef \
+	        $(HANDOFF_DIR)/$(revision)/ipsg_fast.spef),$(HANDOFF_CHECKS)/spef_$(revision).log,spef $(revision))) \
+	exit $$failed
+
+# Each check once more on a broken copy of a base view: a clock to output
+# arc 0.5 ns late or a LEF pin renamed for the test top, a GDS label renamed,
+# a net's parasitics left out
+BAD_VIEWS  = $(HANDOFF_CHECKS)/bad
+BAD_CORNER = slow_1p08V_125C
+
+handoff-bad: $(HANDOFF_DIR)/base/manifest.txt
+	@mkdir -p $(BAD_VIEWS)
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py liberty --report $(HANDOFF_REPORT_base) --corner $(BAD_CORNER) \
+	    --out $(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib $(HANDOFF_DIR)/base/ipsg_$(BAD_CORNER).lib
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py lef --out $(BAD_VIEWS)/ipsg.lef $(HANDOFF_DIR)/base/ipsg.lef
+	@$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py gds --out $(BAD_VIEWS)/ipsg.gds $(HANDOFF_DIR)/base/ipsg.gds
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py spef --out $(BAD_VIEWS)/ipsg_slow.spef $(HANDOFF_DIR)/base/ipsg_slow.spef
+	@failed=0; \
+	$(call check_bad_step,$(call handoff_timing,base,$(BAD_CORNER),$(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib,\
+	    $(HANDOFF_DIR)/base/ipsg.lef),$(HANDOFF_CHECKS)/timing_bad_liberty.log,bad Liberty,output setup .* MISS) \
+	$(call check_bad_step,$(call handoff_timing,base,$(BAD_CORNER),$(HANDOFF_DIR)/base/ipsg_$(BAD_CORNER).lib,\
+	    $(BAD_VIEWS)/ipsg.lef),\
+	    $(HANDOFF_CHECKS)/timing_bad_lef.log,bad LEF,pins differ between the LEF and the Liberty) \
+	$(call check_bad_step,$(call handoff_gds,base,$(BAD_VIEWS)/ipsg.gds),\
+	    $(HANDOFF_CHECKS)/gds_bad.log,bad GDS,GDS labels name no LEF pin) \
+	$(call check_bad_step,$(call handoff_spef,base,$(BAD_VIEWS)/ipsg_slow.spef),\
+	    $(HANDOFF_CHECKS)/spef_bad.log,bad SPEF,have no parasitics) \
+	[ $$failed -eq 0 ] && echo "each check failed on its broken view, as it should"; exit $$failed
+
+# The checks run one after another, so that their lines stay together.
+handoff-checks: handoff-timing handoff-gds handoff-spef
+
+.NOTPARALLEL: handoff-checks
+
+# Views of both revisions from their signed-off databases, and their checks
+handoff: handoff-views handoff-checks
+
+.PHONY: handoff handoff-checks handoff-timing handoff-gds handoff-spef handoff-bad

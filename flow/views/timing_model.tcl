@@ -22,16 +22,9 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Parasitics
-if {$::env(VIEW_SPEF) ne ""} {
-    read_spef $::env(VIEW_SPEF)
-    set parasitics "read from [file tail $::env(VIEW_SPEF)]"
-} else {
-    source $::env(RC_FILE)
-    estimate_parasitics -placement
-    set parasitics "estimated from the placement"
-}
-puts "view $corner: parasitics $parasitics"
+# Parasitics of the same corner
+read_spef $::env(VIEW_SPEF)
+puts "view $corner: parasitics read from [file tail $::env(VIEW_SPEF)]"
 
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(VIEW_LIBERTY)
 puts "view $corner: written to $::env(VIEW_LIBERTY)"
