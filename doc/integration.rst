@@ -1,0 +1,444 @@
+==========================================
+Arabis-IPSG integration notes
+==========================================
+
+1. Block
+========
+
+Arabis-IPSG (``ipsg``) is the IP source guard lookup of the switch. It is one
+hard block in IHP SG13G2 that takes keys from the parser, returns a verdict
+for each of them to the policy stage, and is programmed through a register
+port on a second clock. The chip sees a rectangle of 1,809.86 x 1,292.76 um
+with signal pins on its south, east and west edges, two clock pins, one
+supply pair on TopMetal1 straps, and nothing on TopMetal2. The function and
+the ports are those of the specification (Arabis-IPSG IP source guard lookup,
+sections 2 to 7) and of the interface (Arabis-IPSG interface).
+
+The block is handed over in two revisions with the same outline, pins, power
+grid and clock tree. The base revision was signed off in run R8 and again
+from a clean checkout in R9. The fail-closed parity revision (Arabis-IPSG
+fail-closed parity revision) was signed off in R11, on the layout of R10.
+Section 8 lists what differs between them. The runs are recorded in
+Arabis-IPSG layout runs.
+
+``make handoff`` writes the views of each revision, listed below, into a
+separate folder under ``build/handoff``. The views of one revision are
+written from its signed-off layout and are used together.
+
+=========  ===================================================================
+View       Contents
+=========  ===================================================================
+GDS        Layout, without metal fill (section 5)
+LEF        Outline, signal pins, supply straps and obstructions
+Liberty    Timing models at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+Netlist    Verilog of the routed layout with its scan chains, without fill and
+           decap cells
+SPEF       Parasitics extracted from the routed layout, for the slow and fast
+           corners
+SDC        Constraints of the func and shift modes
+Pin order  Edge, order, layer and position of each signal pin
+=========  ===================================================================
+
+2. Clocks
+=========
+
+2.1 Entry points
+----------------
+
+The clock pins are listed below.
+
+===========  =====  =============  ======  ==========  ==========
+Pin          Edge   Position (um)  Layer   Func        Scan shift
+===========  =====  =============  ======  ==========  ==========
+``clk``      South  x = 20.16      Metal2  140 MHz     25 MHz
+``reg_clk``  East   y = 31.50      Metal3  50 MHz      25 MHz
+===========  =====  =============  ======  ==========  ==========
+
+``clk`` enters 20 um from the southwest corner, where the chip's clock spine
+ends, and the block's tree carries it to the macros and the stash in the
+north and east. ``reg_clk`` enters at the south end of the east edge. The two
+clocks have no phase relation. In functional mode ``clk`` must run more than
+1.5 times as fast as ``reg_clk`` (specification, section 7.3).
+
+2.2 Insertion delay
+-------------------
+
+Both clocks are buffered inside the block. The port delays of section 3
+count from the mean arrival of the pin's clock at the block's registers, and
+the timing views carry the delay from the clock pin to those registers in
+their arcs. The chip therefore treats ``clk`` and ``reg_clk`` as sinks whose
+registers lie the mean insertion delay behind the pin, and balances the
+chip registers that face the block against that delay.
+
+The mean arrivals of the sign-off runs are listed below, in ns. They lie
+midway between the early and late arrivals, with the parasitics extracted
+from the routed layout and the ``sg13g2_buf_8`` driver that the constraints
+put on both clock pins.
+
+=======  ==========  ==========  ===========  ===========
+Corner   ``clk``     ``clk``     ``reg_clk``  ``reg_clk``
+         base (R8)   revised     base (R8)    revised
+                     (R11)                    (R11)
+=======  ==========  ==========  ===========  ===========
+slow     1.829       1.833       0.775        0.778
+typical  1.175       1.178       0.494        0.496
+fast     0.811       0.813       0.336        0.337
+=======  ==========  ==========  ===========  ===========
+
+The spread of ``clk`` over every sink, the eight macro clock pins included,
+is listed below as late arrivals with the 5% late derate, in ns. The
+project's clock report of R8 times the tree database with parasitics
+estimated from the placement. A timer query of the routed layouts with the
+parasitics that the sign-off runs R8 and R11 extracted, by the same method,
+gives later arrivals and a wider spread. Every figure is within the
+specification's limits of 2.7 ns for the insertion delay and 0.6 ns for the
+skew.
+
+=======  ==================  ==================  ==================
+Corner   Tree database       Routed base         Routed revised
+         (R8 clock report)   (R8 parasitics)     (R11 parasitics)
+=======  ==================  ==================  ==================
+slow     1.534 to 1.843      1.625 to 2.073      1.627 to 2.076
+fast     0.709 to 0.862      0.731 to 0.908      0.732 to 0.910
+=======  ==================  ==================  ==================
+
+The macro clock pins arrive first, because they are set to lead the
+registers of their channel (specification, section 11.2). The sign-off
+clock check reads a skew of 0.25 ns in both revisions.
+
+3. Ports
+========
+
+3.1 Pins
+--------
+
+The pins lie on the die edge in the order and at the positions of the
+specification (section 10.4), and the pin order view lists them one by one.
+Each pin is a rectangle of 0.20 x 0.72 um on a routing track, on Metal2
+along the south edge and on Metal3 along the east and west edges. The north
+edge has no pins.
+
+3.2 Budgets
+-----------
+
+The port delays of the functional mode are listed below. Each counts from
+the mean arrival of the port's clock at the block's registers (section 2.2),
+so the chip has the stated time before an input and after an output at its
+registers balanced to that arrival. The registers on the port paths lie
+within 0.145 ns of the mean (R8). The minimum delays are 0 ns, so the block's
+hold checks assume that an input changes no earlier than that clock edge.
+
+==============================================  ===========  =========  ==========  ====================
+Ports                                           Clock        Input      Output      Driver or load
+                                                             (ns)       (ns)
+==============================================  ===========  =========  ==========  ====================
+``key_valid``, ``key_data``                     ``clk``      2.5        .           ``sg13g2_buf_2``
+``key_ready``, ``verdict_valid``,               ``clk``      .          3.6         15 fF
+``verdict_data``
+``reg_req``, ``reg_write``, ``reg_addr``,       ``reg_clk``  9.0        .           ``sg13g2_buf_2``
+``reg_wdata``
+``reg_ack``, ``reg_rdata``                      ``reg_clk``  .          8.0         20 fF
+``scan_in[7:0]``, ``scan_out[7:0]``             ``clk``      2.5        3.6         ``sg13g2_buf_2``,
+                                                                                    15 fF
+``scan_in[8]``, ``scan_out[8]``                 ``reg_clk``  7.0        10.0        ``sg13g2_buf_2``,
+                                                                                    15 fF
+``test_mode``, ``scan_en``                      Static       Held low   .           ``sg13g2_buf_2``
+==============================================  ===========  =========  ==========  ====================
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Only the spread of their
+assertion is bounded, to 7.14 ns for ``rst_n`` and 20 ns for ``reg_rst_n``,
+and their release is timed inside the block behind its synchronizers
+(section 7).
+
+In scan shift both clocks have a period of 40 ns. Each input has 10 ns before
+it and each output 10 ns after it, with a load of 15 fF. ``rst_n``, the key
+link, the verdict link, ``scan_in[7:0]`` and ``scan_out[7:0]`` are timed on
+``clk``, and ``reg_rst_n``, the register port, ``scan_in[8]`` and
+``scan_out[8]`` on ``reg_clk``. ``test_mode`` and ``scan_en`` are timed on
+both clocks.
+
+3.3 Timing views
+----------------
+
+The Liberty views are models of the routed block in functional mode, one for
+each corner. They have the following caveats:
+
+- No driving cell. The constraints that the views are written with drop
+  ``set_driving_cell``, because the driver of a clock pin would otherwise be
+  counted into each arc. The arcs take the transition at the pin, and the
+  chip times its drivers of the clocks and the inputs.
+- One corner per file. Each file is written in a separate session from the
+  parasitics of its corner, and a multi-corner chip session reads each file
+  for its corner.
+- SRAM corners. The kit gives the views of the SRAM macro at 1.08 V and
+  125 C, at 1.20 V and 25 C, and at 1.32 V and -55 C. The fast view pairs
+  the cells at -40 C with the macro at -55 C, which is its only fast view.
+- Clock tree inside. The arcs of ``clk`` and ``reg_clk`` carry the insertion
+  delay of section 2.2, so the setup arcs at the inputs are negative and the
+  clock-to-output arcs are long.
+- Functional mode only. ``scan_en`` and ``test_mode`` are held low and have
+  no arcs, so the views do not time scan shift. The shift-mode SDC with the
+  netlist and the SPEF does.
+- Resets. ``rst_n`` and ``reg_rst_n`` have setup arcs to their clocks, which
+  stand for the bound on the spread of their assertion.
+- Area. The outline is the LEF's. The area attribute of the Liberty is not.
+
+In a chip-level timing session the port slacks of the views agree with the
+block's own sign-off figures within 0.15 ns. The contributions at the slow
+corner, where the difference is largest, are listed below. ``make handoff``
+checks the agreement on a test top with a register at each port.
+
+=============================================================  ===========
+Cause                                                          Share (ns)
+=============================================================  ===========
+The chip derates each arc whole, the block's clock tree                0.091
+included, where sign-off cancels the derate on the tree that
+a port register shares with its reference (5% of 1.829 ns)
+Sign-off drives the clock pins from ``sg13g2_buf_8``, whose            0.015
+delay is in the mean arrival but not in the arcs
+The input driver starts from a 0 ns transition in sign-off             0.020
+and from a flop output in the test top
+The views' extraction has 1.9% more wire capacitance than              0.010
+sign-off's (est.)
+Reference register against the mean arrival, and table                 0.005
+interpolation (est.)
+Sum, rounded up                                                        0.15
+=============================================================  ===========
+
+The largest differences measured on the views of R8 and R11 were 0.088 and
+0.089 ns, both on output hold at the slow corner. The views carry no OCV
+inside, so a chip-level session reads input slacks up to 5% of the path from
+the pin to the first register optimistic, and output slacks 5% of the
+insertion delay pessimistic.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and joins the array
+supply of the macros to ``VDD`` inside. The supply pins are the TopMetal1
+straps of the grid (specification, section 13), which run north to south
+over the whole core. They are listed below, as the LEF of the base revision
+gives them. The DEF of both revisions holds the same straps.
+
+=======  =====  ======  =============================  ==================
+Net      Count  Width   Centre (um)                    Span (um)
+                (um)
+=======  =====  ======  =============================  ==================
+``VDD``  23     2.2     x = 61.48 + 75.6 k, k = 0..22  y = 11.12 to
+                                                       1281.64
+``VSS``  24     2.2     x = 23.68 + 75.6 k, k = 0..23  y = 10.71 to
+                                                       1281.64
+=======  =====  ======  =============================  ==================
+
+The workload run draws 82.75 mW at the typical corner in the base revision
+(R8) and 83.13 mW in the revised one (R11). That is about 69 mA on each rail,
+or about 3 mA for each ``VDD`` strap (est.).
+
+4.2 TopMetal2 joints
+--------------------
+
+TopMetal2 runs east to west in the kit, across the straps. The chip joins
+each of its ``VDD`` and ``VSS`` straps on TopMetal2 to the block's straps of
+the same net through TopVia2 where they cross. The IR-drop figures of
+section 4.3 feed each strap at its south and north ends only (y = 12.0 and
+1280.0 um in the analysis). The chip gives that feed with one TopMetal2 strap
+of each net across the south end of the block and one across the north end,
+each with vias on all straps of its net. A chip strap that crosses the block
+in between adds a feed and can only lower the drop. A feed placed 20 um in
+from the end of a strap adds about 0.3 mV at 1.5 mA, because 2.2 um of
+TopMetal1 has about 0.0095 ohm for each um (est.).
+
+A strap 2.2 um wide takes one column of TopVia2 cuts (0.9 um cuts with
+0.5 um of enclosure on each side), so the width of the chip's strap sets the
+number of cuts at a joint, about one for each 2 um. The kit's LEF gives each
+cut 2.2 ohm. The joints and everything above TopMetal1 belong to the chip's
+share of the drop.
+
+4.3 IR-drop share
+-----------------
+
+The limit is 3% of the 1.20 V supply on each rail, 36 mV, from the chip's
+supply to the cells, and the drops of the chip and the block add. The
+block's static drop from the ends of its straps to its cells, at the
+workload's power, is listed below with what it leaves to the chip.
+
+=======  ==============  ==============  ================
+Rail     Base (R8)       Revised (R11)   Left to the chip
+=======  ==============  ==============  ================
+``VDD``  5.65 mV, 0.47%  5.75 mV, 0.48%  30.25 mV, 2.52%
+``VSS``  5.19 mV, 0.43%  5.28 mV, 0.44%  30.72 mV, 2.56%
+=======  ==============  ==============  ================
+
+The chip's static drop from its supply to the ends of the block's straps,
+joints included, must stay within the last column, which holds for both
+revisions. The block's figures hold only when both ends of each strap are
+fed as in section 4.2.
+
+5. Blockages and fill
+=====================
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline. The chip
+therefore routes nothing over the block below TopMetal2 and reaches the
+signal pins from outside the edge. TopMetal2 over the block is the chip's,
+for its supply straps and its wiring. The block's parasitics contain
+nothing above TopMetal1, so chip wiring on TopMetal2 over the block is not in
+the block's timing.
+
+The block is handed over without metal fill. The GDS of R8 and that of R11
+hold no filler shape and no shape on TopVia2 or TopMetal2. The chip's fill
+flow fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the block,
+with the rest of the chip, to the kit's density rules. The margin that the
+block's timing keeps for the coupling of that fill is given in the
+specification, section 10.6 (Fill).
+
+6. Test
+=======
+
+6.1 Test controls
+-----------------
+
+The block has full scan. The test controls are listed below.
+
+==========================  ===================================================
+Pin                         Use in scan test
+==========================  ===================================================
+``test_mode``               High through the whole test. It bypasses both reset
+                            synchronizers, so ``rst_n`` and ``reg_rst_n`` reach
+                            their flops straight from the pins.
+``scan_en``                 High to shift and low to capture. It drives the
+                            scan enable of every flop and the test enable of
+                            every clock gate.
+``rst_n``, ``reg_rst_n``    Held high while shifting.
+``clk``, ``reg_clk``        25 MHz from the tester.
+==========================  ===================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are held low, and the
+constraints of the func mode take both as constant.
+
+6.2 Scan chains
+---------------
+
+The nine chains are listed below, with the flop counts of the layouts of R8
+and R11.
+
+=====  ===========  ==============  ==============  =============  ============================
+Chain  Clock        ``scan_in``     Flops, base     Flops,         Region
+                    ``scan_out``    (R8)            revised (R11)
+=====  ===========  ==============  ==============  =============  ============================
+0      ``clk``      ``[0]``         690             690            Lower band
+1      ``clk``      ``[1]``         691             691            Lower band
+2      ``clk``      ``[2]``         690             690            Lower band
+3      ``clk``      ``[3]``         691             691            Lower band
+4      ``clk``      ``[4]``         691             691            Lower band
+5      ``clk``      ``[5]``         690             690            Lower band
+6      ``clk``      ``[6]``         691             691            Lower band, central column
+7      ``clk``      ``[7]``         691             702            Central column and channels
+8      ``reg_clk``  ``[8]``         84              84             Register side
+=====  ===========  ==============  ==============  =============  ============================
+
+Position 0 of a chain is the flop next to its ``scan_in`` pin, and the last
+flop drives ``scan_out`` through buffers. No chain mixes clocks or inverts
+the data between its pins, and no chain ends on the first stage of a
+synchronizer. The netlist carries the order, and the layout flow also
+writes it as a list of chain, clock, position and instance
+(``scan_chains.txt``) beside the layout. The chains of the netlists of the
+layouts of R8 and R11 were traced from pin to pin and agree with those
+lists. Loading a pattern takes 691 x 40 ns = 27.6 us in the base revision
+and 702 x 40 ns = 28.1 us in the revised one.
+
+The SRAM macros are not in the chains. Their BIST ports are tied off inside
+the block, and they are reached only through the register port (RAW_WRITE
+and READ_WAY, interface section 6). Scan test leaves the macros and the
+flops in an arbitrary state, so ``rst_n`` is asserted after the test with
+``test_mode`` low, which clears the table (section 7).
+
+7. Resets
+=========
+
+7.1 Power-up
+------------
+
+The macros power up with random contents, and only ``rst_n`` starts the
+clear of the table. The chip brings the block up as follows:
+
+1. With both clocks running and ``test_mode`` and ``scan_en`` low, assert
+   ``rst_n`` and ``reg_rst_n`` for at least two cycles of their clocks.
+   Assertion is asynchronous.
+2. Release them in either order. Each is released inside the block through
+   a two-flop synchronizer, at the second edge of its clock.
+3. After ``rst_n`` is released the block clears the table in 256 cycles of
+   ``clk``. ``key_ready`` is first seen high 259 cycles after ``rst_n`` rises
+   (testbench runs of R8). Keys offered earlier are not accepted, and
+   register requests raised earlier wait unacknowledged and execute once the
+   clear has ended.
+
+7.2 Core reset alone
+--------------------
+
+When ``rst_n`` is asserted, ``key_ready`` and ``verdict_valid`` fall at once,
+keys in the pipeline give no verdict, and the counters and the core's
+registers take their reset values. PARITY_STATUS of the revised revision is
+cleared too. ``reg_ack`` is not changed. After the release the table is
+cleared as in section 7.1, and ``clk`` must run through the clear.
+
+7.3 Register reset alone
+------------------------
+
+When ``reg_rst_n`` is asserted, ``reg_ack`` falls at once and the register
+side drops its request. Lookups go on at full rate, and the table, the
+counters, the core's registers and PARITY_STATUS are kept. The register side
+leaves reset at the second edge of ``reg_clk`` after the release and takes a
+new request once it sees the core's acknowledge low. A request cut by the
+reset is executed at most once and never acknowledged. The outcome of each
+request that meets either reset is listed in the interface, section 7.2.
+
+8. Revisions
+============
+
+The differences between the two revisions are listed below. Anything not
+listed is the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision
+     - Revised revision
+   * - Ports, pins and outline
+     - As in section 3
+     - Same, checked on the DEF of R11
+   * - Supply straps and grid
+     - As in section 4
+     - Same straps, held by the frozen check of R11
+   * - A word that fails parity in a way read for a lookup
+     - That way gives no hit, and the other ways, the stash and the
+       in-flight register decide the verdict
+     - The key is denied with ``hit`` 0, ``source`` 7 and ``priority`` 0
+       over every hit, and counted as a deny. The port rules apply after it.
+   * - ``parity_error`` in the verdict
+     - 1 when a word read for the key fails parity
+     - Same
+   * - PARITY_STATUS (0x00E)
+     - Reserved, reads zero, writes ignored
+     - First failing way and bucket since the last clear. A write of any
+       value clears it, ``rst_n`` clears it and ``reg_rst_n`` keeps it.
+   * - ID and PARAMS
+     - 0x49505347, and the stash depth, ways and buckets
+     - Same, so software cannot read which revision it runs on
+   * - Flops and scan chain 7
+     - 5,609 flops, 691 in chain 7
+     - 5,620 flops, 702 in chain 7 (R11)
+   * - Clock tree
+     - As in section 2
+     - The 11 status flops are new sinks of existing leaves
+   * - Sign-off
+     - R8 and R9, SIGNOFF PASS
+     - R11, SIGNOFF PASS
+
+The revised rule and the status register are specified in Arabis-IPSG
+fail-closed parity revision (section 1) and at the ports in the interface
+(section 8).
