@@ -7,6 +7,7 @@ BUILD := $(abspath build)
 
 include tools/flow.mk
 include flow/flow.mk
+include signoff/analysis.mk
 
 SCAN_SHIFT_TARGET := scan-shift
 FOUR_STATE_TARGET := four-state

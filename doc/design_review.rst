@@ -16,13 +16,19 @@ followed were reviewed in the same way, which gave findings 14 to 17.
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
 the top-level testbench, and all ten runs pass in the sign-off bench check at
-``STASH_DEPTH`` 11 (commit 59d59df). The handshake model and the engine model
-are the two Murphi models of Arabis-IPSG update protocol models (sections 1
-and 2). A named variant is a run of a model with one rule changed, which must
-end in its counterexample, and all sixteen runs end as expected. Runs R1 to R7
-are the layout runs recorded in Arabis-IPSG layout runs. R6 is the first
-routed layout and R7 its first whole sign-off run. The ECO has not been run. The four-state
-reset simulation runs in CI on the RTL and on the placed netlist.
+``STASH_DEPTH`` 11 (commit 59d59df), and again in the sign-off runs R8 and
+R9. The handshake model and the engine model are the two Murphi models of
+Arabis-IPSG update protocol models (sections 1 and 2). A named variant is a
+run of a model with one rule changed, which must end in its counterexample,
+and all sixteen runs end as expected. Runs R1 to R11 are the layout runs
+recorded in Arabis-IPSG layout runs. R6 is the first routed layout and R7
+its first whole sign-off run. R8 added the timing ECO on the routed layout
+and gave SIGNOFF PASS for the base revision, and R9 repeated it from a clean
+checkout with the same figures. R10 and R11 built the fail-closed parity
+revision on the routed base layout with a first layout ECO and signed it
+off. That ECO is being rebuilt with a smaller patch, as the parity
+revision's layout ECO (runs R12 and R13). The four-state reset simulation
+runs in CI on the RTL and on the placed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +97,13 @@ reset simulation runs in CI on the RTL and on the placed netlist.
      - The read multiplexer and its read-data register sit beside the compare
        stage, which registers both bucket indices and the per-way parity
        results (sections 4.1, 10.2 and 15).
-     - ECO: not run yet
+     - The parity revision's layout ECO (runs R12 and R13) must take the
+       status and its read leg from the registered parity results and
+       buckets beside the compare stage, in a few dozen gates, move at most
+       200 cells, pass the equivalence check against the patched RTL and
+       give SIGNOFF PASS. The first ECO (R10 and R11) passed sign-off but
+       came to 87 cells net and 321 repair buffers, because it copied each
+       read-data bit's multiplexer path
    * - 7
      - Channel nets cannot use Metal5 over the macros. With the comparators in
        the channels about 392 nets crossed each mouth, 77% of its tracks.
@@ -101,17 +113,22 @@ reset simulation runs in CI on the RTL and on the placed netlist.
        from the net count (section 10.3).
      - Trial global routes of R2 and R4 (69% to 91% of the Metal3 and
        Metal5 tracks at the mouths, up to 12 tracks of overflow at ways 1
-       and 3). R6 routes with no capacity held back: no overflow, no router
-       DRC marker, and the routing check of the sign-off run R7 passes
+       and 3). R6 routes with no capacity held back: no overflow and no
+       router DRC marker. The routing check passes in the sign-off runs R7,
+       R8 and R9, and in R11 after the first layout ECO
    * - 8
      - Hold at the macro inputs was not budgeted, though the Liberty asks for
        up to 1.22 ns (data) and 1.38 ns (address) at the slow corner.
      - Minor
      - Budgeted with one delay cell on each data and address pin, about 580 in
-       the channels (section 12.2).
-     - R6 and the sign-off run R7: 45 delay cells at the macro inputs and 20
-       elsewhere, hold met at every mode and corner with extracted
-       parasitics (0.039 ns worst, fast corner)
+       the channels. The routed layout needed far fewer, because the write
+       data reach the macros from the engine through buffer trees that
+       already cover most of the hold (section 12.2).
+     - R6 added 45 delay cells at the macro inputs and 20 elsewhere, and
+       R8's timing ECO 18 hold buffers. Sign-off runs R8 and R9: hold met at
+       every mode and corner (0.075 ns worst, fast corner), with 69 delay
+       cells on the paths of 56 of the 576 data and address pins and 0.085
+       ns the least slack at a macro input (``make macro-hold``)
    * - 9
      - The cell area was too low, since 5,000 flops alone take 317,500 um2.
      - Minor
@@ -152,8 +169,12 @@ reset simulation runs in CI on the RTL and on the placed netlist.
        frozen tree (sections 11.1 and 15).
      - Four-state reset simulation on the RTL and the placed netlist (no
        unknown control output; it fails on an RTL copy without the slot
-       counter's reset). R6: leaves of at most six sinks in the central column
-       and the channels. ECO: not run yet
+       counter's reset), and in the sign-off runs R8 and R9. R6: leaves of
+       at most six sinks in the central column and the channels. R10 and
+       R11 hung the 11 status flops on leaves of the central column, none
+       above eight sinks, and the frozen check of the clock tree passed. The
+       parity revision's layout ECO (runs R12 and R13) must do the same and
+       pass that check again
    * - 14
      - Stash and in-flight hits were registered without their priority,
        action and prefix. When a matching entry moved between a way and the

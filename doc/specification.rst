@@ -512,17 +512,37 @@ Placed cells                    About 31,000 (est.), at most 62,000
 
 The base revision has been taken at ``STASH_DEPTH`` 11 from synthesis
 through placement, the planned clock tree, routing, a timing ECO on the
-routed layout and the GDS. The layout runs are named R1 to R8 and are
-recorded in Arabis-IPSG layout runs. The whole sign-off run R8 (commit
-fda356e) gave SIGNOFF PASS for the base revision, and the scan shift
-simulation, the four-state reset simulation and the floorplan, scan and
-clock checks passed in it. Its ten testbench runs pass, with a latency of
-5 cycles and 15.00 lookups in 16 cycles in the workload run. The revised
-revision with the fail-closed parity change (section 15) has not been built,
-so it has been neither routed nor signed off. Sections 10 to 15 name the run
-behind each measured figure. Figures marked (est.) are still estimates of
-cell count, wire length, delay or activity, derived by hand from the IHP
-SG13G2 Liberty and LEF views.
+routed layout and the GDS. The layout runs are recorded in Arabis-IPSG
+layout runs. The whole sign-off run R8 (commit fda356e) gave SIGNOFF PASS
+for the base revision, and the scan shift simulation, the four-state reset
+simulation and the floorplan, scan and clock checks passed in it. R9
+repeated the run from a clean clone of commit a5607fa and gave the same
+figures. The ten testbench runs pass in both, with a latency of 5 cycles
+and 15.00 lookups in 16 cycles in the workload run. The revised revision with the
+fail-closed parity change is built from the routed base layout by a layout
+ECO, and section 15 gives its state. Sections 10 to 14 name the run behind
+each measured figure. Figures marked (est.) are still estimates of cell
+count, wire length, delay or activity, derived by hand from the IHP SG13G2
+Liberty and LEF views.
+
+The mutant check of R8 catches all 30 mutants drawn over the whole design
+and 19 of the 20 drawn from control logic. The survivor removes the reset
+of ``u_engine.cmd_done``, and no test at the ports can tell it from the
+design. The flop is loaded from ``finish`` at every edge, and ``finish`` is
+low while the engine is in reset, because ``claimed`` is low, so no
+decision is taken, and ``clearing`` is high, which comes before command
+issue and the stash steps. The engine and every reader of ``cmd_done`` in
+``ipsg_registers`` (command pending, STATUS, the read-back clock gate and
+the access completion) take the core reset from the same synchronizer,
+which holds it for two ``clk`` edges after ``rst_n`` rises (section 7.3).
+The first of those edges loads the mutant's flop with 0 before any reader
+leaves reset. A stale ``cmd_done`` could reach the readers only with
+``test_mode`` high, which bypasses the synchronizer, and a reset pulse with
+no ``clk`` edge in it, which the interface does not allow. Even then it
+would load STATUS with the reset values of ``cmd_result`` and
+``cmd_moves``, because ``command_pending`` and ``cmd_opcode`` are reset, and
+no port would change. Only the RTL assertion that ``cmd_done`` comes with a
+pending command would fail.
 
 10. Size and floorplan
 ======================
@@ -726,10 +746,57 @@ engine. The column offers 459 vertical tracks on each of Metal2 and Metal4
 write data, addresses and control), which is 49% of those 918 tracks (est.).
 
 The lower band holds the key pipeline, the resolve, the deny counters and the
-register side of the register port. The stash is planned at the north edge of
-the band, east of the foot of the central column. The placement does not hold
-it there yet, and in R4 its cells spread over the lower band, centred near
-x = 430 um and y = 270 um.
+register side of the register port. The stash was planned at the north edge
+of the band, east of the foot of the central column. No region holds it
+there, and the placer puts it west of the key pipeline instead, while the
+deny counters and the register side fill the east of the band. The flops of
+the stash in the signed-off base layout (R8, rebuilt unchanged by R9) are
+listed below with the flop centroids of the units that its paths join.
+
+=========================  =====  ====================================  ==================
+Flops                      Count  Extent, x and y (um)                  Centroid (um)
+=========================  =====  ====================================  ==================
+``u_stash``, all           1,835  10.08 to 1156.80, 45.36 to 529.20     (449.79, 301.33)
+``u_stash``, middle 80%    .      141.84 to 779.76, 137.97 to 466.83    .
+``u_key_stage``            493    .                                     (727.74, 298.16)
+``u_engine``               360    .                                     (868.00, 444.36)
+``u_resolve``              32     .                                     (1013.71, 112.93)
+``u_counters``             1,748  .                                     (1457.94, 248.01)
+=========================  =====  ====================================  ==================
+
+The middle 80% runs from the 10th to the 90th percentile of the flop
+positions in each direction.
+
+The worst setup paths into, within and out of the stash at the slow
+corner, timed on the same layout with the sign-off parasitics of R8
+(``make stash-box``), are listed below. The wire share is the part of the data path delay that goes when
+the resistance and capacitance of every wire are set to nothing.
+
+===============================  ===============================  =========  =========  ===========
+Startpoint                       Endpoint                         Slack      Wire       Path length
+                                                                  (ns)       share      (um)
+===============================  ===============================  =========  =========  ===========
+``u_key_stage.probe1[29]``       ``u_stash.macro_hit[3]``         0.328      65.5%      1,095
+``u_key_stage.probe1[29]``       ``u_stash.engine_equal[3]``      0.753      64.7%      1,047
+``u_stash.macro_prefix[6]``      ``u_stash.stage_prefix[3]``      0.688      47.3%      1,151
+``u_stash.stage_prefix[5]``      ``u_resolve.verdict_data[5]``    1.209      50.7%      1,081
+``u_stash.engine_equal[2]``      ``u_engine.slot_address_a[2]``   1.421      48.9%      1,340
+===============================  ===============================  =========  =========  ===========
+
+The key pipeline's probe registers feed every stash entry, and the stash
+spreads over 640 um of the band, so each key bit runs to the comparators
+of all eleven entries and of the in-flight register. On the worst path a ``sg13g2_buf_1`` and a ``sg13g2_inv_1`` each drive more
+than 0.1 pF, most of it wire.
+
+The stash does not belong in the planned northeast position. R5 held it
+there with a placement region and missed setup by 1.47 ns after the trial
+tree, against 0.57 ns without the region, because its key, operand and
+scan-enable nets then crossed the channel mouth of way 3. Where it stands,
+beside the key pipeline that drives it, its worst path keeps 0.328 ns
+against 0.131 ns for the block's worst path in the engine, so the base
+revision keeps this placement. A tighter cluster beside the key pipeline
+would shorten the wires into the stash, which lose slack fastest when the
+wire capacitance grows (section 10.6), but it has not been tried.
 
 10.3 Channel height
 -------------------
@@ -826,8 +893,74 @@ DRC of the routed GDS                       0 violations                  R8
 LVS                                         Pass                          R8
 ==========================================  ============================  ====
 
-The DRC of R8 checked the macros as black boxes and ran no density rule
-(section 13).
+The DRC of R8 checked the macros as black boxes and ran no density rule.
+The density rules were run once on their own (section 10.6).
+
+10.6 Fill
+---------
+
+The block is handed over without metal fill. The chip's fill flow fills
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the block together with
+the rest of the chip, and TopMetal2 is the chip's own layer. The timing of
+the block must therefore leave room for the capacitance that the fill adds
+to its wires, and the chip team needs the density of the unfilled block.
+
+The margin was measured on the signed-off base layout (R8, rebuilt unchanged
+by R9) with the parasitics that sign-off extracted from it, whose
+capacitance unit is 1.12 pF at the slow corner and 0.88 pF at the fast
+corner. The capacitance of every wire, to ground and to its neighbours, was
+raised by the share given, and the func mode was timed with its own
+constraints, setup at the slow corner and hold at both (``make
+fill-margin``). The worst slacks are listed below.
+
+=================  ==========  ==========  ==========  ===========================
+Added capacitance  Setup,      Hold,       Hold,       Worst setup endpoint
+                   slow (ns)   fast (ns)   slow (ns)
+=================  ==========  ==========  ==========  ===========================
+0%                 0.130       0.069       0.256       ``u_engine.captured_entry``
+5%                 -0.010      0.067       0.240       ``u_engine.captured_entry``
+10%                -0.149      0.067       0.223       ``u_engine.captured_entry``
+15%                -0.288      0.063       0.208       ``u_engine.captured_entry``
+20%                -0.479      0.058       0.193       ``u_stash.macro_hit``
+30%                -0.881      0.049       0.163       ``u_stash.macro_hit``
+50%                -1.688      0.029       0.115       ``u_stash.macro_hit``
+=================  ==========  ==========  ==========  ===========================
+
+Setup slack reaches zero at 4.5% more wire capacitance, and hold slack at
+the fast corner at 79.5%. The timing therefore keeps about 4% of the wire
+capacitance for fill coupling, and the chip's fill must add less than that
+to the block's signal wires, or the block must be timed again with the
+chip's fill in its extraction. From 20% on the stash compare of section
+10.2 is the worst path, because most of its delay is wire load. Without
+added capacitance the analysis reads 0.130 ns of setup and 0.069 ns of
+hold, against 0.131 and 0.075 ns at sign-off. The hold difference lies on
+the verdict outputs, whose budget the layout tool counts from the clock
+pin of another register than sign-off does.
+
+The kit's density rules were run once on the GDS of the same layout,
+outside the sign-off run (``make fill-density``, about 5 minutes). They take
+the block's extent as the chip area. The global density of each layer and
+the 800 x 800 um windows that fall below the minimum of 25% are listed
+below.
+
+==========  ==========  =========  =====================  ===============
+Layer       Density     Minimum    Windows below 25%      Global result
+                                   (lowest)
+==========  ==========  =========  =====================  ===============
+Activ       33.08%      35%        none                   1.92 below
+GatPoly     22.97%      15%        no rule                met
+Metal1      27.66%      35%        none                   7.34 below
+Metal2      17.48%      35%        12 (12.09%)            17.52 below
+Metal3      20.78%      35%        10 (16.57%)            14.22 below
+Metal4      20.86%      35%        5 (12.97%)             14.14 below
+Metal5      13.42%      35%        12 (11.06%)            21.58 below
+TopMetal1   5.62%       25%        no rule                19.38 below
+TopMetal2   0.00%       25%        no rule                25.00 below
+==========  ==========  =========  =====================  ===============
+
+The global shortfalls are in percentage points. Every miss is a minimum
+that the unfilled block cannot reach, and the chip's fill makes it good. No
+maximum density rule and no slit rule has a marker.
 
 11. Clock tree
 ==============
@@ -1063,15 +1196,14 @@ the planned slews (clock 0.2 ns and data 0.08 ns at the slow corner, 0.1 and
 below. The fast corner pairs the cells' view at 1.32 V and -40 C with the
 macro's view at 1.32 V and -55 C, which is its only fast view.
 
-=====================  =========  =========  =========  =========  ==============  ========
-Pins                   Slow       Slow max   Fast       Fast max   Delay needed    Cells
-                       hold (ns)  (ns)       hold (ns)  (ns)       slow/fast (ns)  per pin
-=====================  =========  =========  =========  =========  ==============  ========
-``A_DIN``              1.04       1.22       0.40       0.48       0.51 / 0.09     1
-``A_ADDR``             0.96       1.38       0.39       0.64       0.42 / 0.08     1
-``A_MEN``, ``A_WEN``,  0.52       0.94       0.24       0.49       none            0
-``A_REN``
-=====================  =========  =========  =========  =========  ==============  ========
+===============================  =========  =========  =========  =========  ==============  ========
+Pins                             Slow       Slow max   Fast       Fast max   Delay needed    Cells
+                                 hold (ns)  (ns)       hold (ns)  (ns)       slow/fast (ns)  per pin
+===============================  =========  =========  =========  =========  ==============  ========
+``A_DIN``                        1.04       1.22       0.40       0.48       0.51 / 0.09     1
+``A_ADDR``                       0.96       1.38       0.39       0.64       0.42 / 0.08     1
+``A_MEN``, ``A_WEN``, ``A_REN``  0.52       0.94       0.24       0.49       none            0
+===============================  =========  =========  =========  =========  ==============  ========
 
 The delay needed at a pin is its hold time plus the 50 ps uncertainty, less
 the launching flop's clock to output (0.27 ns slow, 0.11 ns fast), a channel
@@ -1086,13 +1218,48 @@ one, about 1,180 (est.). The table maxima apply only to a clock slew near
 Read data leaves a macro at least 1.85 ns after its clock at the fast corner,
 so the read-data registers need no delay cells despite the lead.
 
-The hold repair after the planned tree of R6 needed far fewer cells, with
-0.1 ns of margin and placement parasitics. It added 45 delay cells at the
-macro inputs and 20 elsewhere, against the estimate of about 580. The slew
-buffers that the repair stage before the tree puts on the write data and
-address already cover most of the Liberty hold, so few pins need a delay
-cell. The timing ECO of R8 added 18 hold buffers at the ends that missed on
-the routed wires (section 12.3).
+The estimate above is the plan's. The routed layout needed far fewer delay
+cells. The hold repair after the planned tree of R6, with 0.1 ns of margin
+and placement parasitics, added 45 delay cells at the macro inputs and 20
+elsewhere, and the timing ECO of R8 added 18 hold buffers at the ends that
+missed on the routed wires (section 12.3). The hold of the macro inputs in
+the signed-off layout (R8, rebuilt unchanged by R9), timed with the sign-off
+parasitics (``make macro-hold``), is listed below. Each range runs over the
+pins of the row, and the enables are ``A_MEN``, ``A_WEN`` and ``A_REN``.
+``A_BM`` is tied and has no hold path.
+
+==================  ====  ==========  ===========  ===========  ===========  ===========
+Pins                Pins  With delay  Hold time    Least delay  Lead         Least slack
+                          cells       slow / fast  slow / fast  slow / fast  slow / fast
+                                      (ns)         (ns)         (ns)         (ns)
+==================  ====  ==========  ===========  ===========  ===========  ===========
+``A_DIN``           512   46 (59      0.69-1.01 /  1.14 / 0.43  0.07-0.24 /  0.284 /
+                          cells)      0.27-0.40                 0.03-0.10    0.085
+``A_ADDR``          64    10 (10      0.56-0.80 /  0.97 / 0.37  0.17-0.28 /  0.378 /
+                          cells)      0.24-0.32                 0.08-0.12    0.094
+Enables             24    0           0.23-0.36 /  0.80 / 0.30  0.11-0.28 /  0.625 /
+                                      0.11-0.17                 0.05-0.11    0.188
+==================  ====  ==========  ===========  ===========  ===========  ===========
+
+The delay runs from the launching register's clock pin to the macro pin,
+and the lead is the launching register's clock arrival less the macro's.
+The estimate took a flop and one channel driver in front of each pin,
+0.41 ns at the slow corner and 0.17 ns at the fast corner. In the layout
+the write data leave the engine's write-data register, which placement put
+in the lower band below the central column with the rest of the engine
+(section 10.2), and each bit reaches the four macros of its word through
+two to seven buffers. The least delay to a data pin is
+therefore 1.14 ns at the slow corner and 0.43 ns at the fast corner, and
+the middle pin's 1.92 and 0.69 ns. The address and enables leave each way's
+own registers in the channel, but pass one to three cells on the way to
+both words. The hold times at the slews of the layout are also lower than
+at the planned slews, at most 1.01 ns against 1.04 ns for ``A_DIN`` and
+0.80 against 0.96 ns for ``A_ADDR`` at the slow corner. The lead works the
+other way, because it comes to only 0.03 to 0.12 ns at the fast corner
+against the planned 0.2 ns. Only the pins whose path is short need a delay
+cell, so 59 delay cells lie on the worst hold paths of 46 data pins and 10
+on those of 10 address pins, and the enables need none. The least slack at
+a macro input is 0.085 ns, at the fast corner.
 
 12.3 Sign-off
 -------------
@@ -1181,10 +1348,10 @@ builds them 2.2 um wide, 37.8 um apart. A strap of 2.2 um has about 5.5
 times the resistance, which raises the strap drop estimated for the plan
 from 0.8 mV to about 4.4 mV (est.) at the current of R8 and the core height
 of 1,270 um. That is still far inside 36 mV, and R8 measures 5.65 mV for the
-whole path from the strap ends to the cells. The straps cover about 6% of
+whole path from the strap ends to the cells. The straps cover 5.62% of
 TopMetal1, against the kit's minimum global density of 25% for that layer,
-which the planned straps were sized to meet. The DRC of R8 ran no density
-rule, so the density of TopMetal1 has not been checked.
+which the planned straps were sized to meet. The chip's fill makes up the
+rest (section 10.6).
 
 14. Scan
 ========
@@ -1223,8 +1390,8 @@ leaves and scan chains. The base revision provides for the change as follows:
 
 - Both bucket indices and the per-way parity results are registered in the
   compare stage at edge 4 (section 4.1).
-- The final register read multiplexer and its read-data register sit in the
-  central column beside the compare stage (section 10.2).
+- The final register read multiplexer and its read-data register sit on the
+  register side, east of the central column (section 10.2).
 - PARITY_STATUS (0x00E) is reserved and reads zero (section 6).
 - At least 2,000 um2 of free sites, twice the change's area, are left in the
   central column next to the comparators (est.).
@@ -1252,20 +1419,62 @@ latched. A forced verdict has ``permit`` 0, ``hit`` 0, ``source`` 7,
 section 4.2 apply after it, so a key of port 52 to 63 is denied and a key of a
 port cleared in PORT_ENABLE is permitted.
 
-The change is estimated below.
+15.1 Patch
+----------
 
-=====================================================  ============
-Part                                                   Cells (est.)
-=====================================================  ============
-Status flops (valid, way, bucket)                      11
-First-failure detect, way encode, bucket select        15
-Read leg into the register read multiplexer            11
-Clear decode                                           4
-Forced deny                                            4
-Total, about 1,050 um2                                 45
-=====================================================  ============
+The patch is written by hand from the RTL change, one gate for each term of
+it, and acts at the inputs of existing registers. The forced deny sits at the
+inputs of the verdict registers. These load only while ``lookup_valid`` is
+high, so the force is qualified by it and a held verdict passes unchanged.
+The status read leg joins the read value at the input of the read-data
+register, where the base revision reads zero at 0x00E, so one AND-OR serves
+each status bit. The capture and clear sit beside the compare-stage registers
+that hold the per-way parity results and the buckets of ways 0 and 2. No
+existing cone is copied or removed. The gate list is given below.
 
-The new flops are listed by name, with the reason, as the exceptions of the
-frozen clock tree. The patched database is proved equivalent to the patched
-RTL and signed off again against the same limits, with the frozen objects
-listed.
+=========================================  ===========================================  =====
+Group                                      Cells                                        Count
+=========================================  ===========================================  =====
+Forced deny (verdict and deny inputs)      and2 x 8, or2 x 4, nor2b, inv                13
+Failure and lowest failing way             or4, nor2 x 3, nor2b                         5
+Address 0x00E and clearing write           nor4 x 2, nand3, nor2, and3 x 2              6
+Capture and hold of the status             nand2b x 2, and2 x 2, mux2 x 2, mux4 x 8     14
+Read leg at the read-data register         and2 x 2, a21o x 10, or2                     13
+Status flops (valid, way, bucket)          sdfrbpq_1 x 11                               11
+Total, 1,453 um2                           51 gates and 11 flops                        62
+=========================================  ===========================================  =====
+
+Way 1 of the failure encode and the capture enable are each built twice, so
+that no net of the patch passes the fanout limit of eight. The bucket's hold
+and select fold into one mux4 for each bit.
+
+15.2 Bound on the cells added
+-----------------------------
+
+The read-data registers stand on the register side, about 1 mm east of the
+compare stage, so 12 nets of the patch run between the two: the 10 status
+bucket and way bits, the valid bit and the clearing write. Each may need one
+repair buffer for slew or delay. The bound on the cells added is therefore 62
++ 12 = 74, a goal of the revision's sign-off configuration together with the
+specification's limit of 200 moved cells.
+
+15.3 Layout
+-----------
+
+The patch is applied to a copy of the base revision's routed database. Each
+gate that feeds a base register is placed beside it, the flops beside the
+compare-stage registers that feed them, and the other gates at the mean of
+their pins. Every other cell is locked while the new cells are legalized.
+The flops join existing leaves of the ``clk`` tree with room under the fanout
+limit, and scan chain 7 beside them. Only nets whose pins changed are routed.
+A net that only gained pins keeps its wire and is extended, and every net
+without wire above Metal4 is held below Metal5 while the patch routes, so no
+wire of the patch uses Metal5. The router still moves the Metal5 segments of
+existing signal nets beside the new cells to make way for their pins. These
+are not part of the grid, which is held on every layer by the project's own
+grid check, since the sign-off's frozen layers check compares signal wires on
+a layer too. Repair may act only on the patch's nets and cells, with every
+other cell and net held.
+
+The patched database is proved equivalent to the patched RTL and signed off
+again against the same limits, with the frozen objects listed.

@@ -13,7 +13,9 @@ the GDS merge and the equivalence proof. It took 5.5 minutes::
 
    eco: 242 cells added, 155 swept
    eco: 4 base nets split at the fanout limit
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+The equivalence check proved the patched layout's netlist equivalent to the
+patched RTL.
 
 The 11 status flops joined clock leaves of the central column, each leaf at
 eight sinks or fewer, and chain 7 of the scan, which grew to 702 flops. The
