@@ -148,6 +148,14 @@ ECO_GRID_CHECK = $(PYTHON) $(ROOT)/eco/grid_check.py --patch-prefix eco_parity_ 
 eco-grid:
 	$(ECO_GRID_CHECK) --base $(ECO_PNR_DIR)/$(ECO_BASE).def --revised $(ECO_LAYOUT).def
 
+# Clock over every clk sink, the new flops included, with the parasitics of
+# the revision's sign-off run
+ECO_PARASITICS ?= build/signoff/ipsg_eco/parasitics
+
+eco-clock:
+	$(MAKE) --no-print-directory pnr-clock PNR_DIR=$(ECO_PNR_DIR) CLOCK_STAGE=$(ECO_STAGE) \
+	    CLOCK_SPEF_DIR=$(abspath $(ECO_PARASITICS))
+
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT).v \
 	    SCAN_CHAINS=$(ECO_LAYOUT)_scan_chains.txt SCAN_BUILD=$(BUILD)/scan_parity
@@ -156,7 +164,7 @@ eco-four-state:
 	$(MAKE) --no-print-directory four-state-placed FOUR_STATE_NETLIST=$(ECO_LAYOUT).v \
 	    FOUR_STATE_BUILD=$(BUILD)/four_state_parity
 
-OWN_CHECKS += eco-signoff=eco-signoff eco-floorplan=eco-floorplan eco-grid=eco-grid \
+OWN_CHECKS += eco-signoff=eco-signoff eco-clock=eco-clock eco-floorplan=eco-floorplan eco-grid=eco-grid \
               eco-scan-shift=eco-scan-shift eco-four-state=eco-four-state
 
 # Both own checks of the revision must fail on a broken copy of a layout:
@@ -184,4 +192,4 @@ eco-checks-bad:
 	@echo "eco: the floorplan and grid checks failed on the broken layouts, as they should"
 
 .PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv \
-        eco-build eco-signoff eco-floorplan eco-grid eco-scan-shift eco-four-state eco-checks-bad
+        eco-build eco-signoff eco-clock eco-floorplan eco-grid eco-scan-shift eco-four-state eco-checks-bad

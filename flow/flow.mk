@@ -312,6 +312,9 @@ export CLOCK_CORNERS         = slow fast
 export CLOCK_INSERTION_LIMIT = 2.7
 export CLOCK_SKEW_LIMIT      = 0.6
 export CLOCK_LIST_LENGTH     = 5
+# Sign-off's parasitics of a routed layout, one file a corner; empty for
+# estimates
+export CLOCK_SPEF_DIR       ?=
 CLOCK_SCRIPT = $(ROOT)/scripts/clock_report.tcl
 
 pnr-clock: $(PNR_DIR)/$(CLOCK_STAGE).odb $(CLOCK_SCRIPT)

@@ -27,15 +27,25 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# A database after global routing keeps its guides, which give better wire
-# estimates than the placement.
+# A routed database is timed with the parasitics that sign-off extracted,
+# one file for each corner. Otherwise a database after global routing keeps
+# its guides, which give better wire estimates than the placement.
 set guided_nets 0
 foreach net [$block getNets] {
     if {[llength [$net getGuides]] > 0} {
         incr guided_nets
     }
 }
-if {$guided_nets > 0} {
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        set spef $::env(CLOCK_SPEF_DIR)/$name.spef
+        if {![file exists $spef]} {
+            error "clock: $spef is missing"
+        }
+        read_spef -corner $corner $spef
+    }
+    set parasitics "extracted by sign-off, read from $::env(CLOCK_SPEF_DIR)"
+} elseif {$guided_nets > 0} {
     estimate_parasitics -global_routing
     set parasitics "estimated from the global route ($guided_nets nets)"
 } else {

@@ -28,8 +28,15 @@ LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/$(LAYOUT_STAGE)
 # Each entry is KEY=TARGET. The key is the one that the pending list uses.
 SCAN_SHIFT_TARGET ?=
 FOUR_STATE_TARGET ?=
-OWN_CHECKS = pnr-check=pnr-check pnr-clock=pnr-clock \
+OWN_CHECKS = pnr-check=pnr-check pnr-clock=clock-routed \
              scan-shift=$(SCAN_SHIFT_TARGET) four-state=$(FOUR_STATE_TARGET)
+
+# Clock over every clk sink of the signed-off layout, timed with the
+# parasitics that the sign-off run extracted
+SIGNOFF_PARASITICS ?= build/signoff/ipsg/parasitics
+
+clock-routed:
+	$(MAKE) --no-print-directory pnr-clock CLOCK_STAGE=$(LAYOUT_STAGE) CLOCK_SPEF_DIR=$(abspath $(SIGNOFF_PARASITICS))
 
 # ----------------------------------------------------------------------------
 # Whole run
@@ -70,4 +77,4 @@ signoff: signoff-build
 	done; \
 	exit $$failed
 
-.PHONY: signoff signoff-build
+.PHONY: signoff signoff-build clock-routed
