@@ -26,8 +26,9 @@ its first whole sign-off run. R8 added the timing ECO on the routed layout
 and gave SIGNOFF PASS for the base revision, and R9 repeated it from a clean
 checkout with the same figures. R10 and R11 built the fail-closed parity
 revision on the routed base layout with a first layout ECO and signed it
-off. That ECO is being rebuilt with a smaller patch, as the parity
-revision's layout ECO (runs R12 and R13). The four-state reset simulation
+off. R12 replaced that ECO with a gate list of 62 cells written from the RTL
+change, and R13 signed off both revisions from a clean clone in one make
+signoff. The four-state reset simulation
 runs in CI on the RTL and on the placed netlist.
 
 .. list-table::
@@ -97,13 +98,12 @@ runs in CI on the RTL and on the placed netlist.
      - The read multiplexer and its read-data register sit beside the compare
        stage, which registers both bucket indices and the per-way parity
        results (sections 4.1, 10.2 and 15).
-     - The parity revision's layout ECO (runs R12 and R13) must take the
-       status and its read leg from the registered parity results and
-       buckets beside the compare stage, in a few dozen gates, move at most
-       200 cells, pass the equivalence check against the patched RTL and
-       give SIGNOFF PASS. The first ECO (R10 and R11) passed sign-off but
-       came to 87 cells net and 321 repair buffers, because it copied each
-       read-data bit's multiplexer path
+     - R12 and R13: the parity revision's layout ECO takes the status from
+       the registered parity results and buckets beside the compare stage,
+       in 51 gates and 11 flops (62 cells, none moved, no repair), is proved
+       equal to the patched RTL and gives SIGNOFF PASS. The first ECO (R10
+       and R11) passed sign-off too but came to 87 cells net and 321 repair
+       buffers, because it copied each read-data bit's multiplexer path
    * - 7
      - Channel nets cannot use Metal5 over the macros. With the comparators in
        the channels about 392 nets crossed each mouth, 77% of its tracks.
@@ -171,10 +171,9 @@ runs in CI on the RTL and on the placed netlist.
        unknown control output; it fails on an RTL copy without the slot
        counter's reset), and in the sign-off runs R8 and R9. R6: leaves of
        at most six sinks in the central column and the channels. R10 and
-       R11 hung the 11 status flops on leaves of the central column, none
-       above eight sinks, and the frozen check of the clock tree passed. The
-       parity revision's layout ECO (runs R12 and R13) must do the same and
-       pass that check again
+       R11, and again R12 with the gate list, hung the 11 status flops on
+       leaves of the central column, none above eight sinks, and the frozen
+       check of the clock tree passed in R11 and R13
    * - 14
      - Stash and in-flight hits were registered without their priority,
        action and prefix. When a matching entry moved between a way and the

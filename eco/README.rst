@@ -72,8 +72,7 @@ copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json``
 into ``build/eco``, applies the three patches there, and writes
 ``build/eco/design.json`` with the paths of the copy, the ``+cases`` argument
 on every run and the run ``+test=fail_closed +seed=11``. The patched
-generator then replaces the copied cases. Nothing outside ``build/eco`` is
-written.
+generator then replaces the copied cases.
 
 ===================  ========================================================================
 Target               Action
@@ -82,30 +81,47 @@ Target               Action
 ``eco-bench``        Sign-off checks ``design`` and ``bench`` on the copy
 ``eco-function``     Sign-off checks ``design``, ``bench``, ``coverage`` and ``mutants``
 ``eco-synth``        Synthesis of the copy into ``build/eco/synth`` (needs the tool include)
-``eco-netlist``      Netlist of the signed-off base layout, for the patch
-``eco-layout``       The patch applied to the routed base layout (``eco_parity`` database)
+``eco-netlist``      Synthesis of the copy with the stages that the equivalence proof reads
+``eco-layout``       The gate list applied to the routed base layout (``eco_parity`` database)
 ``eco-layout-gds``   GDS of the patched layout
 ``eco-equiv``        Equivalence of the patched layout's netlist with the patched RTL
+``eco-build``        All of the above on a copy of the base layout folder, ``build/pnr_parity``
+``eco-signoff``      Whole sign-off run of ``signoff/ipsg_eco.toml``
+``eco-clock``        Clock insertion and skew over every ``clk`` sink, with sign-off's parasitics
+``eco-floorplan``    Floorplan and scan targets, with the macros held to the base layout
+``eco-grid``         The grid's special wiring on every layer as in the base, no patch net on
+                     Metal5 or Via4
+``eco-scan-shift``   Scan shift through the nine chains of the patched netlist
+``eco-four-state``   Four-state reset simulation of the patched netlist
+``eco-checks-bad``   The floorplan and grid checks on broken copies of the layouts, which
+                     must fail
 ===================  ========================================================================
 
-The sign-off configuration of the revision is ``signoff/ipsg_eco.toml``. It
-includes the same locked limits file as the base revision and reads its
-design from ``build/eco/design.json``, and was seen to accept a design file
-under ``build/``. It reads the patched layout ``eco_parity`` and holds the
-base layout in a ``[frozen]`` table: pins, pin order, outline, clock tree
-(the 11 status flops excepted, as new sinks of existing leaves) and the
-TopMetal1 straps of the grid. Placement is not frozen, since the patch
-removes the gates of the old cones.
+``make signoff`` runs ``eco-build`` after the base revision's layout, and
+``eco-signoff`` to ``eco-four-state`` as the project's own checks after the
+base revision's sign-off run.
 
-The layout ECO is written by ``eco/patch.py`` and ``eco/layout.tcl``. The
-patch script finds the registers whose next state changed by simulating the
-base netlist against the patched synthesized netlist, and copies their
-fan-in cones from the patched netlist down to the first net that the base
-already carries. The layout script makes the edits, sweeps the dead gates,
-places the new cells beside the compare stage, hangs the 11 flops on clock
-leaves of the central column within the fanout limit of eight, inserts them
-into scan chain 7, legalizes with every other cell locked, reroutes the
-changed nets, repairs timing on the extracted wires and fills.
+The sign-off configuration of the revision is ``signoff/ipsg_eco.toml``. It
+includes the same locked limits file as the base revision, reads its design
+from ``build/eco/design.json`` and its layout from ``build/pnr_parity``, and
+holds the base layout in a ``[frozen]`` table: pins, pin order, outline,
+placement, clock tree (the 11 status flops excepted, as new sinks of
+existing leaves) and the TopMetal1 straps of the grid. Its goals bound the
+cells added at 74 and the cells moved at 200 (specification, section 15.2).
+
+The patch is the gate list of ``eco/patch.tcl``, one gate for each term of
+the RTL change (specification, section 15.1), and ``eco/layout.tcl`` applies
+it. The base registers that the patch reads or feeds are found by their RTL
+names, and the new flops take the names that synthesis of the revised RTL
+gives them. Each gate that feeds a base register stands beside it, each flop
+beside the compare-stage registers that feed it, and the other gates at the
+mean of their pins. The flops hang on the nearest clock leaves of ``clk``
+with room under the fanout limit of eight and join scan chain 7 beside them.
+Every other cell is locked while the new cells are legalized. Only nets whose
+pins changed are routed, and every net without wire above Metal4 is held
+below Metal5 meanwhile. Repair, if the patch's endpoints miss their margins,
+acts on the patch's nets and cells alone. The router's markers and the
+antenna check must end at zero.
 
 4. Verification
 ===============
@@ -164,37 +180,29 @@ the base revision's own survivor and lies outside the change. Synthesis places
 5. Layout ECO
 =============
 
-The layout ECO ran once on a copy of the signed-off base layout (R8) with 8
-threads, and was checked with the sign-off command's frozen, equiv, slack,
-routing and placement checks on the revision's configuration. All five
-passed. The figures are listed below.
+The layout ECO was built with the gate list in run R12 and signed off from a
+clean clone in run R13 of the run records. Its figures are listed below.
 
 ===================================  =========================================
 Figure                               Value
 ===================================  =========================================
-Gates copied from the patched cones  231; 155 old gates swept, so 87 cells net
-Cells added, removed, resized        563, 155, 124 (repair added 321 buffers)
-Existing cells moved                 49, against the limit of 200
-Setup, hold (sign-off)               0.237 ns, 0.075 ns (worst, both modes)
+Cells of the gate list               51 gates and 11 flops, 1,453 um2
+Cells added, removed, resized        62, 0, 0 (no repair)
+Existing cells moved                 0, against the limit of 200
+Patch endpoints, setup and hold      0.505 ns and 0.306 ns (the layout's own
+                                     timing, slow and fast corner)
+Nets of the patch on Metal5          0
 Router DRC, antennas                 0, 0
-Equivalence with the patched RTL     EQUIVALENT (eqcheck, exit 0, 7 s)
+Equivalence with the patched RTL     Equivalent
 ===================================  =========================================
 
-The patch is larger than the few dozen gates that the requirements plan,
-because each read-data bit's multiplexer path is copied down to the first
-net that does not read the new flops, and because repair on the extracted
-wires then buffered the copies. The random matching of ``eco/patch.py`` was
-fooled once at 4,096 patterns, which the equivalence check caught; it now
-uses 65,536, and the equivalence check remains the proof.
+The router moves the Metal5 and Via4 wires of 258 existing signal nets
+beside the new cells to make way for their pins, so those layers are held by
+the grid check rather than by the frozen layers check (run R12, section 2).
+One of the moved nets, bit 93 of way 2's read data, lies on the engine's
+capture path, which sets the revision's worst setup slack at 0.040 ns
+against the base revision's 0.131 ns.
 
-A second run on the signed-off base layout (run R10 of the run records)
-then took the whole flow of the revision: ``make eco eco-netlist``, then
-``make eco-layout eco-layout-gds eco-equiv`` with ``PNR_DIR`` set to a copy
-of the base layout folder, and ``signoff run signoff/ipsg_eco.toml -D
-layout=FOLDER/eco_parity -D base=FOLDER/eco``. The scan shift through the
-nine chains (chain 7 now 702 flops) and the four-state reset simulation
-passed on the patched netlist, and the whole sign-off run passed every check
-but record, which needs a first run with ``--record``. The target
-``eco-signoff`` chains these steps with the scan shift, and ``make signoff``
-runs it as one of the project's checks; it has not yet run end to end as one
-target.
+The first layout ECO (runs R10 and R11) copied re-synthesized cones of the
+register read multiplexer into the layout and came to 563 cells added, 155
+removed and 124 resized. It was replaced by the gate list.

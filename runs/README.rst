@@ -33,6 +33,9 @@ R8   ECO and sign-off         fda356e  sign-off, PASS       0.131     0.00      
 R9   Clean-checkout sign-off  a5607fa  sign-off, PASS       0.131     0.00      0.075      0                      0    (59.6%)
 R10  Parity revision          9b9325c  ECO sign-off         0.237     0.00      0.075      0                      0    (59.8%)
 R11  Parity revision, record  2c7627e  ECO sign-off, PASS   0.237     0.00      0.075      0                      0    (59.8%)
+R12  Parity patch, gate list  c6812fb  ECO, checks in part   0.040     0.00      0.075      0                      0    (59.6%)
+R13  Both revisions           5548b83  base sign-off, PASS   0.131     0.00      0.075      0                      0    (59.6%)
+R13  Both revisions           5548b83  ECO sign-off, PASS    0.040     0.00      0.075      0                      0    (59.6%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
