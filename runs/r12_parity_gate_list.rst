@@ -34,6 +34,17 @@ the four-state reset simulation, the floorplan check with the macros held to
 the base layout, and the grid check passed on it. The 11 flops joined leaves
 of the central column at six to eight sinks.
 
+The picture shows the patch's 62 cells, highlighted, in the window from
+(850, 50) to (1300, 1050) um of the R12 layout, drawn by ``make
+window-picture``: the status flops and their capture beside the compare
+stage of ways 0 and 2 at the top, the read leg beside the read-data
+registers on the right, and the forced deny beside the verdict registers at
+the bottom.
+
+.. image:: ../doc/pictures/parity_patch.png
+   :width: 300
+   :alt: Cells of the parity patch in the routed layout
+
 2. Metal5
 =========
 
