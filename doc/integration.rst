@@ -15,9 +15,10 @@ the ports are those of the specification (Arabis-IPSG IP source guard lookup,
 sections 2 to 7) and of the interface (Arabis-IPSG interface).
 
 The block is handed over in two revisions with the same outline, pins, power
-grid and clock tree. The base revision was signed off in run R8 and again
-from a clean checkout in R9. The fail-closed parity revision (Arabis-IPSG
-fail-closed parity revision) was signed off in R11, on the layout of R10.
+grid and clock tree, as release 1.0. Both revisions were built and signed
+off in one make signoff from a clean clone in run R13, and again with the
+release bars in run R14. The fail-closed parity revision (Arabis-IPSG
+fail-closed parity revision) is the base layout with a patch of 62 cells.
 Section 8 lists what differs between them. The runs are recorded in
 Arabis-IPSG layout runs.
 
@@ -77,29 +78,28 @@ put on both clock pins.
 
 =======  ==========  ==========  ===========  ===========
 Corner   ``clk``     ``clk``     ``reg_clk``  ``reg_clk``
-         base (R8)   revised     base (R8)    revised
-                     (R11)                    (R11)
+         base        revised     base         revised
 =======  ==========  ==========  ===========  ===========
-slow     1.829       1.833       0.775        0.778
-typical  1.175       1.178       0.494        0.496
-fast     0.811       0.813       0.336        0.337
+slow     1.829       1.830       0.775        0.776
+typical  1.175       1.175       0.494        0.495
+fast     0.811       0.811       0.336        0.337
 =======  ==========  ==========  ===========  ===========
 
-The spread of ``clk`` over every sink, the eight macro clock pins included,
-is listed below as late arrivals with the 5% late derate, in ns. The
-project's clock report of R8 times the tree database with parasitics
-estimated from the placement. A timer query of the routed layouts with the
-parasitics that the sign-off runs R8 and R11 extracted, by the same method,
-gives later arrivals and a wider spread. Every figure is within the
-specification's limits of 2.7 ns for the insertion delay and 0.6 ns for the
-skew.
+The figures are those of the release run R14, which repeated R13's. The
+spread of ``clk`` over every sink, the eight macro clock pins included, is
+listed below as late arrivals with the 5% late derate, in ns. The project's
+clock check of R14 times each routed layout with the parasitics that its
+sign-off run extracted. The tree database with parasitics estimated from
+the placement (R8) gives earlier arrivals and a narrower spread. Every
+figure is within the specification's limits of 2.7 ns for the insertion
+delay and 0.6 ns for the skew.
 
 =======  ==================  ==================  ==================
 Corner   Tree database       Routed base         Routed revised
-         (R8 clock report)   (R8 parasitics)     (R11 parasitics)
+         (R8)                (R14)               (R14)
 =======  ==================  ==================  ==================
-slow     1.534 to 1.843      1.625 to 2.073      1.627 to 2.076
-fast     0.709 to 0.862      0.731 to 0.908      0.732 to 0.910
+slow     1.534 to 1.843      1.625 to 2.073      1.625 to 2.073
+fast     0.709 to 0.862      0.731 to 0.908      0.731 to 0.908
 =======  ==================  ==================  ==================
 
 The macro clock pins arrive first, because they are set to lead the
@@ -205,8 +205,8 @@ interpolation (est.)
 Sum, rounded up                                                        0.15
 =============================================================  ===========
 
-The largest differences measured on the views of R8 and R11 were 0.088 and
-0.089 ns, both on output hold at the slow corner. The views carry no OCV
+The largest difference measured on the views of both revisions in the
+release run R14 was 0.088 ns, on output hold at the slow corner. The views carry no OCV
 inside, so a chip-level session reads input slacks up to 5% of the path from
 the pin to the first register optimistic, and output slacks 5% of the
 insertion delay pessimistic.
@@ -234,7 +234,7 @@ Net      Count  Width   Centre (um)                    Span (um)
 =======  =====  ======  =============================  ==================
 
 The workload run draws 82.75 mW at the typical corner in the base revision
-(R8) and 83.13 mW in the revised one (R11). That is about 69 mA on each rail,
+and 82.93 mW in the revised one (R14). That is about 69 mA on each rail,
 or about 3 mA for each ``VDD`` strap (est.).
 
 4.2 TopMetal2 joints
@@ -266,10 +266,10 @@ block's static drop from the ends of its straps to its cells, at the
 workload's power, is listed below with what it leaves to the chip.
 
 =======  ==============  ==============  ================
-Rail     Base (R8)       Revised (R11)   Left to the chip
+Rail     Base (R14)      Revised (R14)   Left to the chip
 =======  ==============  ==============  ================
-``VDD``  5.65 mV, 0.47%  5.75 mV, 0.48%  30.25 mV, 2.52%
-``VSS``  5.19 mV, 0.43%  5.28 mV, 0.44%  30.72 mV, 2.56%
+``VDD``  5.65 mV, 0.47%  5.71 mV, 0.48%  30.29 mV, 2.52%
+``VSS``  5.19 mV, 0.43%  5.21 mV, 0.43%  30.79 mV, 2.57%
 =======  ==============  ==============  ================
 
 The chip's static drop from its supply to the ends of the block's straps,
@@ -287,8 +287,8 @@ for its supply straps and its wiring. The block's parasitics contain
 nothing above TopMetal1, so chip wiring on TopMetal2 over the block is not in
 the block's timing.
 
-The block is handed over without metal fill. The GDS of R8 and that of R11
-hold no filler shape and no shape on TopVia2 or TopMetal2. The chip's fill
+The block is handed over without metal fill. The GDS of both revisions
+holds no filler shape and no shape on TopVia2 or TopMetal2. The chip's fill
 flow fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the block,
 with the rest of the chip, to the kit's density rules. The margin that the
 block's timing keeps for the coupling of that fill is given in the
@@ -321,12 +321,12 @@ constraints of the func mode take both as constant.
 6.2 Scan chains
 ---------------
 
-The nine chains are listed below, with the flop counts of the layouts of R8
-and R11.
+The nine chains are listed below, with the flop counts of the layouts of the
+release run R14.
 
 =====  ===========  ==============  ==============  =============  ============================
 Chain  Clock        ``scan_in``     Flops, base     Flops,         Region
-                    ``scan_out``    (R8)            revised (R11)
+                    ``scan_out``                    revised
 =====  ===========  ==============  ==============  =============  ============================
 0      ``clk``      ``[0]``         690             690            Lower band
 1      ``clk``      ``[1]``         691             691            Lower band
@@ -344,8 +344,8 @@ flop drives ``scan_out`` through buffers. No chain mixes clocks or inverts
 the data between its pins, and no chain ends on the first stage of a
 synchronizer. The netlist carries the order, and the layout flow also
 writes it as a list of chain, clock, position and instance
-(``scan_chains.txt``) beside the layout. The chains of the netlists of the
-layouts of R8 and R11 were traced from pin to pin and agree with those
+(``scan_chains.txt``) beside the layout. The scan shift simulation of R14
+shifts a pattern through every chain of both netlists in the order of those
 lists. Loading a pattern takes 691 x 40 ns = 27.6 us in the base revision
 and 702 x 40 ns = 28.1 us in the revised one.
 
@@ -410,10 +410,10 @@ listed is the same in both.
      - Revised revision
    * - Ports, pins and outline
      - As in section 3
-     - Same, checked on the DEF of R11
+     - Same, held by the frozen check of R14
    * - Supply straps and grid
      - As in section 4
-     - Same straps, held by the frozen check of R11
+     - Same grid on every layer, held by the grid check of R14
    * - A word that fails parity in a way read for a lookup
      - That way gives no hit, and the other ways, the stash and the
        in-flight register decide the verdict
@@ -431,13 +431,13 @@ listed is the same in both.
      - Same, so software cannot read which revision it runs on
    * - Flops and scan chain 7
      - 5,609 flops, 691 in chain 7
-     - 5,620 flops, 702 in chain 7 (R11)
+     - 5,620 flops, 702 in chain 7
    * - Clock tree
      - As in section 2
      - The 11 status flops are new sinks of existing leaves
    * - Sign-off
-     - R8 and R9, SIGNOFF PASS
-     - R11, SIGNOFF PASS
+     - R13 and R14 (release), SIGNOFF PASS
+     - R13 and R14 (release), SIGNOFF PASS
 
 The revised rule and the status register are specified in Arabis-IPSG
 fail-closed parity revision (section 1) and at the ports in the interface

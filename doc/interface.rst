@@ -358,32 +358,21 @@ bucket until a write clears it.
 9. Integration notes
 ====================
 
-The block needs the following from the chip:
+The chip's view of the block is given in Arabis-IPSG integration notes: the
+clock entry points and insertion delay, port budgets and timing views,
+supply pins and the IR-drop share, blockages and fill, scan and test
+controls, the reset sequences and the differences between the two
+revisions. What the block needs from the chip at its ports is summarized
+below.
 
-- ``clk`` at 140 MHz into the south edge at the southwest corner, where the
-  chip's clock spine ends. ``reg_clk`` at 50 MHz into the east edge, with no
-  phase relation to ``clk``. In scan shift both run at 25 MHz.
-- The parser and the policy stage timed to the block's port delays. The chip
-  may take 2.5 ns of the cycle before the key inputs and 3.6 ns after the
-  outputs, and 9 ns before and 8 ns after the register port. The delays count
-  from the mean clock arrival at the block's port flops, which its timing
-  views give.
+- ``clk`` at 140 MHz into the south edge at the southwest corner, and
+  ``reg_clk`` at 50 MHz into the east edge, with no phase relation between
+  them. In scan shift both run at 25 MHz.
 - ``rst_n`` asserted after power-up and before the first key, because the
   macros power up with random contents and only ``rst_n`` starts the clear.
   Each reset is asserted asynchronously, in either order, for at least two
   cycles of its own clock, and is released inside the block through its own
   synchronizer.
-- ``test_mode`` and ``scan_en`` held low in functional mode. In scan test
-  ``test_mode`` is high, ``scan_en`` selects shift, and the nine chains run
-  from ``scan_in`` to ``scan_out`` (chains 0 to 7 on ``clk``, chain 8 on
-  ``reg_clk``). ``scan_out`` is tied low in the RTL and driven by the chains
-  in the netlist.
-- ``VDD`` and ``VSS`` on the block's TopMetal1 straps, which run north to
-  south over the whole block, joined by the chip's TopMetal2. The block takes
-  3% of the supply per rail from those pins, and the chip's drop to them is
-  the chip's share. The block draws about 80 mW at the typical corner (est.).
-- TopMetal2 over the block is the chip's. The block routes signals on Metal1
-  to Metal5 only.
-
-Both revisions are handed over as GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF, SDC for each mode, and pin order.
+- ``test_mode`` and ``scan_en`` held low in functional mode.
+- ``VDD`` and ``VSS`` on the block's TopMetal1 straps, joined by the chip's
+  TopMetal2. TopMetal2 over the block is the chip's.

@@ -518,9 +518,11 @@ for the base revision, and the scan shift simulation, the four-state reset
 simulation and the floorplan, scan and clock checks passed in it. R9
 repeated the run from a clean clone of commit a5607fa and gave the same
 figures. The ten testbench runs pass in both, with a latency of 5 cycles
-and 15.00 lookups in 16 cycles in the workload run. The revised revision with the
-fail-closed parity change is built from the routed base layout by a layout
-ECO, and section 15 gives its state. Sections 10 to 14 name the run behind
+and 15.00 lookups in 16 cycles in the workload run. The revised revision with
+the fail-closed parity change is built from the routed base layout by a
+layout ECO (section 15). R13 built and signed off both revisions in one make
+signoff from a clean clone of commit 5548b83, and both gave SIGNOFF PASS
+with every own check passing. Sections 10 to 14 name the run behind
 each measured figure. Figures marked (est.) are still estimates of cell
 count, wire length, delay or activity, derived by hand from the IHP SG13G2
 Liberty and LEF views.
@@ -930,7 +932,12 @@ Setup slack reaches zero at 4.5% more wire capacitance, and hold slack at
 the fast corner at 79.5%. The timing therefore keeps about 4% of the wire
 capacitance for fill coupling, and the chip's fill must add less than that
 to the block's signal wires, or the block must be timed again with the
-chip's fill in its extraction. From 20% on the stash compare of section
+chip's fill in its extraction. The parity revision, timed the same way on
+its layout of R12 (rebuilt unchanged by R13) with its own sign-off
+parasitics, starts from 0.039 ns on the same engine path, one of whose
+read-data nets the router moved during the layout ECO (section 15.3), and
+reaches zero at 1.4%. Hold at the fast corner reaches zero at
+79.1% there. From 20% on the stash compare of section
 10.2 is the worst path, because most of its delay is wire load. Without
 added capacitance the analysis reads 0.130 ns of setup and 0.069 ns of
 hold, against 0.131 and 0.075 ns at sign-off. The hold difference lies on
@@ -1473,8 +1480,10 @@ wire of the patch uses Metal5. The router still moves the Metal5 segments of
 existing signal nets beside the new cells to make way for their pins. These
 are not part of the grid, which is held on every layer by the project's own
 grid check, since the sign-off's frozen layers check compares signal wires on
-a layer too. Repair may act only on the patch's nets and cells, with every
-other cell and net held.
+a layer too. One of the moved nets, bit 93 of way 2's read data, lies on the
+engine's capture path, whose slack falls from 0.154 to 0.039 ns through it,
+which sets the revision's worst setup slack at 0.040 ns (R13). Repair may
+act only on the patch's nets and cells, with every other cell and net held.
 
 The patched database is proved equivalent to the patched RTL and signed off
 again against the same limits, with the frozen objects listed.

@@ -36,6 +36,8 @@ R11  Parity revision, record  2c7627e  ECO sign-off, PASS   0.237     0.00      
 R12  Parity patch, gate list  c6812fb  ECO, checks in part   0.040     0.00      0.075      0                      0    (59.6%)
 R13  Both revisions           5548b83  base sign-off, PASS   0.131     0.00      0.075      0                      0    (59.6%)
 R13  Both revisions           5548b83  ECO sign-off, PASS    0.040     0.00      0.075      0                      0    (59.6%)
+R14  Release 1.0              580b9dd  base release, PASS    0.131     0.00      0.075      0                      0    (59.6%)
+R14  Release 1.0              580b9dd  ECO release, PASS     0.040     0.00      0.075      0                      0    (59.6%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
