@@ -680,6 +680,7 @@ proc read_routed_parasitics {name} {
     set text [read $in]
     close $in
     foreach {corner scale} $::env(ECO_CAP_SCALE) {
+        set scale [expr {$scale * (1.0 + $::env(FILL_CAP_ALLOWANCE) / 100.0)}]
         set out [open $::pnr_dir/${name}_$corner.spef w]
         puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $out

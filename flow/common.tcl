@@ -31,11 +31,27 @@ proc read_constraints {} {
     }
 }
 
+# The chip's metal fill raises every wire's capacitance, so the estimates
+# carry the fill allowance and repair sizes drivers for the filled block.
+proc read_wire_rc {} {
+    set scale [expr {1.0 + $::env(FILL_CAP_ALLOWANCE) / 100.0}]
+    set file [open $::env(RC_FILE)]
+    set script {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(.*-capacitance\s+)([0-9.eE+-]+)(.*)$} $line -> head value tail]} {
+            set line "$head[expr {$value * $scale}]$tail"
+        }
+        append script $line \n
+    }
+    close $file
+    eval $script
+}
+
 proc load_stage {previous} {
     read_libraries
     read_db $::pnr_dir/$previous.odb
     read_constraints
-    source $::env(RC_FILE)
+    read_wire_rc
     set_dont_use $::env(DONT_USE_CELLS)
 }
 

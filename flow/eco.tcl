@@ -35,7 +35,8 @@ close $lef
 
 # The kit's rules are nominal. Each corner's file scales the capacitance by
 # the spread of the kit's other rule sets, 12% up at the slow corner and
-# 12% down at the fast one.
+# 12% down at the fast one, and then by the fill allowance, so that the
+# repair closes the block as the chip's fill will load it.
 proc read_routed_parasitics {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -45,6 +46,7 @@ proc read_routed_parasitics {name} {
     set text [read $in]
     close $in
     foreach {corner scale} $::env(ECO_CAP_SCALE) {
+        set scale [expr {$scale * (1.0 + $::env(FILL_CAP_ALLOWANCE) / 100.0)}]
         set out [open $::pnr_dir/${name}_$corner.spef w]
         puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $out
@@ -107,6 +109,9 @@ foreach {layer share} $::env(GRT_ADJUSTMENTS) {
 global_route -start_incremental
 remove_fillers
 
+# Slew and capacitance first, since the fill's load can push a long net over
+# its limit where the routed wire alone stays under it
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -30,9 +30,19 @@ export MACRO_MASTER    = RM_IHPSG13_1P_256x64_c2_bm_bist
 export TECH_LEF        = $(KIT)/lef/sg13g2_tech.lef
 export SC_LEF          = $(KIT)/lef/sg13g2_stdcell.lef
 export MACRO_LEF       = $(KIT)/lef/$(MACRO_MASTER).lef
-export SLOW_LIB_FILES  = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT)/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
-export FAST_LIB_FILES  = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT)/lib/$(MACRO_MASTER)_fast_1p32V_m55C.lib
+# The macro's Liberty gives A_DOUT a max_capacitance of "6.4e-14", a value in
+# farads in a library whose unit is the picofarad. The layout reads a copy
+# made at run time with 0.064, as sign-off does, so that repair holds the
+# read-data wires to that limit.
+MACRO_LIB_DIR          = $(ROOT)/build/macro_liberty
+MACRO_LIBS             = $(MACRO_LIB_DIR)/$(MACRO_MASTER)_slow_1p08V_125C.lib \
+                         $(MACRO_LIB_DIR)/$(MACRO_MASTER)_fast_1p32V_m55C.lib
+export SLOW_LIB_FILES  = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(word 1,$(MACRO_LIBS))
+export FAST_LIB_FILES  = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(word 2,$(MACRO_LIBS))
 export RC_FILE         = $(KIT)/setRC.tcl
+# Wire capacitance that the chip's metal fill adds, in percent. Every stage
+# that estimates or extracts wires raises their capacitance by it.
+export FILL_CAP_ALLOWANCE = 20
 SDC_FILES              = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
@@ -230,7 +240,8 @@ droute_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_DIODE ANTENNA_M
 final_settings     = FILL_CELLS
 eco_settings       = RCX_RULES ECO_CAP_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS FILL_CELLS
-common_settings    = DESIGN THREADS TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES RC_FILE DONT_USE_CELLS \
+common_settings    = DESIGN THREADS TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES RC_FILE FILL_CAP_ALLOWANCE \
+                     DONT_USE_CELLS \
                      TIE_CELLS BUFFER_CELLS \
                      INVERTER_CELLS
 
@@ -243,8 +254,14 @@ define sum_of
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
+$(MACRO_LIB_DIR)/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  *: "6.4e-14" ;/max_capacitance : 0.064 ;/' $< > $@.new
+	@test "$$(grep -c 'max_capacitance : 0.064 ;' $@.new)" = 1 || { rm -f $@.new; echo "$<: no A_DOUT limit to mend"; exit 1; }
+	@mv $@.new $@
+
 define stage_rule
-$(PNR_DIR)/$(1).sum: $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/common.tcl $($(1)_after) $(SDC_FILES) FORCE
+$(PNR_DIR)/$(1).sum: $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/common.tcl $($(1)_after) $(SDC_FILES) $(MACRO_LIBS) FORCE
 	$$(call sum_of,$(1)_settings)
 
 $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).sum
