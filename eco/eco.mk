@@ -164,8 +164,16 @@ eco-four-state:
 	$(MAKE) --no-print-directory four-state-placed FOUR_STATE_NETLIST=$(ECO_LAYOUT).v \
 	    FOUR_STATE_BUILD=$(BUILD)/four_state_parity
 
+# Timing and clock limits with the fill allowance, on the revision's layout
+# and the parasitics of its sign-off run
+ECO_FILL_CHECK_DIR ?= build/fill_margin_parity
+
+eco-fill-margin:
+	$(MAKE) --no-print-directory fill-margin FILL_LAYOUT=$(ECO_LAYOUT) FILL_PARASITICS=$(ECO_PARASITICS) \
+	    FILL_CHECK_DIR=$(ECO_FILL_CHECK_DIR)
+
 OWN_CHECKS += eco-signoff=eco-signoff eco-clock=eco-clock eco-floorplan=eco-floorplan eco-grid=eco-grid \
-              eco-scan-shift=eco-scan-shift eco-four-state=eco-four-state
+              eco-scan-shift=eco-scan-shift eco-four-state=eco-four-state eco-fill-margin=eco-fill-margin
 
 # Both own checks of the revision must fail on a broken copy of a layout:
 # a macro moved by one site in the base, and a grid stripe cut short in the
@@ -192,4 +200,5 @@ eco-checks-bad:
 	@echo "eco: the floorplan and grid checks failed on the broken layouts, as they should"
 
 .PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv \
-        eco-build eco-signoff eco-clock eco-floorplan eco-grid eco-scan-shift eco-four-state eco-checks-bad
+        eco-build eco-signoff eco-clock eco-floorplan eco-grid eco-scan-shift eco-four-state eco-fill-margin \
+        eco-checks-bad

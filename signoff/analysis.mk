@@ -64,7 +64,7 @@ macro-hold:
 FILL_SCALES       ?= 0 5 10 15 20 30 50
 FILL_SEARCH_LIMIT ?= 200
 
-fill-margin:
+fill-sweep:
 	$(call need_files,$(ANALYSIS_LAYOUT).odb $(SPEF_SLOW) $(SPEF_FAST) $(ANALYSIS_SDC))
 	@mkdir -p $(ANALYSIS_DIR)/fill
 	FILL_DATABASE=$(abspath $(ANALYSIS_LAYOUT).odb) FILL_SDC=$(abspath $(ANALYSIS_SDC)) \

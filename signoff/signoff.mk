@@ -29,7 +29,7 @@ LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/$(LAYOUT_STAGE)
 SCAN_SHIFT_TARGET ?=
 FOUR_STATE_TARGET ?=
 OWN_CHECKS = pnr-check=pnr-check pnr-clock=clock-routed \
-             scan-shift=$(SCAN_SHIFT_TARGET) four-state=$(FOUR_STATE_TARGET)
+             scan-shift=$(SCAN_SHIFT_TARGET) four-state=$(FOUR_STATE_TARGET) fill-margin=fill-margin
 
 # Clock over every clk sink of the signed-off layout, timed with the
 # parasitics that the sign-off run extracted
@@ -37,6 +37,55 @@ SIGNOFF_PARASITICS ?= build/signoff/ipsg/parasitics
 
 clock-routed:
 	$(MAKE) --no-print-directory pnr-clock CLOCK_STAGE=$(LAYOUT_STAGE) CLOCK_SPEF_DIR=$(abspath $(SIGNOFF_PARASITICS))
+
+# ----------------------------------------------------------------------------
+# Fill allowance
+# ----------------------------------------------------------------------------
+
+# The chip's fill raises the capacitance of the block's wires. Setup, hold
+# and the clock limits must hold with the capacitance of every wire, to
+# ground and coupling, raised by FILL_ALLOWANCE percent over the parasitics
+# that sign-off extracted. It is the allowance that the layout closes to.
+FILL_ALLOWANCE  ?= $(FILL_CAP_ALLOWANCE)
+FILL_LAYOUT     ?= $(PNR_DIR)/$(LAYOUT_STAGE)
+FILL_PARASITICS ?= $(SIGNOFF_PARASITICS)
+FILL_CHECK_DIR  ?= build/fill_margin
+FILL_MODES       = func shift
+FILL_THREADS    ?= 4
+
+FILL_FOLDER = $(abspath $(FILL_CHECK_DIR))
+FILL_STAGE  = $(notdir $(FILL_LAYOUT))
+
+# The clock report loads its database from the layout folder of the flow,
+# which the work folder stands in for with a link. The -o keeps make from
+# rebuilding that database through the flow's stages.
+FILL_CLOCK = $(MAKE) --no-print-directory -o $(FILL_FOLDER)/layout/$(FILL_STAGE).odb pnr-clock \
+             PNR_DIR=$(FILL_FOLDER)/layout CLOCK_STAGE=$(FILL_STAGE) CLOCK_SPEF_DIR=$(FILL_FOLDER) \
+             THREADS=$(FILL_THREADS)
+
+fill-margin: THREADS = $(FILL_THREADS)
+fill-margin:
+	$(PYTHON) $(ROOT)/scripts/fill_check.py --allowance $(FILL_ALLOWANCE) --layout $(abspath $(FILL_LAYOUT)).odb \
+	    --parasitics $(abspath $(FILL_PARASITICS)) --folder $(FILL_FOLDER) \
+	    $(foreach mode,$(FILL_MODES),--sdc $(mode) $(ROOT)/constraints/ipsg_$(mode).sdc) \
+	    --slow-libraries $(SLOW_LIB_FILES) --fast-libraries $(FAST_LIB_FILES) \
+	    --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT) \
+	    --timer '$(call pnr_script,$(ROOT)/scripts/fill_timing.tcl)' --clock '$(FILL_CLOCK)'
+
+# The same check must fail on the setup item at an allowance that the
+# released base layout misses.
+FILL_BAD_ALLOWANCE ?= 60
+FILL_BAD_DIR        = $(FILL_FOLDER)_bad
+
+fill-margin-bad:
+	@mkdir -p $(FILL_BAD_DIR)
+	@$(MAKE) --no-print-directory fill-margin FILL_ALLOWANCE=$(FILL_BAD_ALLOWANCE) FILL_CHECK_DIR=$(FILL_BAD_DIR)/check \
+	    > $(FILL_BAD_DIR)/check.log 2>&1; \
+	status=$$?; grep "^FAIL\|^      \|^fill" $(FILL_BAD_DIR)/check.log | sed "s/^/bad allowance: /"; \
+	test $$status -ne 0 || { echo "the fill check passed $(FILL_BAD_ALLOWANCE)% added capacitance"; exit 1; }; \
+	grep -q "^FAIL  setup func slow  *-[0-9.]* ns" $(FILL_BAD_DIR)/check.log \
+	    || { echo "the fill check failed, but not on the setup of the func mode"; exit 1; }; \
+	echo "the fill check failed on setup at $(FILL_BAD_ALLOWANCE)% added capacitance, as it should"
 
 # ----------------------------------------------------------------------------
 # Whole run
@@ -77,4 +126,4 @@ signoff: signoff-build
 	done; \
 	exit $$failed
 
-.PHONY: signoff signoff-build clock-routed
+.PHONY: signoff signoff-build clock-routed fill-margin fill-margin-bad
