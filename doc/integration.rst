@@ -15,9 +15,10 @@ the ports are those of the specification (Arabis-IPSG IP source guard lookup,
 sections 2 to 7) and of the interface (Arabis-IPSG interface).
 
 The block is handed over in two revisions with the same outline, pins, power
-grid and clock tree, as release 1.0. Both revisions were built and signed
-off in one make signoff from a clean clone in run R13, and again with the
-release bars in run R14. The fail-closed parity revision (Arabis-IPSG
+grid and clock tree, as release 1.1. Both revisions were built and signed
+off in one make signoff in run R15, with their timing closed for the chip's
+metal fill (section 5), and again from a clean clone with the release bars
+in run R16. The fail-closed parity revision (Arabis-IPSG
 fail-closed parity revision) is the base layout with a patch of 62 cells.
 Section 8 lists what differs between them. The runs are recorded in
 Arabis-IPSG layout runs.
@@ -80,31 +81,33 @@ put on both clock pins.
 Corner   ``clk``     ``clk``     ``reg_clk``  ``reg_clk``
          base        revised     base         revised
 =======  ==========  ==========  ===========  ===========
-slow     1.829       1.830       0.775        0.776
-typical  1.175       1.175       0.494        0.495
-fast     0.811       0.811       0.336        0.337
+slow     1.762       1.762       0.783        0.784
+typical  1.132       1.133       0.500        0.500
+fast     0.783       0.783       0.340        0.340
 =======  ==========  ==========  ===========  ===========
 
-The figures are those of the release run R14, which repeated R13's. The
+The figures are those of the release run R16, which repeated R15's. The
 spread of ``clk`` over every sink, the eight macro clock pins included, is
 listed below as late arrivals with the 5% late derate, in ns. The project's
-clock check of R14 times each routed layout with the parasitics that its
-sign-off run extracted. The tree database with parasitics estimated from
-the placement (R8) gives earlier arrivals and a narrower spread. Every
-figure is within the specification's limits of 2.7 ns for the insertion
-delay and 0.6 ns for the skew.
+clock check of R16 times each routed layout with the parasitics that its
+sign-off run extracted, and its fill check with their capacitance raised by
+the fill allowance of 20% (section 5). Every figure is within the
+specification's limits of 2.7 ns for the insertion delay and 0.6 ns for the
+skew.
 
 =======  ==================  ==================  ==================
-Corner   Tree database       Routed base         Routed revised
-         (R8)                (R14)               (R14)
+Corner   Routed base         Routed revised      Both, 20% more
+         (R16)               (R16)               wire capacitance
 =======  ==================  ==================  ==================
-slow     1.534 to 1.843      1.625 to 2.073      1.625 to 2.073
-fast     0.709 to 0.862      0.731 to 0.908      0.731 to 0.908
+slow     1.580 to 1.963      1.580 to 1.963      at most 2.084,
+                                                 skew 0.442
+fast     0.705 to 0.873      0.706 to 0.873      at most 0.919,
+                                                 skew 0.188
 =======  ==================  ==================  ==================
 
 The macro clock pins arrive first, because they are set to lead the
 registers of their channel (specification, section 11.2). The sign-off
-clock check reads a skew of 0.25 ns in both revisions.
+clock check reads a skew of 0.20 ns in both revisions.
 
 3. Ports
 ========
@@ -125,7 +128,7 @@ The port delays of the functional mode are listed below. Each counts from
 the mean arrival of the port's clock at the block's registers (section 2.2),
 so the chip has the stated time before an input and after an output at its
 registers balanced to that arrival. The registers on the port paths lie
-within 0.145 ns of the mean (R8). The minimum delays are 0 ns, so the block's
+within 0.108 ns of the mean (R16). The minimum delays are 0 ns, so the block's
 hold checks assume that an input changes no earlier than that clock edge.
 
 ==============================================  ===========  =========  ==========  ====================
@@ -191,9 +194,9 @@ checks the agreement on a test top with a register at each port.
 =============================================================  ===========
 Cause                                                          Share (ns)
 =============================================================  ===========
-The chip derates each arc whole, the block's clock tree                0.091
+The chip derates each arc whole, the block's clock tree                0.088
 included, where sign-off cancels the derate on the tree that
-a port register shares with its reference (5% of 1.829 ns)
+a port register shares with its reference (5% of 1.762 ns)
 Sign-off drives the clock pins from ``sg13g2_buf_8``, whose            0.015
 delay is in the mean arrival but not in the arcs
 The input driver starts from a 0 ns transition in sign-off             0.020
@@ -206,7 +209,8 @@ Sum, rounded up                                                        0.15
 =============================================================  ===========
 
 The largest difference measured on the views of both revisions in the
-release run R14 was 0.088 ns, on output hold at the slow corner. The views carry no OCV
+release run R16 was 0.090 ns, on output setup at ``scan_out[1]`` at the slow
+corner. The views carry no OCV
 inside, so a chip-level session reads input slacks up to 5% of the path from
 the pin to the first register optimistic, and output slacks 5% of the
 insertion delay pessimistic.
@@ -233,8 +237,8 @@ Net      Count  Width   Centre (um)                    Span (um)
                                                        1281.64
 =======  =====  ======  =============================  ==================
 
-The workload run draws 82.75 mW at the typical corner in the base revision
-and 82.93 mW in the revised one (R14). That is about 69 mA on each rail,
+The workload run draws 82.82 mW at the typical corner in the base revision
+and 82.99 mW in the revised one (R16). That is about 69 mA on each rail,
 or about 3 mA for each ``VDD`` strap (est.).
 
 4.2 TopMetal2 joints
@@ -266,10 +270,10 @@ block's static drop from the ends of its straps to its cells, at the
 workload's power, is listed below with what it leaves to the chip.
 
 =======  ==============  ==============  ================
-Rail     Base (R14)      Revised (R14)   Left to the chip
+Rail     Base (R16)      Revised (R16)   Left to the chip
 =======  ==============  ==============  ================
-``VDD``  5.65 mV, 0.47%  5.71 mV, 0.48%  30.29 mV, 2.52%
-``VSS``  5.19 mV, 0.43%  5.21 mV, 0.43%  30.79 mV, 2.57%
+``VDD``  5.54 mV, 0.46%  5.54 mV, 0.46%  30.46 mV, 2.54%
+``VSS``  5.30 mV, 0.44%  5.38 mV, 0.45%  30.62 mV, 2.55%
 =======  ==============  ==============  ================
 
 The chip's static drop from its supply to the ends of the block's straps,
@@ -290,9 +294,30 @@ the block's timing.
 The block is handed over without metal fill. The GDS of both revisions
 holds no filler shape and no shape on TopVia2 or TopMetal2. The chip's fill
 flow fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the block,
-with the rest of the chip, to the kit's density rules. The margin that the
-block's timing keeps for the coupling of that fill is given in the
-specification, section 10.6 (Fill).
+with the rest of the chip, to the kit's density rules. Unfilled, the block
+lies under the global minimum of 35% on Activ (33.2%) and Metal1 to Metal5
+(27.8, 17.7, 20.9, 20.8 and 13.3%), and under 25% on TopMetal1 (5.6%)
+(R15).
+
+The block has been timed with that fill in two ways (specification, section
+10.6):
+
+- With an allowance. Every wire's capacitance in the sign-off parasitics is
+  raised by 20%, and setup, hold in both modes and the clock limits still
+  hold in both revisions (R16: setup 0.118 ns in the base revision and
+  0.060 ns in the revised one, hold 0.064 ns, insertion delay at most 2.084
+  ns with 0.442 ns of skew).
+- With a measured fill. The kit's fill generator, with its metal fill
+  spacing at the rule's minimum of 0.42 um, filled a copy of each layout to
+  the density minimums (Metal2 to Metal5 at 35.0 to 45.8%, TopMetal1 at
+  32.7%). Taken as grounded, that fill raised the capacitance of the signal
+  wires by 6.1% and of the clock wires by 9.8%, and left 0.573 ns of setup
+  and 0.055 ns of hold in the base revision and 0.528 and 0.055 ns in the
+  revised one (R15).
+
+A chip fill that adds more than 20% to the capacitance of the block's wires
+needs the block timed again with the fill in the chip's extraction. The views of section 1 hold
+the parasitics of the unfilled block.
 
 6. Test
 =======
@@ -322,7 +347,7 @@ constraints of the func mode take both as constant.
 ---------------
 
 The nine chains are listed below, with the flop counts of the layouts of the
-release run R14.
+release run R16.
 
 =====  ===========  ==============  ==============  =============  ============================
 Chain  Clock        ``scan_in``     Flops, base     Flops,         Region
@@ -344,7 +369,7 @@ flop drives ``scan_out`` through buffers. No chain mixes clocks or inverts
 the data between its pins, and no chain ends on the first stage of a
 synchronizer. The netlist carries the order, and the layout flow also
 writes it as a list of chain, clock, position and instance
-(``scan_chains.txt``) beside the layout. The scan shift simulation of R14
+(``scan_chains.txt``) beside the layout. The scan shift simulation of R16
 shifts a pattern through every chain of both netlists in the order of those
 lists. Loading a pattern takes 691 x 40 ns = 27.6 us in the base revision
 and 702 x 40 ns = 28.1 us in the revised one.
@@ -410,10 +435,10 @@ listed is the same in both.
      - Revised revision
    * - Ports, pins and outline
      - As in section 3
-     - Same, held by the frozen check of R14
+     - Same, held by the frozen check of R16
    * - Supply straps and grid
      - As in section 4
-     - Same grid on every layer, held by the grid check of R14
+     - Same grid on every layer, held by the grid check of R16
    * - A word that fails parity in a way read for a lookup
      - That way gives no hit, and the other ways, the stash and the
        in-flight register decide the verdict
@@ -436,8 +461,8 @@ listed is the same in both.
      - As in section 2
      - The 11 status flops are new sinks of existing leaves
    * - Sign-off
-     - R13 and R14 (release), SIGNOFF PASS
-     - R13 and R14 (release), SIGNOFF PASS
+     - R15 and R16 (release 1.1), SIGNOFF PASS, fill check passed
+     - R15 and R16 (release 1.1), SIGNOFF PASS, fill check passed
 
 The revised rule and the status register are specified in Arabis-IPSG
 fail-closed parity revision (section 1) and at the ports in the interface

@@ -522,7 +522,9 @@ and 15.00 lookups in 16 cycles in the workload run. The revised revision with
 the fail-closed parity change is built from the routed base layout by a
 layout ECO (section 15). R13 built and signed off both revisions in one make
 signoff from a clean clone of commit 5548b83, and both gave SIGNOFF PASS
-with every own check passing. Sections 10 to 14 name the run behind
+with every own check passing. From R15 on the layout is closed with room for
+the capacitance of the chip's metal fill (section 10.6), and R15 signed off
+both revisions again on commit 1aaccc5. Sections 10 to 14 name the run behind
 each measured figure. Figures marked (est.) are still estimates of cell
 count, wire length, delay or activity, derived by hand from the IHP SG13G2
 Liberty and LEF views.
@@ -752,53 +754,58 @@ register side of the register port. The stash was planned at the north edge
 of the band, east of the foot of the central column. No region holds it
 there, and the placer puts it west of the key pipeline instead, while the
 deny counters and the register side fill the east of the band. The flops of
-the stash in the signed-off base layout (R8, rebuilt unchanged by R9) are
-listed below with the flop centroids of the units that its paths join.
+the stash in the base layout closed for fill (R15) are listed below with the
+flop centroids of the units that its paths join. The layout of R8 placed
+them within 4 um of the same extent and centroid.
 
 =========================  =====  ====================================  ==================
 Flops                      Count  Extent, x and y (um)                  Centroid (um)
 =========================  =====  ====================================  ==================
-``u_stash``, all           1,835  10.08 to 1156.80, 45.36 to 529.20     (449.79, 301.33)
-``u_stash``, middle 80%    .      141.84 to 779.76, 137.97 to 466.83    .
-``u_key_stage``            493    .                                     (727.74, 298.16)
-``u_engine``               360    .                                     (868.00, 444.36)
-``u_resolve``              32     .                                     (1013.71, 112.93)
-``u_counters``             1,748  .                                     (1457.94, 248.01)
+``u_stash``, all           1,835  10.08 to 1160.16, 45.36 to 529.20     (449.79, 301.29)
+``u_stash``, middle 80%    .      141.84 to 781.68, 137.97 to 466.83    .
+``u_key_stage``            493    .                                     (727.09, 297.75)
+``u_engine``               360    .                                     (870.11, 443.54)
+``u_resolve``              32     .                                     (1006.49, 112.34)
+``u_counters``             1,748  .                                     (1458.45, 248.10)
 =========================  =====  ====================================  ==================
 
 The middle 80% runs from the 10th to the 90th percentile of the flop
 positions in each direction.
 
 The worst setup paths into, within and out of the stash at the slow
-corner, timed on the same layout with the sign-off parasitics of R8
-(``make stash-box``), are listed below. The wire share is the part of the data path delay that goes when
-the resistance and capacitance of every wire are set to nothing.
+corner, timed on the same layout with the sign-off parasitics of R15
+(``make stash-box``), are listed below. The wire share is the part of the
+data path delay that goes when the resistance and capacitance of every wire
+are set to nothing.
 
 ===============================  ===============================  =========  =========  ===========
 Startpoint                       Endpoint                         Slack      Wire       Path length
                                                                   (ns)       share      (um)
 ===============================  ===============================  =========  =========  ===========
-``u_key_stage.probe1[29]``       ``u_stash.macro_hit[3]``         0.328      65.5%      1,095
-``u_key_stage.probe1[29]``       ``u_stash.engine_equal[3]``      0.753      64.7%      1,047
-``u_stash.macro_prefix[6]``      ``u_stash.stage_prefix[3]``      0.688      47.3%      1,151
-``u_stash.stage_prefix[5]``      ``u_resolve.verdict_data[5]``    1.209      50.7%      1,081
-``u_stash.engine_equal[2]``      ``u_engine.slot_address_a[2]``   1.421      48.9%      1,340
+``u_stash.macro_prefix[9]``      ``u_stash.stage_prefix[3]``      1.062      42.5%      1,195
+``u_key_stage.probe1[37]``       ``u_stash.macro_hit[10]``        1.437      53.4%      1,146
+``u_registers.cmd_bucket[4]``    ``u_stash.selected_entry[117]``  1.509      46.4%      1,768
+``u_stash.stage_prefix[5]``      ``u_resolve.verdict_data[0]``    1.744      39.7%      1,083
+``u_stash.engine_equal[5]``      ``u_engine.slot_address_a[0]``   1.828      46.2%      1,347
 ===============================  ===============================  =========  =========  ===========
 
 The key pipeline's probe registers feed every stash entry, and the stash
 spreads over 640 um of the band, so each key bit runs to the comparators
-of all eleven entries and of the in-flight register. On the worst path a ``sg13g2_buf_1`` and a ``sg13g2_inv_1`` each drive more
-than 0.1 pF, most of it wire.
+of all eleven entries and of the in-flight register. In R8 the compare into
+``u_stash.macro_hit`` was the worst of these paths, with 0.328 ns, because a
+``sg13g2_buf_1`` and a ``sg13g2_inv_1`` on it each drove more than 0.1 pF,
+most of it wire. The repair of R15, which sizes for the chip's fill, gave
+those nets stronger drivers.
 
 The stash does not belong in the planned northeast position. R5 held it
 there with a placement region and missed setup by 1.47 ns after the trial
 tree, against 0.57 ns without the region, because its key, operand and
 scan-enable nets then crossed the channel mouth of way 3. Where it stands,
-beside the key pipeline that drives it, its worst path keeps 0.328 ns
-against 0.131 ns for the block's worst path in the engine, so the base
-revision keeps this placement. A tighter cluster beside the key pipeline
-would shorten the wires into the stash, which lose slack fastest when the
-wire capacitance grows (section 10.6), but it has not been tried.
+beside the key pipeline that drives it, its worst path keeps 1.062 ns
+against 0.623 ns for the block's worst path in the engine (R15), so the
+base revision keeps this placement. A tighter cluster beside the key
+pipeline would shorten the wires into the stash, but it has not been
+tried.
 
 10.3 Channel height
 -------------------
@@ -890,12 +897,12 @@ Item                                        Value                         Run
 Global-route overflow                       0                             R6
 Router DRC markers after detailed routing   0                             R6
 Antenna violations after fill               0                             R6
-Wire length                                 2,934,194 um, 268,667 vias    R8
-DRC of the routed GDS                       0 violations                  R8
-LVS                                         Pass                          R8
+Wire length                                 2,954,511 um, 275,338 vias    R15
+DRC of the routed GDS                       0 violations                  R15
+LVS                                         Pass                          R15
 ==========================================  ============================  ====
 
-The DRC of R8 checked the macros as black boxes and ran no density rule.
+The DRC of R15 checked the macros as black boxes and ran no density rule.
 The density rules were run once on their own (section 10.6).
 
 10.6 Fill
@@ -903,71 +910,145 @@ The density rules were run once on their own (section 10.6).
 
 The block is handed over without metal fill. The chip's fill flow fills
 Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the block together with
-the rest of the chip, and TopMetal2 is the chip's own layer. The timing of
-the block must therefore leave room for the capacitance that the fill adds
-to its wires, and the chip team needs the density of the unfilled block.
+the rest of the chip, and TopMetal2 is the chip's own layer. The fill of the
+whole die is placed in one run against density windows that cross the
+block's edges, so the block leaves it to the chip, and its timing keeps an
+allowance for the capacitance that the fill adds to its wires.
 
-The margin was measured on the signed-off base layout (R8, rebuilt unchanged
-by R9) with the parasitics that sign-off extracted from it, whose
-capacitance unit is 1.12 pF at the slow corner and 0.88 pF at the fast
-corner. The capacitance of every wire, to ground and to its neighbours, was
-raised by the share given, and the func mode was timed with its own
-constraints, setup at the slow corner and hold at both (``make
-fill-margin``). The worst slacks are listed below.
+The fill was measured on the layouts of both revisions signed off in R15
+(``make fill-measure``, about 20 minutes a revision). A copy of each GDS
+gets a seal ring around its outline, which the kit's fill generator needs to
+find the area to fill, and the generator fills Activ, GatPoly, Metal1 to
+Metal5 and TopMetal1. Its own settings left Metal2 to Metal5 of the layouts
+of R14 at 22 to 29%, under the minimum of 35%, so the chip must fill denser
+than that. The
+measurement therefore runs the generator with its metal fill spacing at the
+rule's minimum of 0.42 um, in a copy of its metal macro made at run time,
+and drops its TopMetal2 shapes. The global density of the base revision
+before (``make fill-density``) and after that fill is listed below. The
+parity revision differs by less than 0.1 points.
 
-=================  ==========  ==========  ==========  ===========================
-Added capacitance  Setup,      Hold,       Hold,       Worst setup endpoint
-                   slow (ns)   fast (ns)   slow (ns)
-=================  ==========  ==========  ==========  ===========================
-0%                 0.130       0.069       0.256       ``u_engine.captured_entry``
-5%                 -0.010      0.067       0.240       ``u_engine.captured_entry``
-10%                -0.149      0.067       0.223       ``u_engine.captured_entry``
-15%                -0.288      0.063       0.208       ``u_engine.captured_entry``
-20%                -0.479      0.058       0.193       ``u_stash.macro_hit``
-30%                -0.881      0.049       0.163       ``u_stash.macro_hit``
-50%                -1.688      0.029       0.115       ``u_stash.macro_hit``
-=================  ==========  ==========  ==========  ===========================
+==========  ========  ========  ===============================
+Layer       Before    After     Minimum (kit's global rule)
+==========  ========  ========  ===============================
+Activ       33.2%     34.3%     35%
+GatPoly     22.9%     23.6%     15%
+Metal1      27.8%     34.9%     35%
+Metal2      17.7%     35.1%     35%
+Metal3      20.9%     35.1%     35%
+Metal4      20.8%     45.8%     35%
+Metal5      13.3%     41.5%     35%
+TopMetal1   5.6%      32.7%     25%
+==========  ========  ========  ===============================
 
-Setup slack reaches zero at 4.5% more wire capacitance, and hold slack at
-the fast corner at 79.5%. The timing therefore keeps about 4% of the wire
-capacitance for fill coupling, and the chip's fill must add less than that
-to the block's signal wires, or the block must be timed again with the
-chip's fill in its extraction. The parity revision, timed the same way on
-its layout of R12 (rebuilt unchanged by R13) with its own sign-off
-parasitics, starts from 0.039 ns on the same engine path, one of whose
-read-data nets the router moved during the layout ECO (section 15.3), and
-reaches zero at 1.4%. Hold at the fast corner reaches zero at
-79.1% there. From 20% on the stash compare of section
-10.2 is the worst path, because most of its delay is wire load. Without
-added capacitance the analysis reads 0.130 ns of setup and 0.069 ns of
-hold, against 0.131 and 0.075 ns at sign-off. The hold difference lies on
-the verdict outputs, whose budget the layout tool counts from the clock
-pin of another register than sign-off does.
+Activ and Metal1 stay 0.73 and 0.12 points under their minimum after the
+fill, and no window, maximum or slit rule has a marker. Without fill the
+window rules of Metal2 to Metal5 have 39 markers.
 
-The kit's density rules were run once on the GDS of the same layout,
-outside the sign-off run (``make fill-density``, about 5 minutes). They take
-the block's extent as the chip area. The global density of each layer and
-the 800 x 800 um windows that fall below the minimum of 25% are listed
-below.
+Every fill shape is added to a copy of the routed layout as wiring of VSS,
+which takes the fill as grounded, the worst case for delay, and the
+extractor and rule file that sign-off uses extract the layout with and
+without it. The extraction without fill equals sign-off's nominal
+parasitics net by net, and the extraction with fill reads exactly as many
+more wires as there are fill shapes. Activ and GatPoly fill are not wires to
+the extractor and are left out of it. The wire capacitance that the fill
+adds in the base revision is listed below, in total and for the fill of each
+layer alone.
 
-==========  ==========  =========  =====================  ===============
-Layer       Density     Minimum    Windows below 25%      Global result
-                                   (lowest)
-==========  ==========  =========  =====================  ===============
-Activ       33.08%      35%        none                   1.92 below
-GatPoly     22.97%      15%        no rule                met
-Metal1      27.66%      35%        none                   7.34 below
-Metal2      17.48%      35%        12 (12.09%)            17.52 below
-Metal3      20.78%      35%        10 (16.57%)            14.22 below
-Metal4      20.86%      35%        5 (12.97%)             14.14 below
-Metal5      13.42%      35%        12 (11.06%)            21.58 below
-TopMetal1   5.62%       25%        no rule                19.38 below
-TopMetal2   0.00%       25%        no rule                25.00 below
-==========  ==========  =========  =====================  ===============
+==============  ==========  ==========
+Fill on         Signal      Clock
+                nets        nets
+==============  ==========  ==========
+Metal1          0.36%       0.25%
+Metal2          0.58%       0.45%
+Metal3          0.76%       1.06%
+Metal4          2.08%       2.35%
+Metal5          1.05%       3.03%
+TopMetal1       1.18%       2.79%
+All layers      6.07%       9.84%
+==============  ==========  ==========
 
-The global shortfalls are in percentage points. Every miss is a minimum
-that the unfilled block cannot reach, and the chip's fill makes it good. No
-maximum density rule and no slit rule has a marker.
+The signal nets carry 445.7 pF without fill and the clock nets 26.3 pF. By
+the layer of the wire, signal wires gain 4.1% on Metal2, 7.0% on Metal3,
+4.5% on Metal4 and 9.5% on Metal5. The increase of each net's capacitance
+over the nets of the 1,000 worst setup paths of the func mode at the slow
+corner is listed below, and the last rows give the increase of each path's
+data nets taken together.
+
+======================================  ==============  ==============
+Nets of the 1,000 worst paths           Base            Parity
+                                        mean / 95th /   mean / 95th /
+                                        largest         largest
+======================================  ==============  ==============
+Signal nets of the data paths           7.5 / 29.4 /    7.5 / 29.7 /
+                                        74.1%           74.1%
+Clock nets of the clock paths           10.5 / 30.4 /   10.6 / 30.5 /
+                                        61.5%           61.5%
+Data path as a whole                    10.7 / 33.6 /   10.7 / 33.4 /
+                                        60.0%           60.0%
+======================================  ==============  ==============
+
+The increase is uneven. The largest fall on short nets with room around
+them, such as the read data between a macro pin and its register, and on the
+port nets at the block's edge. The 182 paths of the base revision whose data
+nets gain more than 20% have a median of 21 fF of wire and at least 0.94 ns
+of slack, while the 100 worst paths gain 2.6% on average and the 20 worst at
+most 2.9%. Timed with the filled extraction, scaled to each corner as
+sign-off scales its own, the func mode gives the slacks below.
+
+========  =========  ==================  ==================
+Revision  Check      Without fill (ns)   With fill (ns)
+========  =========  ==================  ==================
+Base      Setup      0.623               0.573
+Base      Hold slow  0.196               0.260
+Base      Hold fast  0.038               0.055
+Parity    Setup      0.576               0.528
+Parity    Hold slow  0.196               0.261
+Parity    Hold fast  0.038               0.055
+========  =========  ==================  ==================
+
+The timing must keep 20% of wire capacitance for the fill. That is three
+times the fill's increase over all signal wires (6.1%), about twice the
+mean increase of a worst path's data nets (10.7%), and seven times the
+largest increase on the 20 worst paths (2.9%). Raised by 20% on every wire, the worst path of the base
+revision loses 0.505 ns, ten times the 0.049 ns that the measured fill costs
+it. The paths whose nets gain more than 20% are short and keep at least
+0.9 ns. The allowance leaves room for a chip fill that differs from the
+measured one, for the fill around the block's edge, which the measurement
+leaves out, and for the clock nets, which gain 10% on average.
+
+Every stage of the layout raises the wire capacitance of its estimates and
+of the timing ECO's extraction by the allowance (``FILL_CAP_ALLOWANCE``), so
+that repair sizes the long nets for the filled block (R15). The project's
+fill check (``make fill-margin`` and ``make eco-fill-margin``, run by ``make
+signoff``) raises every wire's capacitance in sign-off's parasitics by 20%
+and requires setup at the slow corner, hold at the slow and fast corners in
+both modes, and the clock limits of section 9 over every ``clk`` sink. Its
+figures for R15 are listed below.
+
+=========================  ============  ============
+Item at 20% more C         Base (ns)     Parity (ns)
+=========================  ============  ============
+Setup, func, slow          0.118         0.060
+Hold, func, slow           0.272         0.273
+Hold, func, fast           0.064         0.064
+Setup, shift, slow         6.073         6.073
+Clock insertion, slow      2.084         2.084
+Clock skew, slow           0.442         0.442
+Clock insertion, fast      0.919         0.919
+Clock skew, fast           0.188         0.188
+=========================  ============  ============
+
+The layouts of release 1.0 (R14) fail the check, with -0.479 ns of setup in
+the base revision and -0.539 ns in the parity revision, and with the
+measured fill the base revision keeps 0.058 ns of setup and the parity
+revision misses it by 0.035 ns.
+
+The measurement leaves out the fill outside the block and takes the fill as
+grounded, while the chip's fill floats. It extracts the nominal rule set, and
+the corners scale it as sign-off does. The check raises every wire by one
+share, which is not the fill's pattern, and the filled extraction is the
+direct measure.
 
 11. Clock tree
 ==============
@@ -1064,7 +1145,12 @@ corner, and the skew 0.31 ns and 0.15 ns, against limits of 2.7 ns and
 in the lower band last. The project's clock report times this tree with
 placement parasitics and gives the same figures in R8. With parasitics
 extracted from the routed layout after the timing ECO, the sign-off run R8
-reads a mean latency of 1.83 ns and a skew of 0.25 ns.
+reads a mean latency of 1.83 ns and a skew of 0.25 ns. On the layout closed
+for fill (R15) the project's clock check over every sink, with the sign-off
+parasitics, reads 1.580 to 1.963 ns (skew 0.383 ns) at the slow corner and
+0.705 to 0.873 ns (skew 0.168 ns) at the fast corner. With the fill
+allowance of section 10.6 the slow corner reads at most 2.084 ns and a skew
+of 0.442 ns.
 
 The trial tree of R3 and R4, built by the automatic tree alone, met the
 insertion delay (1.83 ns slow in R4) but missed the skew at 0.72 ns, because
@@ -1184,7 +1270,8 @@ With 5% derate                                                         4.88
 The alternate bucket of every way is hashed in parallel with the parity tree
 and selected with the entry, so it adds no step. The decision keeps about
 2.0 ns of its 6.94 ns (est.). On the routed layout it is the tightest path of
-``clk`` all the same, with 0.131 ns of slack in R8 (section 12.3). The
+``clk`` all the same, with 0.131 ns of slack in R8 and 0.623 ns in R15,
+whose repair sized it for the chip's fill (sections 10.6 and 12.3). The
 estimate leaves out the wire to the engine's capture register, which
 placement put in the lower band (R7).
 
@@ -1229,23 +1316,24 @@ The estimate above is the plan's. The routed layout needed far fewer delay
 cells. The hold repair after the planned tree of R6, with 0.1 ns of margin
 and placement parasitics, added 45 delay cells at the macro inputs and 20
 elsewhere, and the timing ECO of R8 added 18 hold buffers at the ends that
-missed on the routed wires (section 12.3). The hold of the macro inputs in
-the signed-off layout (R8, rebuilt unchanged by R9), timed with the sign-off
-parasitics (``make macro-hold``), is listed below. Each range runs over the
-pins of the row, and the enables are ``A_MEN``, ``A_WEN`` and ``A_REN``.
-``A_BM`` is tied and has no hold path.
+missed on the routed wires (section 12.3). The signed-off layout of R8 had
+69 delay cells on the worst hold paths of 56 macro input pins. The hold of
+the macro inputs in the layout closed for fill (R15), timed with its
+sign-off parasitics (``make macro-hold``), is listed below. Each range runs
+over the pins of the row, and the enables are ``A_MEN``, ``A_WEN`` and
+``A_REN``. ``A_BM`` is tied and has no hold path.
 
 ==================  ====  ==========  ===========  ===========  ===========  ===========
 Pins                Pins  With delay  Hold time    Least delay  Lead         Least slack
                           cells       slow / fast  slow / fast  slow / fast  slow / fast
                                       (ns)         (ns)         (ns)         (ns)
 ==================  ====  ==========  ===========  ===========  ===========  ===========
-``A_DIN``           512   46 (59      0.69-1.01 /  1.14 / 0.43  0.07-0.24 /  0.284 /
-                          cells)      0.27-0.40                 0.03-0.10    0.085
-``A_ADDR``          64    10 (10      0.56-0.80 /  0.97 / 0.37  0.17-0.28 /  0.378 /
-                          cells)      0.24-0.32                 0.08-0.12    0.094
-Enables             24    0           0.23-0.36 /  0.80 / 0.30  0.11-0.28 /  0.625 /
-                                      0.11-0.17                 0.05-0.11    0.188
+``A_DIN``           512   32 (25      0.74-1.01 /  1.01 / 0.38  0.16-0.24 /  0.196 /
+                          cells)      0.30-0.40                 0.07-0.10    0.038
+``A_ADDR``          64    0           0.59-0.77 /  1.05 / 0.38  0.12-0.19 /  0.317 /
+                                      0.24-0.31                 0.05-0.07    0.057
+Enables             24    0           0.26-0.38 /  0.96 / 0.36  0.17-0.19 /  0.717 /
+                                      0.12-0.18                 0.06-0.08    0.192
 ==================  ====  ==========  ===========  ===========  ===========  ===========
 
 The delay runs from the launching register's clock pin to the macro pin,
@@ -1255,18 +1343,18 @@ The estimate took a flop and one channel driver in front of each pin,
 the write data leave the engine's write-data register, which placement put
 in the lower band below the central column with the rest of the engine
 (section 10.2), and each bit reaches the four macros of its word through
-two to seven buffers. The least delay to a data pin is
-therefore 1.14 ns at the slow corner and 0.43 ns at the fast corner, and
-the middle pin's 1.92 and 0.69 ns. The address and enables leave each way's
-own registers in the channel, but pass one to three cells on the way to
-both words. The hold times at the slews of the layout are also lower than
-at the planned slews, at most 1.01 ns against 1.04 ns for ``A_DIN`` and
-0.80 against 0.96 ns for ``A_ADDR`` at the slow corner. The lead works the
-other way, because it comes to only 0.03 to 0.12 ns at the fast corner
-against the planned 0.2 ns. Only the pins whose path is short need a delay
-cell, so 59 delay cells lie on the worst hold paths of 46 data pins and 10
-on those of 10 address pins, and the enables need none. The least slack at
-a macro input is 0.085 ns, at the fast corner.
+two to ten cells. The least delay to a data pin is therefore 1.01 ns at the
+slow corner and 0.38 ns at the fast corner, and the middle pin's 1.82 and
+0.67 ns. The address and enables leave each way's own registers in the
+channel, but pass one to three cells on the way to both words. The hold
+times at the slews of the layout are also lower than at the planned slews,
+at most 1.01 ns against 1.04 ns for ``A_DIN`` and 0.77 against 0.96 ns for
+``A_ADDR`` at the slow corner. The lead works the other way, because it
+comes to only 0.05 to 0.10 ns at the fast corner against the planned 0.2
+ns. Only the pins whose path is short need a delay cell, so 25 delay cells
+lie on the worst hold paths of 32 data pins, and the address pins and the
+enables need none. The least slack at a macro input is 0.038 ns, at the
+fast corner.
 
 12.3 Sign-off
 -------------
@@ -1274,32 +1362,37 @@ a macro input is 0.085 ns, at the fast corner.
 The routed layout is timed by the sign-off command in both modes at the slow,
 typical and fast corners, with parasitics extracted from the layout, 5% OCV
 and the uncertainties of section 9. The slack of the base revision is
-listed below (R8).
+listed below for the layout of R8 and for the layout closed for fill (R15).
 
-=====  ===============  ==========  =========
-Mode   Corner           Setup (ns)  Hold (ns)
-=====  ===============  ==========  =========
-func   slow_1p08V_125C  0.131       0.256
-func   typ_1p20V_25C    2.089       0.151
-func   fast_1p32V_m40C  2.560       0.075
-shift  slow_1p08V_125C  6.170       0.256
-shift  typ_1p20V_25C    6.573       0.151
-shift  fast_1p32V_m40C  6.780       0.075
-=====  ===============  ==========  =========
+=====  ===============  ==========  =========  ==========  =========
+Mode   Corner           Setup, R8   Hold, R8   Setup, R15  Hold, R15
+                        (ns)        (ns)       (ns)        (ns)
+=====  ===============  ==========  =========  ==========  =========
+func   slow_1p08V_125C  0.131       0.256      0.623       0.197
+func   typ_1p20V_25C    2.089       0.151      3.095       0.103
+func   fast_1p32V_m40C  2.560       0.075      3.697       0.038
+shift  slow_1p08V_125C  6.170       0.256      6.140       0.197
+shift  typ_1p20V_25C    6.573       0.151      6.557       0.103
+shift  fast_1p32V_m40C  6.780       0.075      6.773       0.038
+=====  ===============  ==========  =========  ==========  =========
 
 The tightest setup path runs from a read-data register of way 2 to the
-engine's capture register. The first sign-off run R7 missed setup at the
+engine's capture register in both. The least hold slack of R15 lies on the
+write data of way 1 at its macro pin (section 12.2). The first sign-off run R7 missed setup at the
 slow corner by 0.086 ns on 4 endpoints, all from the read data of way 1 to
 that register in the lower band. On the way one ``sg13g2_nand3_1`` drove
 108 fF with a slew of 1.47 ns, on a net that the repair after the tree had
 seen only with placement parasitics.
 
 A timing ECO stage on the routed database therefore extracts the routed
-wires, repairs setup with 0.1 ns of margin and hold only at the ends that
-miss, keeps every unchanged cell in place and reroutes the touched nets. In
-R8 it resized 9 cells, added 18 hold buffers and rerouted 63 nets, with no
-router DRC marker and no antenna violation. The stage belongs to the flow of
-the base revision and is separate from the parity change of section 15.
+wires, repairs slew and load, then setup with 0.1 ns of margin and hold only
+at the ends that miss, keeps every unchanged cell in place and reroutes the
+touched nets. In R8 it resized 9 cells, added 18 hold buffers and rerouted 63
+nets, with no router DRC marker and no antenna violation. From R15 on its
+extraction carries the fill allowance of section 10.6 on top of each
+corner's scale, and in R15 it added 6 cells, resized 11 and rerouted 57
+nets. The stage belongs to the flow of the base revision and is separate
+from the parity change of section 15.
 
 13. Power grid
 ==============
@@ -1333,22 +1426,22 @@ analysis feeds each TopMetal1 strap at its south and north ends only, which
 is the weakest feed that the chip can give. The power of the workload run at
 the typical corner is listed below with the plan's estimate.
 
-=====================================================  ============  ============
-Consumer                                               Plan (mW)     R8 (mW)
-=====================================================  ============  ============
-Macros                                                 55.6          53.04
-Logic, flops and clock tree                            25 (est.)     29.71
-Total                                                  80 (est.)     82.75
-=====================================================  ============  ============
+=====================================================  ============  ============  ============
+Consumer                                               Plan (mW)     R8 (mW)       R15 (mW)
+=====================================================  ============  ============  ============
+Macros                                                 55.6          53.04         53.16
+Logic, flops and clock tree                            25 (est.)     29.71         29.66
+Total                                                  80 (est.)     82.75         82.82
+=====================================================  ============  ============  ============
 
-The static drop of R8 is listed below.
+The static drop of R8 and R15 is listed below.
 
-======  =========  ======  ===========
-Rail    Drop (mV)  Drop    Limit
-======  =========  ======  ===========
-VDD     5.65       0.47%   3% (36 mV)
-VSS     5.19       0.43%   3% (36 mV)
-======  =========  ======  ===========
+======  =========  ======  =========  ======  ===========
+Rail    R8 (mV)    R8      R15 (mV)   R15     Limit
+======  =========  ======  =========  ======  ===========
+VDD     5.65       0.47%   5.54       0.46%   3% (36 mV)
+VSS     5.19       0.43%   5.30       0.44%   3% (36 mV)
+======  =========  ======  =========  ======  ===========
 
 The plan had TopMetal1 straps 12 um wide, 40 um apart, and the layout
 builds them 2.2 um wide, 37.8 um apart. A strap of 2.2 um has about 5.5
@@ -1480,10 +1573,18 @@ wire of the patch uses Metal5. The router still moves the Metal5 segments of
 existing signal nets beside the new cells to make way for their pins. These
 are not part of the grid, which is held on every layer by the project's own
 grid check, since the sign-off's frozen layers check compares signal wires on
-a layer too. One of the moved nets, bit 93 of way 2's read data, lies on the
-engine's capture path, whose slack falls from 0.154 to 0.039 ns through it,
-which sets the revision's worst setup slack at 0.040 ns (R13). Repair may
-act only on the patch's nets and cells, with every other cell and net held.
+a layer too. On the layout of R13 one of the moved nets, bit 93 of way 2's
+read data, lay on the engine's capture path, whose slack fell from 0.154 to
+0.039 ns through it, which set the revision's worst setup slack at 0.040 ns.
+On the layout closed for fill (R15) the router moved the Metal5 or Via4
+wiring of 226 nets. The revision's worst setup slack is 0.576 ns against
+the base's 0.623 ns, on the same path from bit 89 of way 2's read data to
+``u_engine.captured_entry[3]``, none of whose nets the patch routed again.
+Its 29 nets gained 10 fF of coupling in all, up to 3.5 fF each, from the
+patch's wires and the moved neighbours beside them, which costs 0.047 ns.
+With the fill allowance the revision keeps 0.060 ns against the base's
+0.118 ns. Repair may act only on the patch's nets and cells, with every
+other cell and net held, and the patch needed none in R15.
 
 The patched database is proved equivalent to the patched RTL and signed off
 again against the same limits, with the frozen objects listed.

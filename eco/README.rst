@@ -181,27 +181,34 @@ the base revision's own survivor and lies outside the change. Synthesis places
 =============
 
 The layout ECO was built with the gate list in run R12 and signed off from a
-clean clone in run R13 of the run records. Its figures are listed below.
+clean clone in run R13 of the run records. From R15 on it is applied to the
+base layout closed for the chip's fill. Its figures in R13 and R15 are listed
+below.
 
-===================================  =========================================
-Figure                               Value
-===================================  =========================================
-Cells of the gate list               51 gates and 11 flops, 1,453 um2
-Cells added, removed, resized        62, 0, 0 (no repair)
-Existing cells moved                 0, against the limit of 200
-Patch endpoints, setup and hold      0.505 ns and 0.306 ns (the layout's own
-                                     timing, slow and fast corner)
-Nets of the patch on Metal5          0
-Router DRC, antennas                 0, 0
-Equivalence with the patched RTL     Equivalent
-===================================  =========================================
+===================================  ====================  ====================
+Figure                               R13                   R15
+===================================  ====================  ====================
+Cells of the gate list               51 gates and 11       same
+                                     flops, 1,453 um2
+Cells added, removed, resized        62, 0, 0 (no repair)  62, 0, 0 (no repair)
+Existing cells moved                 0 (limit 200)         0 (limit 200)
+Patch endpoints, setup and hold      0.505 and 0.306 ns    0.340 and 0.311 ns
+Nets of the patch on Metal5          0                     0
+Router DRC, antennas                 0, 0                  0, 0
+Equivalence with the patched RTL     Equivalent            Equivalent
+Worst setup, revision and base       0.040 and 0.131 ns    0.576 and 0.623 ns
+===================================  ====================  ====================
 
-The router moves the Metal5 and Via4 wires of 258 existing signal nets
-beside the new cells to make way for their pins, so those layers are held by
-the grid check rather than by the frozen layers check (run R12, section 2).
-One of the moved nets, bit 93 of way 2's read data, lies on the engine's
-capture path, which sets the revision's worst setup slack at 0.040 ns
-against the base revision's 0.131 ns.
+The patch endpoints are timed by the layout ECO itself, at the slow and
+fast corners, and in R15 with the fill allowance of 20% on every wire. The
+router moves the Metal5 and Via4 wires of existing signal nets beside the
+new cells to make way for their pins (258 nets in R13, 226 in R15), so those
+layers are held by the grid check rather than by the frozen layers check
+(run R12, section 2). In R13 one of the moved nets, bit 93 of way 2's read
+data, lay on the engine's capture path and set the revision's worst setup
+slack. In R15 that path loses 0.047 ns to the coupling of the patch's wires
+and of the moved neighbours, though none of its nets was routed again (run
+R15, section 5).
 
 The first layout ECO (runs R10 and R11) copied re-synthesized cones of the
 register read multiplexer into the layout and came to 563 cells added, 155
