@@ -38,8 +38,10 @@ figures with those that R15 wrote (17 of 17 items)::
    eco-four-state PASS
    eco-fill-margin PASS
 
-The figures equal R15's. The table below sets them beside those of release
-1.0 (R14). The rows at 20% come from the fill check, with every wire's
+The figures equal R15's. The base layout's DEF has the same die area, pins,
+macro places and orientations and special wiring of the grid as that of
+release 1.0 (R14), compared section by section. The table below sets the
+figures beside those of release 1.0. The rows at 20% come from the fill check, with every wire's
 capacitance in the sign-off parasitics raised by the allowance, and the
 clock figures from the project's clock check over every ``clk`` sink.
 
