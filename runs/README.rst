@@ -42,6 +42,8 @@ R15  Timing closed for fill   1aaccc5  base sign-off, PASS   0.623     0.00     
 R15  Timing closed for fill   1aaccc5  ECO sign-off, PASS    0.576     0.00      0.038      0                      0    (60.1%)
 R16  Release 1.1              fe71d15  base release, PASS    0.623     0.00      0.038      0                      0    (60.0%)
 R16  Release 1.1              fe71d15  ECO release, PASS     0.576     0.00      0.038      0                      0    (60.1%)
+R17  Release 1.0 rebuilt      580b9dd  base release, PASS    0.131     0.00      0.075      0                      0    (59.6%)
+R17  Release 1.0 rebuilt      580b9dd  ECO release, PASS     0.040     0.00      0.075      0                      0    (59.6%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
