@@ -1010,12 +1010,13 @@ Parity    Hold fast  0.038               0.055
 The timing must keep 20% of wire capacitance for the fill. That is three
 times the fill's increase over all signal wires (6.1%), about twice the
 mean increase of a worst path's data nets (10.7%), and seven times the
-largest increase on the 20 worst paths (2.9%). Raised by 20% on every wire, the worst path of the base
-revision loses 0.505 ns, ten times the 0.049 ns that the measured fill costs
-it. The paths whose nets gain more than 20% are short and keep at least
-0.9 ns. The allowance leaves room for a chip fill that differs from the
-measured one, for the fill around the block's edge, which the measurement
-leaves out, and for the clock nets, which gain 10% on average.
+largest increase on the 20 worst paths (2.9%). Raised by 20% on every wire,
+the worst path of the base revision loses 0.505 ns, ten times the 0.049 ns
+that the measured fill costs it. The paths whose nets gain more than 20%
+are short and keep at least 0.9 ns. The allowance leaves room for a chip
+fill that differs from the measured one, for the fill around the block's
+edge, which the measurement leaves out, and for the clock nets, which gain
+10% on average.
 
 Every stage of the layout raises the wire capacitance of its estimates and
 of the timing ECO's extraction by the allowance (``FILL_CAP_ALLOWANCE``), so
