@@ -1047,8 +1047,10 @@ revision misses it by 0.035 ns.
 
 The measurement leaves out the fill outside the block and takes the fill as
 grounded, while the chip's fill floats. It extracts the nominal rule set, and
-the corners scale it as sign-off does. The check raises every wire by one
-share, which is not the fill's pattern, and the filled extraction is the
+the corners scale it as sign-off does. Only the kit's density rules were run
+on the filled copy, not its full DRC, and only the func mode was timed with
+the measured fill, without the clock limits. The check raises every wire by
+one share, which is not the fill's pattern, and the filled extraction is the
 direct measure.
 
 11. Clock tree

@@ -128,6 +128,6 @@ dict for {name type} $clock_class {
 close $out
 
 foreach role [lsort [array names roles]] {
-    puts "fill_paths: $roles($role) paths end in a $role check"
+    puts "fill_paths: $roles($role) paths end in $role checks"
 }
 puts "fill_paths: $count paths and [dict size $clock_class] clock nets written to $::env(PATHS_NETS)"
