@@ -3,7 +3,7 @@ R17 Release 1.0 rebuilt
 ==========================================
 
 R17 checked that release 1.0 still builds from its own commit once release
-1.1 has landed. It ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+1.1 is committed. It ran ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
 clone checked out at commit 580b9dd, with an empty build folder, an empty
 home folder and the locked files beside the clone, 8 threads for the
 layout, and then ``make handoff``. The lock check passed with the locked
