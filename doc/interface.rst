@@ -355,8 +355,119 @@ states. A key for which any way read fails parity is denied with ``hit`` 0,
 port is 52 to 63 or disabled. PARITY_STATUS latches the first failing way and
 bucket until a write clears it.
 
-9. Integration notes
-====================
+9. Monitor revision
+===================
+
+The monitor revision is made on the revised revision and adds a monitor mode,
+in which the block reports what it would deny but lets every guarded key
+through. A switch can then watch the violations of a new binding table before
+it enforces it. Everything not stated in this section is as in the revised
+revision (section 8).
+
+9.1 CONTROL register
+--------------------
+
+CONTROL is added at an address that the earlier revisions leave unlisted, and
+PARAMS reports the revision, as listed below.
+
+=======  ========  ======  =====  ==================================================
+Address  Name      Access  Reset  Description
+=======  ========  ======  =====  ==================================================
+0x001    PARAMS    R       .      Bit 5 reads 1, the other fields as in section 6
+0x006    CONTROL   RW      0      [0] MONITOR, bits 31:1 read zero
+=======  ========  ======  =====  ==================================================
+
+CONTROL is a core register. It takes its reset value while ``rst_n`` is
+asserted and keeps its value through ``reg_rst_n`` alone. A write stores bit 0
+of the data and ignores the other bits.
+
+9.2 Verdicts
+------------
+
+While MONITOR is 0 every verdict is that of the revised revision. While
+MONITOR is 1 every verdict of a guarded port (a port from 0 to 51 whose bit
+is set in PORT_ENABLE) leaves with ``permit`` 1, whatever the lookup found. The
+``hit``, ``source``, ``priority``, ``parity_error`` and ``tag`` fields are those
+of the revised revision in every case, so a verdict forced by a parity error
+still shows ``parity_error`` 1 with ``hit`` 0 and ``source`` 7, and
+PARITY_STATUS latches it as before. The cases are listed below. The deny
+counter column holds for either value of MONITOR.
+
+===============================================  ==============  ==============  =====  ======  ==============
+Case                                             permit,         permit,         hit    source  Deny counter
+                                                 MONITOR 0       MONITOR 1
+===============================================  ==============  ==============  =====  ======  ==============
+An entry hits, wins the resolve, action permit   1               1               1      0 to 5  Unchanged
+An entry hits, wins the resolve, action deny     0               1               1      0 to 5  Incremented
+No entry hits                                    0               1               0      7       Incremented
+A way read for the key fails parity              0               1               0      7       Incremented
+Port 52 to 63                                    0               0               0      7       Unchanged
+Port cleared in PORT_ENABLE                      1               1               0      7       Unchanged
+===============================================  ==============  ==============  =====  ======  ==============
+
+The deny counters therefore count every verdict that the revised revision
+denies for a guarded port, whether MONITOR let it through or not. They
+change at edge n + 6 for a key accepted at edge n, as in section 4.
+
+9.3 Requests that meet
+----------------------
+
+The outcome of each case in which a CONTROL access can meet a lookup, a
+command or a reset is listed below. The cases of section 7 hold for every
+other register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - A write to CONTROL while keys are in the pipeline
+     - The change takes effect at the verdict edge. If CONTROL takes the
+       written value at edge w, every key accepted at edge w - 4 or later, whose
+       verdict is registered at edge w + 1 or later, gets the new value of
+       MONITOR, and every key accepted at edge w - 5 or earlier gets the old
+       value. The first verdict that the write changes is therefore the one
+       registered at edge w + 1 and sampled at edge w + 2, if its key is a
+       guarded one that the revised revision denies. At the ports, verdicts
+       sampled before ``reg_req`` rose use the old value and verdicts sampled
+       after ``reg_ack`` rose use the new value. In between the value changes
+       exactly once. The counters count the same verdicts either way.
+   * - A read of CONTROL
+     - Returns the value stored by the last write since ``rst_n``, in bit 0,
+       and zero in bits 31:1.
+   * - A write to CONTROL and a command
+     - Cannot meet, because no register access can occur during a command
+       (section 7.1). MONITOR changes no table content, command or STATUS
+       result, and the engine never reads it.
+   * - ``rst_n`` asserted while MONITOR is 1
+     - CONTROL returns to 0 with the other core registers. Unless a CONTROL
+       write waited through the reset (next row), the first key accepted
+       after the clear is judged with MONITOR 0. It meets an empty table, so
+       it is denied with ``hit`` 0 and ``source`` 7 (section 7.2), and counted
+       if its port is guarded.
+   * - A CONTROL write waiting when ``rst_n`` asserts, or raised while it is
+       asserted or during the clear
+     - Executed once after the clear, then acknowledged, as for any register
+       (section 7.2). The first row applies, with w the edge at which it
+       executes. A write that is waiting at the core when the clear ends
+       executes at the third edge after the clear, one edge after the first
+       key can be accepted, so every key accepted after the clear is judged
+       with the written value. A write that reaches the core later leaves the
+       keys accepted up to edge w - 5 with MONITOR 0.
+   * - ``reg_rst_n`` asserted alone while MONITOR is 1
+     - CONTROL keeps its value, and lookups go on at full rate under the
+       monitor rule.
+   * - A CONTROL write cut by ``reg_rst_n``
+     - Executed exactly once if the core had captured it, never otherwise, as
+       in section 7.2. Writing it again is harmless.
+   * - A write to CONTROL and a write to PORT_ENABLE
+     - They are separate accesses, and each takes effect at its own verdict
+       edge as stated above and in section 7.1. A verdict registered between
+       them sees one of the two changed.
+
+10. Integration notes
+=====================
 
 The chip's view of the block is given in Arabis-IPSG integration notes: the
 clock entry points and insertion delay, port budgets and timing views,

@@ -1591,3 +1591,358 @@ other cell and net held, and the patch needed none in R15.
 
 The patched database is proved equivalent to the patched RTL and signed off
 again against the same limits, with the frozen objects listed.
+
+16. Spare cells
+===============
+
+The base revision carries spare cells for changes made in the metal layers
+alone. Clusters of spare gates are spread over the core so that every logic
+cell has one within reach, and three denser banks stand beside the places at
+which the fail-closed change of section 15 acts: the compare stage, the final
+register read multiplexer with its read-data register, and the verdict
+register. The spare cells are placed by the layout stage ``spares``, after
+the first global placement and before the scan chains are stitched.
+
+Every spare cell is named ``spare_<group>_<role><index>``, with the groups
+``cluster0`` to ``cluster69``, ``compare``, ``register`` and ``verdict``
+(for example ``spare_cluster12_nand0`` or ``spare_compare_mux17``). Tie cells
+are named with the roles ``tielow`` and ``tiehigh``, and their nets
+``spare_<group>_low<index>`` and ``spare_<group>_high<index>``.
+
+16.1 Cell mix
+-------------
+
+Each role uses the smallest drive of its function. The flop is the scan flop
+with reset that the scan stage uses for every flop with an asynchronous
+reset, and the delay cell is the one that hold repair inserts most often.
+The cells of a cluster and of each bank are listed below.
+
+========  ========================  =======  ============  =============  ============
+Role      Cell                      Cluster  Compare bank  Register bank  Verdict bank
+========  ========================  =======  ============  =============  ============
+flop      ``sg13g2_sdfrbpq_1``      1        13            2              2
+mux       ``sg13g2_mux2_1``         1        30            4              4
+nand      ``sg13g2_nand2_1``        1        27            8              8
+nor       ``sg13g2_nor2_1``         1        20            8              8
+aoi       ``sg13g2_a21oi_1``        1        12            10             6
+oai       ``sg13g2_o21ai_1``        1        4             2              6
+xor       ``sg13g2_xor2_1``         1        2             2              2
+inv       ``sg13g2_inv_1``          2        45            16             16
+delay     ``sg13g2_dlygate4sd3_1``  1        4             4              4
+tielow    ``sg13g2_tielo``          3        38            14             14
+tiehigh   ``sg13g2_tiehi``          1        2             1              1
+Total                               14       197           71             71
+Area                                185 um2  2,486 um2     715 um2        715 um2
+========  ========================  =======  ============  =============  ============
+
+Every input of a spare gate is tied low and every output is left open. The
+flop's D is tied low and its reset (``RESET_B``) tied high, so it is never
+reset. The Liberty fanout limit of the kit is eight, which sign-off checks on
+every net, so a group has one low tie for every eight low inputs and one high
+tie for every eight resets. A cluster has 18 gate inputs and one D, which
+takes three low ties (8, 8 and 3 loads), and one reset for its high tie. The
+compare bank has 298 low inputs and 13 resets (38 and 2 ties), and each of
+the other banks 106 low inputs and 2 resets (14 and 1 ties).
+
+The spare gates, the tie cells and the tie nets are dont_touch, so that
+electrical repair, setup and hold repair, buffer removal and the timing ECO
+neither remove, resize nor buffer them. The spare flops are not dont_touch,
+because the tree builder stops on a dont_touch sink. Legalizing in the
+detail stage settles the spare cells on the rows, and they are then held
+there (placement status FIRM), so that later repairs place around them. Every
+stage reports the spare cells, their dont_touch flags and tie nets, and the
+number removed, resized or moved since the stage before.
+
+16.2 Reach
+----------
+
+A spare gate is of use to a change only within the length of wire that it
+can drive. The reach R is the longest routed wire that the weakest spare gate
+drives into one input within 5% of the core period (0.357 ns). That budget is
+about half the worst setup slack of the base revision at sign-off (0.623 ns,
+R16), so a change that draws a spare into the worst path still meets setup.
+The reach is taken at the slow corner, with the signal wire of the layout's
+estimates (2.07 ohm/um and 0.173 fF/um) and the fill allowance of 20% on its
+capacitance (0.208 fF/um). The delay counted is the wire's own RC delay and
+the driver's added delay into the wire, against the same gate driving the
+input alone, with a 0.2 ns transition at the gate's input and a load of
+5.3 fF, the largest input of the mix.
+
+The reach of each spare cell is listed below.
+
+========================  ===========  ===============  ===========
+Cell                      Arc          Load slope       Reach
+========================  ===========  ===============  ===========
+``sg13g2_o21ai_1``        A2 to Y      10.6 ns/pF       150 um
+``sg13g2_nor2_1``         B to Y       9.1 ns/pF        169 um
+``sg13g2_a21oi_1``        B1 to Y      9.1 ns/pF        169 um
+``sg13g2_xor2_1``         B to X       9.1 ns/pF        175 um
+``sg13g2_nand2_1``        A to Y       6.8 ns/pF        216 um
+``sg13g2_inv_1``          A to Y       4.4 ns/pF        312 um
+``sg13g2_dlygate4sd3_1``  A to X       4.4 ns/pF        335 um
+``sg13g2_sdfrbpq_1``      CLK to Q     4.4 ns/pF        341 um
+``sg13g2_mux2_1``         A0 to X      4.3 ns/pF        350 um
+========================  ===========  ===============  ===========
+
+The o21ai rises through two series p-channel devices and is the weakest. At
+150 um its wire carries 31 fF, which adds 0.33 ns at the driver and 0.006 ns
+in the wire. The reach, 150.2 um, is rounded down to R = 150 um. Note that it
+depends on the input transition: at 0.5 ns it falls to 126 um.
+
+A change that taps a net beside a spare and drives a register input beside
+it therefore adds at most two such wires and one gate to the path that it
+joins. A net that a change must run between places further apart than the
+reach, such as a new register's output to a distant register input, is
+driven directly where sign-off's slew and capacitance limits and the path's
+slack allow it, and otherwise through pairs of spare inverters no more than
+one reach apart. The change's record gives the routed length of every such
+net.
+
+The reach is measured along paths that can be routed. The macros block
+Metal1 to Metal4, so a path goes around each macro and its 2 um halo, and a
+cluster on the far side of a macro is not in reach. The spare check measures it
+on a 2 um grid over the core, from the middle of every group that holds the
+whole mix of a cluster, to every logic cell (every standard cell other than
+fill, tie and spare cells).
+
+16.3 Clusters
+-------------
+
+The clusters are placed on targets that cover the core with the reach less a
+margin of 10 um (140 um), so that a cluster can move by the margin to free
+space and still reach every cell of its tile. No cluster stands on a macro,
+its halo, a pin keep-out or a fenced mouth. The count follows from the three
+parts of the floorplan as below.
+
+- Channels. Each channel is 784.48 um long and 117.18 um high between its
+  pin keep-outs. One row of clusters along its middle leaves 58.6 um across,
+  so each cluster covers 140 - 58.6 = 81.4 um along the channel on either
+  side. Clusters at most 162.8 um apart give five to a channel.
+- Central column. The column is 216.48 um wide between the macro halos and
+  747.28 um high. The two pairs of mouths, 132.3 um high and kept free with
+  the margin above and below, take its full width. With three clusters
+  across, each covers 36.1 um across and 103.9 um along the column, and four
+  levels cover it (at 638, 846, 1,020 and 1,228 um). Two across would need
+  seven levels (14 clusters) and four across four levels (16 clusters).
+- Lower band. The band is 1,789.44 um wide and 522.8 um high. Staggered rows
+  dy apart with clusters dx apart, every other row shifted by dx / 2, cover
+  within dx / 4 + dy / 2, and within that plus the inset of the outer rows
+  at the band's edges. Five rows 125.7 um apart, the outer ones 10 um inside
+  the edges, allow dx up to 4 x (140 - 62.9 - 10) = 268.6 um. Rows of eight
+  clusters (one at each end) and seven give 38, the fewest of any row count.
+
+The cluster count is listed below.
+
+==================  ===========================  ========
+Part                Arrangement                  Clusters
+==================  ===========================  ========
+Channels            4 x one row of 5             20
+Central column      4 levels of 3                12
+Lower band          Rows of 8, 7, 8, 7 and 8     38
+Total                                            70
+==================  ===========================  ========
+
+On the base layout of R18 every one of the 27,921 logic cells has a group
+within 142 um along routable paths.
+
+16.4 Banks
+----------
+
+The compare bank is sized for a change of the size and mix of the parity
+patch (section 15.1), with each of its gates mapped onto spare cells. An AND
+is a nand2 and an inverter, an OR a nor2 and an inverter, a mux4 three mux2,
+and an a21o an a21oi and an inverter. The mapping and the bank's cells are
+listed below.
+
+=================  =====  =======================================  ===========
+Patch gate         Count  Spare cells for each                     Role counts
+=================  =====  =======================================  ===========
+and2               12     nand2, inv                               12 nand, 12 inv
+or2                5      nor2, inv                                5 nor, 5 inv
+nor2b, nand2b      2, 2   nor2 or nand2, inv                       2 nor, 2 nand, 4 inv
+inv                1      inv                                      1 inv
+or4                1      2 nor2, nand2                            2 nor, 1 nand
+nor2               4      nor2                                     4 nor
+nor4               2      2 nor2, nand2, inv                       4 nor, 2 nand, 2 inv
+nand3              1      2 nand2, inv                             2 nand, 1 inv
+and3               2      2 nand2, 2 inv                           4 nand, 4 inv
+mux2               2      mux2                                     2 mux
+mux4               8      3 mux2                                   24 mux
+a21o               10     a21oi, inv                               10 aoi, 10 inv
+sdfrbpq_1          11     flop                                     11 flop
+=================  =====  =======================================  ===========
+
+The patch needs 11 flops, 26 mux2, 23 nand2, 17 nor2, 10 AND-OR gates and
+39 inverters. The bank holds 13, 30, 27, 20, 16 (12 a21oi and 4 o21ai) and
+45, a margin of 15 to 60% on each, and adds two xor2 and four delay cells
+for hold repair of the new paths.
+
+The compare bank stands in the central column above the mouths of ways 0 and
+2, where the column is least used (27% of its area before the spares). On
+the base layout of R18 its cells lie between 42 and 95 um from the nearest
+compare-stage cell. The part of the column between the two pairs of mouths
+is not used, because it carries the engine's decision logic and takes the
+parity status cells of the fail-closed change. A first trial put the bank
+there, spread over the cells of the global placement, and legalizing moved
+the cells in its square by up to 17 um (3.9 um on average, against 1.5 um
+without the bank). That layout lost 0.18 ns of setup slack on the engine's
+capture path, which runs through that part. The parity patch on the base
+layout of R18 added its 62 cells with none moved, and its cells stand 222 um
+or more from the bank.
+
+The register bank stands beside the final register read multiplexer and the
+read-data register (``u_registers.read_data``), and the verdict bank beside
+the verdict register (``u_resolve.verdict_data``), each found by its flops.
+Each is sized from the part of the parity patch that acts at its registers,
+so that a change of that kind needs no wire longer than the reach. The
+register bank carries the patch's read leg of ten AND-OR gates (ten a21oi and
+ten inverters) with the address decode (six nand2 and nor2 and four
+inverters), or a new register with its own decode and read leg. The verdict
+bank carries the forced deny at the verdict and deny registers (8 nand2, 5
+nor2 and 14 inverters for its and2, or2, nor2b and inverter). Both hold two
+flops, four mux2, two xor2 and four delay cells besides. The register bank
+stands within 36 um of the read-data register and the verdict bank within
+44 um of the verdict register.
+
+16.5 Clock and scan
+-------------------
+
+Each spare flop is connected to the net of the port ``clk`` by the spares
+stage, before the tree is built. The planned tree (section 11) takes every
+sink on that net by region, so the spare flops join the taps of the lower
+band, the central column and the channels, and the tree below the taps puts
+them on leaves within the leaf limits (six sinks in the column and the
+channels, eight in the lower band). No spare flop is on a gated clock or on
+``reg_clk``. Its scan enable is joined to ``scan_en`` and its scan input to
+its own output until the chains are stitched.
+
+The spare flops join chains 0 to 7 by location, as every other flop of
+``clk`` does (section 14). In R18 the 87 spare flops raised the chains of
+``clk`` to 701 or 702 flops. A spare flop is never reset, so its output is
+unknown after reset until the first edge of ``clk`` loads its tied D. In
+functional mode that output reaches a scan output only where a spare flop is
+the last of its chain, which was the case for no chain in R18. The
+four-state simulation does not look at the scan outputs.
+
+The own check ``spares`` of make signoff reads the signed-off base layout
+and checks the count and mix of every cluster and bank as section 16.1 gives
+them, that every spare gate's inputs are tied and its output open, that every
+spare flop is clocked from ``clk`` through buffers and inverters only, with no
+clock gate, and sits in a chain of 0 to 7 with D and reset tied, that the
+spares stay under 1% of the core, and that every logic cell has a group
+within the reach along routable paths. make spares-bad shows it failing on a
+copy of the layout with one spare flop's clock moved onto a gated leaf, and
+on a copy with one cluster removed.
+
+16.6 Cost
+---------
+
+The spare cells and their area are listed below.
+
+==============  =====  ==========  ===========
+Group           Count  Cells       Area
+==============  =====  ==========  ===========
+Clusters        70     980         12,955 um2
+Compare bank    1      197         2,486 um2
+Register bank   1      71          715 um2
+Verdict bank    1      71          715 um2
+Total                  1,319       16,870 um2
+==============  =====  ==========  ===========
+
+The spare cells take 0.74% of the core area (2,272,732 um2) and 2.6% of the
+cell area. They hold 87 flops, 882 gates and 350 tie cells. The layout with
+spares (R18) against release 1.1 (R16) is listed below. The rows at 20% come
+from the fill check, and the clock figures from the project's clock check
+over every ``clk`` sink with the sign-off parasitics.
+
+===================================  =============  =============  =============  =============
+Figure                               Base, R16      Base, R18      Parity, R16    Parity, R18
+===================================  =============  =============  =============  =============
+Setup, slow, sign-off (ns)           0.623          0.633          0.576          0.540
+Setup, slow, 20% more C (ns)         0.118          0.226          0.060          0.053
+Hold, fast, sign-off (ns)            0.038          0.040          0.038          0.043
+Hold, fast, 20% more C (ns)          0.064          0.076          0.064          0.076
+Insertion, slow, sign-off (ns)       1.580 - 1.963  1.654 - 2.017  1.580 - 1.963  1.654 - 2.019
+Skew, slow / fast, sign-off (ns)     0.383 / 0.168  0.363 / 0.190  0.383 / 0.168  0.365 / 0.192
+Insertion, slow, 20% more C (ns)     2.084          2.128          2.084          2.131
+Skew, slow, 20% more C (ns)          0.442          0.413          0.442          0.416
+Cells added, changed by the patch    .              .              62, 0          62, 0
+Placed cells                         31,074         32,459         31,136         32,521
+Cell area (um2)                      618,785        639,278        620,238        640,732
+===================================  =============  =============  =============  =============
+
+Besides the 1,319 spare cells, the base layout holds 66 more cells and
+3,623 um2 more than release 1.1, which repair placed differently around them.
+
+17. Monitor revision
+====================
+
+The monitor revision is made on the parity revision, the revision that a chip
+would take, by a late change that uses spare cells and new metal and via
+masks only. It adds CONTROL (0x006) with its MONITOR bit. While MONITOR is
+1, every verdict of a guarded port leaves with ``permit`` 1, and the deny
+counters still count every verdict that the parity revision denies, so a
+switch can watch violations before it enforces a table. Its register, verdict
+and ordering rules are given in section 9 of the interface (Arabis-IPSG
+interface).
+
+17.1 RTL change
+---------------
+
+The change is a patch on top of the parity revision's patches and acts at the
+inputs of existing registers, with one new flop:
+
+- ``u_registers.control_monitor`` holds MONITOR. It loads on a write to
+  0x006 and takes its reset with the other core registers.
+- The read value gains MONITOR in bit 0 at 0x006 and a 1 in bit 5 at PARAMS,
+  both at the input of the read-data register.
+- The ``permit`` input of the verdict register becomes the parity revision's
+  ``permit`` input or MONITOR and the input of ``deny_valid``. The latter is
+  high only for a valid lookup of a guarded port that the parity revision
+  denies, so the term is qualified by ``lookup_valid`` as the verdict
+  register's hold requires, and needs no net of the port rules, which
+  synthesis has folded into the permit and deny logic. The input of
+  ``deny_valid`` is unchanged, so the counters keep counting the parity
+  revision's denies.
+
+The forced deny of the parity revision and the monitor term meet at the
+``permit`` input of the verdict register, and the monitor term wins. The
+parity status read leg and the monitor read legs meet at bits 0 and 5 of the
+read-data register's input. The order is tested by the bench with a parity
+error while MONITOR is set.
+
+17.2 Gate list
+--------------
+
+The change is built from spare cells alone, so its gate list uses only the
+cell types of the mix (section 16.1). It is written by hand from the RTL
+change, one gate for each term, and kept with the revision's patches. Nets of
+the parity layout are found at register pins or by the parity patch's own
+names. The address decode reuses two terms of the parity patch, address bits
+11:8 all zero and bits 7:4 all zero. Its decode of 0x00E is not shared
+further, because 0x006 differs from it in bit 3. The gates are listed by
+group below.
+
+=========================  ====================================================  =====
+Group                      Cells                                                 Count
+=========================  ====================================================  =====
+Address 0x000 to 0x007     nand2 (bits 11:4 not zero), nor2 (with bit 3)         2
+CONTROL address and write  nand2 and nor2 (bits 2:0 are 110), nand2 (0x006),     5
+                           nand2 (valid and write), nor2 (write to 0x006)
+CONTROL register           mux2 (hold or load), scan flop with reset             2
+Read leg, bit 0            mux2 (MONITOR at 0x006)                               1
+Read leg, bit 5            nor2 (bits 2:1 are 00), nand2 (0x000 and 0x001),      3
+                           mux2 (address bit 0 at 0x000 and 0x001)
+Verdict permit             a21oi (permit or MONITOR and deny), inv               2
+Total                                                                            15
+=========================  ====================================================  =====
+
+The read leg of bit 5 selects both 0x000 and 0x001 and passes address bit 0,
+because bit 5 of ID is zero. The read leg of bit 0 replaces the parity
+revision's value at 0x006, which is zero. The flop keeps the clock of its
+spare, an ungated ``clk`` leaf, and its place in its scan chain, and its reset
+pin moves from its tie to a branch of the core reset that serves the register
+block. Thirteen cells come from the register bank and two from the verdict
+bank. Delay cells are taken only where hold repair of the new paths needs
+them.
+
