@@ -50,6 +50,8 @@ proc read_wire_rc {} {
 proc load_stage {previous} {
     read_libraries
     read_db $::pnr_dir/$previous.odb
+    set ::loaded_stage $previous
+    set ::loaded_spares [spare_state]
     read_constraints
     read_wire_rc
     set_dont_use $::env(DONT_USE_CELLS)
@@ -216,7 +218,69 @@ proc report_cell_kinds {} {
     puts [format "cells %-12s %6d" total $total]
 }
 
+# Spare cells by name, with cell type, place and dont_touch, and the pins of
+# their dont_touch nets
+proc spare_state {} {
+    set cells [dict create]
+    set nets [dict create]
+    if {![info exists ::env(SPARE_PREFIX)]} {
+        return [list $cells $nets]
+    }
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst isDoNotTouch]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch] && [string match $::env(SPARE_PREFIX)* [$net getName]]} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+            dict set nets [$net getName] [lsort $pins]
+        }
+    }
+    return [list $cells $nets]
+}
+
+# Spare cells removed, resized or moved and their nets changed since the
+# stage was loaded
+proc report_spares {} {
+    if {![info exists ::loaded_spares]} {
+        set ::loaded_stage none
+        set ::loaded_spares [list [dict create] [dict create]]
+    }
+    lassign $::loaded_spares cells_before nets_before
+    lassign [spare_state] cells nets
+    set guarded 0
+    dict for {name state} $cells {
+        incr guarded [lindex $state 2]
+    }
+    set removed 0
+    set resized 0
+    set moved 0
+    dict for {name state} $cells_before {
+        if {![dict exists $cells $name]} {
+            incr removed
+        } elseif {[lindex $state 0] ne [lindex [dict get $cells $name] 0]} {
+            incr resized
+        } elseif {[lindex $state 1] ne [lindex [dict get $cells $name] 1]} {
+            incr moved
+        }
+    }
+    set changed 0
+    dict for {name pins} $nets_before {
+        if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+            incr changed
+        }
+    }
+    puts [format "spares: %d cells, %d dont_touch, %d nets; since %s %d removed, %d resized, %d moved, %d nets changed" \
+        [dict size $cells] $guarded [dict size $nets] $::loaded_stage $removed $resized $moved $changed]
+}
+
 proc save_stage {stage} {
+    report_spares
     write_db $::pnr_dir/$stage.odb
     write_def $::pnr_dir/$stage.def
     set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]

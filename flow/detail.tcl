@@ -7,6 +7,14 @@ load_stage stitch
 
 join_fences
 detailed_placement
+
+# Spare cells stay on the sites that legalizing gave them. Later repairs
+# place around them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 report_design_area
 write_report detail {

@@ -124,6 +124,40 @@ export INVERTER_CELLS         = sg13g2_inv_*
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cell of each role, each the smallest drive, and the mix of a cluster and
+# of the banks beside the compare stage and beside the register and verdict
+# outputs
+export SPARE_PREFIX         = spare_
+export SPARE_CELLS          = flop sg13g2_sdfrbpq_1 mux sg13g2_mux2_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 \
+                              aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1 xor sg13g2_xor2_1 inv sg13g2_inv_1 \
+                              delay sg13g2_dlygate4sd3_1
+export SPARE_CLUSTER_MIX    = flop 1 mux 1 nand 1 nor 1 aoi 1 oai 1 xor 1 inv 2 delay 1
+export SPARE_COMPARE_MIX    = flop 13 mux 30 nand 27 nor 20 aoi 12 oai 4 xor 2 inv 45 delay 4
+export SPARE_REGISTER_MIX   = flop 2 mux 4 nand 8 nor 8 aoi 10 oai 2 xor 2 inv 16 delay 4
+export SPARE_VERDICT_MIX    = flop 2 mux 4 nand 8 nor 8 aoi 6 oai 6 xor 2 inv 16 delay 4
+export SPARE_REGISTER_FLOPS = u_registers.read_data*
+export SPARE_VERDICT_FLOPS  = u_resolve.verdict_data*
+# Longest wire that the weakest spare gate (o21ai) drives into one input
+# within 5% of the core period, at the slow corner with the fill allowance
+export SPARE_REACH          = 150
+# Distance that a cluster may move from its target to free space
+export SPARE_MARGIN         = 10
+export SPARE_FANOUT         = 8
+# Spare area over the area that a group is spread across, and the bins of
+# the free-space search
+export SPARE_FILL           = 0.25
+export SPARE_BANK_FILL      = 0.4
+export SPARE_BANK_SEARCH    = 40
+export SPARE_BIN            = 5
+# Compare bank: share of the column width from its west side, and height
+# above the upper pair of mouths
+export SPARE_COMPARE_ACROSS = 0.5
+export SPARE_COMPARE_ABOVE  = 45
+
+# ----------------------------------------------------------------------------
 # Clock tree and global route
 # ----------------------------------------------------------------------------
 
@@ -194,14 +228,15 @@ export ECO_HOLD_MARGIN  = 0.0
 # A stage reruns when the sum of its inputs changes: scripts, the previous
 # database and its own settings. Dates play no part.
 
-STAGES = floorplan pins scan power place stitch detail repair cts route groute droute final eco
+STAGES = floorplan pins scan power place spares stitch detail repair cts route groute droute final eco
 
 floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl
 pins_after      = $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl
 scan_after      = $(PNR_DIR)/pins.odb
 power_after     = $(PNR_DIR)/scan.odb
 place_after     = $(PNR_DIR)/power.odb $(PNR_DIR)/plan.tcl
-stitch_after    = $(PNR_DIR)/place.odb
+spares_after    = $(PNR_DIR)/place.odb $(PNR_DIR)/plan.tcl
+stitch_after    = $(PNR_DIR)/spares.odb
 detail_after    = $(PNR_DIR)/stitch.odb
 repair_after    = $(PNR_DIR)/detail.odb
 cts_after       = $(PNR_DIR)/repair.odb $(PNR_DIR)/plan.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl \
@@ -224,9 +259,13 @@ power_settings     = PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET P
 place_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT PLACE_DENSITY PLACE_SEED \
                      GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_DENSITY MOUTH_MODULE TIE_PORTS \
                      TIE_SEPARATION
+spares_settings    = SPARE_PREFIX SPARE_CELLS SPARE_CLUSTER_MIX SPARE_COMPARE_MIX SPARE_REGISTER_MIX SPARE_VERDICT_MIX \
+                     SPARE_REGISTER_FLOPS SPARE_VERDICT_FLOPS SPARE_REACH SPARE_MARGIN SPARE_FANOUT SPARE_FILL \
+                     SPARE_BANK_FILL SPARE_BANK_SEARCH SPARE_BIN SPARE_COMPARE_ACROSS SPARE_COMPARE_ABOVE \
+                     TIE_PORTS SCAN_CORE_CLOCK SCAN_ENABLE_PORT
 stitch_settings    = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CORE_CLOCK SCAN_REG_CLOCK SCAN_CORE_CHAINS SCAN_BAND \
                      SCAN_SYNC_FIRST_STAGE SCAN_OUT_BUFFER
-detail_settings    =
+detail_settings    = SPARE_PREFIX
 repair_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN
 cts_settings       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_MASTER \
                      CLOCK_NAME CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TRUNK_LAYERS \

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage place
+load_stage spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

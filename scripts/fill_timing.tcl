@@ -46,10 +46,23 @@ set sta_gated_clock_checks_enabled 1
 # arrivals left behind
 read_spef $::env(FILL_SPEF)
 
-tee -variable annotation -quiet {report_parasitic_annotation}
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "fill_timing: cannot read the parasitic annotation report"
+}
+
+# An output on no net, such as that of a spare gate, has no wire to annotate,
+# so it is not counted.
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {![regexp {^\S+/\S+$} $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        incr unannotated -1
+    }
 }
 
 # ----------------------------------------------------------------------------

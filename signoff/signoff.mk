@@ -29,7 +29,8 @@ LAYOUT       ?= $(patsubst $(ROOT)/%,%,$(PNR_DIR))/$(LAYOUT_STAGE)
 SCAN_SHIFT_TARGET ?=
 FOUR_STATE_TARGET ?=
 OWN_CHECKS = pnr-check=pnr-check pnr-clock=clock-routed \
-             scan-shift=$(SCAN_SHIFT_TARGET) four-state=$(FOUR_STATE_TARGET) fill-margin=fill-margin
+             scan-shift=$(SCAN_SHIFT_TARGET) four-state=$(FOUR_STATE_TARGET) fill-margin=fill-margin \
+             spares=spares
 
 # Clock over every clk sink of the signed-off layout, timed with the
 # parasitics that the sign-off run extracted
@@ -88,6 +89,70 @@ fill-margin-bad:
 	echo "the fill check failed on setup at $(FILL_BAD_ALLOWANCE)% added capacitance, as it should"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The specification's spare cells: the cell of each role, the clusters and
+# their mix, the three banks, the tie cells' fanout limit, the reach along
+# routable paths and the largest share of the core
+SPARE_PLAN = --prefix spare_ \
+             --cells flop=sg13g2_sdfrbpq_1 mux=sg13g2_mux2_1 nand=sg13g2_nand2_1 nor=sg13g2_nor2_1 \
+                     aoi=sg13g2_a21oi_1 oai=sg13g2_o21ai_1 xor=sg13g2_xor2_1 inv=sg13g2_inv_1 \
+                     delay=sg13g2_dlygate4sd3_1 \
+             --clusters 70 --cluster-mix flop=1 mux=1 nand=1 nor=1 aoi=1 oai=1 xor=1 inv=2 delay=1 \
+             --bank compare  flop=13 mux=30 nand=27 nor=20 aoi=12 oai=4 xor=2 inv=45 delay=4 \
+             --bank register flop=2 mux=4 nand=8 nor=8 aoi=10 oai=2 xor=2 inv=16 delay=4 \
+             --bank verdict  flop=2 mux=4 nand=8 nor=8 aoi=6 oai=6 xor=2 inv=16 delay=4 \
+             --tie-low sg13g2_tielo/L_LO --tie-high sg13g2_tiehi/L_HI --fanout 8 \
+             --reach 150 --halo 2.0 --area-limit 1.0 --clock clk --chain-count 8
+SPARE_LAYOUT  ?= $(LAYOUT)
+SPARE_CHAINS  ?= $(firstword $(wildcard $(PNR_DIR)/$(LAYOUT_STAGE)_scan_chains.txt) $(PNR_DIR)/scan_chains.txt)
+SPARE_CHECK    = $(PYTHON) $(ROOT)/scripts/spare_check.py --lef $(LEF_FILES) $(SPARE_PLAN)
+SPARE_BAD_DIR ?= $(BUILD)/spares_bad
+
+spares:
+	$(SPARE_CHECK) --def $(SPARE_LAYOUT).def --chains $(SPARE_CHAINS)
+
+# Broken copies of the layout: the first spare flop's clock pin on the net
+# of a clock gate, and every cell of cluster 1 taken out
+define SPARE_BREAK_SCRIPT
+import re
+import sys
+
+kind, source, target = sys.argv[1:4]
+text = open(source).read()
+start = text.index("\nNETS ")
+head = text[:start]
+nets = re.split(r"(?=\n    - )", text[start:])
+if kind == "clock":
+    flop = re.search(r"^    - (spare_\w+_flop\d+) ", head, re.M).group(1)
+    pin = " ( %s CLK )" % flop
+    nets = [block.replace(pin, "") for block in nets]
+    gated = next(index for index, block in enumerate(nets) if re.search(r"\( \S+ GCLK \)", block))
+    nets[gated] = re.sub(r"(\( \S+ GCLK \))", r"\1" + pin, nets[gated], count=1)
+else:
+    head = re.sub(r"^    - spare_cluster1_\S+ .*?;\n", "", head, flags=re.M | re.S)
+    nets = [re.sub(r" \( spare_cluster1_\S+ \S+ \)", "", block) for block in nets]
+open(target, "w").write(head + "".join(nets))
+endef
+export SPARE_BREAK_SCRIPT
+
+spares-bad:
+	@mkdir -p $(SPARE_BAD_DIR)
+	python3 -c "$$SPARE_BREAK_SCRIPT" clock $(SPARE_LAYOUT).def $(SPARE_BAD_DIR)/gated_clock.def
+	python3 -c "$$SPARE_BREAK_SCRIPT" cluster $(SPARE_LAYOUT).def $(SPARE_BAD_DIR)/missing_cluster.def
+	@! $(SPARE_CHECK) --def $(SPARE_BAD_DIR)/gated_clock.def --chains $(SPARE_CHAINS) > $(SPARE_BAD_DIR)/gated_clock.log
+	@grep "^FAIL" $(SPARE_BAD_DIR)/gated_clock.log | sed "s/^/gated clock: /"
+	@grep -q "^FAIL  spare clocks .* is clocked from .*, driven by " $(SPARE_BAD_DIR)/gated_clock.log \
+	    || { echo "no failure on the gated clock"; exit 1; }
+	@! $(SPARE_CHECK) --def $(SPARE_BAD_DIR)/missing_cluster.def --chains $(SPARE_CHAINS) \
+	    > $(SPARE_BAD_DIR)/missing_cluster.log
+	@grep "^FAIL" $(SPARE_BAD_DIR)/missing_cluster.log | sed "s/^/missing cluster: /"
+	@grep -q "^FAIL  spare clusters .*69 clusters, not 70" $(SPARE_BAD_DIR)/missing_cluster.log \
+	    || { echo "no failure on the missing cluster"; exit 1; }
+	@echo "the spare check failed on the gated clock and on the missing cluster, as it should"
+
+# ----------------------------------------------------------------------------
 # Whole run
 # ----------------------------------------------------------------------------
 
@@ -126,4 +191,4 @@ signoff: signoff-build
 	done; \
 	exit $$failed
 
-.PHONY: signoff signoff-build clock-routed fill-margin fill-margin-bad
+.PHONY: signoff signoff-build clock-routed fill-margin fill-margin-bad spares spares-bad
