@@ -11,3 +11,10 @@ proc wiring_faults {} {
 proc keep_nets_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# Detailed route that adds no cells and weighs no timing, for routes in a
+# session read from DEF
+proc route_metal_only {bottom top drc_file} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing -bridge_antennas \
+        -output_drc $drc_file -verbose 1
+}
