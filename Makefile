@@ -17,6 +17,7 @@ include model/model.mk
 include tests/scan/scan.mk
 include tests/four_state/four_state.mk
 include eco/eco.mk
+include eco/monitor/monitor.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/ipsg.toml
@@ -60,7 +61,8 @@ placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad eco-function
+ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad eco-function \
+    monitor-function
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: bench function cases cases-check early placed ci

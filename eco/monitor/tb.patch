@@ -1,0 +1,273 @@
+diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
+--- a/tb/ipsg_tb.sv
++++ b/tb/ipsg_tb.sv
+@@ -34,6 +34,8 @@
+     localparam int FLAG_WRITE     = 'h040;
+     localparam int FLAG_NO_ACCESS = 'h080;
+     localparam int FLAG_DECOY     = 'h100;
++    localparam int FLAG_SWITCH    = 'h200;
++    localparam int FLAG_SETTLE    = 'h400;
+ 
+     localparam int STREAM_OFF   = 0;
+     localparam int STREAM_FULL  = 1;
+@@ -178,6 +180,14 @@
+         reg_cycle = reg_cycle + 1;
+     end
+ 
++    // Core edges counted when reg_ack last rose. No edge of reg_clk meets
++    // one of clk, so the count is never taken in the same instant as an edge.
++    longint ack_rise_cycle = 0;
++
++    always @(posedge reg_ack) begin
++        ack_rise_cycle = lookup.cycle;
++    end
++
+     // ------------------------------------------------------------------------
+     // Register port protocol monitor
+     // ------------------------------------------------------------------------
+@@ -357,6 +367,7 @@
+             clk_cycles(delay);
+             #(period_ns * (0.2 + 0.1 * (seed % 5)));
+             core_reset_pulse();
++            if (flags & FLAG_SETTLE) lookup.window = CLASS_POST;
+             return;
+         end
+ 
+@@ -585,6 +596,95 @@
+     endtask
+ 
+     // ------------------------------------------------------------------------
++    // CONTROL write in traffic
++    // ------------------------------------------------------------------------
++
++    // The verdict checker records, from the start of the group or from the
++    // last core reset, every verdict that counts as a deny, whose permit bit
++    // then shows MONITOR. Those sampled before reg_req rose hold the old
++    // value, those sampled after reg_ack rose the new one, and in between the
++    // value changes at most once. Each kind of miss is reported once, at its
++    // first edge. The switch lines give the deny verdicts sampled before the
++    // request, between request and acknowledge, and after the acknowledge.
++    int switch_first_least = 1 << 30;
++    int switch_first_most  = -1;
++
++    task automatic switch_write(input logic [11:0] address, input logic [31:0] data, input bit old_value);
++        bit          new_value = data[0];
++        logic [31:0] rdata;
++        longint      request_cycle = lookup.cycle;
++        longint      first_new = -1;
++        longint      first_miss [0:3] = '{-1, -1, -1, -1};
++        int          misses [0:3] = '{0, 0, 0, 0};
++        int          early = 0;
++        int          middle = 0;
++        int          late = 0;
++        bit          switched = 1'b0;
++
++        access(1'b1, address, data, rdata, 1'b0);
++        clk_cycles(16);
++        lookup.switch_open = 1'b0;
++        if (lookup.switch_overflow) fail("more deny verdicts in the group than the switch record holds");
++
++        // Misses: 0 old value wrong, 1 new value wrong, 2 change by a write of
++        // the same value, 3 change back
++        for (int index = 0; index < lookup.switch_count; index++) begin
++            longint sampled = lookup.switch_cycles[index] + 1;
++            bit     value = lookup.switch_values[index];
++            int     miss = -1;
++            if (sampled <= request_cycle) begin
++                early++;
++                if (value !== old_value) miss = 0;
++            end else if (sampled > ack_rise_cycle) begin
++                late++;
++                if (value !== new_value) miss = 1;
++            end else begin
++                middle++;
++                if (old_value === new_value && value !== old_value) miss = 2;
++            end
++            if (switched && value === old_value) miss = 3;
++            if (!switched && value === new_value && new_value !== old_value) begin
++                switched = 1'b1;
++                first_new = sampled;
++            end
++            if (miss >= 0) begin
++                if (misses[miss] == 0) first_miss[miss] = sampled;
++                misses[miss]++;
++            end
++        end
++
++        if (misses[0] > 0) begin
++            fail($sformatf("%0d deny verdicts sampled before reg_req rose (edge %0d) show MONITOR %b, from edge %0d",
++                           misses[0], request_cycle, ~old_value, first_miss[0]));
++        end
++        if (misses[1] > 0) begin
++            fail($sformatf("%0d deny verdicts sampled after reg_ack rose (edge %0d) show MONITOR %b, from edge %0d",
++                           misses[1], ack_rise_cycle, ~new_value, first_miss[1]));
++        end
++        if (misses[2] > 0) begin
++            fail($sformatf("a write of MONITOR %b over %b changed %0d deny verdicts, the first at edge %0d",
++                           new_value, old_value, misses[2], first_miss[2]));
++        end
++        if (misses[3] > 0) begin
++            fail($sformatf("MONITOR went back to %b at edge %0d after it changed at edge %0d",
++                           old_value, first_miss[3], first_new));
++        end
++        if (late == 0) fail("no deny verdict was sampled after reg_ack rose");
++        if (old_value !== new_value && !switched) fail("the CONTROL write changed no verdict");
++
++        if (switched) begin
++            int offset = int'(first_new - request_cycle);
++            if (offset < switch_first_least) switch_first_least = offset;
++            if (offset > switch_first_most) switch_first_most = offset;
++            $display("control switch %b to %b: request after edge %0d, first change at +%0d, acknowledge after +%0d (%0d, %0d, %0d)",
++                     old_value, new_value, request_cycle, offset, int'(ack_rise_cycle - request_cycle),
++                     early, middle, late);
++        end else begin
++            $display("control write %b over %b: no change (%0d, %0d, %0d)", new_value, old_value, early, middle, late);
++        end
++    endtask
++
++    // ------------------------------------------------------------------------
+     // Steps
+     // ------------------------------------------------------------------------
+ 
+@@ -593,6 +693,15 @@
+     int key_count;
+     int stash_depth;
+ 
++    function automatic bit group_has_switch(int first);
++        for (int index = first; index < MAX_STEPS; index++) begin
++            int flags = steps[index][183:172];
++            if (steps[index][191:184] == OP_WRITE && (flags & FLAG_SWITCH)) return 1'b1;
++            if (flags & FLAG_END) return 1'b0;
++        end
++        return 1'b0;
++    endfunction
++
+     function automatic bit group_uses_engine(int first);
+         for (int index = first; index < MAX_STEPS; index++) begin
+             logic [191:0] step = steps[index];
+@@ -623,6 +732,11 @@
+             lookup.block_start = first_key;
+             lookup.block_count = keys_in_block;
+         end
++        if (flags & FLAG_START) begin
++            lookup.switch_count = 0;
++            lookup.switch_overflow = 1'b0;
++            lookup.switch_open = group_has_switch(step_index);
++        end
+         if ((flags & FLAG_START) && !special && !(flags & FLAG_QUIET)) begin
+             lookup.engine_window = group_uses_engine(step_index);
+             lookup.window = CLASS_PRE;
+@@ -637,7 +751,11 @@
+                 if (flags & FLAG_QUIET) quiet();
+                 if (!(flags & FLAG_IMMEDIATE) || core_reset_last) @(negedge reg_clk);
+                 core_reset_last = 1'b0;
+-                access(op == OP_WRITE, address, data, rdata, measure);
++                if (op == OP_WRITE && (flags & FLAG_SWITCH)) begin
++                    switch_write(address, data, expected_value[0]);
++                end else begin
++                    access(op == OP_WRITE, address, data, rdata, measure);
++                end
+                 if (op == OP_READ) check_read(address, rdata, expected_value, mask, (flags & FLAG_ALT) != 0, data);
+                 if (op == OP_WRITE && address >= ADDR_DENY_COUNT && address < ADDR_DENY_COUNT + PORTS) begin
+                     lookup.tally[address - ADDR_DENY_COUNT] = 0;
+@@ -774,6 +892,10 @@
+                 $display("measured over %0d frames", lookup.frame_count);
+             end
+         end
++        if (switch_first_most >= 0) begin
++            $display("control switches: first changed verdict %0d to %0d edges after reg_req rose",
++                     switch_first_least, switch_first_most);
++        end
+         if (lookup.verdicts == 0) fail("no verdict was checked");
+         if (errors + lookup.errors == 0) begin
+             $display("BENCH PASS");
+diff -ruN a/tb/ipsg_tb_lookup.sv b/tb/ipsg_tb_lookup.sv
+--- a/tb/ipsg_tb_lookup.sv
++++ b/tb/ipsg_tb_lookup.sv
+@@ -55,6 +55,7 @@
+     bit          anchor_armed  = 1'b0;
+     int          step_note     = 0;
+     int          record_port   = -1;
++    bit          switch_open   = 1'b0;
+     int unsigned random_state  = 32'h1234_5678;
+ 
+     // Clear race: line race_line of the block on every cycle, and line 0
+@@ -84,6 +85,10 @@
+     int unsigned tally [0:PORTS-1];
+     longint      record_cycles [0:RECORD_SIZE-1];
+     int          record_count   = 0;
++    longint      switch_cycles [0:RECORD_SIZE-1];
++    bit          switch_values [0:RECORD_SIZE-1];
++    int          switch_count   = 0;
++    bit          switch_overflow = 1'b0;
+     longint      frame_count    = 0;
+     longint      frame_accepts  = 0;
+ 
+@@ -151,8 +156,8 @@
+             if (!option[0]) continue;
+             if (expectation == CLASS_PRE && !option[17]) continue;
+             if (expectation == CLASS_POST && !option[16]) continue;
+-            text = {text, $sformatf(" {permit %b hit %b parity %b sources %b priority %0d}",
+-                                    option[1], option[2], option[3], option[15:8], option[7:4])};
++            text = {text, $sformatf(" {permit %b hit %b parity %b sources %b priority %0d counted %b}",
++                                    option[1], option[2], option[3], option[15:8], option[7:4], option[18])};
+         end
+         return text;
+     endfunction
+@@ -171,6 +176,22 @@
+         return 1'b0;
+     endfunction
+ 
++    // Option [18] marks a verdict that the port's deny counter counts. With
++    // MONITOR set it is the only sign of a deny, since permit is 1.
++    function automatic bit counted_option(logic [271:0] line, int expectation, logic [23:0] verdict);
++        for (int slot = 0; slot < 8; slot++) begin
++            logic [19:0] option = line[159 - 20 * slot -: 20];
++            if (!option[0]) continue;
++            if (expectation == CLASS_PRE && !option[17]) continue;
++            if (expectation == CLASS_POST && !option[16]) continue;
++            if (verdict[0] === option[1] && verdict[1] === option[2] && verdict[2] === option[3] &&
++                verdict[9:6] === option[7:4] && option[8 + verdict[5:3]] === 1'b1) begin
++                return option[18];
++            end
++        end
++        return 1'b0;
++    endfunction
++
+     function automatic bit content_allowed(logic [271:0] line, int expectation, logic [23:0] verdict);
+         for (int slot = 0; slot < 8; slot++) begin
+             logic [19:0] option = line[159 - 20 * slot -: 20];
+@@ -235,6 +256,7 @@
+             pending        = 0;
+             holding        = 1'b0;
+             advanced_start = -1;
++            switch_count   = 0;
+             for (int port = 0; port < PORTS; port++) begin
+                 tally[port] = 0;
+             end
+@@ -275,6 +297,7 @@
+                 logic [13:0] tag = queue_tag[queue_head];
+                 longint      latency = cycle - queue_cycle[queue_head];
+                 logic [5:0]  port = keys[line_index][160 + 97 -: 6];
++                bit          counted = counted_option(keys[line_index], expectation, verdict_data);
+                 queue_head = (queue_head + 1) % QUEUE_SIZE;
+                 pending--;
+                 verdicts++;
+@@ -294,7 +317,16 @@
+                              line_index < block_start + block_count) begin
+                     check_order(line_index, verdict_data);
+                 end
+-                if (verdict_data[0] === 1'b0 && port < PORTS) tally[port]++;
++                if ((verdict_data[0] === 1'b0 || counted) && port < PORTS) tally[port]++;
++                if (switch_open && counted) begin
++                    if (switch_count < RECORD_SIZE) begin
++                        switch_cycles[switch_count] = cycle;
++                        switch_values[switch_count] = verdict_data[0];
++                        switch_count++;
++                    end else begin
++                        switch_overflow = 1'b1;
++                    end
++                end
+                 if (int'(port) == record_port && record_count < RECORD_SIZE) begin
+                     record_cycles[record_count] = cycle;
+                     record_count++;
