@@ -199,6 +199,72 @@ eco-checks-bad:
 	@grep -q "^FAIL  power grid" $(ECO_BAD_DIR)/grid.log
 	@echo "eco: the floorplan and grid checks failed on the broken layouts, as they should"
 
+# ----------------------------------------------------------------------------
+# Route with held layers
+# ----------------------------------------------------------------------------
+
+# A metal-only change is routed in a session of its own, read from DEF, with
+# the wiring of every signal net on the held layers kept out of the router's
+# reach, and the new wiring is spliced into the patched DEF. HELD_PATCHED_DEF
+# is the patched layout before routing, without fill; HELD_BASE_DEF the layout
+# that it was patched from.
+HELD_DIR          ?= $(BUILD)/held
+HELD_BASE_DEF     ?= $(PNR_DIR)/$(ECO_BASE).def
+HELD_PATCHED_DEF  ?= $(HELD_DIR)/patched.def
+HELD_LAYERS       ?= Metal5 Via4 TopVia1 TopMetal1
+HELD_BOTTOM_LAYER ?= $(MIN_ROUTING_LAYER)
+HELD_TOP_LAYER    ?= Metal4
+HELD_STAGE        ?= held
+HELD_THREADS      ?= 4
+# A metal-only change keeps the fill of its base (0). HELD_SPEF, if given,
+# gets the routed layout's parasitics.
+HELD_FILL         ?= 1
+HELD_SPEF         ?=
+HELD_SPLICE        = $(PYTHON) $(ROOT)/eco/splice_def.py
+
+held-route: THREADS = $(HELD_THREADS)
+held-route:
+	@mkdir -p $(HELD_DIR)/logs
+	$(HELD_SPLICE) changes --base $(HELD_BASE_DEF) --patched $(HELD_PATCHED_DEF) --out $(HELD_DIR)/changes.txt
+	$(HELD_SPLICE) hold --patched $(HELD_PATCHED_DEF) --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(MACRO_LEF) \
+	    --layers $(HELD_LAYERS) --out $(HELD_DIR)/held.def --list $(HELD_DIR)/held_nets.txt
+	HELD_DEF=$(HELD_DIR)/held.def HELD_CHANGES=$(HELD_DIR)/changes.txt HELD_BOTTOM_LAYER=$(HELD_BOTTOM_LAYER) \
+	    HELD_TOP_LAYER=$(HELD_TOP_LAYER) HELD_OUT=$(HELD_DIR)/route \
+	    $(call pnr_script,$(ROOT)/eco/held_route.tcl) > $(HELD_DIR)/logs/route.log 2>&1 \
+	    || { tail -20 $(HELD_DIR)/logs/route.log; exit 1; }
+	@grep "^held_route:" $(HELD_DIR)/logs/route.log
+	$(HELD_SPLICE) splice --patched $(HELD_PATCHED_DEF) --routed $(HELD_DIR)/route/routed.def \
+	    --held $(HELD_DIR)/held_nets.txt --tech-lef $(TECH_LEF) --layers $(HELD_LAYERS) --out $(HELD_DIR)/spliced.def
+	FINISH_DEF=$(HELD_DIR)/spliced.def FINISH_OUT=$(HELD_DIR) FINISH_STAGE=$(HELD_STAGE) FINISH_FILL=$(HELD_FILL) \
+	    FINISH_CHANGES=$(HELD_DIR)/changes.txt FINISH_SPEF=$(HELD_SPEF) \
+	    $(call pnr_script,$(ROOT)/eco/held_finish.tcl) > $(HELD_DIR)/logs/finish.log 2>&1 \
+	    || { tail -20 $(HELD_DIR)/logs/finish.log; exit 1; }
+	@grep "^held_finish:" $(HELD_DIR)/logs/finish.log
+
+held-gds:
+	$(MAKE) --no-print-directory PNR_DIR=$(HELD_DIR) LAYOUT_STAGE=$(HELD_STAGE) $(HELD_DIR)/$(HELD_STAGE).gds
+
+# The held layers shape by shape against the base, and the existing nets
+# whose wiring moved below them
+held-compare:
+	$(HELD_SPLICE) compare --base $(HELD_BASE_DEF) --revised $(HELD_DIR)/$(HELD_STAGE).def --tech-lef $(TECH_LEF) \
+	    --layers $(HELD_LAYERS) --changes $(HELD_DIR)/changes.txt
+
+# ----------------------------------------------------------------------------
+# Masks of a metal-only revision
+# ----------------------------------------------------------------------------
+
+# The monitor revision may differ from the parity revision only in the
+# drawing, pin and label layers of Metal1 to Metal4 and their vias.
+MASKS_LYP    ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS_FIRST  ?= $(ECO_LAYOUT).gds
+MASKS_SECOND ?= $(MONITOR_LAYOUT).gds
+MASKS_ALLOW  ?= Metal[1-4].drawing Metal[1-4].pin Metal[1-4].label Via[1-3].drawing
+
+monitor-masks:
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/mask_diff.py $(MASKS_FIRST) $(MASKS_SECOND) --lyp $(MASKS_LYP) \
+	    --allow $(MASKS_ALLOW) --threads $(HELD_THREADS)
+
 .PHONY: eco eco-copy eco-cases eco-bench eco-function eco-synth eco-netlist eco-layout eco-layout-gds eco-equiv \
         eco-build eco-signoff eco-clock eco-floorplan eco-grid eco-scan-shift eco-four-state eco-fill-margin \
-        eco-checks-bad
+        eco-checks-bad held-route held-gds held-compare monitor-masks

@@ -90,13 +90,13 @@ MONITOR_PNR_DIR   ?= $(BUILD)/pnr_monitor
 MONITOR_LAYOUT_DIR = $(patsubst $(ROOT)/%,%,$(MONITOR_PNR_DIR))
 MONITOR_LAYOUT     = $(MONITOR_PNR_DIR)/$(MONITOR_STAGE)
 
-# The layout script routes the change with make held-route, with Metal5 and
-# above held, and times it with the routed parasitics.
 # A spare is sought within this many microns of the one that a cell has
 # while the mapping is improved.
 MONITOR_SPARE_SEARCH ?= 400
 export MONITOR_SPARE_SEARCH
 
+# The layout script routes the change with make held-route, with Metal5 and
+# above held, and times it with the routed parasitics.
 monitor-layout: THREADS = $(MONITOR_THREADS)
 monitor-layout:
 	@mkdir -p $(MONITOR_PNR_DIR)/logs
