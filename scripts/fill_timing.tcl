@@ -52,15 +52,23 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     error "fill_timing: cannot read the parasitic annotation report"
 }
 
-# An output on no net, such as that of a spare gate, has no wire to annotate,
-# so it is not counted.
+# An output on no net, such as that of a spare gate, or on a net with no
+# load, such as a spare tie net that a change emptied, has no wire to
+# annotate, so it is not counted.
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if {![regexp {^\S+/\S+$} $name]} {
         continue
     }
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+    if {[llength $pin] != 1} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+        incr unannotated -1
+    } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+              && [llength [get_ports -quiet -of_objects $net]] == 0} {
         incr unannotated -1
     }
 }

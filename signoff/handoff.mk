@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk : hand-off views of both revisions and their checks
+# handoff.mk : hand-off views of the revisions and their checks
 # ============================================================================
 
 # Needs the layout flow's make include and signoff.mk to be included first.
@@ -10,15 +10,17 @@
 
 # Each revision's views are written from the database that its own sign-off
 # run judged. Nothing here rebuilds a layout, so that the views stay those of
-# the signed-off databases. The parity revision's database and report are
-# where eco-signoff leaves them.
+# the signed-off databases. The parity and monitor revisions' databases and
+# reports are where eco-signoff and monitor-signoff leave them.
 HANDOFF_DIR           ?= build/handoff
 VIEW_WORK             ?= build/views
-HANDOFF_REVISIONS      = base parity
-HANDOFF_LAYOUT_base   ?= $(LAYOUT)
-HANDOFF_LAYOUT_parity ?= build/pnr_parity/eco_parity
-HANDOFF_REPORT_base   ?= build/signoff/ipsg/report.json
-HANDOFF_REPORT_parity ?= build/signoff/ipsg_eco/report.json
+HANDOFF_REVISIONS       = base parity monitor
+HANDOFF_LAYOUT_base    ?= $(LAYOUT)
+HANDOFF_LAYOUT_parity  ?= build/pnr_parity/eco_parity
+HANDOFF_LAYOUT_monitor ?= build/pnr_monitor/monitor
+HANDOFF_REPORT_base    ?= build/signoff/ipsg/report.json
+HANDOFF_REPORT_parity  ?= build/signoff/ipsg_eco/report.json
+HANDOFF_REPORT_monitor ?= build/signoff/ipsg_monitor/report.json
 HANDOFF_SCRIPTS        = $(ROOT)/scripts/handoff
 
 # Commit of the checkout, marked when the work tree differs from it

@@ -4,15 +4,15 @@
 
 # Each gate is rewired from a spare cell of the parity layout, so only the
 # spare mix appears here: sg13g2_sdfrbpq_1, mux2, nand2, nor2, a21oi, o21ai,
-# xor2 and inv. Parity layout nets are found by register pins or by the
-# parity patch's own net names, never by synthesized net names.
+# xor2 and inv. Parity layout nets are found by register pins, by port or by
+# the parity patch's own net names, never by synthesized net names.
 
 # ----------------------------------------------------------------------------
 # Parity layout nets read by the change
 # ----------------------------------------------------------------------------
 
-set permit [register_net {u_resolve.verdict_data[0]} D]
-set deny   [register_net u_resolve.deny_valid D]
+set permit [register_net {u_resolve.verdict_data[0]} Q]
+set deny   [register_net u_resolve.deny_valid Q]
 
 for {set bit 0} {$bit < 4} {incr bit} {
     set address($bit) [register_net "u_reg_port.access_addr\[$bit\]" Q]
@@ -69,23 +69,30 @@ eco_rewire {u_registers.read_data[5]} D read_5
 # Beside the verdict register
 # ----------------------------------------------------------------------------
 
-# A verdict that the parity revision denies for a guarded port sets deny_valid
-# at the same edge, so that input alone marks the verdicts that MONITOR lets
-# through. It is low while lookup_valid is low, so the held permit bit passes.
-eco_gate released_n sg13g2_a21oi_1 [list A1 monitor A2 $deny B1 $permit Y released_n]
+# MONITOR as it stood at the verdict edge
+eco_flop u_resolve.monitor_sampled sg13g2_sdfrbpq_1 [list D monitor Q monitor_sampled]
+
+# The term is applied after the verdict and deny registers, where the port's
+# output budget leaves room. deny_valid is high only for a valid verdict of a
+# guarded port that the parity revision denies, and low while verdict_valid
+# is low, so a held verdict shows the stored permit.
+eco_gate released_n sg13g2_a21oi_1 [list A1 monitor_sampled A2 $deny B1 $permit Y released_n]
 eco_gate released   sg13g2_inv_1   [list A released_n Y released]
-eco_rewire {u_resolve.verdict_data[0]} D released
+eco_rewire_port {u_resolve.verdict_data[0]} {verdict_data[0]} released
 
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------
 
-# The flop takes the core reset from a branch of the register block. The
-# read data register has no reset, and the reset pins of its flops are tied.
+# Each flop takes the core reset from a branch that serves its neighbours.
+# The read data register has no reset, and the reset pins of its flops are
+# tied.
 set tied [register_nets {u_registers.read_data*} RESET_B]
-set reset_nets {}
+set branches {}
 foreach name [register_nets {u_registers.*} RESET_B] {
     if {$name ni $tied} {
-        lappend reset_nets $name
+        lappend branches $name
     }
 }
+dict set reset_nets u_registers.control_monitor $branches
+dict set reset_nets u_resolve.monitor_sampled [register_nets {u_resolve.*} RESET_B]

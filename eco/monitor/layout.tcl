@@ -79,7 +79,7 @@ proc nearest_net {names point} {
     set best_distance 0
     foreach name $names {
         set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL" || [$net isSpecial] || [sink_count $net] >= $::env(CTS_MAX_FANOUT)} {
+        if {$net eq "NULL" || [$net isSpecial] || [sink_count $net] >= $::env(CTS_MAX_FANOUT) || [tie_net $net]} {
             continue
         }
         set from [driver_point $net]
@@ -222,8 +222,10 @@ proc register_nets {pattern pin} {
 
 # The commands only record the change. Spares are chosen once the whole
 # list is known, because a gate's place depends on the gates after it.
-set cells    {}
-set rewires  {}
+set cells      {}
+set rewires    {}
+set endpoints  {}
+set reset_nets [dict create]
 
 proc eco_gate {label master connections} {
     lappend ::cells [list gate $label $master $connections]
@@ -233,8 +235,52 @@ proc eco_flop {name master connections} {
     lappend ::cells [list flop $name $master $connections]
 }
 
+# A rewire moves a pin of the layout, an instance pin or a port, onto a label.
 proc eco_rewire {name pin value} {
-    lappend ::rewires [list [register_inst $name] $pin $value]
+    set iterm [[register_inst $name] findITerm $pin]
+    lappend ::rewires [list $iterm $value]
+    lappend ::endpoints [list $iterm pin]
+}
+
+# The label takes over the path from a register's output to a port, found
+# back from the port through the output buffers of the flow. Its first pin
+# on the register's net moves, so every other load of the register keeps
+# the register's output.
+proc eco_rewire_port {name port value} {
+    set start [register_net $name Q]
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "$::stage: port $port not found or not connected"
+    }
+    set pin $bterm
+    set net [$bterm getNet]
+    for {set depth 0} {$net ne $start} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set loads [expr {[sink_count $net] + [llength [$net getBTerms]]}]
+        if {$depth > 20 || $loads != 1 || $driver eq ""
+            || ![string match $::env(BUFFER_CELLS) [[$driver getMaster] getName]]} {
+            error "$::stage: port $port is not reached from $name/Q through buffers alone"
+        }
+        set pin [$driver findITerm A]
+        set net [$pin getNet]
+    }
+    set pin_name [expr {[string match "*dbBTerm" $pin] ? $port : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+    puts "$::stage: $value drives $port from $pin_name, in place of [$start getName]"
+    lappend ::rewires [list $pin $value]
+    lappend ::endpoints [list $pin port $port]
+}
+
+proc rewire_point {pin} {
+    if {[string match "*dbBTerm" $pin]} {
+        set box [$pin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    inst_center [$pin getInst]
 }
 
 source $::env(ECO_PATCH)
@@ -286,7 +332,7 @@ for {set index 0} {$index < [llength $cells]} {incr index} {
     }
 }
 foreach rewire $rewires {
-    set value [lindex $rewire 2]
+    set value [lindex $rewire 1]
     if {![dict exists $driver_of $value]} {
         error "$stage: rewire to $value, which no cell drives"
     }
@@ -307,7 +353,7 @@ proc base_point {net point} {
 }
 
 # Points of the pins that a cell connects: existing nets by their pins, and
-# the other cells and the rewired registers on its labels, as far as they
+# the other cells and the rewired pins on its labels, as far as they
 # have a place
 proc pin_points {index places} {
     lassign [lindex $::cells $index] kind label master connections
@@ -328,8 +374,8 @@ proc pin_points {index places} {
             }
         }
         foreach rewire $::rewires {
-            if {[lindex $rewire 2] eq $value} {
-                lappend points [inst_center [lindex $rewire 0]]
+            if {[lindex $rewire 1] eq $value} {
+                lappend points [rewire_point [lindex $rewire 0]]
             }
         }
     }
@@ -361,12 +407,8 @@ proc estimate {mapped} {
 # Mapping onto spares
 # ----------------------------------------------------------------------------
 
-# Register pins that the change takes off their nets
-set rewired_pins {}
-foreach rewire $rewires {
-    lassign $rewire inst pin
-    lappend rewired_pins [$inst findITerm $pin]
-}
+# Pins that the change takes off their nets
+set rewired_pins [lmap rewire $rewires {lindex $rewire 0}]
 
 # Pins that stay on an existing net, as points
 proc kept_points {net} {
@@ -448,9 +490,9 @@ for {set round 0} {$round < [llength $cells]} {incr round} {
             }
         }
         foreach rewire $rewires {
-            lassign $rewire inst pin given
+            lassign $rewire pin given
             if {$given eq $value} {
-                set weight [expr {max($weight, [net_weight [[$inst findITerm $pin] getNet]])}]
+                set weight [expr {max($weight, [net_weight [$pin getNet]])}]
             }
         }
         dict set label_weight $value $weight
@@ -477,8 +519,8 @@ proc mapping_cost {assign} {
             }
         }
         foreach rewire $::rewires {
-            if {[lindex $rewire 2] eq $value} {
-                lappend points [inst_center [lindex $rewire 0]]
+            if {[lindex $rewire 1] eq $value} {
+                lappend points [rewire_point [lindex $rewire 0]]
             }
         }
         set xs [lmap point $points {lindex $point 0}]
@@ -687,6 +729,7 @@ proc connect_pin {inst pin net} {
 }
 
 set flops {}
+set flop_name [dict create]
 dict for {index inst} $mapped {
     lassign [lindex $cells $index] kind label master connections
     set guarded [$inst isDoNotTouch]
@@ -705,24 +748,26 @@ dict for {index inst} $mapped {
     $inst setDoNotTouch $guarded
     if {$kind eq "flop"} {
         lappend flops $inst
+        dict set flop_name $inst $label
     }
 }
 
-set rewired {}
 foreach rewire $rewires {
-    lassign $rewire inst pin value
-    set iterm [$inst findITerm $pin]
-    dict set patch_nets [[$iterm getNet] getName] [$iterm getNet]
-    $iterm disconnect
-    $iterm connect [patch_net $value]
-    lappend rewired $inst
+    lassign $rewire pin value
+    dict set patch_nets [[$pin getNet] getName] [$pin getNet]
+    $pin disconnect
+    $pin connect [patch_net $value]
 }
 
-# The flop takes the core reset from the nearest branch of the list that
-# gates.tcl gives, within the fanout limit
+# Each flop takes the core reset from the nearest branch of its list in
+# gates.tcl, within the fanout limit
 set reset_of [dict create]
 foreach inst $flops {
-    set net [nearest_net $reset_nets [inst_center $inst]]
+    set name [dict get $flop_name $inst]
+    if {![dict exists $reset_nets $name]} {
+        error "$stage: gates.tcl gives no reset branches for $name"
+    }
+    set net [nearest_net [dict get $reset_nets $name] [inst_center $inst]]
     if {$net eq ""} {
         error "$stage: no reset branch can take [$inst getName]"
     }
@@ -742,7 +787,7 @@ proc check_nets {} {
                 incr drivers
             }
         }
-        set loads [sink_count $net]
+        set loads [expr {[sink_count $net] + [llength [$net getBTerms]]}]
         if {$drivers != 1 || ($loads == 0 && ![tie_net $net])} {
             error "$::stage: net $name has $drivers drivers and $loads loads"
         }
@@ -801,14 +846,13 @@ proc report_corner_timing {label} {
     }
 }
 
-# Register inputs that the change feeds, as pins of the layout and of timing
+# Endpoints that the change feeds: the rewired register inputs, the ports
+# whose driver path it took over and the inputs of the new flops. Each
+# comes with the pin of the layout before which hold repair puts a delay.
 proc patch_terms {} {
-    set terms {}
-    foreach inst $::rewired {
-        lappend terms [$inst findITerm D]
-    }
+    set terms $::endpoints
     foreach inst $::flops {
-        lappend terms [$inst findITerm D] [$inst findITerm RESET_B]
+        lappend terms [list [$inst findITerm D] pin] [list [$inst findITerm RESET_B] pin]
     }
     return $terms
 }
@@ -817,8 +861,13 @@ proc timing_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc term_endpoint {term} {
+    lassign $term pin kind port
+    expr {$kind eq "port" ? [get_ports $port] : [timing_pin $pin]}
+}
+
 proc patch_endpoints {} {
-    lmap iterm [patch_terms] {timing_pin $iterm}
+    lmap term [patch_terms] {term_endpoint $term}
 }
 
 proc pin_slack {pin kind} {
@@ -838,9 +887,13 @@ proc report_patch {label} {
 set delay_master sg13g2_dlygate4sd3_1
 set hold_count 0
 
-proc insert_delay {iterm} {
+proc insert_delay {term} {
+    set iterm [lindex $term 0]
+    set name [get_full_name [term_endpoint $term]]
+    if {[string match "*dbBTerm" $iterm]} {
+        error "$::stage: hold at $name, which the change drives without a cell before the port"
+    }
     set inst [$iterm getInst]
-    set name [get_full_name [timing_pin $iterm]]
     set spare [nearest_spare $::delay_master [inst_center $inst]]
     lappend ::used_spares $spare
     set net [$iterm getNet]
@@ -867,17 +920,17 @@ for {set round 1} {1} {incr round} {
     report_corner_timing round$round
     report_patch round$round
     set misses {}
-    foreach iterm [patch_terms] {
-        if {[pin_slack [timing_pin $iterm] min] < $::env(ECO_HOLD_MARGIN)} {
-            lappend misses $iterm
+    foreach term [patch_terms] {
+        if {[pin_slack [term_endpoint $term] min] < $::env(ECO_HOLD_MARGIN)} {
+            lappend misses $term
         }
     }
     if {[llength $misses] == 0 || $round > $::env(ECO_REPAIR_ROUNDS)} {
         break
     }
-    report_checks -path_delay min -to [lmap iterm $misses {timing_pin $iterm}]
-    foreach iterm $misses {
-        insert_delay $iterm
+    report_checks -path_delay min -to [lmap term $misses {term_endpoint $term}]
+    foreach term $misses {
+        insert_delay $term
     }
     check_nets
 }

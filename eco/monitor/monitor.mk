@@ -162,7 +162,23 @@ monitor-fill-margin:
 
 OWN_CHECKS += monitor-signoff=monitor-signoff monitor-clock=monitor-clock monitor-floorplan=monitor-floorplan \
               monitor-grid=monitor-grid monitor-scan-shift=monitor-scan-shift \
-              monitor-four-state=monitor-four-state monitor-fill-margin=monitor-fill-margin
+              monitor-four-state=monitor-four-state monitor-fill-margin=monitor-fill-margin \
+              monitor-masks=monitor-masks
+
+# The mask check must fail on a pair that differs below the metal: the
+# parity revision's GDS against the base revision's, which lacks the
+# parity patch's cells.
+MONITOR_BAD_DIR ?= $(BUILD)/monitor_bad
+
+monitor-masks-bad:
+	@mkdir -p $(MONITOR_BAD_DIR)
+	@! $(MAKE) --no-print-directory monitor-masks MASKS_FIRST=$(ECO_PNR_DIR)/$(ECO_BASE).gds \
+	    MASKS_SECOND=$(ECO_LAYOUT).gds > $(MONITOR_BAD_DIR)/masks.log 2>&1
+	@grep "^FAIL" $(MONITOR_BAD_DIR)/masks.log | sed "s/^/base against parity: /"
+	@grep -q "^FAIL.*Activ" $(MONITOR_BAD_DIR)/masks.log \
+	    || { echo "the mask check did not fail on Activ"; exit 1; }
+	@echo "the mask check failed on the parity revision's new cells, as it should"
 
 .PHONY: monitor-layout monitor-layout-gds monitor-equiv monitor-build monitor-signoff monitor-floorplan \
-        monitor-grid monitor-clock monitor-scan-shift monitor-four-state monitor-fill-margin
+        monitor-grid monitor-clock monitor-scan-shift monitor-four-state monitor-fill-margin \
+        monitor-masks-bad

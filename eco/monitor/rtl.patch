@@ -9,14 +9,17 @@ diff -ruN a/rtl/ipsg.sv b/rtl/ipsg.sv
      logic                   cmd_start;
      logic [3:0]             cmd_opcode;
      logic [1:0]             cmd_way;
-@@ -307,6 +308,7 @@
+@@ -307,8 +308,9 @@
          .stash_prefix         (stash_prefix),
          .stash_from_in_flight (stash_from_in_flight),
          .port_enable          (port_enable),
 +        .monitor              (monitor),
          .verdict_valid        (verdict_valid),
-         .verdict_data         (verdict_data),
+-        .verdict_data         (verdict_data),
++        .verdict_out          (verdict_data),
          .deny_valid           (deny_valid),
+         .deny_port            (deny_port)
+     );
 @@ -351,6 +353,7 @@
          .access_done     (access_done),
          .access_rdata    (access_rdata),
@@ -87,38 +90,51 @@ diff -ruN a/rtl/ipsg_registers.sv b/rtl/ipsg_registers.sv
 diff -ruN a/rtl/ipsg_resolve.sv b/rtl/ipsg_resolve.sv
 --- a/rtl/ipsg_resolve.sv
 +++ b/rtl/ipsg_resolve.sv
-@@ -27,6 +27,7 @@
+@@ -27,9 +27,10 @@
      input  logic            stash_from_in_flight,
  
      input  logic [51:0]     port_enable,
 +    input  logic            monitor,
  
      output logic            verdict_valid,
-     output logic [23:0]     verdict_data,
-@@ -119,6 +120,7 @@
-     logic       port_guarded;
-     logic       decided;
-     logic       permit;
-+    logic       released;
-     logic       matched;
-     logic [3:0] verdict_priority;
+-    output logic [23:0]     verdict_data,
++    output logic [23:0]     verdict_out,
+     output logic            deny_valid,
+     output logic [5:0]      deny_port
+ );
+@@ -124,6 +125,8 @@
      logic [2:0] verdict_source;
-@@ -142,6 +144,9 @@
+     logic       parity_error;
+ 
++    logic [23:0] verdict_data;
++
+     assign port_known   = port < 6'(PORT_COUNT);
+     assign port_guarded = port_known && port_enable[port];
+     assign parity_error = |way_parity_fail;
+@@ -162,4 +165,26 @@
          end
      end
  
-+    // Monitor mode lets every guarded key through, while the deny counters
-+    // still count the verdicts of the revised rule
-+    assign released         = permit || (monitor && port_guarded);
-     assign matched          = port_guarded && decided;
-     assign verdict_priority = matched ? best_priority : 4'd0;
-     assign verdict_source   = matched ? best_source : SOURCE_NONE;
-@@ -156,7 +161,7 @@
-             verdict_valid <= lookup_valid;
-             deny_valid    <= lookup_valid && port_guarded && !permit;
-             if (lookup_valid) begin
--                verdict_data <= {tag, verdict_priority, verdict_source, parity_error, matched, permit};
-+                verdict_data <= {tag, verdict_priority, verdict_source, parity_error, matched, released};
-                 deny_port    <= port;
-             end
-         end
++    // ------------------------------------------------------------------------
++    // Monitor mode
++    // ------------------------------------------------------------------------
++
++    logic monitor_sampled;
++    logic released;
++
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            monitor_sampled <= 1'b0;
++        end else begin
++            monitor_sampled <= monitor;
++        end
++    end
++
++    // Every guarded key that the revised rule denies leaves with permit set,
++    // and the deny counters still count it. The term is applied after the
++    // registers, off the resolve path, so a held verdict shows the stored
++    // permit while deny_valid is low.
++    assign released    = verdict_data[0] || (monitor_sampled && deny_valid);
++    assign verdict_out = {verdict_data[23:1], released};
++
+ endmodule
