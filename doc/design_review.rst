@@ -11,7 +11,11 @@ cases through the plan (area and pins against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards) and reported each fault with its failing case. Every finding was
 fixed in the specification before the RTL was started. The changes that
-followed were reviewed in the same way, which gave findings 14 to 17.
+followed were reviewed in the same way, which gave findings 14 to 17. The
+spare cells and the monitor revision (sections 16 and 17, and section 9 of
+the interface) were reviewed in the same way before their layout was built.
+Findings 18 to 21 are the cases found while that change was planned, and
+findings 22 to 26 are the reviewer's.
 
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
@@ -214,3 +218,92 @@ runs in CI on the RTL and on the placed netlist.
        candidates (section 5.4).
      - ``+test=capacity`` and ``+test=review`` (delete, then the stash drains
        into the freed place). Engine model
+   * - 18
+     - About three quarters of the ``clk`` flops sit behind the 77 clock
+       gates. A spare flop on a gated leaf loads only when that gate opens, so
+       a register built from it never takes a write, and moving its clock pin
+       later changes the frozen clock tree.
+     - Serious
+     - Spare flops join the ``clk`` root before the tree is built, so that the
+       tree puts them on ungated taps within the leaf limits, and join chains
+       0 to 7 with D and reset tied (section 16.5).
+     - Spare check (clocks and chains), which fails on a spare flop moved to
+       a gated leaf (``make spares-bad``), R18. The monitor revision's CONTROL
+       flop keeps its spare's leaf under the frozen clock tree check, R20
+   * - 19
+     - Thirty clusters of one mix cannot give 160 um of reach (each 784 um
+       channel needs three, the lower band at least 20) and cannot carry a
+       parity-sized change, which needs 11 flops, about 26 multiplexers and 10
+       AND-OR gates beside the compare stage. R12 lost about 1 ns when that
+       read leg moved 0.5 mm.
+     - Serious
+     - The reach is derived from wire delay at the slow corner with the fill
+       allowance (150 um), the count from the floorplan (70 clusters), and a
+       compare bank carries the parity patch's whole mix within 100 um of the
+       comparators (sections 16.2 to 16.4).
+     - Spare check (count, mix and reach along routable paths), which fails
+       on a copy without one cluster, R18
+   * - 20
+     - The parity change's routing moved the Metal5 or Via4 wires of 258 nets
+       in R12 and 226 in R15, so the usual ECO route of a metal-only change
+       would fail the frozen layers.
+     - Serious
+     - The change is routed below Metal5 in a scratch session with every
+       shape of the held layers held, and spliced in (section 17.3), proved
+       on the parity change first.
+     - R19 (Metal5, Via4, TopVia1 and TopMetal1 unchanged). The monitor
+       revision's frozen layers check and the own mask check, R20
+   * - 21
+     - The monitor term and the parity revision's forced deny meet at the
+       verdict's ``permit``, and the two read legs meet at bits 0 and 5 of the
+       read data. An order left open lets MONITOR hide a parity error or the
+       status read return the wrong bits.
+     - Moderate
+     - MONITOR wins over the forced deny, and ``parity_error``, ``hit``,
+       ``source`` and PARITY_STATUS stay as in the parity revision (section
+       17.1, interface section 9.2).
+     - ``+test=monitor`` (a parity error with MONITOR set, and the status
+       read after it). Equivalence of the monitor layout with the patched RTL
+   * - 22
+     - The reach was taken from ``nor2_1`` (9.0 ps/fF), but ``o21ai_1`` rises
+       through two series devices at 10.6 ps/fF, so its wire at the first
+       figure of 180 um costs 13% over the budget, and the count was too low.
+     - Moderate
+     - The reach is taken from ``o21ai_1``, with the input transition and
+       load, 150 um, and the count follows (section 16.2).
+     - Spare check (reach), R18
+   * - 23
+     - The compare bank was sized for the parity change, but 32 of its gates
+       act at the verdict and read-data registers, 322 to 706 um from the
+       comparators, so a change of that kind could not be built from it.
+     - Moderate
+     - The register and verdict banks are sized from the parts of the parity
+       patch that act at their registers (section 16.4).
+     - Spare check (bank mix), R18
+   * - 24
+     - MONITOR must reach the read data and the verdict register, about
+       480 um apart, beyond the reach, and no rule covered such a net.
+     - Minor
+     - A net longer than the reach is driven directly where the sign-off's
+       slew and capacitance limits and the path's slack allow it, or through
+       spare inverter pairs (section 16.2), and its routed length is recorded.
+     - Sign-off electrical and slack checks of the monitor revision, and its
+       routed lengths, R20
+   * - 25
+     - The verdict register loads only while ``lookup_valid`` is high. A term
+       of MONITOR and a guarded port at its input, unqualified, changes the
+       held verdict in a cycle without a lookup, and no net of the port rules
+       is left after synthesis.
+     - Moderate
+     - The term reads the deny register, which is high exactly for a guarded
+       verdict that the parity revision denies (section 17.1).
+     - Equivalence of the monitor layout with the patched RTL, and
+       ``+test=monitor``, R20
+   * - 26
+     - A CONTROL write that waits through ``rst_n`` executes at the third edge
+       after the clear, one edge after the first key can be accepted, so that
+       key is judged with the written value, against the outcome first stated.
+     - Moderate
+     - The outcome is stated from the general rule (interface, section 9.3).
+     - ``+test=monitor`` (a CONTROL write waiting across ``rst_n``, and a
+       read in the first cycle after it)
