@@ -409,6 +409,11 @@ The deny counters therefore count every verdict that the revised revision
 denies for a guarded port, whether MONITOR let it through or not. They
 change at edge n + 6 for a key accepted at edge n, as in section 4.
 
+The verdict fields are valid only while ``verdict_valid`` is high. While it is
+low, ``permit`` shows the revised revision's value of the last verdict, even
+where MONITOR let that verdict through, and the other fields hold as in the
+revised revision.
+
 9.3 Requests that meet
 ----------------------
 

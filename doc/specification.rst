@@ -1889,25 +1889,43 @@ interface).
 17.1 RTL change
 ---------------
 
-The change is a patch on top of the parity revision's patches and acts at the
-inputs of existing registers, with one new flop:
+The change is a patch on top of the parity revision's patches. It adds two
+flops, acts at the input of the read-data register, and applies the monitor
+term at the verdict port, after the verdict register:
 
 - ``u_registers.control_monitor`` holds MONITOR. It loads on a write to
   0x006 and takes its reset with the other core registers.
 - The read value gains MONITOR in bit 0 at 0x006 and a 1 in bit 5 at PARAMS,
   both at the input of the read-data register.
-- The ``permit`` input of the verdict register becomes the parity revision's
-  ``permit`` input or MONITOR and the input of ``deny_valid``. The latter is
-  high only for a valid lookup of a guarded port that the parity revision
-  denies, so the term is qualified by ``lookup_valid`` as the verdict
-  register's hold requires, and needs no net of the port rules, which
-  synthesis has folded into the permit and deny logic. The input of
-  ``deny_valid`` is unchanged, so the counters keep counting the parity
-  revision's denies.
+- ``u_resolve.monitor_sampled`` loads MONITOR at every edge of ``clk`` and
+  takes its reset with the verdict registers, so it holds MONITOR as it
+  stood at the edge at which the verdict was registered.
+- The ``permit`` bit of the verdict port is the verdict register's ``permit``
+  bit, or ``monitor_sampled`` and ``deny_valid``. The verdict register
+  (``u_resolve.verdict_data``) and the input of ``deny_valid`` are those of
+  the parity revision, so the counters keep counting the parity revision's
+  denies.
 
-The forced deny of the parity revision and the monitor term meet at the
-``permit`` input of the verdict register, and the monitor term wins. The
-parity status read leg and the monitor read legs meet at bits 0 and 5 of the
+``deny_valid`` is high only in the cycle after a valid lookup of a guarded
+port that the parity revision denies, which is a cycle in which
+``verdict_valid`` is high. While ``verdict_valid`` is high the port therefore
+shows the verdicts of interface section 9.2, and the first verdict that a
+CONTROL write at edge w changes is still the one registered at edge w + 1
+(interface section 9.3). While ``verdict_valid`` is low, ``deny_valid`` is
+low and the port's ``permit`` bit shows the value that the verdict register
+holds, which is the parity revision's ``permit`` of the last verdict, even
+where MONITOR let that verdict through.
+
+The term is applied at the port because the input of ``deny_valid`` is formed
+beside that register, about 360 um from the verdict register. An earlier form
+of the change read it at the verdict register's input, and missed setup there
+by 0.401 ns and at ``deny_valid`` by 0.107 ns under the fill allowance of
+section 10.6, while the verdict port had 2.78 ns of setup slack against its
+output delay of 3.6 ns.
+
+The forced deny of the parity revision acts at the input of the verdict
+register and the monitor term after it, so the monitor term wins. The parity
+status read leg and the monitor read legs meet at bits 0 and 5 of the
 read-data register's input. The order is tested by the bench with a parity
 error while MONITOR is set.
 
@@ -1917,11 +1935,11 @@ error while MONITOR is set.
 The change is built from spare cells alone, so its gate list uses only the
 cell types of the mix (section 16.1). It is written by hand from the RTL
 change, one gate for each term, and kept with the revision's patches. Nets of
-the parity layout are found at register pins or by the parity patch's own
-names. The address decode reuses two terms of the parity patch, address bits
-11:8 all zero and bits 7:4 all zero. Its decode of 0x00E is not shared
-further, because 0x006 differs from it in bit 3. The gates are listed by
-group below.
+the parity layout are found at register pins, at a port or by the parity
+patch's own names. The address decode reuses two terms of the parity patch,
+address bits 11:8 all zero and bits 7:4 all zero. Its decode of 0x00E is not
+shared further, because 0x006 differs from it in bit 3. The gates are listed
+by group below.
 
 =========================  ====================================================  =====
 Group                      Cells                                                 Count
@@ -1933,16 +1951,29 @@ CONTROL register           mux2 (hold or load), scan flop with reset            
 Read leg, bit 0            mux2 (MONITOR at 0x006)                               1
 Read leg, bit 5            nor2 (bits 2:1 are 00), nand2 (0x000 and 0x001),      3
                            mux2 (address bit 0 at 0x000 and 0x001)
-Verdict permit             a21oi (permit or MONITOR and deny), inv               2
-Total                                                                            15
+Sampled MONITOR            scan flop with reset                                  1
+Verdict port permit        a21oi (permit or sampled MONITOR and deny), inv       2
+Total                      14 gates and 2 flops                                  16
 =========================  ====================================================  =====
 
 The read leg of bit 5 selects both 0x000 and 0x001 and passes address bit 0,
 because bit 5 of ID is zero. The read leg of bit 0 replaces the parity
-revision's value at 0x006, which is zero. The flop keeps the clock of its
-spare, an ungated ``clk`` leaf, and its place in its scan chain, and its reset
-pin moves from its tie to a branch of the core reset that serves the register
-block. Thirteen cells come from the register bank and two from the verdict
-bank. Delay cells are taken only where hold repair of the new paths needs
-them.
+revision's value at 0x006, which is zero.
 
+The port term reads the outputs of the verdict register's ``permit`` bit and
+of ``deny_valid``. The path from the verdict register's output to the port
+``verdict_data[0]`` is found back from the port through the output buffers
+that the flow inserted, and the inverter takes over the first input on it,
+the input of the output buffer in the parity layout. Every other load of the
+register's output, its own hold loop and the scan path, stays on that
+output. A path that passes anything but buffers, or a buffered net with a
+second load, stops the layout step.
+
+Both flops keep the clock of their spares, ungated ``clk`` leaves, and their
+places in the scan chains. Each reset pin moves from its tie to a branch of
+the core reset with room under the fanout limit: the CONTROL flop to a
+branch that serves the register block, and ``monitor_sampled`` to one that
+serves the resolve registers. ``monitor_sampled`` loads from the CONTROL
+flop's output. Both flops of the verdict bank are used, so the bank's high
+tie net is left with its tie cell alone. Delay cells are taken only where
+hold repair of the new paths needs them.
