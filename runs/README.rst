@@ -44,6 +44,11 @@ R16  Release 1.1              fe71d15  base release, PASS    0.623     0.00     
 R16  Release 1.1              fe71d15  ECO release, PASS     0.576     0.00      0.038      0                      0    (60.1%)
 R17  Release 1.0 rebuilt      580b9dd  base release, PASS    0.131     0.00      0.075      0                      0    (59.6%)
 R17  Release 1.0 rebuilt      580b9dd  ECO release, PASS     0.040     0.00      0.075      0                      0    (59.6%)
+R18  Spare cells              266b0bf  base, some checks     0.594     0.00      0.047      0                      0    .
+R18  Spare cells              266b0bf  ECO, some checks      0.523     0.00      0.047      0                      0    .
+R19  Route with held layers   b23bf29  ECO, some checks      0.512     0.00      0.038      .                      0    .
+R20  Monitor revision         b23bf29  monitor sign-off      0.240     0.00      0.043      .                      0    .
+R20  Monitor revision         94eb16e  monitor sign-off      0.523     0.00      0.047      .                      0    .
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -57,3 +62,8 @@ that change applied by hand to the same database.
 
 Note 3: R5 ran commit 0902524 with a placement region for the stash added
 by hand. The change was not kept.
+
+Note 4: R19 routed the parity patch on the layout of R15 with the scripts of
+commit b23bf29. The first row of R20 ran those scripts on the development
+build of R18 (its record, section 2), and the second the files of commit
+94eb16e on the layouts of R18.
