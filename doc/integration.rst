@@ -14,13 +14,16 @@ supply pair on TopMetal1 straps, and nothing on TopMetal2. The function and
 the ports are those of the specification (Arabis-IPSG IP source guard lookup,
 sections 2 to 7) and of the interface (Arabis-IPSG interface).
 
-The block is handed over in two revisions with the same outline, pins, power
-grid and clock tree, as release 1.1. Both revisions were built and signed
-off in one make signoff in run R15, with their timing closed for the chip's
+The block is handed over in three revisions with the same outline, pins,
+power grid and clock tree, as release 1.2. The three were built and signed
+off in one make signoff in run R21, with their timing closed for the chip's
 metal fill (section 5), and again from a clean clone with the release bars
-in run R16. The fail-closed parity revision (Arabis-IPSG
-fail-closed parity revision) is the base layout with a patch of 62 cells.
-Section 8 lists what differs between them. The runs are recorded in
+in run R22. The fail-closed parity revision (Arabis-IPSG fail-closed parity
+revision) is the base layout with a patch of 62 cells. The monitor revision
+(Arabis-IPSG monitor revision) is the parity layout with 16 spare cells
+rewired, which changes the metal and via masks from Metal2 to Metal4 only.
+Section 8 lists what differs between them, and section 9 the spare cells
+that every revision carries for later changes. The runs are recorded in
 Arabis-IPSG layout runs.
 
 ``make handoff`` writes the views of each revision, listed below, into a
@@ -77,37 +80,37 @@ midway between the early and late arrivals, with the parasitics extracted
 from the routed layout and the ``sg13g2_buf_8`` driver that the constraints
 put on both clock pins.
 
-=======  ==========  ==========  ===========  ===========
-Corner   ``clk``     ``clk``     ``reg_clk``  ``reg_clk``
-         base        revised     base         revised
-=======  ==========  ==========  ===========  ===========
-slow     1.762       1.762       0.783        0.784
-typical  1.132       1.133       0.500        0.500
-fast     0.783       0.783       0.340        0.340
-=======  ==========  ==========  ===========  ===========
+=======  ==========  ==========  ==========  ===========  ===========  ===========
+Corner   ``clk``     ``clk``     ``clk``     ``reg_clk``  ``reg_clk``  ``reg_clk``
+         base        revised     monitor     base         revised      monitor
+=======  ==========  ==========  ==========  ===========  ===========  ===========
+slow     1.791       1.792       1.792       0.770        0.770        0.770
+typical  1.155       1.155       1.156       0.491        0.491        0.491
+fast     0.802       0.803       0.803       0.335        0.335        0.335
+=======  ==========  ==========  ==========  ===========  ===========  ===========
 
-The figures are those of the release run R16, which repeated R15's. The
+The figures are those of the record run R21. The
 spread of ``clk`` over every sink, the eight macro clock pins included, is
 listed below as late arrivals with the 5% late derate, in ns. The project's
-clock check of R16 times each routed layout with the parasitics that its
+clock check of R21 times each routed layout with the parasitics that its
 sign-off run extracted, and its fill check with their capacitance raised by
 the fill allowance of 20% (section 5). Every figure is within the
 specification's limits of 2.7 ns for the insertion delay and 0.6 ns for the
 skew.
 
-=======  ==================  ==================  ==================
-Corner   Routed base         Routed revised      Both, 20% more
-         (R16)               (R16)               wire capacitance
-=======  ==================  ==================  ==================
-slow     1.580 to 1.963      1.580 to 1.963      at most 2.084,
-                                                 skew 0.442
-fast     0.705 to 0.873      0.706 to 0.873      at most 0.919,
-                                                 skew 0.188
-=======  ==================  ==================  ==================
+=======  ==================  ==================  ==================  ==================
+Corner   Routed base         Routed revised      Routed monitor      Each, 20% more
+         (R21)               (R21)               (R21)               wire capacitance
+=======  ==================  ==================  ==================  ==================
+slow     1.634 to 1.970      1.634 to 1.970      1.634 to 1.970      at most 2.096,
+                                                                     skew 0.404
+fast     0.721 to 0.905      0.721 to 0.906      0.721 to 0.906      at most 0.946,
+                                                                     skew 0.200
+=======  ==================  ==================  ==================  ==================
 
 The macro clock pins arrive first, because they are set to lead the
 registers of their channel (specification, section 11.2). The sign-off
-clock check reads a skew of 0.20 ns in both revisions.
+clock check reads a skew of 0.17 ns in each revision.
 
 3. Ports
 ========
@@ -128,7 +131,7 @@ The port delays of the functional mode are listed below. Each counts from
 the mean arrival of the port's clock at the block's registers (section 2.2),
 so the chip has the stated time before an input and after an output at its
 registers balanced to that arrival. The registers on the port paths lie
-within 0.108 ns of the mean (R16). The minimum delays are 0 ns, so the block's
+within 0.085 ns of the mean (R21). The minimum delays are 0 ns, so the block's
 hold checks assume that an input changes no earlier than that clock edge.
 
 ==============================================  ===========  =========  ==========  ====================
@@ -225,7 +228,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and joins the array
 supply of the macros to ``VDD`` inside. The supply pins are the TopMetal1
 straps of the grid (specification, section 13), which run north to south
 over the whole core. They are listed below, as the LEF of the base revision
-gives them. The DEF of both revisions holds the same straps.
+gives them. The DEF of every revision holds the same straps.
 
 =======  =====  ======  =============================  ==================
 Net      Count  Width   Centre (um)                    Span (um)
@@ -237,9 +240,9 @@ Net      Count  Width   Centre (um)                    Span (um)
                                                        1281.64
 =======  =====  ======  =============================  ==================
 
-The workload run draws 82.82 mW at the typical corner in the base revision
-and 82.99 mW in the revised one (R16). That is about 69 mA on each rail,
-or about 3 mA for each ``VDD`` strap (est.).
+The workload run draws 85.04 mW at the typical corner in the base revision,
+85.22 mW in the revised one and 85.23 mW in the monitor revision (R21). That
+is about 71 mA on each rail, or about 3 mA for each ``VDD`` strap (est.).
 
 4.2 TopMetal2 joints
 --------------------
@@ -269,16 +272,16 @@ supply to the cells, and the drops of the chip and the block add. The
 block's static drop from the ends of its straps to its cells, at the
 workload's power, is listed below with what it leaves to the chip.
 
-=======  ==============  ==============  ================
-Rail     Base (R16)      Revised (R16)   Left to the chip
-=======  ==============  ==============  ================
-``VDD``  5.54 mV, 0.46%  5.54 mV, 0.46%  30.46 mV, 2.54%
-``VSS``  5.30 mV, 0.44%  5.38 mV, 0.45%  30.62 mV, 2.55%
-=======  ==============  ==============  ================
+=======  ==============  ==============  ==============  ================
+Rail     Base (R21)      Revised (R21)   Monitor (R21)   Left to the chip
+=======  ==============  ==============  ==============  ================
+``VDD``  5.71 mV, 0.48%  5.72 mV, 0.48%  5.72 mV, 0.48%  30.28 mV, 2.52%
+``VSS``  5.53 mV, 0.46%  5.55 mV, 0.46%  5.55 mV, 0.46%  30.45 mV, 2.54%
+=======  ==============  ==============  ==============  ================
 
 The chip's static drop from its supply to the ends of the block's straps,
-joints included, must stay within the last column, which holds for both
-revisions. The block's figures hold only when both ends of each strap are
+joints included, must stay within the last column, which holds for every
+revision. The block's figures hold only when both ends of each strap are
 fed as in section 4.2.
 
 5. Blockages and fill
@@ -291,29 +294,30 @@ for its supply straps and its wiring. The block's parasitics contain
 nothing above TopMetal1, so chip wiring on TopMetal2 over the block is not in
 the block's timing.
 
-The block is handed over without metal fill. The GDS of both revisions
+The block is handed over without metal fill. The GDS of every revision
 holds no filler shape and no shape on TopVia2 or TopMetal2. The chip's fill
 flow fills Activ, GatPoly, Metal1 to Metal5 and TopMetal1 over the block,
 with the rest of the chip, to the kit's density rules. Unfilled, the block
 lies under the global minimum of 35% on Activ (33.2%) and Metal1 to Metal5
 (27.8, 17.7, 20.9, 20.8 and 13.3%), and under 25% on TopMetal1 (5.6%)
-(R15).
+(R15, before the spare cells, which add 0.74% of the core in cells).
 
 The block has been timed with that fill in two ways (specification, section
 10.6):
 
 - With an allowance. Every wire's capacitance in the sign-off parasitics is
   raised by 20%, and setup, hold in both modes and the clock limits still
-  hold in both revisions (R16: setup 0.118 ns in the base revision and
-  0.060 ns in the revised one, hold 0.064 ns, insertion delay at most 2.084
-  ns with 0.442 ns of skew).
+  hold in every revision (R21: setup 0.107 ns in the base revision and
+  0.033 ns in the revised and monitor revisions, hold 0.078 ns, insertion
+  delay at most 2.096 ns with 0.404 ns of skew).
 - With a measured fill. The kit's fill generator, with its metal fill
   spacing at the rule's minimum of 0.42 um, filled a copy of each layout to
   the density minimums (Metal2 to Metal5 at 35.0 to 45.8%, TopMetal1 at
   32.7%). Taken as grounded, that fill raised the capacitance of the signal
   wires by 6.1% and of the clock wires by 9.8%, and left 0.573 ns of setup
   and 0.055 ns of hold in the base revision and 0.528 and 0.055 ns in the
-  revised one (R15).
+  revised one (R15, on the layouts of release 1.1, before the spare cells;
+  not measured again).
 
 A chip fill that adds more than 20% to the capacitance of the block's wires
 needs the block timed again with the fill in the chip's extraction. The views of section 1 hold
@@ -347,20 +351,22 @@ constraints of the func mode take both as constant.
 ---------------
 
 The nine chains are listed below, with the flop counts of the layouts of the
-release run R16.
+record run R21. The counts include the 87 spare flops (section 9), which sit
+in chains 0 to 7, and the monitor revision's chains are those of the revised
+one.
 
 =====  ===========  ==============  ==============  =============  ============================
 Chain  Clock        ``scan_in``     Flops, base     Flops,         Region
                     ``scan_out``                    revised
 =====  ===========  ==============  ==============  =============  ============================
-0      ``clk``      ``[0]``         690             690            Lower band
-1      ``clk``      ``[1]``         691             691            Lower band
-2      ``clk``      ``[2]``         690             690            Lower band
-3      ``clk``      ``[3]``         691             691            Lower band
-4      ``clk``      ``[4]``         691             691            Lower band
-5      ``clk``      ``[5]``         690             690            Lower band
-6      ``clk``      ``[6]``         691             691            Lower band, central column
-7      ``clk``      ``[7]``         691             702            Central column and channels
+0      ``clk``      ``[0]``         701             701            Lower band
+1      ``clk``      ``[1]``         702             702            Lower band
+2      ``clk``      ``[2]``         701             701            Lower band
+3      ``clk``      ``[3]``         702             702            Lower band
+4      ``clk``      ``[4]``         701             701            Lower band
+5      ``clk``      ``[5]``         702             702            Lower band
+6      ``clk``      ``[6]``         701             701            Lower band, central column
+7      ``clk``      ``[7]``         702             713            Central column and channels
 8      ``reg_clk``  ``[8]``         84              84             Register side
 =====  ===========  ==============  ==============  =============  ============================
 
@@ -369,10 +375,12 @@ flop drives ``scan_out`` through buffers. No chain mixes clocks or inverts
 the data between its pins, and no chain ends on the first stage of a
 synchronizer. The netlist carries the order, and the layout flow also
 writes it as a list of chain, clock, position and instance
-(``scan_chains.txt``) beside the layout. The scan shift simulation of R16
-shifts a pattern through every chain of both netlists in the order of those
-lists. Loading a pattern takes 691 x 40 ns = 27.6 us in the base revision
-and 702 x 40 ns = 28.1 us in the revised one.
+(``scan_chains.txt``) beside the layout. The scan shift simulation of R21
+shifts a pattern through every chain of the three netlists in the order of
+those lists. Loading a pattern takes 702 x 40 ns = 28.1 us in the base
+revision and 713 x 40 ns = 28.5 us in the revised and monitor revisions. A
+spare flop has no reset, so its output is unknown until the first edge of
+``clk`` after power-up, and none ends a chain.
 
 The SRAM macros are not in the chains. Their BIST ports are tied off inside
 the block, and they are reached only through the register port (RAW_WRITE
@@ -423,47 +431,103 @@ request that meets either reset is listed in the interface, section 7.2.
 8. Revisions
 ============
 
-The differences between the two revisions are listed below. Anything not
-listed is the same in both.
+The differences between the three revisions are listed below. Anything not
+listed is the same in all of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 26 26
 
    * - Item
      - Base revision
      - Revised revision
+     - Monitor revision
    * - Ports, pins and outline
      - As in section 3
-     - Same, held by the frozen check of R16
+     - Same, held by the frozen check of R22
+     - Same, held by the frozen check of R22
    * - Supply straps and grid
      - As in section 4
-     - Same grid on every layer, held by the grid check of R16
+     - Same grid on every layer, held by the grid check of R22
+     - Same, held by the grid check and the frozen layers Metal5 to TopMetal1
+   * - Masks against the revision before
+     - .
+     - Every layer that the 62 new cells and their wiring touch, from Activ
+       to Metal5
+     - Metal2 to Metal4 and Via1 to Via3 only (mask check of R22)
    * - A word that fails parity in a way read for a lookup
      - That way gives no hit, and the other ways, the stash and the
        in-flight register decide the verdict
      - The key is denied with ``hit`` 0, ``source`` 7 and ``priority`` 0
        over every hit, and counted as a deny. The port rules apply after it.
+     - As the revised revision, but with MONITOR set a guarded key gets
+       ``permit`` 1, and still counts as a deny
    * - ``parity_error`` in the verdict
      - 1 when a word read for the key fails parity
+     - Same
      - Same
    * - PARITY_STATUS (0x00E)
      - Reserved, reads zero, writes ignored
      - First failing way and bucket since the last clear. A write of any
        value clears it, ``rst_n`` clears it and ``reg_rst_n`` keeps it.
+     - As the revised revision
+   * - CONTROL (0x006)
+     - Unlisted, reads zero, writes ignored
+     - Same
+     - MONITOR in bit 0, reset by ``rst_n`` and kept through ``reg_rst_n``
    * - ID and PARAMS
      - 0x49505347, and the stash depth, ways and buckets
-     - Same, so software cannot read which revision it runs on
+     - Same, so software cannot tell it from the base revision
+     - PARAMS bit 5 reads 1
    * - Flops and scan chain 7
-     - 5,609 flops, 691 in chain 7
-     - 5,620 flops, 702 in chain 7
+     - 5,696 flops (87 of them spares), 702 in chain 7
+     - 5,707 flops, 713 in chain 7
+     - Same flops and chains as the revised revision, two spare flops in
+       use
    * - Clock tree
      - As in section 2
      - The 11 status flops are new sinks of existing leaves
+     - As the revised revision
    * - Sign-off
-     - R15 and R16 (release 1.1), SIGNOFF PASS, fill check passed
-     - R15 and R16 (release 1.1), SIGNOFF PASS, fill check passed
+     - R21 and R22 (release 1.2), SIGNOFF PASS, fill check passed
+     - R21 and R22 (release 1.2), SIGNOFF PASS, fill check passed
+     - R21 and R22 (release 1.2), SIGNOFF PASS, fill and mask checks passed
 
 The revised rule and the status register are specified in Arabis-IPSG
 fail-closed parity revision (section 1) and at the ports in the interface
-(section 8).
+(section 8), and the monitor rule in the interface (section 9).
+
+9. Spare cells
+==============
+
+Every revision carries 1,319 spare cells, placed with the base layout, so
+that a later change can be made in the metal and via masks alone, as the
+monitor revision was (specification, section 16). They are listed below.
+
+==============  =====  =====================================================  ===============
+Group           Count  Place                                                  Cells each
+==============  =====  =====================================================  ===============
+Cluster         70     5 in each channel, 12 in the central column, 38 in     14 (9 gates, a
+                       the lower band, every logic cell within 150 um          flop, 4 ties)
+Compare bank    1      Central column above the mouths of ways 0 and 2,        197
+                       42 to 90 um from the comparators
+Register bank   1      Beside the read-data register on the register side      71
+Verdict bank    1      Beside the verdict and deny registers                   71
+==============  =====  =====================================================  ===============
+
+A cluster holds a scan flop with reset, a multiplexer, a NAND, a NOR, an
+AND-OR, an OR-AND, an XOR, two inverters and a delay cell, enough for a
+register with load enable and a few gates of logic. The compare bank holds
+the mix of the parity change, 11 flops, 26 multiplexers and 10 AND-OR gates
+among them. The register bank carries a decode and a read leg of ten bits,
+and the verdict bank a forced value at 13 register inputs. Each spare
+gate's inputs are tied and its output is open. Each spare flop is clocked
+from an ungated leaf of ``clk`` and sits in a scan chain, with D tied low and
+its reset tied inactive. The monitor revision used 16 of them (ten of the
+verdict bank and six of three clusters), and they stay in place in the other
+revisions.
+
+The spare flops are clocked on every edge, and the workload's power with
+them is 2.2 mW above that of release 1.1 (R21). A change made with them is
+routed below Metal5 with the layers above it held, so the chip's masks from
+Metal5 up, the grid's straps included, stay as they are.

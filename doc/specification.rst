@@ -1659,8 +1659,9 @@ number removed, resized or moved since the stage before.
 A spare gate is of use to a change only within the length of wire that it
 can drive. The reach R is the longest routed wire that the weakest spare gate
 drives into one input within 5% of the core period (0.357 ns). That budget is
-about half the worst setup slack of the base revision at sign-off (0.623 ns,
-R16), so a change that draws a spare into the worst path still meets setup.
+about half the worst setup slack of the base revision at sign-off (0.623 ns
+in R16, 0.594 ns with the spares in R21), so a change that draws a spare into
+the worst path still meets setup.
 The reach is taken at the slow corner, with the signal wire of the layout's
 estimates (2.07 ohm/um and 0.173 fF/um) and the fill allowance of 20% on its
 capacitance (0.208 fF/um). The delay counted is the wire's own RC delay and
@@ -1742,8 +1743,8 @@ Lower band          Rows of 8, 7, 8, 7 and 8     38
 Total                                            70
 ==================  ===========================  ========
 
-On the base layout of R18 every one of the 27,921 logic cells has a group
-within 142 um along routable paths.
+On the base layout of R21 every one of the 27,893 logic cells has a group
+within 144 um along routable paths.
 
 16.4 Banks
 ----------
@@ -1779,7 +1780,7 @@ for hold repair of the new paths.
 
 The compare bank stands in the central column above the mouths of ways 0 and
 2, where the column is least used (27% of its area before the spares). On
-the base layout of R18 its cells lie between 42 and 95 um from the nearest
+the base layout of R21 its cells lie between 42 and 90 um from the nearest
 compare-stage cell. The part of the column between the two pairs of mouths
 is not used, because it carries the engine's decision logic and takes the
 parity status cells of the fail-closed change. A first trial put the bank
@@ -1787,7 +1788,7 @@ there, spread over the cells of the global placement, and legalizing moved
 the cells in its square by up to 17 um (3.9 um on average, against 1.5 um
 without the bank). That layout lost 0.18 ns of setup slack on the engine's
 capture path, which runs through that part. The parity patch on the base
-layout of R18 added its 62 cells with none moved, and its cells stand 222 um
+layout of R21 added its 62 cells with none moved, and its cells stand 222 um
 or more from the bank.
 
 The register bank stands beside the final register read multiplexer and the
@@ -1801,8 +1802,8 @@ inverters), or a new register with its own decode and read leg. The verdict
 bank carries the forced deny at the verdict and deny registers (8 nand2, 5
 nor2 and 14 inverters for its and2, or2, nor2b and inverter). Both hold two
 flops, four mux2, two xor2 and four delay cells besides. The register bank
-stands within 36 um of the read-data register and the verdict bank within
-44 um of the verdict register.
+stands within 27 um of the read-data register and the verdict bank within
+44 um of the verdict register (R21).
 
 16.5 Clock and scan
 -------------------
@@ -1817,11 +1818,11 @@ channels, eight in the lower band). No spare flop is on a gated clock or on
 its own output until the chains are stitched.
 
 The spare flops join chains 0 to 7 by location, as every other flop of
-``clk`` does (section 14). In R18 the 87 spare flops raised the chains of
+``clk`` does (section 14). In R21 the 87 spare flops raised the chains of
 ``clk`` to 701 or 702 flops. A spare flop is never reset, so its output is
 unknown after reset until the first edge of ``clk`` loads its tied D. In
 functional mode that output reaches a scan output only where a spare flop is
-the last of its chain, which was the case for no chain in R18. The
+the last of its chain, which was the case for no chain in R21. The
 four-state simulation does not look at the scan outputs.
 
 The own check ``spares`` of make signoff reads the signed-off base layout
@@ -1850,29 +1851,31 @@ Total                  1,319       16,870 um2
 ==============  =====  ==========  ===========
 
 The spare cells take 0.74% of the core area (2,272,732 um2) and 2.6% of the
-cell area. They hold 87 flops, 882 gates and 350 tie cells. The layout with
-spares (R18) against release 1.1 (R16) is listed below. The rows at 20% come
-from the fill check, and the clock figures from the project's clock check
-over every ``clk`` sink with the sign-off parasitics.
+cell area. They hold 87 flops, 882 gates and 350 tie cells. The layouts
+with spares (R21) against release 1.1 (R16) are listed below. The rows at
+20% come from the fill check, and the clock figures from the project's clock
+check over every ``clk`` sink with the sign-off parasitics.
 
 ===================================  =============  =============  =============  =============
-Figure                               Base, R16      Base, R18      Parity, R16    Parity, R18
+Figure                               Base, R16      Base, R21      Parity, R16    Parity, R21
 ===================================  =============  =============  =============  =============
-Setup, slow, sign-off (ns)           0.623          0.633          0.576          0.540
-Setup, slow, 20% more C (ns)         0.118          0.226          0.060          0.053
-Hold, fast, sign-off (ns)            0.038          0.040          0.038          0.043
-Hold, fast, 20% more C (ns)          0.064          0.076          0.064          0.076
-Insertion, slow, sign-off (ns)       1.580 - 1.963  1.654 - 2.017  1.580 - 1.963  1.654 - 2.019
-Skew, slow / fast, sign-off (ns)     0.383 / 0.168  0.363 / 0.190  0.383 / 0.168  0.365 / 0.192
-Insertion, slow, 20% more C (ns)     2.084          2.128          2.084          2.131
-Skew, slow, 20% more C (ns)          0.442          0.413          0.442          0.416
+Setup, slow, sign-off (ns)           0.623          0.594          0.576          0.523
+Setup, slow, 20% more C (ns)         0.118          0.107          0.060          0.033
+Hold, fast, sign-off (ns)            0.038          0.047          0.038          0.047
+Hold, fast, 20% more C (ns)          0.064          0.079          0.064          0.078
+Insertion, slow, sign-off (ns)       1.580 - 1.963  1.634 - 1.970  1.580 - 1.963  1.634 - 1.970
+Skew, slow / fast, sign-off (ns)     0.383 / 0.168  0.336 / 0.183  0.383 / 0.168  0.336 / 0.184
+Insertion and skew, slow, 20% (ns)   2.084, 0.442   2.095, 0.404   2.084, 0.442   2.096, 0.404
 Cells added, changed by the patch    .              .              62, 0          62, 0
-Placed cells                         31,074         32,459         31,136         32,521
-Cell area (um2)                      618,785        639,278        620,238        640,732
+Placed cells                         31,074         32,431         31,136         32,493
+Cell area (um2)                      618,785        638,275        620,238        639,728
+Power, typical (mW)                  82.82          85.04          82.99          85.22
 ===================================  =============  =============  =============  =============
 
-Besides the 1,319 spare cells, the base layout holds 66 more cells and
-3,623 um2 more than release 1.1, which repair placed differently around them.
+Besides the 1,319 spare cells, the base layout holds 2,620 um2 more cell area
+than release 1.1, which repair placed differently around them. The spare
+flops are clocked on every edge. The workload's power rose by 2.22 mW, of
+which 1.55 mW is in the clock network (7.01 to 8.56 mW).
 
 17. Monitor revision
 ====================
@@ -1977,3 +1980,55 @@ serves the resolve registers. ``monitor_sampled`` loads from the CONTROL
 flop's output. Both flops of the verdict bank are used, so the bank's high
 tie net is left with its tie cell alone. Delay cells are taken only where
 hold repair of the new paths needs them.
+
+17.3 Layout
+-----------
+
+The change is made on a copy of the parity revision's routed layout. The
+gate list is mapped onto free spares: a spare whose inputs are tied and
+whose output is open, and for a flop one on an ungated ``clk`` leaf. Each
+cell first takes the nearest free spare of its type to the mean of its pins,
+and moves and swaps then shorten the wires, each connection weighted by the
+setup slack of its signal in the parity layout. No cell is added, removed,
+resized or moved, the fill stays, and every spare keeps its name.
+
+Only the nets whose pins changed are routed, on Metal2 to Metal4, in a
+session of their own read from the patched DEF. There every signal net's
+wiring on Metal5, Via4, TopVia1 and TopMetal1 is taken out, and what lies
+below it is cut into parts pinned on the pads of its held vias, so that the
+router may move a part below Metal5 but not lift it. The new wiring is then
+spliced into the patched DEF beside the held wiring, which is copied
+unchanged. Routed so, the parity change itself left those layers identical
+to the base (R19). A new short path that misses hold would be padded with
+a spare delay cell in a second round, and none needed it.
+
+The layout of R21 takes ten spares of the verdict bank, both its flops among
+them, and six of three clusters in the lower band. The register port's
+access registers, which feed the decode, stand beside the verdict bank, so
+no cell comes from the register bank. The change routes 43 nets, 14 of them
+new, and no other net's wiring moves. The longest new net, part of the
+address decode, runs 474 um, and the branch of ``deny_valid``'s output to the
+verdict bank 350 um. Both are driven directly, within the sign-off's limits.
+The masks that differ from the parity revision's are listed below, from the
+mask check of R21. Every other layer of the kit, Metal1 included, is
+identical.
+
+=================  ===================
+Layer              Area of difference
+=================  ===================
+Metal2             138.6 um2
+Via1               1.1 um2
+Via2               4.8 um2
+Metal3             379.4 um2
+Via3               1.5 um2
+Metal4             332.8 um2
+=================  ===================
+
+The revision gives the parity revision's setup and hold at sign-off (0.523
+and 0.047 ns) and with the fill allowance (0.033 and 0.078 ns), since its
+new paths keep at least 0.475 ns of setup with the allowance (at the input
+of ``u_registers.read_data[0]``) and 0.217 ns of hold (at the port). Its
+netlist is proved equivalent to the patched RTL, and it is signed off with
+the frozen table of its configuration: base layers, placement, pins, pin
+order, outline, clock tree and the layers Metal5, Via4, TopVia1 and
+TopMetal1.
