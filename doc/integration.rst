@@ -211,8 +211,8 @@ interpolation (est.)
 Sum, rounded up                                                        0.15
 =============================================================  ===========
 
-The largest difference measured on the views of both revisions in the
-release run R16 was 0.090 ns, on output setup at ``scan_out[1]`` at the slow
+The largest difference measured on the views of the three revisions in the
+release run R22 was 0.097 ns, on output hold at ``verdict_valid`` at the slow
 corner. The views carry no OCV
 inside, so a chip-level session reads input slacks up to 5% of the path from
 the pin to the first register optimistic, and output slacks 5% of the

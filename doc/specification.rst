@@ -524,8 +524,12 @@ layout ECO (section 15). R13 built and signed off both revisions in one make
 signoff from a clean clone of commit 5548b83, and both gave SIGNOFF PASS
 with every own check passing. From R15 on the layout is closed with room for
 the capacitance of the chip's metal fill (section 10.6), and R15 signed off
-both revisions again on commit 1aaccc5. Sections 10 to 14 name the run behind
-each measured figure. Figures marked (est.) are still estimates of cell
+both revisions again on commit 1aaccc5. R21 added the spare cells to the
+base layout (section 16) and the monitor revision on the parity layout
+(section 17), and signed off the three revisions in one make signoff on
+commit 3f6a9c4. Sections 10 to 17 name the run behind each measured figure,
+and figures of sections 10 to 14 that name R15 or R16 were taken before the
+spare cells. Figures marked (est.) are still estimates of cell
 count, wire length, delay or activity, derived by hand from the IHP SG13G2
 Liberty and LEF views.
 

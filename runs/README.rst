@@ -49,6 +49,12 @@ R18  Spare cells              266b0bf  ECO, some checks      0.523     0.00     
 R19  Route with held layers   b23bf29  ECO, some checks      0.512     0.00      0.038      .                      0    .
 R20  Monitor revision         b23bf29  monitor sign-off      0.240     0.00      0.043      .                      0    .
 R20  Monitor revision         94eb16e  monitor sign-off      0.523     0.00      0.047      .                      0    .
+R21  Three revisions          3f6a9c4  base sign-off, PASS   0.594     0.00      0.047      0                      0    (60.9%)
+R21  Three revisions          3f6a9c4  ECO sign-off, PASS    0.523     0.00      0.047      0                      0    (60.9%)
+R21  Three revisions          3f6a9c4  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
+R22  Release 1.2              5e51f75  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
+R22  Release 1.2              5e51f75  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
+R22  Release 1.2              5e51f75  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
