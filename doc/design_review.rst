@@ -251,8 +251,9 @@ runs in CI on the RTL and on the placed netlist.
      - The change is routed below Metal5 in a scratch session with every
        shape of the held layers held, and spliced in (section 17.3), proved
        on the parity change first.
-     - R19 (Metal5, Via4, TopVia1 and TopMetal1 unchanged). The monitor
-       revision's frozen layers check and the own mask check, R20
+     - R19 (Metal5, Via4, TopVia1 and TopMetal1 unchanged, on the base of
+       release 1.1 and again on the base with spares). The monitor
+       revision's frozen layers check and the own mask check, R20 to R22
    * - 21
      - The monitor term and the parity revision's forced deny meet at the
        verdict's ``permit``, and the two read legs meet at bits 0 and 5 of the

@@ -60,7 +60,29 @@ capacitance limit (the worst ``parity_status_bucket[0]/Q``, 551.6 fF against
 status bucket nets ran 3,110 and 2,897 um, against 939 and 1,004 um in the
 layout ECO's route.
 
-4. Decision
+4. On the base with spare cells
+===============================
+
+The same scripts (``make held-route`` and ``make held-compare``, commit
+616572e) routed the parity patch again on the base layout of R21, with its
+spare cells, after the monitor revision had been built. The patch's cells
+were placed by the parity layout ECO's own steps, stopped before its route.
+The route changed 136 nets, cleared 29 nets or parts, and took 7.3 s::
+
+   PASS  Metal5       70671 shapes in the base,   70671 in the revision, 0 gone, 0 added
+   PASS  Via4         33176 shapes in the base,   33176 in the revision, 0 gone, 0 added
+   PASS  TopVia1       6218 shapes in the base,    6218 in the revision, 0 gone, 0 added
+   PASS  TopMetal1     6265 shapes in the base,    6265 in the revision, 0 gone, 0 added
+   NOTE  wiring moved     786 existing nets without pin changes, 136 changed nets
+
+with 0 router markers, 0 antenna violations and 0 wiring faults. Sign-off's
+slack check passed (setup 0.473 ns, hold 0.047 ns) and its electrical check
+failed as in R19, on the long status nets (the worst
+``u_registers.parity_status_bucket[3]`` at 411 fF against 300, and 6 pins
+over the slew limit). The method holds the layers on the new base too. This
+second run came after the monitor revision was built, not before.
+
+5. Decision
 ===========
 
 The held route keeps the upper layers exactly, so the monitor revision,
