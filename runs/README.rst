@@ -55,6 +55,8 @@ R21  Three revisions          3f6a9c4  monitor, PASS         0.523     0.00     
 R22  Release 1.2              5e51f75  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
 R22  Release 1.2              5e51f75  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
 R22  Release 1.2              5e51f75  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
+R23  Release 1.1 rebuilt      fe71d15  base release, PASS    0.623     0.00      0.038      0                      0    (60.0%)
+R23  Release 1.1 rebuilt      fe71d15  ECO release, PASS     0.576     0.00      0.038      0                      0    (60.1%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
