@@ -438,6 +438,17 @@ other register.
        sampled before ``reg_req`` rose use the old value and verdicts sampled
        after ``reg_ack`` rose use the new value. In between the value changes
        exactly once. The counters count the same verdicts either way.
+   * - Edge w of a CONTROL write, seen from the ports
+     - Let edge R be the rising edge of ``reg_clk`` that first samples
+       ``reg_req`` high, with ``reg_ack`` low and no table clear running.
+       The request level rises at the next ``reg_clk`` edge, R + 1. Let edge
+       c be the first rising edge of ``clk`` after edge R + 1. In simulation,
+       with no delays, CONTROL takes the written value at edge w = c + 4: the
+       request synchronizer's two stages take c and c + 1, the core captures
+       the request at c + 2, issues it at c + 3 and writes CONTROL at c + 4.
+       The first changed verdict is registered at c + 5 and sampled at
+       c + 6. In silicon the synchronizer's first stage can miss edge c when
+       the level changes close to it, so w is c + 4 or c + 5.
    * - A read of CONTROL
      - Returns the value stored by the last write since ``rst_n``, in bit 0,
        and zero in bits 31:1.
