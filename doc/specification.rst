@@ -1057,6 +1057,36 @@ the measured fill, without the clock limits. The check raises every wire by
 one share, which is not the fill's pattern, and the filled extraction is the
 direct measure.
 
+Each layout step that changes the routed layout (the timing ECO of the base,
+the parity change and the monitor change) times its result on the layout
+tool's own extraction, raised by the allowance, and judges it. A negative
+hold figure, or a setup figure below -0.05 ns, stops the step. A setup
+figure between that floor and zero is printed as a warning and left to the
+fill check, which times the layout on sign-off's parasitics. The parity and
+monitor steps of release 1.2 end at -0.016 ns of slow setup at the input of
+``u_engine.captured_entry[68]``, where the fill check reads 0.033 ns on the
+same path from ``g_way[2].u_way.read_data[88]`` (R25). The 0.049 ns between
+them is the extraction, as listed below. The two sets of parasitics give the
+same figures in a session with the slow corner alone and with both corners
+loaded, so the session plays no part.
+
+=====================================  ============  ==========
+Part of the path                       Layout step   Sign-off
+                                       (ns)          (ns)
+=====================================  ============  ==========
+Launch clock, port to register         2.094         2.065
+Data, register to capture input        6.400         6.354
+Capture clock and setup, less period   1.338         1.312
+Slack                                  -0.016        0.033
+=====================================  ============  ==========
+
+The layout tool's extraction reads a larger load on almost every net of the
+path: 9 to 19% more on the clock's trunk, column and mouth nets (0.125
+against 0.105 pF at the root buffer), under 8% on its leaf nets, and up to
+10% on the data nets. The capture clock shares the trunk, so part of the
+launch clock's loss comes back there. The floor of -0.05 ns covers that gap
+on this path.
+
 11. Clock tree
 ==============
 
@@ -2003,8 +2033,17 @@ below it is cut into parts pinned on the pads of its held vias, so that the
 router may move a part below Metal5 but not lift it. The new wiring is then
 spliced into the patched DEF beside the held wiring, which is copied
 unchanged. Routed so, the parity change itself left those layers identical
-to the base (R19). A new short path that misses hold would be padded with
-a spare delay cell in a second round, and none needed it.
+to the base (R19). A new short path that misses hold is padded in a second
+round with the spare delay cell nearest to the cell that ends it, placed
+before that cell's input, and the nets are routed again. The released change needed
+no such round. The round was run once on a scratch copy of the layout, with
+the hold target of the new paths raised from 0 to 0.25 ns so that two of
+them missed (R25). It took the delay cell of one cluster for the port term,
+106 um from the output buffer, and one of the verdict bank for the CONTROL
+flop's input, 28 um away. Hold at those ends rose from 0.217 to 0.489 ns and
+from 0.229 to 0.477 ns, no cell was added, removed, resized or moved, and
+the mask check and the frozen table found Metal5 and the layers above
+unchanged. The released layout was not changed.
 
 The layout of R21 takes ten spares of the verdict bank, both its flops among
 them, and six of three clusters in the lower band. The register port's

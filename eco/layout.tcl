@@ -847,6 +847,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $::pnr_dir/$::env(ECO_STAGE).v
 
 read_routed_parasitics $::env(ECO_STAGE)
 report_corner_timing final
+judge_final_slack eco
 
 write_report $::env(ECO_STAGE) {
     puts "cells added           $added"

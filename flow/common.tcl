@@ -180,6 +180,30 @@ proc check_stage {args} {
 # Stage output
 # ----------------------------------------------------------------------------
 
+# Final slack of a layout step on the layout tool's extraction
+# That extraction reads more wire capacitance than sign-off's, so a slow
+# setup figure between STEP_SETUP_FLOOR and zero is printed as a warning and
+# left to the fill check, which times the layout on sign-off's parasitics. A
+# lower setup figure, or a negative hold figure, stops the step.
+proc judge_final_slack {label} {
+    foreach corner {slow fast} {
+        set hold [worst_slack -corner $corner -min]
+        if {$hold < 0} {
+            error [format "%s: final %s hold WNS %.4f ns" $label $corner $hold]
+        }
+        set setup [worst_slack -corner $corner -max]
+        if {$setup < $::env(STEP_SETUP_FLOOR)} {
+            error [format "%s: final %s setup WNS %.4f ns, below the floor of %s ns" $label $corner $setup \
+                $::env(STEP_SETUP_FLOOR)]
+        }
+        if {$setup < 0} {
+            set path [lindex [find_timing_paths -corner $corner -path_delay max -sort_by_slack] 0]
+            puts [format "%s: warning: final %s setup WNS %.4f ns at %s on the layout tool's extraction with the fill allowance, left to the fill check" \
+                $label $corner $setup [get_full_name [$path pin]]]
+        }
+    }
+}
+
 proc write_report {stage body} {
     tee -file $::pnr_dir/reports/$stage.rpt [list uplevel #0 $body]
 }

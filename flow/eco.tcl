@@ -242,6 +242,7 @@ save_stage eco
 
 read_routed_parasitics eco_after
 report_corner_timing after
+judge_final_slack eco
 write_report eco {
     puts "cells added           $added"
     puts "cells resized         $resized"

@@ -221,6 +221,10 @@ export ECO_SETUP_MARGIN = 0.1
 # On extracted wires the flow's hold agrees with sign-off's, so the repair
 # pads only ends that miss and keeps no placement margin.
 export ECO_HOLD_MARGIN  = 0.0
+# Lowest final setup figure on the layout tool's extraction that a layout
+# step only warns of. That extraction cost the parity revision's worst path
+# 0.049 ns against sign-off's (specification, section 10.6).
+export STEP_SETUP_FLOOR = -0.05
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -277,7 +281,7 @@ route_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT
 groute_settings    = ROUTE_FROM MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
 droute_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS
 final_settings     = FILL_CELLS
-eco_settings       = RCX_RULES ECO_CAP_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+eco_settings       = RCX_RULES ECO_CAP_SCALE ECO_SETUP_MARGIN ECO_HOLD_MARGIN STEP_SETUP_FLOOR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS FILL_CELLS
 common_settings    = DESIGN THREADS TECH_LEF SC_LEF MACRO_LEF SLOW_LIB_FILES FAST_LIB_FILES RC_FILE FILL_CAP_ALLOWANCE \
                      DONT_USE_CELLS \

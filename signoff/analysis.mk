@@ -253,6 +253,40 @@ $(MEASURE_WORK)/fill_measure.rpt: $(MEASURE_WORK)/density.rpt
 .PHONY: fill-measure fill-measure-parity
 
 # ----------------------------------------------------------------------------
+# Layout step's timing against sign-off's
+# ----------------------------------------------------------------------------
+
+# One endpoint's slow setup path in four sessions: the layout step's own
+# parasitics and sign-off's, each raised by the fill allowance, with the
+# slow corner alone and with both corners loaded as in the layout steps.
+# GAP_STEP_SPEF is the step's file without the corner suffix.
+GAP_LAYOUT    ?= $(PARITY_LAYOUT)
+GAP_STEP_SPEF ?= $(GAP_LAYOUT)
+GAP_SPEF      ?= $(PARITY_SPEF)
+GAP_ENDPOINT  ?= u_engine.captured_entry[68]$$_DFFE_PP_/D
+GAP_DIR       ?= $(ANALYSIS_DIR)/timing_gap
+GAP_RUN        = GAP_DATABASE=$(abspath $(GAP_LAYOUT).odb) GAP_SDC=$(abspath $(ANALYSIS_SDC)) \
+                 GAP_ENDPOINT='$(GAP_ENDPOINT)' $(call pnr_script,$(ROOT)/scripts/timing_gap.tcl)
+
+timing-gap:
+	$(call need_files,$(GAP_LAYOUT).odb $(GAP_STEP_SPEF)_slow.spef $(GAP_STEP_SPEF)_fast.spef \
+	    $(abspath $(GAP_SPEF))/slow_1p08V_125C.spef $(abspath $(GAP_SPEF))/fast_1p32V_m40C.spef)
+	@rm -rf $(GAP_DIR)
+	@mkdir -p $(GAP_DIR)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    awk -v allowance=$(FILL_CAP_ALLOWANCE) '/^\*C_UNIT/ && !done { \
+	        printf "*C_UNIT %.6g PF\n", $$2 * (1 + allowance / 100); done = 1; next } { print }' \
+	        $(abspath $(GAP_SPEF))/$$corner.spef > $(GAP_DIR)/$${corner%%_*}.spef; \
+	done
+	GAP_SLOW_SPEF=$(abspath $(GAP_STEP_SPEF))_slow.spef $(GAP_RUN) > $(GAP_DIR)/step_alone.log 2>&1
+	GAP_SLOW_SPEF=$(abspath $(GAP_STEP_SPEF))_slow.spef GAP_FAST_SPEF=$(abspath $(GAP_STEP_SPEF))_fast.spef \
+	    $(GAP_RUN) > $(GAP_DIR)/step_both.log 2>&1
+	GAP_SLOW_SPEF=$(abspath $(GAP_DIR))/slow.spef $(GAP_RUN) > $(GAP_DIR)/signoff_alone.log 2>&1
+	GAP_SLOW_SPEF=$(abspath $(GAP_DIR))/slow.spef GAP_FAST_SPEF=$(abspath $(GAP_DIR))/fast.spef \
+	    $(GAP_RUN) > $(GAP_DIR)/signoff_both.log 2>&1
+	@grep -H "^timing_gap:" $(GAP_DIR)/*.log
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
@@ -297,4 +331,4 @@ window-picture:
 	    || { tail -n 5 $(ANALYSIS_DIR)/window_picture.log; exit 1; }
 	$(call small_picture,$(ANALYSIS_DIR)/window_full.png,$(WINDOW_PICTURE))
 
-.PHONY: stash-box macro-hold fill-sweep fill-density routed-picture window-picture
+.PHONY: stash-box macro-hold timing-gap fill-sweep fill-density routed-picture window-picture

@@ -1002,4 +1002,5 @@ write_report $stage {
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
 }
+judge_final_slack $stage
 puts [format "stage %s done in %.1f s" $stage [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
