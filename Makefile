@@ -34,6 +34,17 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# Mutant check of the three revisions in sign-off's draw (seed 0 here) and
+# nine more, each draw in its own copy of the sources and its own output
+# folder, three side by side. It runs outside CI and make signoff.
+DRAW_SEEDS   ?= 0 1 2 3 4 5 6 7 8 9
+DRAW_JOBS    ?= 3
+DRAW_THREADS ?= 4
+DRAW_DIR     ?= build/draws
+
+mutant-draws:
+	python3 scripts/mutant_draws.py --seeds $(DRAW_SEEDS) --jobs $(DRAW_JOBS) --threads $(DRAW_THREADS) --out $(DRAW_DIR)
+
 # Expected results of the testbench from the reference model
 STASH_DEPTH := 11
 
@@ -65,4 +76,4 @@ ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state
     monitor-function
 	@echo "ci: $(words $^) passed, 0 failed"
 
-.PHONY: bench function cases cases-check early placed ci
+.PHONY: bench function mutant-draws cases cases-check early placed ci
