@@ -448,7 +448,10 @@ other register.
        the request at c + 2, issues it at c + 3 and writes CONTROL at c + 4.
        The first changed verdict is registered at c + 5 and sampled at
        c + 6. In silicon the synchronizer's first stage can miss edge c when
-       the level changes close to it, so w is c + 4 or c + 5.
+       the level changes close to it, so w is c + 4 or c + 5. The first
+       request after ``reg_rst_n`` rises is not counted so, because it also
+       waits for the acknowledge synchronizer and for the core to finish any
+       request that the reset cut (section 7.2).
    * - A read of CONTROL
      - Returns the value stored by the last write since ``rst_n``, in bit 0,
        and zero in bits 31:1.

@@ -51,6 +51,15 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# Deliberate faults
+# The fault patch changes the monitor revision's RTL patch, so the build
+# remakes the patched copy from it.
+
+[[fault]]
+patch = "tests/faults/monitor_at_acceptance.patch"
+build = "make monitor"
+fails = "bench"
+
 # Modes
 
 [[mode]]
