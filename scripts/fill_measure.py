@@ -381,6 +381,21 @@ def report(arguments):
               f"of the launching register or macro, or the input port, to the endpoint ({len(paths)} paths):", ""]
     lines.append(f"{'Mean':>7} {'95th':>7} {'Largest':>8}")
     lines.append(f"{sum(values) / len(values):6.2f}% {percentile(values, 0.95):6.2f}% {largest:7.2f}%")
+    # Worst paths and the paths past the allowance
+    by_slack = sorted(rises, key=lambda item: item[3]["slack"])
+    lines += ["", f"Data path increase of the worst paths, and of the paths past the allowance of "
+              f"{arguments.allowance:g}%:", ""]
+    lines.append(f"{'Paths':<34} {'Count':>5} {'Mean':>7} {'Largest':>8} {'Least slack':>12}")
+    for label, group in (("the 20 worst", by_slack[:20]), ("the 100 worst", by_slack[:100]),
+                         (f"past {arguments.allowance:g}%", [item for item in rises if item[0] > arguments.allowance])):
+        if group:
+            values = [rise for rise, _, _, _ in group]
+            least = min(item[3]["slack"] for item in group)
+            lines.append(f"{label:<34} {len(group):5d} {sum(values) / len(values):6.2f}% {max(values):7.2f}% "
+                         f"{least:9.4f} ns")
+        else:
+            lines.append(f"{label:<34} {0:5d} {'.':>7} {'.':>8} {'.':>12}")
+
     lines += ["", "The path with the largest increase:", ""]
     lines.append(f"  startpoint   {entry['start']}")
     lines.append(f"  endpoint     {entry['end']}")
@@ -442,6 +457,7 @@ def main():
     reporting.add_argument("--density-report", required=True)
     reporting.add_argument("--layout", required=True)
     reporting.add_argument("--fill-label", required=True)
+    reporting.add_argument("--allowance", type=float, required=True, help="fill allowance in percent")
     reporting.add_argument("--report", required=True)
 
     arguments = parser.parse_args()

@@ -248,7 +248,7 @@ $(MEASURE_WORK)/fill_measure.rpt: $(MEASURE_WORK)/density.rpt
 	    --paths $(MEASURE_WORK)/path_nets.txt --timing $(MEASURE_WORK)/timing \
 	    --signoff-nominal $(MEASURE_NOMINAL) --signoff-slow $(SPEF_SLOW) --signoff-fast $(SPEF_FAST) \
 	    --fill-report $(MEASURE_WORK)/fill.rpt --density-report $(MEASURE_WORK)/density.rpt \
-	    --layout $(ANALYSIS_LAYOUT) --fill-label "$(MEASURE_LABEL)" --report $@
+	    --layout $(ANALYSIS_LAYOUT) --fill-label "$(MEASURE_LABEL)" --allowance $(FILL_CAP_ALLOWANCE) --report $@
 
 .PHONY: fill-measure fill-measure-parity
 
