@@ -1011,6 +1011,13 @@ Parity    Hold slow  0.196               0.261
 Parity    Hold fast  0.038               0.055
 ========  =========  ==================  ==================
 
+The same measurement on the layouts of release 1.2, with spare cells, gives
+the fill of R15 within 0.2 points (R25). The signal nets gain 6.01% in the
+base revision and 5.90% in the parity revision, and the clock nets 9.88% and
+9.80%. The 100 worst paths gain at most 5.3%, the 177 paths whose data nets
+gain more than 20% start from at least 0.98 ns of slack, and setup falls
+from 0.594 to 0.545 ns (base) and from 0.523 to 0.474 ns (parity).
+
 The timing must keep 20% of wire capacitance for the fill. That is three
 times the fill's increase over all signal wires (6.1%), about twice the
 mean increase of a worst path's data nets (10.7%), and seven times the
