@@ -46,7 +46,7 @@ diff -ruN a/model/ipsg_model.py b/model/ipsg_model.py
          self.read_back = [0, 0, 0, 0]
          self.counters = [0] * PORTS
          self.pointer = 0
-@@ -553,6 +568,9 @@
+@@ -554,6 +569,9 @@
          elif address == ADDR_STATUS:
              if data & STATUS_PARITY_SEEN:
                  self.parity_seen = 0
@@ -56,7 +56,7 @@ diff -ruN a/model/ipsg_model.py b/model/ipsg_model.py
          elif ADDR_DENY_COUNT <= address < ADDR_DENY_COUNT + PORTS:
              self.counters[address - ADDR_DENY_COUNT] = 0
          return self.trace
-@@ -577,7 +595,7 @@
+@@ -578,7 +596,7 @@
          if address == ADDR_STATUS:
              return self.status()
          if address == ADDR_PARITY_STATUS:
@@ -65,7 +65,7 @@ diff -ruN a/model/ipsg_model.py b/model/ipsg_model.py
          if ADDR_READ_W0_LO <= address <= ADDR_READ_W1_HI:
              return self.read_back[address - ADDR_READ_W0_LO]
          if ADDR_DENY_COUNT <= address < ADDR_DENY_COUNT + PORTS:
-@@ -590,6 +608,9 @@
+@@ -591,6 +609,9 @@
          return self.state.lookup(key)
  
      def count(self, key, verdict):
@@ -128,15 +128,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  KEY_SLOTS = 8
  MAX_GROUP_KEYS = 32
  
-@@ -148,6 +156,7 @@
+@@ -146,6 +154,7 @@
+         self.key_lines = []
+         self.group = None
          self.carried = []
-         self.bad_since_clear = False
-         self.bad_present = False
 +        self.stream_mode = STREAM_OFF
          self.results = defaultdict(int)
          self.move_counts = defaultdict(int)
          self.coverage = None
-@@ -191,6 +200,12 @@
+@@ -189,6 +198,12 @@
          post_states = [group.states[-1]] + group.alternatives
          all_states = group.states + group.before + group.alternatives
          self.carried = list(group.alternatives)
@@ -149,7 +149,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          start = len(self.key_lines)
          for key in keys:
              slots = key_options(key, pre_states, post_states, all_states)
-@@ -253,11 +268,21 @@
+@@ -249,11 +264,21 @@
  
      def read(self, address, mask=MASK32, flags=0, expect=None, alternative=None):
          value = self.model.read(address) if expect is None else expect
@@ -171,7 +171,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      def status_mask(self):
          mask = MASK32 & ~STATUS_MOVES
          if self.model.result in (INSERTED, DELETED):
-@@ -338,6 +363,7 @@
+@@ -327,6 +352,7 @@
          self.close(keys)
  
      def stream(self, mode):
@@ -179,7 +179,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self._step(OP_STREAM, arg=mode)
  
      def burst(self, keys):
-@@ -1322,6 +1348,19 @@
+@@ -1540,6 +1566,19 @@
  POISON = Entry(1 << 63, 0)
  STASH_ROUNDS = 10
  
@@ -199,7 +199,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  def case_near_miss(case):
      depth = case.model.stash_depth
-@@ -1352,6 +1391,7 @@
+@@ -1570,6 +1609,7 @@
      for shift in (0, 4):
          if stored:
              case.command_group([(DELETE, entry, 0, 0, (DELETED,)) for entry in stored])
@@ -207,7 +207,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          stored = []
          for index, (port, network) in enumerate(families):
              entry = masked_entry(case, port, network, (index + shift) % 9, CARES[index % 4])
-@@ -1359,6 +1399,7 @@
+@@ -1577,6 +1617,7 @@
              if case.where(entry) != [("stash", index)]:
                  raise RuntimeError("near_miss: stash entry %d landed at %r" % (index, case.where(entry)))
              stored.append(entry)
@@ -215,7 +215,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          keys = []
          for entry in stored:
              keys += near_misses(case, entry)
-@@ -1444,7 +1485,7 @@
+@@ -1666,7 +1707,7 @@
                  way_entry = make_entry(host, port, 24 + code, priority=priority, permit=action == 1)
                  case.command_group([(RAW_WRITE, way_entry, way, bucket, (DONE,))], status_each=False)
                  case.burst(group)
@@ -224,7 +224,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      # Every pair of entries lies in different classes in one of the first
      # rounds, which split the indexes by one bit each; later rounds split
-@@ -1486,6 +1527,7 @@
+@@ -1708,6 +1749,7 @@
          # Reload the stash with this partition
          if stored:
              case.command_group([(DELETE, entry, 0, 0, (DELETED,)) for entry in stored])
@@ -232,7 +232,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          priorities, permits, _ = configurations[0]
          stored = []
          for index in range(depth):
-@@ -1494,6 +1536,7 @@
+@@ -1716,6 +1758,7 @@
              if case.where(entry) != [("stash", index)]:
                  raise RuntimeError("stash_rank: entry %d landed at %r" % (index, case.where(entry)))
              stored.append(entry)
@@ -240,7 +240,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
          # Each configuration rewrites priorities and actions in place
          keys = probe_keys(classes)
-@@ -1513,6 +1556,144 @@
+@@ -1740,6 +1783,144 @@
      case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
  
  
@@ -385,7 +385,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def self_check(stash_depth, seed, operations=3000):
      """Random commands against a plain set of bindings; returns the number of faults."""
      rng = random.Random(seed)
-@@ -1586,7 +1767,7 @@
+@@ -1813,7 +1994,7 @@
      "workload": case_workload, "capacity": case_capacity, "parity": case_parity,
      "review": case_review, "core_reset": case_core_reset, "reg_reset": case_reg_reset,
      "counters": case_counters, "random": case_random, "near_miss": case_near_miss,

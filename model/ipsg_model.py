@@ -523,6 +523,7 @@ class IpsgModel:
             return DONE, 0
         if code == READ_WAY:
             entry = self.state.ways[way][bucket]
+            self._note_read([entry])
             self.read_back = [entry.word0 & MASK32, entry.word0 >> 32, entry.word1 & MASK32, entry.word1 >> 32]
             return DONE, 0
         if code == READ_STASH:

@@ -146,8 +146,6 @@ class CaseBuilder:
         self.key_lines = []
         self.group = None
         self.carried = []
-        self.bad_since_clear = False
-        self.bad_present = False
         self.results = defaultdict(int)
         self.move_counts = defaultdict(int)
         self.coverage = None
@@ -247,8 +245,6 @@ class CaseBuilder:
         self._record_states(trace)
         if self.group is not None:
             self.group.events.extend(self.model.events)
-        if address == ADDR_STATUS and data & STATUS_PARITY_SEEN:
-            self.bad_since_clear = self.bad_present
         return self._step(OP_WRITE, flags, address, data)
 
     def read(self, address, mask=MASK32, flags=0, expect=None, alternative=None):
@@ -262,9 +258,6 @@ class CaseBuilder:
         mask = MASK32 & ~STATUS_MOVES
         if self.model.result in (INSERTED, DELETED):
             mask |= STATUS_MOVES
-        # Lookups that read a bad word may set PARITY_SEEN as well
-        if not self.model.parity_seen and self.bad_since_clear:
-            mask &= ~STATUS_PARITY_SEEN
         return mask
 
     def read_status(self, flags=0):
@@ -278,10 +271,6 @@ class CaseBuilder:
 
     def command(self, code, way=0, bucket=0):
         self.write(ADDR_COMMAND, code | (way << 4) | (bucket << 8))
-        if code == RAW_WRITE:
-            self.bad_present = any(entry.bad for way_entries in self.model.state.ways
-                                   for entry in way_entries)
-            self.bad_since_clear |= self.bad_present
         self.results[RESULT_NAMES[self.model.result]] += 1
         if self.model.result == INSERTED:
             self.move_counts[self.model.moves] += 1
@@ -630,6 +619,30 @@ def case_capacity(case):
         place = case.where(entry)
         if place and place[0][0] == "way":
             case.read_way(place[0][1], place[0][2])
+
+    # The refused insert above picked no victim, so the pointer has not moved.
+    # Each victim below has a free alternate place, and the read-back keeps
+    # the last READ_WAY through every other command.
+    port, network = case.family()
+    places = family_places(port, network)
+    case.command_group([(RAW_WRITE, movable_entry(case, way, bucket), way, bucket, (DONE,))
+                        for way, bucket in places], keys=None)
+    for _ in range(2):
+        operand = case.random_entry((port, network), 32)
+        while case.where(operand):
+            operand = case.random_entry((port, network), 32)
+        victim_way = case.model.pointer
+        _, moves = case.insert(operand, (INSERTED,))
+        if moves != 1 or case.where(operand)[0][1] != victim_way:
+            raise RuntimeError("capacity: insert after FULL took way %r" % (case.where(operand),))
+        read_back_after(case)
+        for way, bucket in places:
+            case.read_way(way, bucket)
+    read_back_after(case, INSERT)
+    read_back_after(case, RAW_WRITE, *places[3])
+    read_back_after(case, DELETE)
+    read_back_after(case, 0)
+    read_back_after(case, READ_STASH, 0, depth)
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
 
 
@@ -655,6 +668,7 @@ def case_parity(case):
     case.delete(target, (6,))
     case.insert(members[1], (UPDATED,))
     case.register_read(ADDR_STATUS, case.status_mask())
+    parity_seen_kept(case)
     case.register_write(ADDR_STATUS, STATUS_PARITY_SEEN)
     case.register_read(ADDR_STATUS, case.status_mask())
 
@@ -707,6 +721,7 @@ def case_parity(case):
     entry = case.random_entry(family, 32)
     case.insert(entry, (INSERTED,), focus=[entry])
     case.read_way(0, bucket0)
+    parity_seen_kept(case)
     case.register_write(ADDR_STATUS, STATUS_PARITY_SEEN)
     case.register_read(ADDR_STATUS, case.status_mask())
 
@@ -917,7 +932,6 @@ def case_core_reset(case):
             trial.write(access[1], access[2])
             case.group.states.extend(trial.trace)
         case.model.reset()
-        case.bad_since_clear = case.bad_present = False
         case.group.states.append(case.model.state.copy())
 
     # Reset in traffic, then a read at once
@@ -1213,6 +1227,18 @@ def case_counters(case):
         case.close(keys=[])
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
 
+    # A read leaves the counter selected while its port denies and idles,
+    # which must neither clear it nor restart its count
+    keys = [Key(rng.getrandbits(32), rng.getrandbits(48), rng.getrandbits(12), port)
+            for port in range(PORTS) for _ in range(1 + port % 2)]
+    rng.shuffle(keys)
+    case.burst(keys)
+    for port in range(PORTS):
+        case.register_read(ADDR_DENY_COUNT + port)
+        case.burst([Key(rng.getrandbits(32), rng.getrandbits(48), 0, port) for _ in range(2)])
+        case.register_read(ADDR_DENY_COUNT + port)
+    case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
+
 
 def case_random(case):
     rng = case.rng
@@ -1265,6 +1291,198 @@ def case_random(case):
     case.register_write(ADDR_PORT_ENABLE_HI, PORT_ENABLE_HI_RESET)
     case.read(ADDR_STATUS, case.status_mask(), FLAG_QUIET | FLAG_START | FLAG_END)
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
+
+
+def read_back_after(case, code=None, way=0, bucket=0):
+    """The read-back registers after one more command, or as they stand."""
+    case.open()
+    if code is not None:
+        case.command(code, way, bucket)
+        case.read_status()
+    for index in range(4):
+        case.read(ADDR_READ_W0_LO + index)
+    case.close()
+
+
+# Addresses one bit away from STATUS
+STATUS_ALIASES = [0x00F, 0x01D, 0x02D, 0x04D, 0x08D, 0x10D, 0x20D, 0x40D, 0x80D]
+
+# Keys for a group that must leave the generator's random sequence as it was
+FIXED_KEYS = [Key(0, 0, 0, 0), Key(MASK32, 0, 0, 51)]
+
+
+def parity_seen_kept(case):
+    """PARITY_SEEN is set, and writes elsewhere or of 0 in bit 16 keep it."""
+    if not case.model.parity_seen:
+        raise RuntimeError("%s: PARITY_SEEN is not set before its clear" % case.name)
+    case.open()
+    for address in STATUS_ALIASES:
+        case.write(address, STATUS_PARITY_SEEN)
+    case.write(ADDR_STATUS, MASK32 & ~STATUS_PARITY_SEEN)
+    case.read(ADDR_STATUS, STATUS_PARITY_SEEN)
+    case.close(keys=FIXED_KEYS)
+
+
+def coded_entry(ipv4, port, code, priority, permit):
+    """A /32 entry whose prefix field holds a code from 9 to 15, with good parity."""
+    entry = make_entry(ipv4, port, 32, priority=priority, permit=permit)
+    return Entry((entry.word0 & ~(0xF << 50)) | (code << 50), entry.word1).with_parity()
+
+
+def family_places(port, network):
+    return [(0, hash0(port, network)), (1, hash0(port, network)),
+            (2, hash1(port, network)), (3, hash1(port, network))]
+
+
+def in_flight_ranks(case):
+    """Each stash index in turn holds a wide entry while an insert moves the
+    members of its family, whose keys it also hits, through the in-flight
+    register. Members rank both above and below the stash entry."""
+    rng = case.rng
+    depth = case.model.stash_depth
+    stashed = []
+    for index in range(depth):
+        port, network = case.family()
+        places = family_places(port, network)
+        code = rng.randrange(6)
+        level = rng.randrange(2, 14)
+        wide_permit = index % 2 == 1
+        wide = make_entry(network | rng.getrandbits(8), port, 24 + code, priority=level, permit=wide_permit)
+
+        # Four bad words send the wide entry to the lowest free stash index
+        case.command_group([(RAW_WRITE, POISON, way, bucket, (DONE,)) for way, bucket in places],
+                           status_each=False, keys=())
+        case.run_command(INSERT, wide, expect_result=(STASHED,), keys=[])
+        if case.where(wide) != [("stash", index)]:
+            raise RuntimeError("stash_rank: wide entry %d landed at %r" % (index, case.where(wide)))
+        stashed.append(wide)
+
+        # Members inside the wide entry's range, a priority below, equal to or
+        # above it, until both kinds pass the in-flight register
+        hosts = rng.sample(range(1 << (8 - code)), 5)
+        for _ in range(100):
+            members = []
+            for host in hosts:
+                members.append(make_entry(wide.ipv4 | host, port, 32, priority=level + rng.choice((-1, 0, 1)),
+                                          permit=rng.random() < 0.5))
+            trial = case.model.clone()
+            for (way, bucket), member in zip(places, members):
+                trial.state.ways[way][bucket] = member
+            if index == depth - 1:
+                trial.state.stash[0] = Entry(0, 0)
+            operand = members[4]
+            trial.operands = [operand.word0 & MASK32, operand.word0 >> 32, operand.word1 & MASK32,
+                              operand.word1 >> 32]
+            trial.operand_written = [True] * 4
+            trial.execute(INSERT)
+            kinds = set()
+            for state in trial.trace:
+                if state.in_flight.valid:
+                    member = state.in_flight
+                    kinds.add((member.priority, 1 - member.action, 8) > (level, 1 - wide.action, code))
+            if kinds == {False, True}:
+                break
+        else:
+            raise RuntimeError("stash_rank: no members rank on both sides of stash index %d" % index)
+        case.command_group([(RAW_WRITE, member, way, bucket, (DONE,))
+                            for (way, bucket), member in zip(places, members)], status_each=False, keys=())
+
+        # The last index is taken, so the first one is freed for the chain
+        if index == depth - 1:
+            case.run_command(DELETE, stashed[0], expect_result=(DELETED,), keys=[])
+        keys = [case.key_for(member) for member in members] * 2 + [case.key_for(wide)]
+        case.stream(STREAM_FULL)
+        case.run_command(INSERT, operand, expect_result=(STASHED,), keys=keys)
+        case.stream(STREAM_OFF)
+        case.run_command(DELETE, operand, expect_result=(DELETED,), keys=[])
+    for wide in stashed[1:]:
+        case.run_command(DELETE, wide, expect_result=(DELETED,), keys=[])
+
+
+def long_prefix_ranks(case):
+    """Prefix codes 9 to 15 rank as /32. An insert moves an entry of such a code
+    into each stash index in turn, where it ties with entries in the ways."""
+    rng = case.rng
+    depth = case.model.stash_depth
+    for index in range(depth):
+        port, network = case.family()
+        places = family_places(port, network)
+        host = network | rng.getrandbits(8)
+        level = rng.randrange(16)
+        permit = rng.random() < 0.5
+        coded = coded_entry(host, port, 9 + index % 7, level, permit)
+        plain = make_entry(host, port, 32, priority=level, permit=permit)
+
+        # The pointer picks the coded entry, whose alternate places hold bad
+        # words, so it goes on to the stash after one move
+        coded_way = case.model.pointer if case.model.pointer < 2 else 0
+        case.command_group([(RAW_WRITE, coded, coded_way, places[0][1], (DONE,)),
+                            (RAW_WRITE, plain, 1 - coded_way, places[0][1], (DONE,)),
+                            (RAW_WRITE, POISON, 2, places[2][1], (DONE,)),
+                            (RAW_WRITE, POISON, 3, places[3][1], (DONE,))], status_each=False, keys=())
+        keys = [Key(host, rng.getrandbits(48), rng.getrandbits(12), port) for _ in range(3)]
+        operand = make_entry(host ^ 1, port, 32, priority=rng.randrange(16))
+        case.stream(STREAM_FULL)
+        case.run_command(INSERT, operand, expect_result=(STASHED,), keys=keys)
+        case.stream(STREAM_OFF)
+        if case.where(coded) != [("stash", index)]:
+            raise RuntimeError("stash_rank: coded entry %d landed at %r" % (index, case.where(coded)))
+
+        # A /32 entry in way 0, another coded entry in a later way
+        later = 1 + index % 3
+        other = coded_entry(host, port, 9 + (index + 3) % 7, level, permit)
+        writes = []
+        for way, bucket in places:
+            entry = plain if way == 0 else other if way == later else Entry(0, 0)
+            writes.append((RAW_WRITE, entry, way, bucket, (DONE,)))
+        case.command_group(writes, status_each=False, keys=())
+        case.burst(keys)
+
+
+def foreign_ports(case):
+    """Entries written into the bucket that a key of another port reads, one port
+    bit away, in every way. They never hit that key and never equal its entry."""
+    rng = case.rng
+    for way in range(4):
+        writes = []
+        keys = []
+        operands = []
+        for bit in range(6):
+            while True:
+                port = rng.randrange(PORTS)
+                other = port ^ (1 << bit)
+                ipv4 = rng.getrandbits(32)
+                bucket = hash0(other, ipv4) if way < 2 else hash1(other, ipv4)
+                if other < PORTS and case.model.state.ways[way][bucket].free:
+                    break
+            entry = make_entry(ipv4, port, 32, priority=rng.randrange(16), permit=True)
+            writes.append((RAW_WRITE, entry, way, bucket, (DONE,)))
+            keys.append(Key(ipv4, rng.getrandbits(48), rng.getrandbits(12), other))
+            operands.append(make_entry(ipv4, other, 32, priority=rng.randrange(16)))
+        case.command_group(writes, status_each=False, keys=())
+        case.burst(keys * 2)
+        case.command_group([(DELETE, operands[0], 0, 0, (6,)),
+                            (INSERT, operands[1], 0, 0, (INSERTED,)),
+                            (DELETE, operands[1], 0, 0, (DELETED,))], keys=())
+
+
+def bucket_bits(case):
+    """Each way holds entries at a bucket and at the eight buckets one address
+    bit away from it, so that no two of them may share a word."""
+    state = case.model.state
+    for base in range(BUCKETS):
+        targets = [base] + [base ^ (1 << bit) for bit in range(8)]
+        if all(state.ways[way][bucket].free for way in range(4) for bucket in targets):
+            break
+    else:
+        raise RuntimeError("%s: no free buckets for the address bits" % case.name)
+    entries = []
+    for way in range(4):
+        placed = [movable_entry(case, way, bucket) for bucket in targets]
+        case.command_group([(RAW_WRITE, entry, way, bucket, (DONE,)) for entry, bucket in zip(placed, targets)],
+                           status_each=False, keys=())
+        entries += placed
+    case.burst([case.key_for(entry) for entry in entries])
 
 
 def near_misses(case, entry):
@@ -1363,6 +1581,10 @@ def case_near_miss(case):
         for entry in stored:
             keys += near_misses(case, entry)
         case.burst(keys)
+
+    # Entries of other ports in a key's bucket, and the address bits of each way
+    foreign_ports(case)
+    bucket_bits(case)
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
 
 
@@ -1509,6 +1731,11 @@ def case_stash_rank(case):
             case.burst(keys)
             if with_thresholds:
                 thresholds(keys, round_index % 4)
+
+    # The in-flight register against each stash index, then prefix codes 9 to 15
+    case.command_group([(DELETE, entry, 0, 0, (DELETED,)) for entry in stored])
+    in_flight_ranks(case)
+    long_prefix_ranks(case)
     case.coverage = "%d prefix compares and bits reached" % len(covered)
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
 

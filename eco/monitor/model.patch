@@ -67,7 +67,7 @@ diff -ruN a/model/ipsg_model.py b/model/ipsg_model.py
          """Verdict of the revised revision, or with fail_closed False that of the base."""
          places = self.candidates(key.port, key.ipv4)
          read = [self.ways[way][bucket] for way, bucket in places]
-@@ -559,6 +574,9 @@
+@@ -560,6 +575,9 @@
          elif address == ADDR_PORT_ENABLE_HI:
              self.state.port_enable = (self.state.port_enable & MASK32) | ((data & 0xFFFFF) << 32)
              self._snapshot()
@@ -77,7 +77,7 @@ diff -ruN a/model/ipsg_model.py b/model/ipsg_model.py
          elif ADDR_ENTRY_W0_LO <= address <= ADDR_ENTRY_W1_HI:
              self.operands[address - ADDR_ENTRY_W0_LO] = data
              self.operand_written[address - ADDR_ENTRY_W0_LO] = True
-@@ -583,11 +601,13 @@
+@@ -584,11 +602,13 @@
          if address == ADDR_ID:
              return ID_VALUE
          if address == ADDR_PARAMS:
@@ -92,7 +92,7 @@ diff -ruN a/model/ipsg_model.py b/model/ipsg_model.py
          if ADDR_ENTRY_W0_LO <= address <= ADDR_ENTRY_W1_HI:
              return self.operands[address - ADDR_ENTRY_W0_LO]
          if address == ADDR_COMMAND:
-@@ -610,7 +630,7 @@
+@@ -611,7 +631,7 @@
      def count(self, key, verdict):
          """Deny counter of the key's port, one edge after its verdict, and the
          parity status, which keeps the first failure of any port after a clear."""
@@ -189,7 +189,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      slots = []
      for content in sorted(every):
          pre_mask = pre.get(content, 0)
-@@ -1694,6 +1708,290 @@
+@@ -1921,6 +1935,290 @@
      case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
  
  
@@ -480,7 +480,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def self_check(stash_depth, seed, operations=3000):
      """Random commands against a plain set of bindings; returns the number of faults."""
      rng = random.Random(seed)
-@@ -1767,7 +2065,7 @@
+@@ -1994,7 +2292,7 @@
      "workload": case_workload, "capacity": case_capacity, "parity": case_parity,
      "review": case_review, "core_reset": case_core_reset, "reg_reset": case_reg_reset,
      "counters": case_counters, "random": case_random, "near_miss": case_near_miss,
