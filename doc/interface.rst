@@ -43,7 +43,10 @@ need not be held.
 has a command to carry out, ``key_ready`` is low in one cycle in every 16, at a
 fixed phase of the slot counter, which starts at reset. ``key_ready`` is low
 while ``rst_n`` is asserted and during the table clear of 256 cycles that
-follows its release. Keys of every port value are accepted alike.
+follows its release. It first rises at the 259th edge of ``clk`` after
+``rst_n`` rises: two edges pass in the reset synchronizer, 256 in the clear
+and one in the ``key_ready`` register. Keys of every port value are accepted
+alike.
 
 The example below shows two keys, A and B. Each column shows the signals as
 they are sampled at one rising edge of ``clk``. B is offered at edge 1, while
@@ -220,7 +223,12 @@ requests can meet on one address or resource is listed below.
    * - A counter read, seen at the ports
      - The value counts every deny verdict of the port sampled before
        ``reg_req`` rose and none registered after ``reg_ack`` rose. The
-       verdicts counted in between are the earliest ones.
+       verdicts counted in between are the earliest ones. In simulation,
+       with no delays, the read takes the count as it stands after edge
+       c + 2, where c is the first rising edge of ``clk`` after the second
+       rising edge of ``reg_clk`` that samples ``reg_req`` high on an idle
+       port (edge R + 1 of section 9.3). An increment at edge c + 3 or later
+       is not in the value.
    * - INSERT, DELETE or RAW_WRITE and lookups of the same key
      - A command changes what lookups see at exactly one edge, the macro edge
        of its first table write. That write stores the operand (INSERTED,
@@ -341,10 +349,23 @@ The outcome of each reset, and of requests that meet one, is listed below.
        acknowledged after the core has finished any request cut by the reset.
        The acknowledge of the cut request never completes it, because the core
        acknowledges only a request that has stayed high from capture to
-       completion.
+       completion. With no request cut, and in simulation with no delays, the
+       register side takes the request at the fifth rising edge of
+       ``reg_clk`` after the release: two edges pass in the reset
+       synchronizer and two in the acknowledge synchronizer, which leaves
+       reset showing the acknowledge asserted. ``reg_ack`` therefore rises at
+       the same edge as for a request raised on an idle port just before the
+       fourth edge.
    * - Both resets together
      - The block starts afresh with no request pending, and the table is
        cleared.
+   * - ``test_mode`` high with ``scan_en`` low
+     - Each reset reaches its flops straight from its pin, without the two
+       edges of its synchronizer, and acts as above otherwise. ``key_ready``
+       first rises at the 257th edge of ``clk`` after ``rst_n`` rises, and the
+       register side takes a request raised as ``reg_rst_n`` is released at
+       the third rising edge of ``reg_clk``, as one raised on an idle port
+       just before the second edge.
 
 8. Revised revision
 ===================

@@ -179,7 +179,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          self._step(OP_STREAM, arg=mode)
  
      def burst(self, keys):
-@@ -1540,6 +1566,19 @@
+@@ -1575,6 +1601,19 @@
  POISON = Entry(1 << 63, 0)
  STASH_ROUNDS = 10
  
@@ -199,7 +199,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  def case_near_miss(case):
      depth = case.model.stash_depth
-@@ -1570,6 +1609,7 @@
+@@ -1605,6 +1644,7 @@
      for shift in (0, 4):
          if stored:
              case.command_group([(DELETE, entry, 0, 0, (DELETED,)) for entry in stored])
@@ -207,7 +207,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          stored = []
          for index, (port, network) in enumerate(families):
              entry = masked_entry(case, port, network, (index + shift) % 9, CARES[index % 4])
-@@ -1577,6 +1617,7 @@
+@@ -1612,6 +1652,7 @@
              if case.where(entry) != [("stash", index)]:
                  raise RuntimeError("near_miss: stash entry %d landed at %r" % (index, case.where(entry)))
              stored.append(entry)
@@ -215,7 +215,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          keys = []
          for entry in stored:
              keys += near_misses(case, entry)
-@@ -1666,7 +1707,7 @@
+@@ -1701,7 +1742,7 @@
                  way_entry = make_entry(host, port, 24 + code, priority=priority, permit=action == 1)
                  case.command_group([(RAW_WRITE, way_entry, way, bucket, (DONE,))], status_each=False)
                  case.burst(group)
@@ -224,7 +224,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
      # Every pair of entries lies in different classes in one of the first
      # rounds, which split the indexes by one bit each; later rounds split
-@@ -1708,6 +1749,7 @@
+@@ -1743,6 +1784,7 @@
          # Reload the stash with this partition
          if stored:
              case.command_group([(DELETE, entry, 0, 0, (DELETED,)) for entry in stored])
@@ -232,7 +232,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          priorities, permits, _ = configurations[0]
          stored = []
          for index in range(depth):
-@@ -1716,6 +1758,7 @@
+@@ -1751,6 +1793,7 @@
              if case.where(entry) != [("stash", index)]:
                  raise RuntimeError("stash_rank: entry %d landed at %r" % (index, case.where(entry)))
              stored.append(entry)
@@ -240,7 +240,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
          # Each configuration rewrites priorities and actions in place
          keys = probe_keys(classes)
-@@ -1740,6 +1783,144 @@
+@@ -1775,6 +1818,144 @@
      case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
  
  
@@ -385,7 +385,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def self_check(stash_depth, seed, operations=3000):
      """Random commands against a plain set of bindings; returns the number of faults."""
      rng = random.Random(seed)
-@@ -1813,7 +1994,7 @@
+@@ -1848,7 +2029,7 @@
      "workload": case_workload, "capacity": case_capacity, "parity": case_parity,
      "review": case_review, "core_reset": case_core_reset, "reg_reset": case_reg_reset,
      "counters": case_counters, "random": case_random, "near_miss": case_near_miss,

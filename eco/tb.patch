@@ -33,7 +33,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      int unsigned seed = 1;
  
      logic clk = 1'b0;
-@@ -89,6 +93,7 @@
+@@ -90,6 +94,7 @@
  
      initial begin
          void'($value$plusargs("test=%s", test_name));
@@ -41,7 +41,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
          void'($value$plusargs("seed=%d", seed));
          void'($value$plusargs("period_ns=%f", period_ns));
          void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-@@ -511,6 +516,75 @@
+@@ -768,6 +773,75 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -117,7 +117,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      // Steps
      // ------------------------------------------------------------------------
  
-@@ -543,7 +617,7 @@
+@@ -800,7 +874,7 @@
          int          keys_in_block = step[39:24];
          int          argument = step[23:0];
          logic [31:0] rdata;
@@ -126,7 +126,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
  
          if ((flags & FLAG_START) && keys_in_block > 0) begin
              lookup.block_start = first_key;
-@@ -590,6 +664,7 @@
+@@ -847,6 +921,7 @@
                  collide_step(step);
                  resume();
              end
@@ -134,7 +134,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
              OP_CHECK_TALLY: begin
                  quiet();
                  for (int port = 0; port < PORTS; port++) begin
-@@ -659,7 +734,7 @@
+@@ -916,7 +991,7 @@
          @(negedge reg_clk);
          access(1'b0, ADDR_PARAMS, 32'd0, params, 1'b0);
          stash_depth = params[4:0];

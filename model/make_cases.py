@@ -1043,6 +1043,22 @@ def case_core_reset(case):
         case.register_read(ADDR_DENY_COUNT + port)
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
 
+    # Every operand word has been written by now. After each reset below a
+    # different word is left out, so each word's written flag must have
+    # been cleared by the reset.
+    case.stream(STREAM_FULL)
+    for missing in (0, 1, 3):
+        core_reset(POINT_TRAFFIC, 9)
+        written = [index for index in range(4) if index != missing]
+        for index in written:
+            flags = FLAG_IMMEDIATE if index == written[0] else 0
+            case.write(ADDR_ENTRY_W0_LO + index, rng.getrandbits(32), flags)
+        case.write(ADDR_COMMAND, INSERT)
+        case.read_status()
+        case.close()
+        if case.model.result != NO_OPERANDS:
+            raise RuntimeError("core_reset: three operand words gave %s" % RESULT_NAMES[case.model.result])
+
 
 def case_reg_reset(case):
     rng = case.rng
@@ -1153,6 +1169,25 @@ def case_reg_reset(case):
     case.read_status(FLAG_IMMEDIATE)
     case.close(extra_keys=keys)
     case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
+
+    # Only READ_WAY and READ_STASH load the read-back registers, so an
+    # insert after a READ_WAY leaves the entry that it read
+    way, bucket = case.where(entries[0])[0][1:]
+    case.read_way(way, bucket)
+    case.insert(case.random_entry(case.family(), 32), (INSERTED,))
+    for index in range(4):
+        case.register_read(ADDR_READ_W0_LO + index)
+
+    # A denied key of every port in port order, which the testbench streams
+    # one port at a time around a read of that port's counter
+    case.stream(STREAM_OFF)
+    denied = []
+    for port in range(PORTS):
+        key = Key(rng.getrandbits(32), rng.getrandbits(48), rng.getrandbits(12), port)
+        while case.model.lookup(key).permit:
+            key = Key(rng.getrandbits(32), rng.getrandbits(48), rng.getrandbits(12), port)
+        denied.append(key)
+    case.idle(1, keys=denied)
 
 
 def case_counters(case):

@@ -73,6 +73,7 @@ module ipsg_tb;
     logic reg_clk = 1'b0;
     logic rst_n = 1'b1;
     logic reg_rst_n = 1'b1;
+    logic test_mode = 1'b0;
 
     logic          key_valid;
     logic          key_ready;
@@ -121,7 +122,7 @@ module ipsg_tb;
         .reg_wdata     (reg_wdata),
         .reg_ack       (reg_ack),
         .reg_rdata     (reg_rdata),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_en       (1'b0),
         .scan_in       (9'd0),
         .scan_out      (scan_out)
@@ -447,6 +448,262 @@ module ipsg_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Reset release, engine slot phase and test mode
+    // ------------------------------------------------------------------------
+
+    localparam logic [11:0] ADDR_ID             = 12'h000;
+    localparam logic [11:0] ADDR_PORT_ENABLE_LO = 12'h004;
+    localparam logic [11:0] ADDR_STATUS         = 12'h00D;
+    localparam logic [31:0] ID_VALUE            = 32'h4950_5347;
+
+    localparam int SYNC_EDGES   = 2;
+    localparam int CLEAR_CYCLES = 256;
+    localparam int ACK_EDGES    = 100;
+
+    // Each clear ends at a fixed cycle after rst_n rises: the synchronizer's
+    // edges, the clear and the key_ready register, with no synchronizer
+    // edges in test mode. The engine's slots keep one phase from the end of
+    // every clear, because the slot counter starts at reset.
+    bit     release_in_test_mode = 1'b0;
+    bit     clear_open = 1'b1;
+    longint clear_end_cycle = -1;
+    int     slot_phase = -1;
+
+    always @(posedge rst_n) begin
+        release_in_test_mode = test_mode === 1'b1;
+    end
+
+    task automatic check_release();
+        longint length;
+        longint expected;
+        int     phase;
+        if (rst_n !== 1'b1) begin
+            clear_open = 1'b1;
+        end else if (clear_open) begin
+            if (key_ready === 1'b1) begin
+                length = lookup.cycle - lookup.release_cycle;
+                expected = CLEAR_CYCLES + 1 + (release_in_test_mode ? 0 : SYNC_EDGES);
+                clear_open = 1'b0;
+                clear_end_cycle = lookup.cycle;
+                if (length != expected) begin
+                    fail($sformatf("key_ready rose %0d cycles after rst_n rose (test_mode %b), expected %0d",
+                                   length, release_in_test_mode, expected));
+                end
+            end
+        end else if (key_ready === 1'b0) begin
+            phase = int'((lookup.cycle - clear_end_cycle) % 16);
+            if (slot_phase < 0) begin
+                slot_phase = phase;
+            end else if (phase != slot_phase) begin
+                fail($sformatf("key_ready is low at phase %0d of the slot after the clear, before at phase %0d",
+                               phase, slot_phase));
+            end
+        end
+    endtask
+
+    always @(negedge clk) begin
+        check_release();
+    end
+
+    // In test mode both resets act at once, so the core clears and the
+    // register side answers as in functional mode, only sooner.
+    task automatic core_test_mode_phase();
+        logic [31:0] rdata;
+
+        quiet();
+        @(negedge clk);
+        test_mode = 1'b1;
+        @(negedge reg_clk);
+        access(1'b0, ADDR_ID, 32'd0, rdata, 1'b0);
+        check_read(ADDR_ID, rdata, ID_VALUE, '1, 1'b0, 32'd0);
+
+        clk_cycles(3);
+        core_reset_pulse();
+        wait_clear();
+        $display("test mode: table clear took %0d cycles", lookup.clear_length);
+        @(negedge reg_clk);
+        access(1'b0, ADDR_STATUS, 32'd0, rdata, 1'b0);
+        check_read(ADDR_STATUS, rdata, 32'd0, '1, 1'b0, 32'd0);
+        @(negedge reg_clk);
+        access(1'b0, ADDR_PORT_ENABLE_LO, 32'd0, rdata, 1'b0);
+        check_read(ADDR_PORT_ENABLE_LO, rdata, 32'hFFFF_FFFF, '1, 1'b0, 32'd0);
+
+        @(negedge reg_clk);
+        reg_reset_pulse();
+        access(1'b0, ADDR_ID, 32'd0, rdata, 1'b0);
+        check_read(ADDR_ID, rdata, ID_VALUE, '1, 1'b0, 32'd0);
+
+        @(negedge clk);
+        test_mode = 1'b0;
+        clk_cycles(3);
+        core_reset_pulse();
+        wait_clear();
+        @(negedge reg_clk);
+        access(1'b0, ADDR_ID, 32'd0, rdata, 1'b0);
+        check_read(ADDR_ID, rdata, ID_VALUE, '1, 1'b0, 32'd0);
+        core_reset_last = 1'b0;
+    endtask
+
+    // Both clocks come back to the same phase after their common period, so
+    // an access made one such period later sees the same edges. A request
+    // raised as reg_rst_n is released waits for the reset synchronizer and
+    // then the acknowledge synchronizer, so it must be acknowledged as a
+    // request of the idle port raised before the fourth edge (the second in
+    // test mode).
+    task automatic negedges_to_ack(output int count);
+        count = 0;
+        while (reg_ack !== 1'b1 && count < ACK_EDGES) begin
+            @(negedge reg_clk);
+            count++;
+        end
+    endtask
+
+    task automatic finish_read(input logic [11:0] address, input logic [31:0] expected_value);
+        bit timed_out;
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("no reg_ack for the read of %h after the register-port reset", address));
+        end else begin
+            check_read(address, reg_rdata, expected_value, '1, 1'b0, 32'd0);
+        end
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        scramble_bus();
+        wait_ack(1'b0, timed_out);
+        if (timed_out) fail($sformatf("reg_ack stayed high after the request of address %h fell", address));
+    endtask
+
+    task automatic register_release_trial(input bit test_phase, input int spacing);
+        longint    clock_ps = 2 * longint'($rtoi(period_ns * 500.0 + 0.5));
+        longint    reg_ps = longint'($rtoi(REG_PERIOD_NS * 1000.0 + 0.5));
+        longint    divisor = clock_ps;
+        longint    other = reg_ps;
+        longint    rest;
+        realtime   released;
+        realtime   common_ns;
+        int        wait_edges = test_phase ? 1 : 2 * SYNC_EDGES - 1;
+        int        after_reset;
+        int        idle_port;
+
+        // Common period of both clocks
+        while (other != 0) begin
+            rest = divisor % other;
+            divisor = other;
+            other = rest;
+        end
+        common_ns = real'(clock_ps / divisor * reg_ps) / 1000.0;
+        if (common_ns > 100000.0) begin
+            fail($sformatf("clk and reg_clk share no period under 100 us (%0.1f ns)", common_ns));
+            return;
+        end
+
+        @(negedge reg_clk);
+        test_mode = test_phase;
+        repeat (spacing) @(negedge reg_clk);
+        reg_reset_pulse();
+        released = $realtime;
+        raise_request(1'b0, ADDR_ID, 32'd0);
+        negedges_to_ack(after_reset);
+        finish_read(ADDR_ID, ID_VALUE);
+
+        while ($realtime < released + common_ns - 1.0) @(negedge reg_clk);
+        if ($realtime - (released + common_ns) > 0.001 || (released + common_ns) - $realtime > 0.001) begin
+            fail($sformatf("reg_clk fell at %0.3f ns, not at the repeat %0.3f ns", $realtime, released + common_ns));
+        end
+        repeat (wait_edges) @(negedge reg_clk);
+        raise_request(1'b0, ADDR_ID, 32'd0);
+        negedges_to_ack(idle_port);
+        idle_port += wait_edges;
+        finish_read(ADDR_ID, ID_VALUE);
+
+        $display("register release (test_mode %b): reg_ack at edge %0d after the release, %0d for the idle port",
+                 test_phase, after_reset, idle_port);
+        if (after_reset != idle_port) begin
+            fail($sformatf("a request raised as reg_rst_n rose (test_mode %b) had reg_ack at edge %0d, expected %0d",
+                           test_phase, after_reset, idle_port));
+        end
+        test_mode = 1'b0;
+    endtask
+
+    // A counter read samples the count at edge c + 3, where c is the first
+    // edge of clk after the second edge of reg_clk that samples reg_req high.
+    // In a stream of denies of the read port, one on every cycle, the read
+    // must count exactly the increments up to edge c + 2.
+    task automatic counter_read_trial(input int port, input int line);
+        logic [11:0] address = ADDR_DENY_COUNT + port;
+        logic [31:0] rdata;
+        longint      first_edge;
+        int          expected = 0;
+        bit          timed_out;
+
+        quiet();
+        @(negedge reg_clk);
+        access(1'b1, address, 32'd0, rdata, 1'b0);
+        lookup.tally[port] = 0;
+        lookup.block_start = line;
+        lookup.block_count = 1;
+        lookup.record_count = 0;
+        lookup.record_port = port;
+        lookup.stream_mode = STREAM_FULL;
+        clk_cycles(12 + port % 5);
+
+        @(negedge reg_clk);
+        raise_request(1'b0, address, 32'd0);
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        first_edge = lookup.cycle + 1;
+        wait_ack(1'b1, timed_out);
+        if (timed_out) begin
+            fail($sformatf("no reg_ack for the read of counter %0d in its stream", port));
+            reg_req = 1'b0;
+            return;
+        end
+        rdata = reg_rdata;
+        scramble_bus();
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        wait_ack(1'b0, timed_out);
+        if (timed_out) fail($sformatf("reg_ack stayed high after the read of counter %0d fell", port));
+        clk_cycles(8);
+        quiet();
+        lookup.record_port = -1;
+
+        for (int index = 0; index < lookup.record_count; index++) begin
+            if (lookup.record_cycles[index] + 1 <= first_edge + 2) expected++;
+        end
+        if (rdata !== expected) begin
+            fail($sformatf("counter %0d read in a stream of its denies gave %0d, expected the %0d up to edge c + 2",
+                           port, rdata, expected));
+        end
+    endtask
+
+    task automatic counter_read_phase();
+        int first_line = lookup.block_start;
+        bit complete = lookup.block_count == PORTS;
+
+        for (int port = 0; port < PORTS && complete; port++) begin
+            if (lookup.keys[first_line + port][160 + 97 -: 6] != port) complete = 1'b0;
+        end
+        if (!complete) begin
+            fail("the last key block does not hold one key of each port in order");
+            return;
+        end
+        for (int port = 0; port < PORTS; port++) begin
+            counter_read_trial(port, first_line + port);
+        end
+        lookup.block_start = first_line;
+        lookup.block_count = PORTS;
+        $display("counter reads in a stream of denies: %0d ports", PORTS);
+    endtask
+
+    task automatic register_port_phase();
+        quiet();
+        for (int trial = 0; trial < 6; trial++) begin
+            register_release_trial(trial >= 4, 1 + 7 * trial);
+        end
+        counter_read_phase();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Deny counter cleared while its port denies on every cycle
     // ------------------------------------------------------------------------
 
@@ -683,6 +940,9 @@ module ipsg_tb;
                 break;
             end
         end
+
+        if (test_name == "core_reset") core_test_mode_phase();
+        if (test_name == "reg_reset") register_port_phase();
 
         // Drain and report
         lookup.stream_mode = STREAM_OFF;

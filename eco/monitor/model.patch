@@ -189,7 +189,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      slots = []
      for content in sorted(every):
          pre_mask = pre.get(content, 0)
-@@ -1921,6 +1935,290 @@
+@@ -1956,6 +1970,290 @@
      case._step(OP_CHECK_TALLY, FLAG_START | FLAG_END)
  
  
@@ -480,7 +480,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def self_check(stash_depth, seed, operations=3000):
      """Random commands against a plain set of bindings; returns the number of faults."""
      rng = random.Random(seed)
-@@ -1994,7 +2292,7 @@
+@@ -2029,7 +2327,7 @@
      "workload": case_workload, "capacity": case_capacity, "parity": case_parity,
      "review": case_review, "core_reset": case_core_reset, "reg_reset": case_reg_reset,
      "counters": case_counters, "random": case_random, "near_miss": case_near_miss,

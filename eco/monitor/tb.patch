@@ -10,7 +10,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
  
      localparam int STREAM_OFF   = 0;
      localparam int STREAM_FULL  = 1;
-@@ -178,6 +180,58 @@
+@@ -179,6 +181,58 @@
          reg_cycle = reg_cycle + 1;
      end
  
@@ -69,7 +69,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      // ------------------------------------------------------------------------
      // Register port protocol monitor
      // ------------------------------------------------------------------------
-@@ -357,6 +411,7 @@
+@@ -358,6 +412,7 @@
              clk_cycles(delay);
              #(period_ns * (0.2 + 0.1 * (seed % 5)));
              core_reset_pulse();
@@ -77,7 +77,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
              return;
          end
  
-@@ -585,6 +640,155 @@
+@@ -842,6 +897,155 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -233,7 +233,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      // Steps
      // ------------------------------------------------------------------------
  
-@@ -593,6 +797,15 @@
+@@ -850,6 +1054,15 @@
      int key_count;
      int stash_depth;
  
@@ -249,7 +249,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      function automatic bit group_uses_engine(int first);
          for (int index = first; index < MAX_STEPS; index++) begin
              logic [191:0] step = steps[index];
-@@ -623,6 +836,11 @@
+@@ -880,6 +1093,11 @@
              lookup.block_start = first_key;
              lookup.block_count = keys_in_block;
          end
@@ -261,7 +261,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
          if ((flags & FLAG_START) && !special && !(flags & FLAG_QUIET)) begin
              lookup.engine_window = group_uses_engine(step_index);
              lookup.window = CLASS_PRE;
-@@ -637,7 +855,11 @@
+@@ -894,7 +1112,11 @@
                  if (flags & FLAG_QUIET) quiet();
                  if (!(flags & FLAG_IMMEDIATE) || core_reset_last) @(negedge reg_clk);
                  core_reset_last = 1'b0;
@@ -274,7 +274,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
                  if (op == OP_READ) check_read(address, rdata, expected_value, mask, (flags & FLAG_ALT) != 0, data);
                  if (op == OP_WRITE && address >= ADDR_DENY_COUNT && address < ADDR_DENY_COUNT + PORTS) begin
                      lookup.tally[address - ADDR_DENY_COUNT] = 0;
-@@ -774,6 +996,15 @@
+@@ -1034,6 +1256,15 @@
                  $display("measured over %0d frames", lookup.frame_count);
              end
          end
