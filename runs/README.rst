@@ -57,6 +57,12 @@ R22  Release 1.2              5e51f75  ECO release, PASS     0.523     0.00     
 R22  Release 1.2              5e51f75  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
 R23  Release 1.1 rebuilt      fe71d15  base release, PASS    0.623     0.00      0.038      0                      0    (60.0%)
 R23  Release 1.1 rebuilt      fe71d15  ECO release, PASS     0.576     0.00      0.038      0                      0    (60.1%)
+R24  Mutant draws before      9e28bc3  mutant check only     .         .         .          .                      .    .
+R25  Release 1.2 checks       998e26e  monitor hold round    0.523     0.00      0.047      .                      0    .
+R26  Mutant draws after       bbbd666  mutant check only     .         .         .          .                      .    .
+R27  Release 1.2.1            bbbd666  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
+R27  Release 1.2.1            bbbd666  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
+R27  Release 1.2.1            bbbd666  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -75,3 +81,8 @@ Note 4: R19 routed the parity patch on the layout of R15 with the scripts of
 commit b23bf29. The first row of R20 ran those scripts on the development
 build of R18 (its record, section 2), and the second the files of commit
 94eb16e on the layouts of R18.
+
+Note 5: R24 and R26 ran the sign-off command's mutant check alone, in 30
+draws each. R25's row is the monitor change made again on a scratch copy of
+release 1.2's parity layout with the hold target of its new paths raised to
+0.25 ns (its record, section 3). The released layouts were not changed.
