@@ -550,7 +550,14 @@ no ``clk`` edge in it, which the interface does not allow. Even then it
 would load STATUS with the reset values of ``cmd_result`` and
 ``cmd_moves``, because ``command_pending`` and ``cmd_opcode`` are reset, and
 no port would change. Only the RTL assertion that ``cmd_done`` comes with a
-pending command would fail.
+pending command would fail. A proof of the engine and the register block
+with the mutant, every clock and reset modelled as logic and started from
+zero, found it equal to the design (R26).
+
+Nine more draws of each revision (seeds 1 to 9, R24 and R26) left other
+survivors, which the testbench now catches where a test at the ports can
+tell them apart. Every draw meets both bars, and the 11 distinct survivors
+left have a proof or a trace (R26).
 
 10. Size and floorplan
 ======================

@@ -161,13 +161,13 @@ fail on the base RTL (runs ``parity``, ``review``, ``random`` and
 ``fail_closed``), on an RTL whose status ignores a failure at the clearing
 edge while valid, and on one that selects the bucket of the wrong group.
 
-The results on the copy are listed below.
+The results on the copy, from the release run R27, are listed below.
 
 ============  ==========================================================
 Check         Result
 ============  ==========================================================
 ``bench``     11 runs pass, latency 5 cycles, 15 lookups in 16 cycles
-``coverage``  Lines 100% (699 of 699), branches 99.19% (245 of 247)
+``coverage``  Lines 100% (699 of 699), branches 99.60% (246 of 247)
 ``mutants``   30 of 30 caught, and 19 of 20 in control logic
 Synthesis     21,922 cells against 21,867, 11 flops more, 1,285 um2 more
 ============  ==========================================================

@@ -67,7 +67,11 @@ and ``monitor-signoff`` and the other checks as the project's own checks.
 The sign-off configuration holds the parity layout in a ``[frozen]`` table:
 base layers, placement, pins, pin order, outline, clock tree, and the layers
 Metal5, Via4, TopVia1 and TopMetal1. Its goals allow no cell added, removed,
-resized or moved.
+resized or moved. It also lists a deliberate fault,
+``tests/faults/monitor_at_acceptance.patch``, which makes the permit term
+take MONITOR as it stood at the key's acceptance, and on which the bench
+must fail. The monitor run checks the first changed verdict of each CONTROL
+write at edge c + 6 (interface, section 9.3), so it does.
 
 4. Layout step
 ==============
@@ -92,4 +96,9 @@ patched DEF beside the held wiring, which is copied unchanged, and the fill
 of the parity layout is kept. The step then times the result with extracted
 parasitics, slow and fast, with the fill allowance, and pads a new short
 path that misses hold with a spare delay cell in a second round. It stops if
-any component of the parity layout, fill included, differs in the result.
+any component of the parity layout, fill included, differs in the result,
+and judges its final slack as every layout step does (a warning for a setup
+figure between -0.05 ns and zero). The released change needed no hold
+round. With ``ECO_HOLD_MARGIN=0.25`` on a scratch copy the round took two
+spare delay cells and closed both misses, with Metal5 and above unchanged
+(R25).
