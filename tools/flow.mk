@@ -33,7 +33,7 @@ KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_s
 RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ipsg.synth.v
-SYNTH_INPUTS  := $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl \
+SYNTH_INPUTS  := $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc constraints/*/*.sdc) tools/synth.tcl \
                  /opt/signoff/sdc.tcl $(KIT_VIEWS)
 
 # The stamp is rewritten only when the content of an input or the tool's

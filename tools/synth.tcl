@@ -57,9 +57,13 @@ set sources [regexp -all -inline {[^",\s]+} $file_list]
 read_rtl -top $top {*}$sources
 
 # Constraints
-# The functional mode holds scan_en and test_mode, so no effort goes into the
-# static test paths, which the layout times from its own constraints.
-read_sdc -read_dir /opt/signoff constraints/ipsg_func.sdc
+# The functional mode of the design description's flow, which holds scan_en
+# and test_mode, so no effort goes into the static test paths. The layout
+# times those from its own constraints.
+regexp {"sdc"\s*:\s*\[([^\]]*)\]} $json -> sdc_list
+foreach sdc [regexp -all -inline {[^",\s]+} $sdc_list] {
+    read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
+}
 
 # Instantiated clock gates
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
