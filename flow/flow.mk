@@ -19,6 +19,9 @@ PYTHON ?= python3
 export FLOW_DIR
 export DESIGN          = ipsg
 export NETLIST        ?= $(ROOT)/build/synth/ipsg.synth.v
+# Netlist whose area sizes the die and channels; another build can keep a
+# floorplan sized for this one.
+PLAN_NETLIST          ?= $(NETLIST)
 export SDC_FILE       ?= $(ROOT)/constraints/ipsg_flow.sdc
 export PNR_DIR        ?= $(ROOT)/build/pnr
 export THREADS         = 8
@@ -234,7 +237,7 @@ export STEP_SETUP_FLOOR = -0.05
 
 STAGES = floorplan pins scan power place spares stitch detail repair cts route groute droute final eco
 
-floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl
+floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl $(NETLIST)
 pins_after      = $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl
 scan_after      = $(PNR_DIR)/pins.odb
 power_after     = $(PNR_DIR)/scan.odb
@@ -318,11 +321,11 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(stage))))
 
 # Floorplan and pin plans
-$(PNR_DIR)/plan.sum: $(FLOW_DIR)/floorplan.py $(NETLIST) FORCE
+$(PNR_DIR)/plan.sum: $(FLOW_DIR)/floorplan.py $(PLAN_NETLIST) FORCE
 	$(call sum_of,plan_settings)
 
 $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl &: $(PNR_DIR)/plan.sum
-	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(NETLIST) --top $(DESIGN) \
+	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(PLAN_NETLIST) --top $(DESIGN) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --macro-master $(MACRO_MASTER) --macro-names '$(MACRO_NAMES)' \
 	    --utilization $(CORE_UTILIZATION) --die-aspect $(DIE_ASPECT) --core-margin $(CORE_MARGIN) \
 	    --track-pitch-x $(TRACK_PITCH_X) --track-pitch-y $(TRACK_PITCH_Y) \
