@@ -52,6 +52,7 @@ FILL_LAYOUT     ?= $(PNR_DIR)/$(LAYOUT_STAGE)
 FILL_PARASITICS ?= $(SIGNOFF_PARASITICS)
 FILL_CHECK_DIR  ?= build/fill_margin
 FILL_MODES       = func shift
+FILL_SDC_ARGS   ?= $(foreach mode,$(FILL_MODES),--sdc $(mode) $(ROOT)/constraints/ipsg_$(mode).sdc)
 FILL_THREADS    ?= 4
 
 FILL_FOLDER = $(abspath $(FILL_CHECK_DIR))
@@ -68,7 +69,7 @@ fill-margin: THREADS = $(FILL_THREADS)
 fill-margin:
 	$(PYTHON) $(ROOT)/scripts/fill_check.py --allowance $(FILL_ALLOWANCE) --layout $(abspath $(FILL_LAYOUT)).odb \
 	    --parasitics $(abspath $(FILL_PARASITICS)) --folder $(FILL_FOLDER) \
-	    $(foreach mode,$(FILL_MODES),--sdc $(mode) $(ROOT)/constraints/ipsg_$(mode).sdc) \
+	    $(FILL_SDC_ARGS) \
 	    --slow-libraries $(SLOW_LIB_FILES) --fast-libraries $(FAST_LIB_FILES) \
 	    --insertion-limit $(CLOCK_INSERTION_LIMIT) --skew-limit $(CLOCK_SKEW_LIMIT) \
 	    --timer '$(call pnr_script,$(ROOT)/scripts/fill_timing.tcl)' --clock '$(FILL_CLOCK)'
