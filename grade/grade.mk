@@ -63,7 +63,12 @@ grade-layout:
 
 grade-build: grade-copy grade-netlist grade-layout
 
-.PHONY: grade-copy grade-netlist grade-bench grade-layout grade-build
+# Constraints and taps of the grade's placed layout against its limits
+grade-early: grade-build
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(patsubst $(ROOT)/%,%,$(GRADE_PNR_DIR))/$(GRADE_STAGE).def \
+	    --out build/signoff/grade_early
+
+.PHONY: grade-copy grade-netlist grade-bench grade-layout grade-build grade-early
 
 # ----------------------------------------------------------------------------
 # Paths by class
