@@ -45,8 +45,10 @@ fixed phase of the slot counter, which starts at reset. ``key_ready`` is low
 while ``rst_n`` is asserted and during the table clear of 256 cycles that
 follows its release. It first rises at the 259th edge of ``clk`` after
 ``rst_n`` rises: two edges pass in the reset synchronizer, 256 in the clear
-and one in the ``key_ready`` register. Keys of every port value are accepted
-alike.
+and one in the ``key_ready`` register. In silicon the synchronizer can take
+one edge more when ``rst_n`` rises close to an edge of ``clk``, so the first
+rise comes at the 259th or the 260th edge. Keys of every port value are
+accepted alike.
 
 The example below shows two keys, A and B. Each column shows the signals as
 they are sampled at one rising edge of ``clk``. B is offered at edge 1, while
@@ -108,14 +110,74 @@ Phase  Host                                                 Block
 
 A request is raised only while ``reg_ack`` is low. ``reg_rdata`` is valid only
 while ``reg_ack`` is high after a read. Once ``reg_ack`` has risen it stays
-high until ``reg_req`` falls, whatever happens to the core meanwhile. A
-register access takes about six ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack`` (est.), most of it in the two synchronizers. A write to COMMAND is
-acknowledged only when the command has finished (section 6.3).
+high until ``reg_req`` falls, whatever happens to the core meanwhile. A read
+or a register write is acknowledged five to seven ``reg_clk`` cycles after
+the edge that samples ``reg_req``, most of it in the two synchronizers
+(section 5.2). A write to COMMAND is acknowledged only when the command has
+finished (section 6.3).
 
 While ``reg_rst_n`` is asserted, ``reg_ack`` is low and no request is taken.
 While ``rst_n`` is asserted, and during the table clear, requests wait
 unacknowledged.
+
+5.2 Crossing edges
+------------------
+
+The request level crosses from ``reg_clk`` into ``clk``, and the core's
+acknowledge crosses back, each through a two-flop synchronizer (specification,
+section 7.2). The edges of an access are counted from edge R, the rising edge
+of ``reg_clk`` that first samples ``reg_req`` high while ``reg_ack`` is low
+and no table clear runs. The request level rises at the next edge, R + 1.
+Edge c is the first rising edge of ``clk`` after R + 1, and edge a is the
+first rising edge of ``reg_clk`` after c + 5, the edge at which the core's
+acknowledge falls. This holds for every request raised after ``reg_ack`` of
+the last access has fallen, except the first one after ``reg_rst_n`` rises
+(section 7.2).
+
+The edges of a read and of a register write other than COMMAND are listed
+below. The simulated edge is that of a simulation with no delays. In silicon
+a synchronizer can miss the first edge after its input changes, so each
+crossing can take one edge more, and every later edge moves with it.
+
+====================================================  ==========  ==============
+Event                                                 Simulated   Silicon
+====================================================  ==========  ==============
+Request level rises                                   R + 1       R + 1
+First stage of the request synchronizer takes it      c           c or c + 1
+Core captures the request                             c + 2       c + 2 or c + 3
+Counter read takes the count as it stands after       c + 2       c + 2 or c + 3
+CONTROL written (section 9.3)                         c + 4       c + 4 or c + 5
+Core's acknowledge falls                              c + 5       c + 5 or c + 6
+``reg_ack`` rises                                     a + 2       a + 2 or a + 3
+====================================================  ==========  ==============
+
+Counted in edges of ``clk``, none of these depends on the ratio of the two
+clocks. Counted in edges of ``reg_clk`` from R, ``reg_ack`` does, because
+c + 5 lies five to six periods of ``clk`` after R + 1. In simulation
+``reg_ack`` rises at edge R + 4 + floor((d + 5 T) / 20 ns), where T is the
+period of ``clk`` and d, greater than 0 and at most T, is the time from R + 1
+to c. The edge at the two core periods of the block is listed below.
+
+=====================  ============================================  ==============
+``clk`` period         Simulated                                     Silicon
+=====================  ============================================  ==============
+7.14 ns (140 MHz)      R + 5 when d is less than 4.3 ns, else R + 6  R + 5 to R + 7
+6.4 ns (156.25 MHz)    R + 5                                         R + 5 to R + 7
+=====================  ============================================  ==============
+
+An edge of ``clk`` and one of ``reg_clk`` can fall at the same instant. Rising
+edges of both meet every 7,140 ns at 7.14 ns and every 160 ns at 6.4 ns, when
+the phase of ``reg_clk`` lets them meet at all. In a simulation with no delays a
+flop clocked at that instant takes the value from before it, and the testbench
+counts edges the same way, from the time of each edge: an edge of ``clk`` at
+the same instant as R + 1 is not c, and an edge of ``reg_clk`` at the same
+instant as c + 5 is not a. Silicon gives no order at such an instant, which
+the silicon column covers. The bounds stated at the ports need no order
+either. A verdict sampled at the instant at which ``reg_req`` rises counts as
+sampled before the request, and one sampled at the instant at which
+``reg_ack`` rises counts as sampled after the acknowledge. Both hold in
+silicon, because a write takes effect four or more edges of ``clk`` after
+R + 1 and before the core acknowledges.
 
 6. Registers
 ============
@@ -225,10 +287,8 @@ requests can meet on one address or resource is listed below.
        ``reg_req`` rose and none registered after ``reg_ack`` rose. The
        verdicts counted in between are the earliest ones. In simulation,
        with no delays, the read takes the count as it stands after edge
-       c + 2, where c is the first rising edge of ``clk`` after the second
-       rising edge of ``reg_clk`` that samples ``reg_req`` high on an idle
-       port (edge R + 1 of section 9.3). An increment at edge c + 3 or later
-       is not in the value.
+       c + 2 of section 5.2, so an increment at edge c + 3 or later is not
+       in the value. In silicon the count can also be the one after c + 3.
    * - INSERT, DELETE or RAW_WRITE and lookups of the same key
      - A command changes what lookups see at exactly one edge, the macro edge
        of its first table write. That write stores the operand (INSERTED,
@@ -355,7 +415,10 @@ The outcome of each reset, and of requests that meet one, is listed below.
        synchronizer and two in the acknowledge synchronizer, which leaves
        reset showing the acknowledge asserted. ``reg_ack`` therefore rises at
        the same edge as for a request raised on an idle port just before the
-       fourth edge.
+       fourth edge (R at the fourth edge in section 5.2): the ninth edge at
+       6.4 ns, and the ninth or the tenth at 7.14 ns. In silicon the reset
+       synchronizer can take one edge more when ``reg_rst_n`` rises close to
+       an edge of ``reg_clk``, and the crossings add theirs.
    * - Both resets together
      - The block starts afresh with no request pending, and the table is
        cleared.
@@ -365,7 +428,10 @@ The outcome of each reset, and of requests that meet one, is listed below.
        first rises at the 257th edge of ``clk`` after ``rst_n`` rises, and the
        register side takes a request raised as ``reg_rst_n`` is released at
        the third rising edge of ``reg_clk``, as one raised on an idle port
-       just before the second edge.
+       just before the second edge. ``reg_ack`` then rises at the seventh
+       edge at 6.4 ns, and at the seventh or the eighth at 7.14 ns. In
+       silicon a reset pin released close to an edge of its clock can take
+       one edge more.
 
 8. Revised revision
 ===================
@@ -460,19 +526,17 @@ other register.
        after ``reg_ack`` rose use the new value. In between the value changes
        exactly once. The counters count the same verdicts either way.
    * - Edge w of a CONTROL write, seen from the ports
-     - Let edge R be the rising edge of ``reg_clk`` that first samples
-       ``reg_req`` high, with ``reg_ack`` low and no table clear running.
-       The request level rises at the next ``reg_clk`` edge, R + 1. Let edge
-       c be the first rising edge of ``clk`` after edge R + 1. In simulation,
-       with no delays, CONTROL takes the written value at edge w = c + 4: the
-       request synchronizer's two stages take c and c + 1, the core captures
-       the request at c + 2, issues it at c + 3 and writes CONTROL at c + 4.
-       The first changed verdict is registered at c + 5 and sampled at
-       c + 6. In silicon the synchronizer's first stage can miss edge c when
-       the level changes close to it, so w is c + 4 or c + 5. The first
-       request after ``reg_rst_n`` rises is not counted so, because it also
-       waits for the acknowledge synchronizer and for the core to finish any
-       request that the reset cut (section 7.2).
+     - With edges R, R + 1 and c as in section 5.2, CONTROL takes the written
+       value at edge w = c + 4 in a simulation with no delays: the request
+       synchronizer's two stages take c and c + 1, the core captures the
+       request at c + 2, issues it at c + 3 and writes CONTROL at c + 4. The
+       first changed verdict is registered at c + 5 and sampled at c + 6.
+       Counted from c, w is the same at 7.14 and at 6.4 ns. In silicon the
+       synchronizer's first stage can miss edge c when the level changes
+       close to it, so w is c + 4 or c + 5. The first request after
+       ``reg_rst_n`` rises is not counted so, because it also waits for the
+       acknowledge synchronizer and for the core to finish any request that
+       the reset cut (section 7.2).
    * - A read of CONTROL
      - Returns the value stored by the last write since ``rst_n``, in bit 0,
        and zero in bits 31:1.

@@ -26,22 +26,22 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
  
      localparam int    PORTS          = 52;
 @@ -67,6 +70,7 @@
-     real reg_phase_ns = 3.3;
+     real period_ns = 7.14;
      real watchdog_ns = 6000000.0;
      string test_name = "workload";
 +    string cases_folder = "tests/cases";
      int unsigned seed = 1;
  
      logic clk = 1'b0;
-@@ -90,6 +94,7 @@
+@@ -110,6 +114,7 @@
+         longint start_ps;
  
-     initial begin
          void'($value$plusargs("test=%s", test_name));
 +        void'($value$plusargs("cases=%s", cases_folder));
          void'($value$plusargs("seed=%d", seed));
          void'($value$plusargs("period_ns=%f", period_ns));
          void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-@@ -768,6 +773,75 @@
+@@ -957,6 +962,75 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -117,7 +117,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      // Steps
      // ------------------------------------------------------------------------
  
-@@ -800,7 +874,7 @@
+@@ -989,7 +1063,7 @@
          int          keys_in_block = step[39:24];
          int          argument = step[23:0];
          logic [31:0] rdata;
@@ -126,7 +126,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
  
          if ((flags & FLAG_START) && keys_in_block > 0) begin
              lookup.block_start = first_key;
-@@ -847,6 +921,7 @@
+@@ -1036,6 +1110,7 @@
                  collide_step(step);
                  resume();
              end
@@ -134,7 +134,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
              OP_CHECK_TALLY: begin
                  quiet();
                  for (int port = 0; port < PORTS; port++) begin
-@@ -916,7 +991,7 @@
+@@ -1105,7 +1180,7 @@
          @(negedge reg_clk);
          access(1'b0, ADDR_PARAMS, 32'd0, params, 1'b0);
          stash_depth = params[4:0];

@@ -52,6 +52,7 @@ module ipsg_tb;
 
     localparam int    PORTS          = 52;
     localparam real   REG_PERIOD_NS  = 20.0;
+    localparam longint REG_PERIOD_PS = 20000;
     localparam real   ACCESS_TIMEOUT_NS = 40000.0;
     localparam int    CLEAR_TIMEOUT  = 2000;
 
@@ -64,7 +65,6 @@ module ipsg_tb;
     // ------------------------------------------------------------------------
 
     real period_ns = 7.14;
-    real reg_phase_ns = 3.3;
     real watchdog_ns = 6000000.0;
     string test_name = "workload";
     int unsigned seed = 1;
@@ -88,22 +88,61 @@ module ipsg_tb;
     logic [31:0]   reg_rdata;
     logic [8:0]    scan_out;
 
+    // Clock arithmetic, in picoseconds. Rising edge n of clk falls at n
+    // periods, and lookup.cycle counts them. Rising edges of reg_clk fall at
+    // reg_rise_ps and every 20 ns after it.
+    longint clock_ps;
+    longint grid_ps;
+    longint reg_rise_ps;
+    longint reg_residue_ps;
+
+    function automatic longint common_factor(longint first, longint second);
+        longint rest;
+        while (second != 0) begin
+            rest = first % second;
+            first = second;
+            second = rest;
+        end
+        return first;
+    endfunction
+
     initial begin
+        longint start_ps;
+
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-        reg_phase_ns = 1.3 + (seed % 7) * 1.1;
-    end
+        clock_ps = 2 * longint'($rtoi(period_ns * 500.0 + 0.5));
+        grid_ps = common_factor(REG_PERIOD_PS, clock_ps);
 
-    initial begin
-        #(period_ns / 2.0);
-        forever #(period_ns / 2.0) clk = ~clk;
-    end
+        // Start offset of reg_clk. Within a run the rising edges of reg_clk
+        // step through every phase against clk on a grid of the two periods'
+        // highest common factor, so the seed sets where on that grid they
+        // fall: on rising edges of clk, on falling edges, 1 ps after or before
+        // a rising edge, or between.
+        case (seed % 6)
+            0:       reg_residue_ps = 0;
+            1:       reg_residue_ps = 1;
+            2:       reg_residue_ps = (clock_ps / 2) % grid_ps;
+            3:       reg_residue_ps = grid_ps / 2;
+            4:       reg_residue_ps = grid_ps - 1;
+            default: reg_residue_ps = grid_ps / 3;
+        endcase
+        reg_residue_ps = reg_residue_ps % grid_ps;
+        start_ps = 1300 + (((reg_residue_ps - 1300 - REG_PERIOD_PS / 2) % grid_ps) + grid_ps) % grid_ps;
+        reg_rise_ps = start_ps + REG_PERIOD_PS / 2;
 
-    initial begin
-        #(reg_phase_ns);
-        forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+        fork
+            begin
+                #(clock_ps / 2000.0);
+                forever #(clock_ps / 2000.0) clk = ~clk;
+            end
+            begin
+                #(start_ps / 1000.0);
+                forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+            end
+        join_none
     end
 
     ipsg dut (
@@ -172,6 +211,102 @@ module ipsg_tb;
 
     always @(posedge reg_clk) begin
         reg_cycle = reg_cycle + 1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Edges of both clocks
+    // ------------------------------------------------------------------------
+
+    // The time goes through a variable, because a cast of an expression
+    // that holds $realtime takes whole nanoseconds in Verilator 5.046
+    function automatic longint now_ps();
+        realtime now = $realtime;
+        return longint'(now * 1000.0);
+    endfunction
+
+    // Rising edges of clk at or before an instant. An edge of clk at the same
+    // instant as an edge of reg_clk counts as before it, because a flop
+    // clocked at that instant takes the value from before it. The process
+    // order between the two clocks at such an instant is left to the
+    // simulator, so edges are counted from the time, never from lookup.cycle.
+    function automatic longint clk_edges_by(longint at_ps);
+        return at_ps / clock_ps;
+    endfunction
+
+    // Rising edges of clk strictly before an instant
+    function automatic longint clk_edges_before(longint at_ps);
+        return (at_ps + clock_ps - 1) / clock_ps - 1;
+    endfunction
+
+    function automatic longint reg_rise_after(longint at_ps);
+        if (at_ps < reg_rise_ps) return reg_rise_ps;
+        return reg_rise_ps + ((at_ps - reg_rise_ps) / REG_PERIOD_PS + 1) * REG_PERIOD_PS;
+    endfunction
+
+    // Falling edges of reg_clk from a request raised at a falling edge on an
+    // idle port to the one that sees reg_ack, for any access but a COMMAND
+    // write: the request level at R + 1, edge c after it, the core's
+    // acknowledge at c + 5, and two edges of the acknowledge synchronizer
+    // after the first rising edge of reg_clk that follows
+    function automatic int ack_falls(longint raised_ps);
+        longint core_ps = (clk_edges_by(raised_ps + 3 * REG_PERIOD_PS / 2) + 1) * clock_ps;
+        longint ack_ps = reg_rise_after(core_ps + 5 * clock_ps) + 2 * REG_PERIOD_PS;
+        return int'((ack_ps + REG_PERIOD_PS / 2 - raised_ps) / REG_PERIOD_PS);
+    endfunction
+
+    // Trials that steer their request choose the phase of R + 1 after the
+    // last rising edge of clk. Every third meets that edge (or falls on the
+    // grid nearest after it), the next lies one grid step before or after
+    // it by turns, and the rest step through the period in eighths.
+    function automatic longint trial_phase(int trial);
+        longint steps = clock_ps / grid_ps;
+        longint round = trial / 3;
+        if (trial % 3 == 0) return reg_residue_ps;
+        if (trial % 3 == 2) return (reg_residue_ps + (round % 2 == 0 ? steps - 1 : 1) * grid_ps) % clock_ps;
+        return (reg_residue_ps + ((3 * round + 1) * steps / 8 % steps) * grid_ps) % clock_ps;
+    endfunction
+
+    // The first falling edge of reg_clk at or after an instant from which
+    // the request level rises level_ps later at the phase (R + 1 is 30 ns
+    // after a request raised on an idle port). Phases repeat after as many
+    // edges of reg_clk as the grid has steps in a period of clk.
+    function automatic longint raise_for_phase(longint from_ps, longint phase_ps,
+                                               longint level_ps = 3 * REG_PERIOD_PS / 2);
+        longint fall = reg_rise_ps + REG_PERIOD_PS / 2;
+        if (from_ps > fall) fall += ((from_ps - fall + REG_PERIOD_PS - 1) / REG_PERIOD_PS) * REG_PERIOD_PS;
+        if (phase_ps < 0) return fall;
+        for (longint step = 0; step < clock_ps / grid_ps; step++) begin
+            if ((fall + level_ps) % clock_ps == phase_ps) return fall;
+            fall += REG_PERIOD_PS;
+        end
+        return -1;
+    endfunction
+
+    task automatic wait_until_ps(input longint at_ps);
+        if (at_ps > now_ps()) #((at_ps - now_ps()) / 1000.0);
+    endtask
+
+    // The clocks must keep to the arithmetic above
+    longint clk_rises = 0;
+
+    always @(posedge clk) begin
+        clk_rises++;
+        if (now_ps() != clk_rises * clock_ps) begin
+            fail($sformatf("rising edge %0d of clk at %0d ps, not at %0d ps", clk_rises, now_ps(), clk_rises * clock_ps));
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (now_ps() < reg_rise_ps || (now_ps() - reg_rise_ps) % REG_PERIOD_PS != 0) begin
+            fail($sformatf("rising edge of reg_clk at %0d ps, off its period from %0d ps", now_ps(), reg_rise_ps));
+        end
+    end
+
+    always @(negedge clk) begin
+        if (lookup.cycle != clk_edges_by(now_ps())) begin
+            fail($sformatf("the verdict checker counts %0d edges of clk, the time gives %0d", lookup.cycle,
+                           clk_edges_by(now_ps())));
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -328,7 +463,13 @@ module ipsg_tb;
 
     bit core_reset_last = 1'b0;
 
+    // The verdict and key_ready checks sample at falling edges of clk. A core
+    // reset that would assert at the same instant is moved 1 ps later, so
+    // that the sample there is taken before the reset whatever order the
+    // simulator runs the two in. No flop of the design is clocked on that
+    // edge.
     task automatic core_reset_pulse();
+        if (now_ps() % clock_ps == clock_ps / 2) #0.001;
         rst_n = 1'b0;
         clk_cycles(4);
         rst_n = 1'b1;
@@ -544,12 +685,14 @@ module ipsg_tb;
         core_reset_last = 1'b0;
     endtask
 
+    int release_trials_met = 0;
+
     // Both clocks come back to the same phase after their common period, so
-    // an access made one such period later sees the same edges. A request
-    // raised as reg_rst_n is released waits for the reset synchronizer and
-    // then the acknowledge synchronizer, so it must be acknowledged as a
-    // request of the idle port raised before the fourth edge (the second in
-    // test mode).
+    // an access made a whole number of such periods later sees the same
+    // edges. A request raised as reg_rst_n is released waits for the reset
+    // synchronizer and then the acknowledge synchronizer, so it must be
+    // acknowledged as a request of the idle port raised before the fourth
+    // edge (the second in test mode).
     task automatic negedges_to_ack(output int count);
         count = 0;
         while (reg_ack !== 1'b1 && count < ACK_EDGES) begin
@@ -572,51 +715,64 @@ module ipsg_tb;
         if (timed_out) fail($sformatf("reg_ack stayed high after the request of address %h fell", address));
     endtask
 
-    task automatic register_release_trial(input bit test_phase, input int spacing);
-        longint    clock_ps = 2 * longint'($rtoi(period_ns * 500.0 + 0.5));
-        longint    reg_ps = longint'($rtoi(REG_PERIOD_NS * 1000.0 + 0.5));
-        longint    divisor = clock_ps;
-        longint    other = reg_ps;
-        longint    rest;
-        realtime   released;
-        realtime   common_ns;
-        int        wait_edges = test_phase ? 1 : 2 * SYNC_EDGES - 1;
-        int        after_reset;
-        int        idle_port;
+    task automatic register_release_trial(input bit test_phase, input int spacing, input int trial);
+        longint common_ps = clock_ps / grid_ps * REG_PERIOD_PS;
+        longint level_ps = (test_phase ? 2 : 4) * REG_PERIOD_PS + REG_PERIOD_PS / 2;
+        longint released_ps;
+        longint repeat_ps;
+        longint raised_ps;
+        int     wait_edges = test_phase ? 1 : 2 * SYNC_EDGES - 1;
+        int     after_reset;
+        int     idle_port;
+        int     expected;
 
-        // Common period of both clocks
-        while (other != 0) begin
-            rest = divisor % other;
-            divisor = other;
-            other = rest;
-        end
-        common_ns = real'(clock_ps / divisor * reg_ps) / 1000.0;
-        if (common_ns > 100000.0) begin
-            fail($sformatf("clk and reg_clk share no period under 100 us (%0.1f ns)", common_ns));
+        if (common_ps > 100000000) begin
+            fail($sformatf("clk and reg_clk share no period under 100 us (%0.1f ns)", common_ps / 1000.0));
             return;
         end
 
+        // The release is placed so that the request level rises at the
+        // trial's phase
         @(negedge reg_clk);
         test_mode = test_phase;
-        repeat (spacing) @(negedge reg_clk);
+        released_ps = raise_for_phase(now_ps() + (spacing + 3) * REG_PERIOD_PS, trial_phase(trial), level_ps);
+        if (released_ps < 0) begin
+            fail($sformatf("no falling edge of reg_clk gives release trial %0d its phase", trial));
+            released_ps = raise_for_phase(now_ps() + (spacing + 3) * REG_PERIOD_PS, -1);
+        end
+        while (now_ps() < released_ps - 3 * REG_PERIOD_PS) @(negedge reg_clk);
         reg_reset_pulse();
-        released = $realtime;
+        if (now_ps() != released_ps) begin
+            fail($sformatf("reg_rst_n was released at %0d ps, not at %0d ps", now_ps(), released_ps));
+            released_ps = now_ps();
+        end
+        if ((released_ps + level_ps) % clock_ps == 0) release_trials_met++;
         raise_request(1'b0, ADDR_ID, 32'd0);
         negedges_to_ack(after_reset);
         finish_read(ADDR_ID, ID_VALUE);
 
-        while ($realtime < released + common_ns - 1.0) @(negedge reg_clk);
-        if ($realtime - (released + common_ns) > 0.001 || (released + common_ns) - $realtime > 0.001) begin
-            fail($sformatf("reg_clk fell at %0.3f ns, not at the repeat %0.3f ns", $realtime, released + common_ns));
+        // The repeat starts a whole number of common periods after the
+        // release, at the first such instant after the first access has ended
+        repeat_ps = released_ps + ((now_ps() - released_ps) / common_ps + 1) * common_ps;
+        while (now_ps() < repeat_ps) @(negedge reg_clk);
+        if (now_ps() != repeat_ps) begin
+            fail($sformatf("reg_clk fell at %0.3f ns, not at the repeat %0.3f ns", now_ps() / 1000.0, repeat_ps / 1000.0));
         end
         repeat (wait_edges) @(negedge reg_clk);
+        raised_ps = now_ps();
         raise_request(1'b0, ADDR_ID, 32'd0);
         negedges_to_ack(idle_port);
+        expected = ack_falls(raised_ps);
+        if (idle_port != expected) begin
+            fail($sformatf("a read raised on the idle port at %0d ps had reg_ack at falling edge %0d of reg_clk, the clock periods give %0d",
+                           raised_ps, idle_port, expected));
+        end
         idle_port += wait_edges;
         finish_read(ADDR_ID, ID_VALUE);
 
-        $display("register release (test_mode %b): reg_ack at edge %0d after the release, %0d for the idle port",
-                 test_phase, after_reset, idle_port);
+        $display("register release (test_mode %b): reg_ack at edge %0d after the release, %0d for the idle port %0d common periods later, %0d from the clock periods (level %0d ps after a rising edge of clk)",
+                 test_phase, after_reset, idle_port, (repeat_ps - released_ps) / common_ps, expected + wait_edges,
+                 (released_ps + level_ps) % clock_ps);
         if (after_reset != idle_port) begin
             fail($sformatf("a request raised as reg_rst_n rose (test_mode %b) had reg_ack at edge %0d, expected %0d",
                            test_phase, after_reset, idle_port));
@@ -628,10 +784,14 @@ module ipsg_tb;
     // edge of clk after the second edge of reg_clk that samples reg_req high.
     // In a stream of denies of the read port, one on every cycle, the read
     // must count exactly the increments up to edge c + 2.
+    int counter_reads_met = 0;
+
     task automatic counter_read_trial(input int port, input int line);
         logic [11:0] address = ADDR_DENY_COUNT + port;
         logic [31:0] rdata;
         longint      first_edge;
+        longint      lead_ps = (13 + port % 5) * clock_ps + REG_PERIOD_PS;
+        longint      raised_ps;
         int          expected = 0;
         bit          timed_out;
 
@@ -639,6 +799,15 @@ module ipsg_tb;
         @(negedge reg_clk);
         access(1'b1, address, 32'd0, rdata, 1'b0);
         lookup.tally[port] = 0;
+
+        // The stream starts early enough for the request to wait for the
+        // falling edge of reg_clk that gives the read its phase
+        raised_ps = raise_for_phase(now_ps() + lead_ps, trial_phase(port));
+        if (raised_ps < 0) begin
+            fail($sformatf("no falling edge of reg_clk gives the read of counter %0d its phase", port));
+            raised_ps = raise_for_phase(now_ps() + lead_ps, -1);
+        end
+        wait_until_ps(raised_ps - lead_ps);
         lookup.block_start = line;
         lookup.block_count = 1;
         lookup.record_count = 0;
@@ -646,16 +815,23 @@ module ipsg_tb;
         lookup.stream_mode = STREAM_FULL;
         clk_cycles(12 + port % 5);
 
-        @(negedge reg_clk);
+        while (now_ps() < raised_ps) @(negedge reg_clk);
+        if (now_ps() != raised_ps) begin
+            fail($sformatf("the read of counter %0d was raised at %0d ps, not at %0d ps", port, now_ps(), raised_ps));
+            raised_ps = now_ps();
+        end
         raise_request(1'b0, address, 32'd0);
-        @(posedge reg_clk);
-        @(posedge reg_clk);
-        first_edge = lookup.cycle + 1;
+        first_edge = clk_edges_by(raised_ps + 3 * REG_PERIOD_PS / 2) + 1;
+        if ((raised_ps + 3 * REG_PERIOD_PS / 2) % clock_ps == 0) counter_reads_met++;
         wait_ack(1'b1, timed_out);
         if (timed_out) begin
             fail($sformatf("no reg_ack for the read of counter %0d in its stream", port));
             reg_req = 1'b0;
             return;
+        end
+        if (now_ps() != raised_ps + ack_falls(raised_ps) * REG_PERIOD_PS) begin
+            fail($sformatf("the read of counter %0d had reg_ack at falling edge %0d of reg_clk, the clock periods give %0d",
+                           port, (now_ps() - raised_ps) / REG_PERIOD_PS, ack_falls(raised_ps)));
         end
         rdata = reg_rdata;
         scramble_bus();
@@ -692,13 +868,20 @@ module ipsg_tb;
         end
         lookup.block_start = first_line;
         lookup.block_count = PORTS;
-        $display("counter reads in a stream of denies: %0d ports", PORTS);
+        $display("counter reads in a stream of denies: %0d ports, %0d with R + 1 on a rising edge of clk",
+                 PORTS, counter_reads_met);
+        if (reg_residue_ps == 0 && counter_reads_met == 0) begin
+            fail("no counter read had R + 1 on a rising edge of clk, although the run's offset allows it");
+        end
     endtask
 
     task automatic register_port_phase();
         quiet();
         for (int trial = 0; trial < 6; trial++) begin
-            register_release_trial(trial >= 4, 1 + 7 * trial);
+            register_release_trial(trial >= 4, 1 + 7 * trial, trial % 4);
+        end
+        if (reg_residue_ps == 0 && release_trials_met == 0) begin
+            fail("no release trial had its request level rise on a rising edge of clk, although the run's offset allows it");
         end
         counter_read_phase();
     endtask
@@ -717,6 +900,8 @@ module ipsg_tb;
         logic [31:0] rdata;
         longint      first_edge;
         longint      last_edge;
+        longint      stream_from;
+        longint      stream_to;
         longint      landing = -1;
         int          most = 0;
         int          least = 0;
@@ -731,15 +916,19 @@ module ipsg_tb;
         clk_cycles(24 + int'(random_word() % 16));
         @(negedge reg_clk);
         raise_request(1'b1, address, 32'hFFFF_FFFF);
+        // An edge of clk at the same instant as R or as the falling edge that
+        // sees reg_ack counts outside the bounds of the landing edge, and
+        // inside the span over which denies must arrive on every cycle
         @(posedge reg_clk);
-        lookup.anchor_armed = 1'b1;
+        first_edge = clk_edges_by(now_ps()) + 1;
+        stream_from = clk_edges_before(now_ps()) + 1;
         wait_ack(1'b1, timed_out);
         if (timed_out) fail($sformatf("no reg_ack for the clear of counter %0d", port));
-        last_edge = lookup.cycle;
+        last_edge = clk_edges_before(now_ps());
+        stream_to = clk_edges_by(now_ps());
         @(negedge reg_clk);
         reg_req = 1'b0;
         wait_ack(1'b0, timed_out);
-        first_edge = lookup.anchor_cycle;
         clk_cycles(24);
         lookup.stream_mode = STREAM_OFF;
         clk_cycles(12);
@@ -751,7 +940,7 @@ module ipsg_tb;
             longint edge_of_increment = lookup.record_cycles[index] + 1;
             if (edge_of_increment >= first_edge) most++;
             if (edge_of_increment > last_edge) least++;
-            if (index > 0 && edge_of_increment > first_edge && edge_of_increment <= last_edge + 1 &&
+            if (index > 0 && edge_of_increment > stream_from && edge_of_increment <= stream_to + 1 &&
                 lookup.record_cycles[index] != lookup.record_cycles[index - 1] + 1) begin
                 fail($sformatf("denies of port %0d did not arrive on every cycle around the clear", port));
             end
@@ -929,7 +1118,9 @@ module ipsg_tb;
             step_count = 0;
         end else begin
             $display("test %s seed %0d: %0d steps, %0d keys, STASH_DEPTH %0d, clk %0.3f ns",
-                     test_name, seed, step_count - 2, key_count, stash_depth, period_ns);
+                     test_name, seed, step_count - 2, key_count, stash_depth, clock_ps / 1000.0);
+            $display("reg_clk rises at %0d ps and every 20 ns, %0d ps after a rising edge of clk on a grid of %0d ps",
+                     reg_rise_ps, reg_residue_ps, grid_ps);
         end
 
         for (step_index = 1; step_index < step_count - 1; step_index++) begin

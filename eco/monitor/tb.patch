@@ -10,21 +10,25 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
  
      localparam int STREAM_OFF   = 0;
      localparam int STREAM_FULL  = 1;
-@@ -179,6 +181,58 @@
-         reg_cycle = reg_cycle + 1;
+@@ -314,6 +316,64 @@
+         end
      end
  
-+    // Core edges counted when reg_ack last rose. No edge of reg_clk meets
-+    // one of clk, so the count is never taken in the same instant as an edge.
++    // Edges of clk before reg_ack last rose. An edge of clk at the same
++    // instant counts as after the rise, so a verdict sampled there must
++    // already show the written value.
 +    longint ack_rise_cycle = 0;
++    longint ack_rise_ps = 0;
 +
 +    always @(posedge reg_ack) begin
-+        ack_rise_cycle = lookup.cycle;
++        ack_rise_ps = now_ps();
++        ack_rise_cycle = clk_edges_before(ack_rise_ps);
 +    end
 +
 +    // Edges of a CONTROL write, counted from the ports. Edge R is the reg_clk
 +    // edge that first samples reg_req high with reg_ack low, and edge c the
-+    // first clk edge after R + 1. From R to c every key offered counts as a
++    // first clk edge after R + 1, where an edge at the same instant as R + 1
++    // is not after it. From R to c every key offered counts as a
 +    // deny, so that the verdicts sampled at c + 5 and c + 6 both show
 +    // MONITOR. A request that rose in a core reset or the table clear, or at
 +    // the first edge after reg_rst_n rose, is not steered.
@@ -40,11 +44,13 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
 +    int     edge_kind = EDGE_TRAFFIC;
 +    longint edge_request = -1;
 +    longint edge_core = -1;
++    longint edge_level_ps = -1;
 +
 +    always @(posedge reg_clk) begin
 +        reg_edges++;
 +        if (edge_next) begin
-+            edge_core = lookup.cycle + 1;
++            edge_level_ps = now_ps();
++            edge_core = clk_edges_by(edge_level_ps) + 1;
 +            if (lookup.steer_open) lookup.steer_until = edge_core;
 +            edge_next = 1'b0;
 +        end
@@ -69,7 +75,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      // ------------------------------------------------------------------------
      // Register port protocol monitor
      // ------------------------------------------------------------------------
-@@ -358,6 +412,7 @@
+@@ -499,6 +559,7 @@
              clk_cycles(delay);
              #(period_ns * (0.2 + 0.1 * (seed % 5)));
              core_reset_pulse();
@@ -77,7 +83,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
              return;
          end
  
-@@ -842,6 +897,155 @@
+@@ -1031,6 +1092,173 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -94,13 +100,16 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
 +    int switch_first_least = 1 << 30;
 +    int switch_first_most  = -1;
 +    int edge_checks [0:3]  = '{0, 0, 0, 0};
++    int edge_met           = 0;
++    int edge_met_changes   = 0;
 +    int edge_cleared       = 0;
 +    int edge_skipped       = 0;
 +
 +    task automatic switch_write(input logic [11:0] address, input logic [31:0] data, input bit old_value);
 +        bit          new_value = data[0];
 +        logic [31:0] rdata;
-+        longint      request_cycle = lookup.cycle;
++        longint      raised_ps = now_ps();
++        longint      request_cycle = clk_edges_by(raised_ps);
 +        longint      first_new = -1;
 +        longint      first_miss [0:3] = '{-1, -1, -1, -1};
 +        int          misses [0:3] = '{0, 0, 0, 0};
@@ -198,16 +207,31 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
 +                               old_value, new_value, edge_core));
 +            end else begin
 +                edge_checks[{old_value, new_value}]++;
++                if (edge_level_ps % clock_ps == 0) begin
++                    edge_met++;
++                    if (old_value !== new_value) edge_met_changes++;
++                end
++            end
++
++            // The request is taken at the first rising edge of reg_clk after
++            // it rose, and reg_ack rises where the clock periods put it
++            if (edge_level_ps != raised_ps + 3 * REG_PERIOD_PS / 2) begin
++                fail($sformatf("the CONTROL write raised at %0d ps reached R + 1 at %0d ps, not at %0d ps",
++                               raised_ps, edge_level_ps, raised_ps + 3 * REG_PERIOD_PS / 2));
++            end else if (ack_rise_ps + REG_PERIOD_PS / 2 != raised_ps + ack_falls(raised_ps) * REG_PERIOD_PS) begin
++                fail($sformatf("the CONTROL write raised at %0d ps had reg_ack at %0d ps, the clock periods give %0d ps",
++                               raised_ps, ack_rise_ps,
++                               raised_ps + ack_falls(raised_ps) * REG_PERIOD_PS - REG_PERIOD_PS / 2));
 +            end
 +            if (errors != errors_before) begin
 +                $display("control write %b over %b: request sampled at reg_clk edge %0d, c = %0d, missed at c + 5 or c + 6",
 +                         new_value, old_value, edge_request, edge_core);
 +            end else if (old_value !== new_value) begin
-+                $display("control switch %b to %b: request sampled at reg_clk edge %0d, c = %0d, first change sampled at c + 6 = %0d",
-+                         old_value, new_value, edge_request, edge_core, edge_core + 6);
++                $display("control switch %b to %b: request sampled at reg_clk edge %0d, c = %0d, first change sampled at c + 6 = %0d, R + 1 %0d ps after a rising edge of clk",
++                         old_value, new_value, edge_request, edge_core, edge_core + 6, edge_level_ps % clock_ps);
 +            end else begin
-+                $display("control write %b over %b: request sampled at reg_clk edge %0d, c = %0d, no change at c + 5 and c + 6",
-+                         new_value, old_value, edge_request, edge_core);
++                $display("control write %b over %b: request sampled at reg_clk edge %0d, c = %0d, no change at c + 5 and c + 6, R + 1 %0d ps after a rising edge of clk",
++                         new_value, old_value, edge_request, edge_core, edge_level_ps % clock_ps);
 +            end
 +        end else if (edge_kind == EDGE_CLEAR && edge_core + 2 <= clear_end) begin
 +            for (int index = 0; index < lookup.switch_count; index++) begin
@@ -233,10 +257,14 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      // Steps
      // ------------------------------------------------------------------------
  
-@@ -850,6 +1054,15 @@
+@@ -1039,6 +1267,19 @@
      int key_count;
      int stash_depth;
  
++    // Clock cycles that a group's PRE and DURING windows take at most
++    localparam int SWITCH_LEAD = 24;
++    int switch_trials = 0;
++
 +    function automatic bit group_has_switch(int first);
 +        for (int index = first; index < MAX_STEPS; index++) begin
 +            int flags = steps[index][183:172];
@@ -249,7 +277,28 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
      function automatic bit group_uses_engine(int first);
          for (int index = first; index < MAX_STEPS; index++) begin
              logic [191:0] step = steps[index];
-@@ -880,6 +1093,11 @@
+@@ -1064,11 +1305,32 @@
+         int          argument = step[23:0];
+         logic [31:0] rdata;
+         bit          special = op == OP_BURST || op == OP_COLLIDE || op == OP_CHECK_TALLY || op == OP_RACE;
++        bit          steered = (flags & FLAG_START) && op == OP_WRITE && (flags & FLAG_SWITCH) &&
++                               !(flags & FLAG_IMMEDIATE);
++        longint      raised_ps = -1;
++
++        // A CONTROL write in traffic opens its group early enough to wait for
++        // the falling edge of reg_clk that gives it its phase. The wait comes
++        // before the group, with the keys of the last one.
++        if (steered) begin
++            raised_ps = raise_for_phase(now_ps() + SWITCH_LEAD * clock_ps + REG_PERIOD_PS, trial_phase(switch_trials));
++            if (raised_ps < 0) begin
++                fail($sformatf("no falling edge of reg_clk gives CONTROL write %0d its phase", switch_trials));
++            end else begin
++                wait_until_ps(raised_ps - SWITCH_LEAD * clock_ps - REG_PERIOD_PS);
++            end
++            switch_trials++;
++        end
+ 
+         if ((flags & FLAG_START) && keys_in_block > 0) begin
              lookup.block_start = first_key;
              lookup.block_count = keys_in_block;
          end
@@ -261,12 +310,18 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
          if ((flags & FLAG_START) && !special && !(flags & FLAG_QUIET)) begin
              lookup.engine_window = group_uses_engine(step_index);
              lookup.window = CLASS_PRE;
-@@ -894,7 +1112,11 @@
+@@ -1083,7 +1345,17 @@
                  if (flags & FLAG_QUIET) quiet();
                  if (!(flags & FLAG_IMMEDIATE) || core_reset_last) @(negedge reg_clk);
                  core_reset_last = 1'b0;
 -                access(op == OP_WRITE, address, data, rdata, measure);
 +                if (op == OP_WRITE && (flags & FLAG_SWITCH)) begin
++                    if (raised_ps >= 0) begin
++                        while (now_ps() < raised_ps) @(negedge reg_clk);
++                        if (now_ps() != raised_ps) begin
++                            fail($sformatf("the CONTROL write was raised at %0d ps, not at %0d ps", now_ps(), raised_ps));
++                        end
++                    end
 +                    switch_write(address, data, expected_value[0]);
 +                end else begin
 +                    access(op == OP_WRITE, address, data, rdata, measure);
@@ -274,7 +329,7 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
                  if (op == OP_READ) check_read(address, rdata, expected_value, mask, (flags & FLAG_ALT) != 0, data);
                  if (op == OP_WRITE && address >= ADDR_DENY_COUNT && address < ADDR_DENY_COUNT + PORTS) begin
                      lookup.tally[address - ADDR_DENY_COUNT] = 0;
-@@ -1034,6 +1256,15 @@
+@@ -1225,6 +1497,20 @@
                  $display("measured over %0d frames", lookup.frame_count);
              end
          end
@@ -283,8 +338,13 @@ diff -ruN a/tb/ipsg_tb.sv b/tb/ipsg_tb.sv
 +                     switch_first_least, switch_first_most);
 +            $display("control switch edges: %0d of 0 to 1, %0d of 1 to 0, %0d of 0 over 0, %0d of 1 over 1 checked at c + 5 and c + 6, %0d after a table clear, %0d not predicted",
 +                     edge_checks[1], edge_checks[2], edge_checks[0], edge_checks[3], edge_cleared, edge_skipped);
++            $display("control switch edges with R + 1 on a rising edge of clk: %0d, %0d of them changes", edge_met,
++                     edge_met_changes);
 +            if (edge_checks[1] == 0 || edge_checks[2] == 0) begin
 +                fail("the CONTROL switches in traffic lack a write of 0 to 1 or of 1 to 0 checked at its edge");
++            end
++            if (reg_residue_ps == 0 && edge_met_changes == 0) begin
++                fail("no CONTROL switch had R + 1 on a rising edge of clk, although the run's offset allows it");
 +            end
 +        end
          if (lookup.verdicts == 0) fail("no verdict was checked");
