@@ -18,6 +18,7 @@ include tests/scan/scan.mk
 include tests/four_state/four_state.mk
 include eco/eco.mk
 include eco/monitor/monitor.mk
+include tb/bench_periods.mk
 include grade/grade.mk
 
 SIGNOFF ?= signoff
