@@ -63,6 +63,7 @@ R26  Mutant draws after       bbbd666  mutant check only     .         .        
 R27  Release 1.2.1            bbbd666  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
 R27  Release 1.2.1            bbbd666  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
 R27  Release 1.2.1            bbbd666  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
+R28  Bench at any period      note 6   bench, six periods    .         .         .          .                      .    .
 R29  Grade feasibility        433cf40  grade, trial tree     0.031     0.00      0.095      .                      .    1,384,416 (61%)
 R29  Grade feasibility        433cf40  grade, global route   -0.240    -3.51     0.00       0                      .    1,384,416 (61%)
 R29  Grade feasibility        433cf40  grade, trial route    0.160     0.00      0.044      0                      0    1,394,315 (61%)
@@ -90,7 +91,11 @@ draws each. R25's row is the monitor change made again on a scratch copy of
 release 1.2's parity layout with the hold target of its new paths raised to
 0.25 ns (its record, section 3). The released layouts were not changed.
 
-Note 6: R29's rows are the 156.25 MHz grade at a 6.4 ns period, with the
+Note 6: R28 ran the sign-off command's ``design`` and ``bench`` checks alone,
+at six periods of ``clk``, on the bench of commit ab4be08 and on the changed
+bench that is committed with its record.
+
+Note 7: R29's rows are the 156.25 MHz grade at a 6.4 ns period, with the
 monitor revision's function and no RTL change. The trial-tree row is the
 worst class of the functional constraints with the fill allowance, the
 global-route row the flow's own report, and the trial-route row the
