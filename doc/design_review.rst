@@ -15,7 +15,9 @@ followed were reviewed in the same way, which gave findings 14 to 17. The
 spare cells and the monitor revision (sections 16 and 17, and section 9 of
 the interface) were reviewed in the same way before their layout was built.
 Findings 18 to 21 are the cases found while that change was planned, and
-findings 22 to 26 are the reviewer's.
+findings 22 to 26 are the reviewer's. The plan of the 156.25 MHz speed grade
+(specification, section 18) was reviewed in the same way before any RTL
+change for it, which gave findings 27 to 31.
 
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
@@ -308,3 +310,62 @@ runs in CI on the RTL and on the placed netlist.
      - The outcome is stated from the general rule (interface, section 9.3).
      - ``+test=monitor`` (a CONTROL write waiting across ``rst_n``, and a
        read in the first cycle after it)
+   * - 27
+     - The first plan of the grade registered the read entries at edge 4 and
+       decided at edge 5. The requirements fix the decision at one cycle, and
+       an insert that ends FULL or a delete that ends NOT_FOUND finishes at
+       the decision edge, so its acknowledge would rise one ``clk`` edge later
+       and land on a later ``reg_clk`` edge in about a third of phases.
+     - Serious
+     - The decision stays in one cycle and is restructured inside it where
+       needed: late select on the per-way parity results, the alternate
+       hashes in parallel, the engine at the channel mouths, later capture
+       clocks within the skew limit (section 18.4).
+     - Engine classes of the feasibility pass, R29 (0.056 ns placed, with
+       how far each restructuring reaches), and the testbench on the grade
+       once it is built
+   * - 28
+     - The testbench's failures at 6.4 ns were put down to coincident edges
+       alone. Edges of the two clocks also coincide at 7.14 ns, and six
+       ``clk`` edges last less than two ``reg_clk`` periods at 6.4 ns, so an
+       edge counted in ``clk`` edges may move with the ratio. A fixed order
+       stated for coincident edges would promise what asynchronous silicon
+       cannot give.
+     - Moderate
+     - Each failure's cause is found from its traces, the interface gives
+       each crossing's simulated edge and the window of one more edge that
+       silicon allows, the runs cover a spread of phases, and the release
+       trial repeats after its first access has ended.
+     - The testbench at six periods from 6.0 to 7.14 ns (``make
+       bench-periods``) and its record of causes, R28
+   * - 29
+     - The grade's budget was taken from the base revision, while the grade
+       carries the monitor revision's logic, and no class named the register
+       read multiplexer, whose parity and monitor legs keep 0.475 ns with the
+       fill allowance on spare wiring and would read -0.27 ns at 6.4 ns.
+     - Moderate
+     - Budgets from the monitor revision's figures, the register read path
+       as a class of its own, and the grade synthesized whole from the
+       patched RTL, with a register stage in the handshake held in reserve.
+     - Class table of the feasibility pass, R29 (register read multiplexer
+       0.450 ns placed, no register stage needed)
+   * - 30
+     - Leaving the RTL loop with placed timing within 5% of the period would
+       start routing up to 0.32 ns short, while routing and the tree have
+       cost this block slack before (R7) and the timing ECO mends about
+       0.1 ns.
+     - Moderate
+     - Detailed routing starts only when placed slack at the slow corner,
+       with the fill allowance and the planned macro lead, is at least zero
+       in every class (section 18.5).
+     - The grade's placement record before routing, when the grade is built.
+       R29's trial route started from 0.031 ns placed.
+   * - 31
+     - The crossing bound between ``clk`` and ``reg_clk`` was written as
+       7.14 ns, one capturing period at 140 MHz. At 6.4 ns a crossing path
+       of 6.4 to 7.14 ns would pass a bound that no longer covers it.
+     - Moderate
+     - The grade's bound is one period of ``clk``, set once for every mode
+       (section 18.1).
+     - The grade's constraints and the sign-off command's early check on
+       them (sdc, constrained and exceptions), R29 and every CI run

@@ -2089,3 +2089,73 @@ netlist is proved equivalent to the patched RTL, and it is signed off with
 the frozen table of its configuration: base layers, placement, pins, pin
 order, outline, clock tree and the layers Metal5, Via4, TopVia1 and
 TopMetal1.
+
+18. Speed grade at 156.25 MHz
+=============================
+
+The speed grade is the block at a ``clk`` period of 6.4 ns, for a switch whose
+forwarding pipeline runs on the 156.25 MHz clock of its 10GbE datapath. At 15
+lookups in 16 cycles it sustains 146.5 M lookups per second. It carries the
+monitor revision's function (section 17) and is synthesized and laid out
+whole from the patched sources. Its configuration is ``ipsg_156``, with its
+own limits. The 140 MHz revisions stay as released.
+
+18.1 Clocks and constraints
+---------------------------
+
+Only the core period changes. The register port stays at 50 MHz, scan
+shift at 25 MHz, the uncertainties at 0.2 ns for setup and 0.05 ns for hold,
+the OCV at 5%, and the insertion delay and skew limits at 2.7 and 0.6 ns. The
+parser's and the policy stage's paths outside the block do not shrink with
+the clock, so the key input delay stays 2.5 ns and the verdict and
+``key_ready`` output delay 3.6 ns, which leaves 3.7 ns for key capture and
+2.6 ns for the outputs inside the block.
+
+The data crossing between ``clk`` and ``reg_clk`` in both directions, and the
+assertion of ``rst_n``, are bounded to one period of ``clk``, set once for
+every mode of the grade. A bound written as 7.14 ns would pass a crossing
+path of 6.4 to 7.14 ns that one capturing period no longer covers.
+
+18.2 Footprint
+--------------
+
+The grade has the outline (1809.86 x 1292.76 um), pins, macro places,
+channels, grid and spare stage of release 1.2. The floorplan is sized from
+the base netlist, so its plan equals the base layout's. The outline was sized
+for 52% at 140 MHz, so the grade's utilization is recorded but not held to
+52%. A macro moves only if a placement shows a path that needs it.
+
+18.3 Testbench
+--------------
+
+The grade's cycle behaviour at every port equals the monitor revision's, and
+its latency stays 5 cycles, so its testbench is the monitor revision's run at
+6.4 ns with the same cases. The testbench runs at any core period from 6.0 to
+7.14 ns against the 20 ns ``reg_clk``. The edges of each crossing are given
+for both periods in section 5.2 of the interface.
+
+18.4 Budget
+-----------
+
+The budget of each path class was measured on a placement with the planned
+tree and the fill allowance, with no RTL change (R29). Every class keeps
+0.031 ns or more, the macro read and the read data into the engine being the
+tightest. The engine's decision stays in one cycle. If a later change needs
+more margin there, it is restructured inside that cycle: the per-way parity
+results select late between outcomes computed for each case, the read
+registers and select drivers are sized up, the engine is placed nearer the
+channel mouths, and its capture flops may take their clock later within the
+skew limit. A register stage in the register read path is not needed.
+
+18.5 Order
+----------
+
+The grade's RTL changes, where timing calls for them, go in a patch that its
+build applies, so that the released netlists, DEF and GDS are unchanged.
+Detailed routing starts only when placed slack at the slow corner, with the
+fill allowance and the planned macro lead, is at least zero in every class,
+because routing and the tree have cost slack before (R7). Then scan, the
+tree, routing, the timing ECO, spares with their reach derived again for
+6.4 ns, the fill check at 20% and a whole sign-off with every own check
+follow, as for the 140 MHz revisions. The mean time between failures of the
+register port's synchronizers at 6.4 ns is still to be given.
