@@ -16,7 +16,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 # Sources that a copy needs to build each revision's design
 SOURCES = ["Makefile", "design.json", "rtl", "tb", "model", "tests", "eco", "signoff",
-           "tools", "flow", "constraints", "scripts", "doc"]
+           "tools", "flow", "constraints", "scripts", "doc", "grade"]
 
 # Revision, target that makes its design, configuration and its variables
 REVISIONS = {
