@@ -67,6 +67,7 @@ R28  Bench at any period      note 6   bench, six periods    .         .        
 R29  Grade feasibility        433cf40  grade, trial tree     0.031     0.00      0.095      .                      .    1,384,416 (61%)
 R29  Grade feasibility        433cf40  grade, global route   -0.240    -3.51     0.00       0                      .    1,384,416 (61%)
 R29  Grade feasibility        433cf40  grade, trial route    0.160     0.00      0.044      0                      0    1,394,315 (61%)
+R30  Mutant draws, R28 bench  d1e54f1  mutant check only     .         .         .          .                      .    .
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -86,8 +87,8 @@ commit b23bf29. The first row of R20 ran those scripts on the development
 build of R18 (its record, section 2), and the second the files of commit
 94eb16e on the layouts of R18.
 
-Note 5: R24 and R26 ran the sign-off command's mutant check alone, in 30
-draws each. R25's row is the monitor change made again on a scratch copy of
+Note 5: R24, R26 and R30 ran the sign-off command's mutant check alone, in
+30 draws each. R25's row is the monitor change made again on a scratch copy of
 release 1.2's parity layout with the hold target of its new paths raised to
 0.25 ns (its record, section 3). The released layouts were not changed.
 

@@ -156,11 +156,13 @@ Revision   Lines     Branches  Mutants, all   Mutants, control
 =========  ========  ========  =============  ===================
 Base       100%      99.58%    30 of 30       19 of 20
 Parity     100%      99.60%    30 of 30       19 of 20
-Monitor    100%      99.61%    30 of 30       19 of 20
+Monitor    100%      99.60%    30 of 30       19 of 20
 =========  ========  ========  =============  ===================
 
 The one branch left is the engine's move count above 15, and the control
-survivor is ``u_engine.cmd_done`` without reset, both as in R26.
+survivor is ``u_engine.cmd_done`` without reset, both as in R26. The
+monitor revision's figure is 252 of 253 branches, 99.605%, which R26 and R27
+gave as 99.61%.
 
 The checks were seen to fail on bad inputs. ``make bench-periods-bad`` runs
 the base bench at 7.14 and 6.4 ns with the release trial of release 1.2.1
