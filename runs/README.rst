@@ -68,6 +68,9 @@ R29  Grade feasibility        433cf40  grade, trial tree     0.031     0.00     
 R29  Grade feasibility        433cf40  grade, global route   -0.240    -3.51     0.00       0                      .    1,384,416 (61%)
 R29  Grade feasibility        433cf40  grade, trial route    0.160     0.00      0.044      0                      0    1,394,315 (61%)
 R30  Mutant draws, R28 bench  d1e54f1  mutant check only     .         .         .          .                      .    .
+R31  Release 1.2.2            d1e54f1  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
+R31  Release 1.2.2            d1e54f1  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
+R31  Release 1.2.2            d1e54f1  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
