@@ -92,6 +92,9 @@ export SCAN_BAND             = 40
 export SCAN_SYNC_FIRST_STAGE = *.stage1*
 export SCAN_OUT_BUFFER       = sg13g2_buf_2
 export TIE_CELLS             = sg13g2_tie*
+# Core chains end where the band order leaves them (band) or on the flop
+# nearest their scan output pin (pins)
+export SCAN_CHAIN_ENDS      ?= band
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -125,6 +128,17 @@ export TIE_SEPARATION         = 2
 export BUFFER_CELLS           = sg13g2_buf_*
 export INVERTER_CELLS         = sg13g2_inv_*
 export SETUP_SLACK_MARGIN     = 0.0
+# Scripts of a configuration's own, run after global placement and ahead of
+# setup repair; the base layout has none.
+export PLACE_STEPS           ?=
+export REPAIR_STEPS          ?=
+# Read registers and drive sizing, for the steps that use them
+export READ_REGISTERS         = g_way*.u_way.read_data*
+export READ_DATA_PIN          = A_DOUT
+export READ_REGISTER_GAP     ?= 0
+export DRIVE_CELLS           ?= *
+export DRIVE_REACH           ?= 150
+export DRIVE_FANOUT          ?= 6
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -241,11 +255,11 @@ floorplan_after = $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl $(NETLIST)
 pins_after      = $(PNR_DIR)/floorplan.odb $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl
 scan_after      = $(PNR_DIR)/pins.odb
 power_after     = $(PNR_DIR)/scan.odb
-place_after     = $(PNR_DIR)/power.odb $(PNR_DIR)/plan.tcl
+place_after     = $(PNR_DIR)/power.odb $(PNR_DIR)/plan.tcl $(PLACE_STEPS)
 spares_after    = $(PNR_DIR)/place.odb $(PNR_DIR)/plan.tcl
 stitch_after    = $(PNR_DIR)/spares.odb
 detail_after    = $(PNR_DIR)/stitch.odb
-repair_after    = $(PNR_DIR)/detail.odb
+repair_after    = $(PNR_DIR)/detail.odb $(REPAIR_STEPS)
 cts_after       = $(PNR_DIR)/repair.odb $(PNR_DIR)/plan.tcl $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/clock_balance.tcl \
                   $(FLOW_DIR)/clock_reports.tcl
 route_after     = $(PNR_DIR)/cts.odb
@@ -265,15 +279,16 @@ power_settings     = PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET P
                      PDN_MACRO_PITCH PDN_MACRO_OFFSET
 place_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT PLACE_DENSITY PLACE_SEED \
                      GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_DENSITY MOUTH_MODULE TIE_PORTS \
-                     TIE_SEPARATION
+                     TIE_SEPARATION PLACE_STEPS READ_REGISTERS READ_DATA_PIN READ_REGISTER_GAP MACRO_PIN_HALO
 spares_settings    = SPARE_PREFIX SPARE_CELLS SPARE_CLUSTER_MIX SPARE_COMPARE_MIX SPARE_REGISTER_MIX SPARE_VERDICT_MIX \
                      SPARE_REGISTER_FLOPS SPARE_VERDICT_FLOPS SPARE_REACH SPARE_MARGIN SPARE_FANOUT SPARE_FILL \
                      SPARE_BANK_FILL SPARE_BANK_SEARCH SPARE_BIN SPARE_COMPARE_ACROSS SPARE_COMPARE_ABOVE \
                      TIE_PORTS SCAN_CORE_CLOCK SCAN_ENABLE_PORT
 stitch_settings    = SCAN_IN_PORT SCAN_OUT_PORT SCAN_CORE_CLOCK SCAN_REG_CLOCK SCAN_CORE_CHAINS SCAN_BAND \
-                     SCAN_SYNC_FIRST_STAGE SCAN_OUT_BUFFER
+                     SCAN_SYNC_FIRST_STAGE SCAN_OUT_BUFFER SCAN_CHAIN_ENDS SPARE_PREFIX
 detail_settings    = SPARE_PREFIX
-repair_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN
+repair_settings    = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN REPAIR_STEPS READ_REGISTERS DRIVE_CELLS \
+                     DRIVE_REACH DRIVE_FANOUT
 cts_settings       = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MACRO_MASTER \
                      CLOCK_NAME CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_TRUNK_LAYERS \
                      CTS_SPINE_STAGES CTS_EDGE_GAP CTS_MACRO_CLOCK_PIN CTS_PIN_REACH CTS_SECOND_CLOCK \

@@ -99,6 +99,11 @@ foreach blockage $steering {
     odb::dbBlockage_destroy $blockage
 }
 
+# Placement steps of the configuration
+foreach step $::env(PLACE_STEPS) {
+    source $step
+}
+
 estimate_parasitics -placement
 report_design_area
 write_report place {

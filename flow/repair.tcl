@@ -19,6 +19,14 @@ join_fences
 detailed_placement
 estimate_parasitics -placement
 
+# Sizing steps of the configuration
+if {[llength $::env(REPAIR_STEPS)] > 0} {
+    foreach step $::env(REPAIR_STEPS) {
+        source $step
+    }
+    estimate_parasitics -placement
+}
+
 # Setup
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 join_fences

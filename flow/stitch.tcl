@@ -67,18 +67,62 @@ proc band_order {entries band} {
 set core_count $::env(SCAN_CORE_CHAINS)
 set chains {}
 set core_flops [band_order [dict get $flops $::env(SCAN_CORE_CLOCK)] $band]
-set total [llength $core_flops]
-for {set chain 0} {$chain < $core_count} {incr chain} {
-    set first [expr {$chain * $total / $core_count}]
-    set last [expr {($chain + 1) * $total / $core_count - 1}]
-    lappend chains $::env(SCAN_CORE_CLOCK) [lrange $core_flops $first $last]
-}
-lappend chains $::env(SCAN_REG_CLOCK) [band_order [dict get $flops $::env(SCAN_REG_CLOCK)] $band]
 
 # A chain never ends on the first stage of a synchronizer
 proc first_stage {entry} {
     string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $entry 0] getName]
 }
+
+# Chain ends at the pins
+# With SCAN_CHAIN_ENDS = pins, each core chain ends on the flop nearest its
+# scan output pin, so that the chain's output runs a short way in the
+# functional mode. Spare flops and synchronizer first stages never end a chain.
+set chain_ends {}
+if {$::env(SCAN_CHAIN_ENDS) eq "pins"} {
+    set taken [dict create]
+    for {set chain 0} {$chain < $core_count} {incr chain} {
+        set port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+        if {$port eq "NULL"} {
+            error "scan: no port $::env(SCAN_OUT_PORT)\[$chain\]"
+        }
+        set pin_box [$port getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set best ""
+        foreach entry $core_flops {
+            lassign $entry inst x y
+            if {[dict exists $taken [$inst getName]] || [first_stage $entry]
+                || [string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+                continue
+            }
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $entry
+                set best_distance $distance
+            }
+        }
+        dict set taken [[lindex $best 0] getName] 1
+        lappend chain_ends $best
+    }
+    set core_flops [lmap entry $core_flops {
+        if {[dict exists $taken [[lindex $entry 0] getName]]} continue
+        set entry
+    }]
+} elseif {$::env(SCAN_CHAIN_ENDS) ne "band"} {
+    error "scan: SCAN_CHAIN_ENDS is '$::env(SCAN_CHAIN_ENDS)', not band or pins"
+}
+
+set total [llength $core_flops]
+for {set chain 0} {$chain < $core_count} {incr chain} {
+    set first [expr {$chain * $total / $core_count}]
+    set last [expr {($chain + 1) * $total / $core_count - 1}]
+    set members [lrange $core_flops $first $last]
+    if {[llength $chain_ends] > 0} {
+        lappend members [lindex $chain_ends $chain]
+    }
+    lappend chains $::env(SCAN_CORE_CLOCK) $members
+}
+lappend chains $::env(SCAN_REG_CLOCK) [band_order [dict get $flops $::env(SCAN_REG_CLOCK)] $band]
 
 set out [open $::pnr_dir/scan_chains.txt w]
 puts $out "# chain clock position instance"
