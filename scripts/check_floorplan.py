@@ -88,8 +88,10 @@ def read_def(path):
         components[name.replace("\\", "")] = {"master": master, "status": status, "x": float(x) / units,
                                              "y": float(y) / units, "orient": orient}
     pins = {}
+    pin_statements = {}
     for block in re.split(r"\n\s*-\s+", section(text, "PINS"))[1:]:
         name = block.split()[0]
+        pin_statements[name] = " ".join(block.replace(";", " ").split())
         layer = re.search(r"LAYER\s+(\S+)", block)
         place = re.search(r"(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
         use = re.search(r"USE\s+(\w+)", block)
@@ -121,8 +123,12 @@ def read_def(path):
     for x0, y0, x1, y1 in re.findall(r"PLACEMENT[^;]*?RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)",
                                      section(text, "BLOCKAGES")):
         blockages.append(tuple(float(v) / units for v in (x0, y0, x1, y1)))
+    supply = {}
+    for block in re.split(r"\n\s*-\s+", section(text, "SPECIALNETS"))[1:]:
+        supply[block.split()[0]] = sorted(" ".join(part.split()) for part in re.split(r"\+\s+ROUTED|\bNEW\b", block)[1:])
     return {"die": die, "rows": rows, "tracks": tracks, "components": components, "pins": pins,
-            "nets": nets, "wires": wires, "blockages": blockages}
+            "pin_statements": pin_statements, "nets": nets, "wires": wires, "blockages": blockages,
+            "supply": supply}
 
 
 # ----------------------------------------------------------------------------
@@ -497,6 +503,27 @@ def check_base_macros(report, layout, base, masters):
                  ", ".join(moved) or f"{len(held)} macros at the base layout's places and orientations")
 
 
+# A layout that takes the base layout's place in the chip keeps its outline,
+# rows, pins and supply grid exactly.
+def check_base_footprint(report, layout, base):
+    same = layout["die"] == base["die"] and sorted(layout["rows"]) == sorted(base["rows"])
+    report.check("outline as in base", same,
+                 f"die {layout['die'][2] - layout['die'][0]:.2f} x {layout['die'][3] - layout['die'][1]:.2f} um, "
+                 f"{len(base['rows'])} rows" if same else
+                 f"die {layout['die']} and {len(layout['rows'])} rows against {base['die']} and {len(base['rows'])}")
+    revised, held = layout["pin_statements"], base["pin_statements"]
+    differing = [name for name in sorted(set(revised) | set(held)) if revised.get(name) != held.get(name)]
+    report.check("pins as in base", bool(held) and not differing,
+                 f"{len(differing)} pins differ in name, layer, shape or place, such as {differing[0]}"
+                 if differing else f"{len(held)} pins with the base layout's layers, shapes and places")
+    changed = [name for name in sorted(set(layout["supply"]) | set(base["supply"]))
+               if layout["supply"].get(name) != base["supply"].get(name)]
+    shapes = sum(len(wiring) for wiring in base["supply"].values())
+    report.check("grid as in base", bool(base["supply"]) and not changed,
+                 ", ".join(changed) + " differ" if changed else
+                 f"{len(base['supply'])} special nets, {shapes} shapes as in the base layout")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed and stitched layout")
@@ -505,6 +532,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's make file")
     parser.add_argument("--plan", help="floorplan numbers, for the channel's net count")
     parser.add_argument("--base-def", help="signed-off layout that a revised layout keeps the macros of")
+    parser.add_argument("--footprint", action="store_true",
+                        help="hold the outline, rows, pins and grid to the base layout too")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -527,7 +556,12 @@ def main():
     check_layers(report, placed, settings, macros)
     check_chains(report, placed, masters, settings, args.chains)
     if args.base_def:
-        check_base_macros(report, placed, read_def(args.base_def), masters)
+        base = read_def(args.base_def)
+        check_base_macros(report, placed, base, masters)
+        if args.footprint:
+            check_base_footprint(report, placed, base)
+    elif args.footprint:
+        report.check("footprint", False, "--footprint needs a base layout (--base-def)")
 
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)
