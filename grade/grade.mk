@@ -51,15 +51,30 @@ grade-bench: grade-copy
 # Layout on the released floorplan
 # ----------------------------------------------------------------------------
 
+# Cures of the feasibility pass (R29), each a step of the grade's layout:
+# read registers beside their macro pins, drive 2 on the read registers and
+# on every drive-1 cell of a long run or a wide fanout, and each core scan
+# chain ending at its output pin (specification, section 18.5)
+GRADE_CURES = PLACE_STEPS=$(FLOW_DIR)/read_registers.tcl REPAIR_STEPS=$(FLOW_DIR)/drive_sizing.tcl \
+              SCAN_CHAIN_ENDS=pins
+
+# Reach of the weakest spare gate within 5% of the grade's period
+# (specification, section 18.6)
+GRADE_SPARE_REACH = 133
+
 # The die, macro places, channels and pins come from the base netlist, as
 # released, and the grade's netlist is placed into them.
 GRADE_LAYOUT = $(MAKE) --no-print-directory PNR_DIR=$(GRADE_PNR_DIR) \
                NETLIST=$(abspath $(GRADE_DIR)/synth/ipsg.synth.v) PLAN_NETLIST=$(abspath $(SYNTH_NETLIST)) \
-               SDC_FILE=$(abspath $(GRADE_SDC_DIR)/flow.sdc) THREADS=$(GRADE_THREADS)
+               SDC_FILE=$(abspath $(GRADE_SDC_DIR)/flow.sdc) THREADS=$(GRADE_THREADS) $(GRADE_CURES) \
+               SPARE_REACH=$(GRADE_SPARE_REACH)
 
 grade-layout:
 	$(MAKE) --no-print-directory synth
 	$(GRADE_LAYOUT) $(GRADE_PNR_DIR)/$(GRADE_STAGE).odb
+
+grade-gds:
+	$(GRADE_LAYOUT) LAYOUT_STAGE=$(GRADE_STAGE) pnr-gds pnr-pin-order
 
 grade-build: grade-copy grade-netlist grade-layout
 
@@ -68,7 +83,7 @@ grade-early: grade-build
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(patsubst $(ROOT)/%,%,$(GRADE_PNR_DIR))/$(GRADE_STAGE).def \
 	    --out build/signoff/grade_early
 
-.PHONY: grade-copy grade-netlist grade-bench grade-layout grade-build grade-early
+.PHONY: grade-copy grade-netlist grade-bench grade-layout grade-gds grade-build grade-early
 
 # ----------------------------------------------------------------------------
 # Paths by class
@@ -115,3 +130,120 @@ grade-trial-fill:
 	    FILL_SDC_ARGS="--sdc func $(ROOT)/$(GRADE_SDC_DIR)/func.sdc --sdc shift $(ROOT)/$(GRADE_SDC_DIR)/shift.sdc"
 
 .PHONY: grade-trial grade-trial-fill
+
+# ----------------------------------------------------------------------------
+# Whole build and own checks of the grade
+# ----------------------------------------------------------------------------
+
+# The grade is built after the base revision, whose netlist sizes its
+# floorplan and whose routed layout its footprint is held to.
+GRADE_LAYOUT_DIR  = $(patsubst $(ROOT)/%,%,$(GRADE_PNR_DIR))
+GRADE_FINAL       = $(GRADE_PNR_DIR)/eco
+GRADE_BASE_DEF   ?= $(PNR_DIR)/eco.def
+GRADE_PARASITICS ?= build/signoff/ipsg_156/parasitics
+
+grade-build-all: grade-copy grade-netlist
+	$(GRADE_LAYOUT) $(GRADE_FINAL).odb
+	$(MAKE) --no-print-directory grade-gds GRADE_STAGE=eco
+
+REVISION_BUILDS += grade-build-all
+
+grade-signoff:
+	$(SIGNOFF) run $(GRADE_CONFIG) -D layout=$(GRADE_LAYOUT_DIR)/eco $(SIGNOFF_FLAGS)
+
+# Floorplan and scan targets, and the footprint of the base layout: outline,
+# rows, pins, macros and grid
+GRADE_CHECK = $(CHECK_RUN) --floorplan-def $(GRADE_PNR_DIR)/floorplan.def --chains $(GRADE_PNR_DIR)/scan_chains.txt \
+              --plan $(GRADE_PNR_DIR)/plan.json --footprint
+
+grade-floorplan:
+	$(GRADE_CHECK) --def $(GRADE_FINAL).def --base-def $(GRADE_BASE_DEF)
+
+# The -o keeps make from rebuilding the final stage with the base layout's
+# settings.
+grade-clock:
+	$(MAKE) --no-print-directory -o $(GRADE_FINAL).odb pnr-clock PNR_DIR=$(GRADE_PNR_DIR) CLOCK_STAGE=eco \
+	    CLOCK_SPEF_DIR=$(abspath $(GRADE_PARASITICS))
+
+grade-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GRADE_PNR_DIR)/ipsg.placed.v \
+	    SCAN_CHAINS=$(GRADE_PNR_DIR)/scan_chains.txt SCAN_BUILD=$(BUILD)/scan_grade
+
+grade-four-state:
+	$(MAKE) --no-print-directory four-state-placed FOUR_STATE_NETLIST=$(GRADE_PNR_DIR)/ipsg.placed.v \
+	    FOUR_STATE_BUILD=$(BUILD)/four_state_grade
+
+# Spare cells with the reach at 6.4 ns and the cluster count that it gives
+# (specification, section 18.6)
+GRADE_SPARE_PLAN = $(subst --clusters 70,--clusters 92,$(subst --reach 150,--reach $(GRADE_SPARE_REACH),$(SPARE_PLAN)))
+
+grade-spares:
+	$(PYTHON) $(ROOT)/scripts/spare_check.py --lef $(LEF_FILES) $(GRADE_SPARE_PLAN) \
+	    --def $(GRADE_FINAL).def --chains $(GRADE_PNR_DIR)/scan_chains.txt
+
+GRADE_FILL_CHECK_DIR ?= build/fill_margin_grade
+
+grade-fill-margin:
+	$(MAKE) --no-print-directory fill-margin PNR_DIR=$(GRADE_PNR_DIR) FILL_LAYOUT=$(GRADE_FINAL) \
+	    FILL_PARASITICS=$(GRADE_PARASITICS) FILL_CHECK_DIR=$(GRADE_FILL_CHECK_DIR) \
+	    SDC_FILE=$(abspath $(GRADE_SDC_DIR)/flow.sdc) \
+	    FILL_SDC_ARGS="--sdc func $(ROOT)/$(GRADE_SDC_DIR)/func.sdc --sdc shift $(ROOT)/$(GRADE_SDC_DIR)/shift.sdc"
+
+# The 140 MHz revisions' netlists, DEF and GDS against release 1.2.2
+RELEASED_SUMS ?= signoff/release_1_2_2.sha256
+RELEASED_CHECK = $(PYTHON) $(ROOT)/scripts/release_sums.py check --label "release 1.2.2"
+
+released-layouts:
+	$(RELEASED_CHECK) --sums $(RELEASED_SUMS)
+
+OWN_CHECKS += grade-signoff=grade-signoff grade-floorplan=grade-floorplan grade-clock=grade-clock \
+              grade-scan-shift=grade-scan-shift grade-four-state=grade-four-state grade-spares=grade-spares \
+              grade-fill-margin=grade-fill-margin released-layouts=released-layouts
+
+# The footprint check must fail on a pin moved by one pitch and on a macro
+# moved by one site, and the sum check on a DEF with one changed line.
+GRADE_BAD_DIR ?= $(BUILD)/grade_bad
+
+define GRADE_BREAK_SCRIPT
+import re
+import sys
+
+kind, source, target = sys.argv[1:4]
+text = open(source).read()
+if kind == "pin":
+    start = text.index("\n    - clk ", text.index("\nPINS "))
+    match = re.compile(r"\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)").search(text, start)
+    text = text[:match.start(1)] + str(int(match.group(1)) + 10000) + text[match.end(1):]
+elif kind == "macro":
+    match = re.compile(r"u_macro \S+ \+ FIXED \( (\d+) ").search(text, text.index("COMPONENTS"))
+    text = text[:match.start(1)] + str(int(match.group(1)) + 480) + text[match.end(1):]
+else:
+    text = text.replace("\nEND DESIGN", "\n# changed\nEND DESIGN", 1)
+open(target, "w").write(text)
+endef
+export GRADE_BREAK_SCRIPT
+
+grade-checks-bad:
+	@mkdir -p $(GRADE_BAD_DIR)
+	python3 -c "$$GRADE_BREAK_SCRIPT" pin $(GRADE_FINAL).def $(GRADE_BAD_DIR)/moved_pin.def
+	python3 -c "$$GRADE_BREAK_SCRIPT" macro $(GRADE_FINAL).def $(GRADE_BAD_DIR)/moved_macro.def
+	@! $(GRADE_CHECK) --def $(GRADE_BAD_DIR)/moved_pin.def --base-def $(GRADE_BASE_DEF) > $(GRADE_BAD_DIR)/pin.log
+	@grep "^FAIL" $(GRADE_BAD_DIR)/pin.log | sed "s/^/moved pin: /"
+	@grep -q "^FAIL  pins as in base" $(GRADE_BAD_DIR)/pin.log || { echo "no failure on the moved pin"; exit 1; }
+	@! $(GRADE_CHECK) --def $(GRADE_BAD_DIR)/moved_macro.def --base-def $(GRADE_BASE_DEF) > $(GRADE_BAD_DIR)/macro.log
+	@grep "^FAIL" $(GRADE_BAD_DIR)/macro.log | sed "s/^/moved macro: /"
+	@grep -q "^FAIL  macros as in base" $(GRADE_BAD_DIR)/macro.log || { echo "no failure on the moved macro"; exit 1; }
+	@mkdir -p $(GRADE_BAD_DIR)/released
+	python3 -c "$$GRADE_BREAK_SCRIPT" line $(PNR_DIR)/eco.def $(GRADE_BAD_DIR)/released/eco.def
+	sed "s|  $(patsubst $(ROOT)/%,%,$(PNR_DIR))/eco.def$$|  $(patsubst $(ROOT)/%,%,$(GRADE_BAD_DIR))/released/eco.def|" \
+	    $(RELEASED_SUMS) > $(GRADE_BAD_DIR)/released/sums.sha256
+	@grep -q "$(patsubst $(ROOT)/%,%,$(GRADE_BAD_DIR))/released/eco.def" $(GRADE_BAD_DIR)/released/sums.sha256 \
+	    || { echo "the sum list names no base DEF"; exit 1; }
+	@! $(RELEASED_CHECK) --sums $(GRADE_BAD_DIR)/released/sums.sha256 > $(GRADE_BAD_DIR)/released.log
+	@grep "^FAIL" $(GRADE_BAD_DIR)/released.log | sed "s/^/changed DEF: /"
+	@grep -q "^FAIL  .*released/eco.def differs from release 1.2.2" $(GRADE_BAD_DIR)/released.log \
+	    || { echo "no failure on the changed DEF"; exit 1; }
+	@echo "the footprint check failed on the moved pin and macro, and the sum check on the changed DEF, as they should"
+
+.PHONY: grade-build-all grade-signoff grade-floorplan grade-clock grade-scan-shift grade-four-state grade-spares \
+        grade-fill-margin released-layouts grade-checks-bad

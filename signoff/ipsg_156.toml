@@ -13,7 +13,7 @@ design  = "$copy/design.json"
 [vars]
 copy   = "build/grade"
 synth  = "$copy/synth/ipsg.synth.v"
-layout = "build/pnr_156/final"
+layout = "build/pnr_156/eco"
 
 [files]
 synth = "$synth"
