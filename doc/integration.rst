@@ -23,8 +23,9 @@ revision) is the base layout with a patch of 62 cells. The monitor revision
 (Arabis-IPSG monitor revision) is the parity layout with 16 spare cells
 rewired, which changes the metal and via masks from Metal2 to Metal4 only.
 Section 8 lists what differs between them, and section 9 the spare cells
-that every revision carries for later changes. The runs are recorded in
-Arabis-IPSG layout runs.
+that every revision carries for later changes. Section 10 describes the
+156.25 MHz speed grade, which takes the same place in the chip. The runs are
+recorded in Arabis-IPSG layout runs.
 
 ``make handoff`` writes the views of each revision, listed below, into a
 separate folder under ``build/handoff``. The views of one revision are
@@ -531,3 +532,154 @@ The spare flops are clocked on every edge, and the workload's power with
 them is 2.2 mW above that of release 1.1 (R21). A change made with them is
 routed below Metal5 with the layers above it held, so the chip's masks from
 Metal5 up, the grid's straps included, stay as they are.
+
+10. Speed grade at 156.25 MHz
+=============================
+
+The speed grade, ``ipsg_156``, is the block with the monitor revision's
+function at a ``clk`` period of 6.4 ns, for a chip whose forwarding pipeline
+runs on the 156.25 MHz clock of its 10GbE datapath (specification, section
+18). It is synthesized and laid out whole from the patched sources on the
+floorplan of the 140 MHz block, so a chip takes either one in the same place.
+``make handoff`` writes its views into ``build/handoff/grade`` under the
+names of section 1, from its layout in ``build/pnr_156`` and its own sign-off
+report. The grade's hand-off also holds its RTL in ``rtl/``, the files that
+``make grade-copy`` writes from the base sources and the parity and monitor
+patches, and its manifest gives the commit with the sha256 of each of these
+files and of each patch. ``make handoff`` writes those files again from the
+patches of the checkout and fails if any handed-off file differs.
+
+The grade is not built or signed off yet. The figures marked R29 come from
+the trial route of its feasibility study, which was not checked for DRC,
+LVS, antennas, equivalence or scan shift, so they stand for the grade only
+until its own sign-off run replaces them.
+
+10.1 Same as the 140 MHz block
+------------------------------
+
+The items below are the same in the grade as in the 140 MHz revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Speed grade
+   * - Outline
+     - 1,809.86 x 1,292.76 um (section 1)
+   * - Signal pins
+     - The 242 pins of section 3.1, with the same names, directions, layers
+       and places. ``make handoff`` compares the grade's LEF with the base
+       revision's and fails on any difference in outline, pins or
+       obstructions.
+   * - Macros and channels
+     - The places and orientations of the base layout, since the floorplan is
+       sized from the base netlist and its plan equals the base layout's (R29)
+   * - Supply pins and grid
+     - The TopMetal1 straps of section 4.1 and the grid below them. Nothing
+       lies on TopVia2 or TopMetal2, and the joints of section 4.2 serve both.
+   * - Test ports and scan chains
+     - ``test_mode``, ``scan_en`` and the nine chains of section 6.2 on the
+       same pins and clocks, shifted at 25 MHz. Chains 0 to 7 hold 701 or
+       702 flops and chain 8 holds 84 (R29).
+   * - Register map
+     - The monitor revision's, with CONTROL and its MONITOR bit (interface,
+       section 9) and PARITY_STATUS. ID reads 0x49505347 and PARAMS bit 5
+       reads 1, so software sees the monitor revision.
+   * - Resets
+     - As in section 7, counted in cycles of the clocks. ``key_ready`` is
+       first high 259 cycles of ``clk`` after ``rst_n`` rises, 1.66 us at
+       6.4 ns.
+   * - Port budgets
+     - The delays, drivers and loads of section 3.2 in ns, and those of scan
+       shift
+   * - Lookup
+     - 5 cycles from key acceptance to verdict, and 15 lookups in every 16
+       cycles
+   * - Spare cells
+     - The 1,319 cells of section 9, placed by the same spare stage. Their
+       reach is derived again for 6.4 ns before the grade is signed off
+       (specification, section 18.5).
+
+10.2 Differences
+----------------
+
+The items below differ between the 140 MHz revisions and the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Item
+     - 140 MHz revisions
+     - Speed grade
+   * - ``clk`` period
+     - 7.14 ns
+     - 6.4 ns, 146.5 M lookups per second
+   * - Time for a path inside ``clk``, after 0.2 ns of uncertainty
+     - 6.94 ns
+     - 6.2 ns
+   * - Time inside the block for key capture and for the outputs
+     - 4.44 and 3.34 ns
+     - 3.7 and 2.6 ns, since the budgets of section 3.2 stay in ns
+   * - Bound of the crossings between ``clk`` and ``reg_clk``, and of the
+       spread of ``rst_n`` assertion
+     - 7.14 ns
+     - 6.4 ns, one ``clk`` period in every mode
+   * - Mean arrival of ``clk`` at the registers, slow, typical and fast
+     - Section 2.2
+     - 1.779, 1.145 and 0.794 ns (R29)
+   * - Mean arrival of ``reg_clk``, slow, typical and fast
+     - Section 2.2
+     - 0.830, 0.527 and 0.356 ns (R29)
+   * - Insertion delay and skew of ``clk`` over every sink
+     - Section 2.2
+     - 1.753 ns with 0.338 ns of skew at the slow corner and 0.768 ns with
+       0.168 ns at the fast corner, 2.086 ns with 0.415 ns with 20% more
+       wire capacitance (R29)
+   * - Power of the workload at the typical corner
+     - Section 4.1
+     - 94.81 mW (R29), about 79 mA on each rail and 3.4 mA for each ``VDD``
+       strap (est.)
+   * - Static drop, and what it leaves to the chip
+     - Section 4.3
+     - ``VDD`` 6.35 mV (0.53%), leaving 29.65 mV (2.47%). ``VSS`` 6.17 mV
+       (0.51%), leaving 29.83 mV (2.49%) (R29).
+   * - Setup at the slow corner with 20% more wire capacitance
+     - Section 5
+     - 0.141 ns (R29)
+   * - Timing views
+     - Liberty and SDC at 7.14 ns
+     - Liberty at the three corners of section 1, written with the grade's
+       functional constraints at 6.4 ns, and the SDC of the grade's two
+       modes
+   * - Flops in chain 7
+     - 702 base, 713 revised and monitor
+     - 702 (R29)
+
+The Liberty views of the grade keep the caveats of section 3.3. Their arcs
+carry the grade's own clock tree, so they hold only with the grade's GDS,
+netlist and parasitics, and a chip session never mixes them with the views
+of a 140 MHz revision. The antenna figures of the grade's pins differ from
+those of the 140 MHz block, because other cells sit behind the pins, so the
+chip's antenna check reads the grade's own LEF.
+
+10.3 In the chip
+----------------
+
+A chip takes the grade in the place of the 140 MHz block with the same
+footprint. Its floorplan, pin connections, TopMetal2 straps and joints and
+fill stay as they are. The views below are exchanged together, from
+``build/handoff/grade``:
+
+- the GDS and the netlist,
+- the LEF, which equals the base revision's apart from the antenna figures,
+- the Liberty of each corner and the parasitics of the slow and fast
+  corners,
+- the SDC of the func and shift modes.
+
+The chip then runs ``clk`` at 156.25 MHz, balances its registers that face
+the block against the grade's mean arrivals, and holds its own static drop
+within what the grade's drop leaves to it (section 10.2). ``clk`` must still run
+more than 1.5 times as fast as ``reg_clk`` (specification, section 7.3),
+which 156.25 MHz against 50 MHz does.

@@ -11,17 +11,31 @@
 # Each revision's views are written from the database that its own sign-off
 # run judged. Nothing here rebuilds a layout, so that the views stay those of
 # the signed-off databases. The parity and monitor revisions' databases and
-# reports are where eco-signoff and monitor-signoff leave them.
+# reports are where eco-signoff and monitor-signoff leave them, and the speed
+# grade's where its whole layout and its own sign-off run leave them.
 HANDOFF_DIR           ?= build/handoff
 VIEW_WORK             ?= build/views
-HANDOFF_REVISIONS       = base parity monitor
+HANDOFF_REVISIONS       = base parity monitor grade
 HANDOFF_LAYOUT_base    ?= $(LAYOUT)
 HANDOFF_LAYOUT_parity  ?= build/pnr_parity/eco_parity
 HANDOFF_LAYOUT_monitor ?= build/pnr_monitor/monitor
+HANDOFF_LAYOUT_grade   ?= build/pnr_156/eco
 HANDOFF_REPORT_base    ?= build/signoff/ipsg/report.json
 HANDOFF_REPORT_parity  ?= build/signoff/ipsg_eco/report.json
 HANDOFF_REPORT_monitor ?= build/signoff/ipsg_monitor/report.json
+HANDOFF_REPORT_grade   ?= build/signoff/ipsg_156/report.json
 HANDOFF_SCRIPTS        = $(ROOT)/scripts/handoff
+
+# Constraints of each mode, with % for the mode's name
+HANDOFF_SDC_base    ?= constraints/ipsg_%.sdc
+HANDOFF_SDC_parity  ?= constraints/ipsg_%.sdc
+HANDOFF_SDC_monitor ?= constraints/ipsg_%.sdc
+HANDOFF_SDC_grade   ?= constraints/ipsg_156/%.sdc
+
+# RTL of the grade as grade-copy writes it, which its netlist is synthesized
+# from, and the patches that give it
+HANDOFF_RTL_grade   ?= build/grade/rtl
+HANDOFF_RTL_PATCHES  = $(filter %/rtl.patch,$(ECO_PATCHES) $(MONITOR_PATCHES))
 
 # Commit of the checkout, marked when the work tree differs from it
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain 2> /dev/null),-dirty)
@@ -68,7 +82,12 @@ $(VIEW_WORK)/constraints/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm -f $@; exit 1; }
 
-VIEW_SDC_COPIES = $(patsubst constraints/%,$(VIEW_WORK)/constraints/%,$(wildcard constraints/*.sdc))
+# Constraint files that the modes of a revision read: its own folder and the
+# common files above it. The copies keep the folders, so that each file
+# still sources its neighbours beside it.
+handoff_sdc_files = $(sort $(wildcard $(dir $(HANDOFF_SDC_$(1)))*.sdc constraints/*.sdc))
+view_sdc_copies   = $(patsubst constraints/%,$(VIEW_WORK)/constraints/%,$(call handoff_sdc_files,$(1)))
+view_sdc          = $(patsubst constraints/%,$(VIEW_WORK)/constraints/%,$(subst %,$(2),$(HANDOFF_SDC_$(1))))
 
 # The commit file changes only when the commit does, and every stamped view
 # follows it.
@@ -94,9 +113,9 @@ $(VIEW_WORK)/$(1)/ipsg_nominal.spef $(VIEW_WORK)/$(1)/ipsg_slow.spef $(VIEW_WORK
 	$$(call view_run,$(1)/spef,spef.tcl,VIEW_DATABASE=$$(abspath $$<) \
 	    VIEW_SPEF_PREFIX=$$(abspath $(VIEW_WORK)/$(1)/ipsg))
 
-$(VIEW_WORK)/$(1)/ipsg_%.sdc: $(HANDOFF_LAYOUT_$(1)).odb $(wildcard constraints/*.sdc) $(VIEW_DIR)/mode_sdc.tcl
+$(VIEW_WORK)/$(1)/ipsg_%.sdc: $(HANDOFF_LAYOUT_$(1)).odb $(call handoff_sdc_files,$(1)) $(VIEW_DIR)/mode_sdc.tcl
 	$$(call view_run,$(1)/sdc_$$*,mode_sdc.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
-	    VIEW_MODE_SDC=$$(abspath constraints/ipsg_$$*.sdc) VIEW_SDC_OUT=$$(abspath $$@))
+	    VIEW_MODE_SDC=$$(abspath $$(subst %,$$*,$(HANDOFF_SDC_$(1)))) VIEW_SDC_OUT=$$(abspath $$@))
 
 $(VIEW_WORK)/$(1)/ipsg_pin_order.txt: $(HANDOFF_LAYOUT_$(1)).def $(ROOT)/scripts/pin_order.py
 	@mkdir -p $$(@D)
@@ -112,22 +131,36 @@ $(HANDOFF_DIR)/$(1)/%: $(VIEW_WORK)/$(1)/% $(VIEW_WORK)/$(1)/commit.txt $(HANDOF
 	    --layout $(HANDOFF_LAYOUT_$(1)) --out $$@ $$<
 
 $(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS)) \
-        $(VIEW_WORK)/$(1)/commit.txt $(wildcard $(HANDOFF_REPORT_$(1))) $(HANDOFF_SCRIPTS)/views.py
+        $(VIEW_WORK)/$(1)/commit.txt $(wildcard $(HANDOFF_REPORT_$(1))) $(HANDOFF_SCRIPTS)/views.py \
+        $(call handoff_rtl_files,$(1))
 	$(PYTHON) $(HANDOFF_SCRIPTS)/views.py manifest --revision $(1) --commit-file $(VIEW_WORK)/$(1)/commit.txt \
-	    --layout $(HANDOFF_LAYOUT_$(1)) --report $(HANDOFF_REPORT_$(1)) --out $$@ \
-	    $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+	    --layout $(HANDOFF_LAYOUT_$(1)) --report $(HANDOFF_REPORT_$(1)) \
+	    $(if $(HANDOFF_RTL_$(1)),--rtl $(HANDOFF_DIR)/$(1)/rtl --rtl-from $(HANDOFF_RTL_$(1)) \
+	        --patches $$(HANDOFF_RTL_PATCHES)) --out $$@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+endef
+
+# RTL of a revision built from patched sources, copied as it is, since its
+# manifest gives the sha256 of each file
+handoff_rtl_files = $(if $(HANDOFF_RTL_$(1)),\
+    $(patsubst $(HANDOFF_RTL_$(1))/%,$(HANDOFF_DIR)/$(1)/rtl/%,$(wildcard $(HANDOFF_RTL_$(1))/*.sv)))
+
+define revision_rtl
+$(HANDOFF_DIR)/$(1)/rtl/%.sv: $(HANDOFF_RTL_$(1))/%.sv
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 # Liberty of one revision at one corner, from the parasitics of that corner
 define revision_liberty
 $(VIEW_WORK)/$(1)/ipsg_$(2).lib: $(HANDOFF_LAYOUT_$(1)).odb $(VIEW_WORK)/$(1)/ipsg_$(RC_$(2)).spef \
-        $(VIEW_SDC_COPIES) $(VIEW_DIR)/timing_model.tcl
+        $(call view_sdc_copies,$(1)) $(VIEW_DIR)/timing_model.tcl
 	$$(call view_run,$(1)/liberty_$(2),timing_model.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_CORNER=$(2) \
-	    VIEW_LIB_FILES="$(LIBS_$(2))" VIEW_SDC=$$(abspath $(VIEW_WORK)/constraints/ipsg_func.sdc) \
+	    VIEW_LIB_FILES="$(LIBS_$(2))" VIEW_SDC=$$(abspath $(call view_sdc,$(1),func)) \
 	    VIEW_SPEF=$$(abspath $(VIEW_WORK)/$(1)/ipsg_$(RC_$(2)).spef) VIEW_LIBERTY=$$(abspath $$@))
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call revision_views,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(if $(HANDOFF_RTL_$(revision)),$(eval $(call revision_rtl,$(revision)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),\
     $(eval $(call revision_liberty,$(revision),$(corner)))))
 
@@ -182,6 +215,17 @@ handoff_gds  = $(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/gds_pins.py --label $(1) --g
 handoff_spef = $(PYTHON) $(HANDOFF_SCRIPTS)/spef_nets.py --label $(1) --netlist $(HANDOFF_DIR)/$(1)/ipsg.v \
     --spef $(2)
 
+handoff_abstract = $(PYTHON) $(HANDOFF_SCRIPTS)/abstract_compare.py --label $(1) --lef $(2) \
+    --reference $(HANDOFF_DIR)/base/ipsg.lef --reference-label base
+
+# The grade's RTL is written again by grade-copy into a folder of its own and
+# compared file by file.
+HANDOFF_RTL_COPY = $(HANDOFF_CHECKS)/grade_copy
+handoff_rtl = { rm -rf $(HANDOFF_RTL_COPY); \
+    { $(MAKE) --no-print-directory grade-copy GRADE_DIR=$(HANDOFF_RTL_COPY) > $(HANDOFF_RTL_COPY).log 2>&1 \
+      || { echo "  grade-copy failed, see $(HANDOFF_RTL_COPY).log"; false; }; } && \
+    $(PYTHON) $(HANDOFF_SCRIPTS)/rtl_compare.py --label grade --rtl $(1) --written $(HANDOFF_RTL_COPY)/rtl; }
+
 # Liberty and LEF in a test top, at every corner, against sign-off's port slacks
 handoff-timing: $(HANDOFF_MANIFESTS)
 	@mkdir -p $(HANDOFF_CHECKS)
@@ -210,19 +254,39 @@ handoff-spef: $(HANDOFF_MANIFESTS)
 	        $(HANDOFF_DIR)/$(revision)/ipsg_fast.spef),$(HANDOFF_CHECKS)/spef_$(revision).log,spef $(revision))) \
 	exit $$failed
 
-# Each check once more on a broken copy of a base view: a clock to output
-# arc 0.5 ns late or a LEF pin renamed for the test top, a GDS label renamed,
-# a net's parasitics left out
+# Outline, pins and obstructions of every later revision against the base
+# revision's, since a chip takes any of them in the same place
+handoff-abstract: $(HANDOFF_MANIFESTS)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	$(foreach revision,$(filter-out base,$(HANDOFF_REVISIONS)),\
+	    $(call check_step,$(call handoff_abstract,$(revision),$(HANDOFF_DIR)/$(revision)/ipsg.lef),\
+	        $(HANDOFF_CHECKS)/abstract_$(revision).log,abstract $(revision))) \
+	exit $$failed
+
+# The grade's RTL against the patches of the checkout
+handoff-rtl: $(HANDOFF_DIR)/grade/manifest.txt
+	@mkdir -p $(HANDOFF_CHECKS)
+	@failed=0; \
+	$(call check_step,$(call handoff_rtl,$(HANDOFF_DIR)/grade/rtl),$(HANDOFF_CHECKS)/rtl_grade.log,rtl grade) \
+	exit $$failed
+
+# Each check once more on a broken copy of a view: of the base revision, a
+# clock to output arc 0.5 ns late or a LEF pin renamed for the test top, a
+# GDS label renamed, a net's parasitics left out; of the grade, a LEF pin
+# moved along its edge and a line added to an RTL file
 BAD_VIEWS  = $(HANDOFF_CHECKS)/bad
 BAD_CORNER = slow_1p08V_125C
 
-handoff-bad: $(HANDOFF_DIR)/base/manifest.txt
+handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt
 	@mkdir -p $(BAD_VIEWS)
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py liberty --report $(HANDOFF_REPORT_base) --corner $(BAD_CORNER) \
 	    --out $(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib $(HANDOFF_DIR)/base/ipsg_$(BAD_CORNER).lib
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py lef --out $(BAD_VIEWS)/ipsg.lef $(HANDOFF_DIR)/base/ipsg.lef
 	@$(KLAYOUT_PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py gds --out $(BAD_VIEWS)/ipsg.gds $(HANDOFF_DIR)/base/ipsg.gds
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py spef --out $(BAD_VIEWS)/ipsg_slow.spef $(HANDOFF_DIR)/base/ipsg_slow.spef
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py move --out $(BAD_VIEWS)/ipsg_grade.lef $(HANDOFF_DIR)/grade/ipsg.lef
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py rtl --out $(BAD_VIEWS)/rtl $(HANDOFF_DIR)/grade/rtl
 	@failed=0; \
 	$(call check_bad_step,$(call handoff_timing,base,$(BAD_CORNER),$(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib,\
 	    $(HANDOFF_DIR)/base/ipsg.lef),$(HANDOFF_CHECKS)/timing_bad_liberty.log,bad Liberty,output setup .* MISS) \
@@ -233,14 +297,18 @@ handoff-bad: $(HANDOFF_DIR)/base/manifest.txt
 	    $(HANDOFF_CHECKS)/gds_bad.log,bad GDS,GDS labels name no LEF pin) \
 	$(call check_bad_step,$(call handoff_spef,base,$(BAD_VIEWS)/ipsg_slow.spef),\
 	    $(HANDOFF_CHECKS)/spef_bad.log,bad SPEF,have no parasitics) \
+	$(call check_bad_step,$(call handoff_abstract,grade,$(BAD_VIEWS)/ipsg_grade.lef),\
+	    $(HANDOFF_CHECKS)/abstract_bad.log,bad abstract,pins differ in layer or place) \
+	$(call check_bad_step,$(call handoff_rtl,$(BAD_VIEWS)/rtl),\
+	    $(HANDOFF_CHECKS)/rtl_bad.log,bad RTL,files differ from the fresh copy) \
 	[ $$failed -eq 0 ] && echo "each check failed on its broken view, as it should"; exit $$failed
 
 # The checks run one after another, so that their lines stay together.
-handoff-checks: handoff-timing handoff-gds handoff-spef
+handoff-checks: handoff-timing handoff-gds handoff-spef handoff-abstract handoff-rtl
 
 .NOTPARALLEL: handoff-checks
 
-# Views of both revisions from their signed-off databases, and their checks
+# Views of every revision from its signed-off database, and their checks
 handoff: handoff-views handoff-checks
 
-.PHONY: handoff handoff-checks handoff-timing handoff-gds handoff-spef handoff-bad
+.PHONY: handoff handoff-checks handoff-timing handoff-gds handoff-spef handoff-abstract handoff-rtl handoff-bad

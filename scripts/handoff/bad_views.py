@@ -4,8 +4,11 @@
 # ============================================================================
 
 import argparse
+import glob
 import json
+import os
 import re
+import shutil
 import sys
 
 
@@ -71,6 +74,45 @@ def rename_pin(args):
     print(f"bad_views: {args.out}: pin {pin} renamed {renamed}")
 
 
+def move_pin(args):
+    """One signal pin of the LEF moved along its edge by args.shift um."""
+    lines = open(args.view).read().split("\n")
+    heads = [index for index, line in enumerate(lines)
+             if re.match(r"  PIN \S+$", line) and index + 2 < len(lines) and lines[index + 2] == "    USE SIGNAL ;"]
+    if not heads:
+        fail(f"{args.view} has no signal pin")
+    pin = lines[heads[0]].split()[1]
+    moved = 0
+    for index in range(heads[0], len(lines)):
+        if lines[index] == f"  END {pin}":
+            break
+        match = re.match(r"(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;)$", lines[index])
+        if match:
+            x0, y0, x1, y1 = (float(match.group(number)) for number in range(2, 6))
+            # A pin drawn taller than wide sits on the south or north edge
+            dx, dy = (args.shift, 0.0) if y1 - y0 > x1 - x0 else (0.0, args.shift)
+            corners = " ".join(f"{value:.10g}" for value in (x0 + dx, y0 + dy, x1 + dx, y1 + dy))
+            lines[index] = f"{match.group(1)}{corners}{match.group(6)}"
+            moved += 1
+    if not moved:
+        fail(f"pin {pin} has no rectangle in {args.view}")
+    open(args.out, "w").write("\n".join(lines))
+    print(f"bad_views: {args.out}: pin {pin} moved {args.shift} um along its edge")
+
+
+def change_rtl(args):
+    """A copy of an RTL folder with a line added to its first file."""
+    sources = sorted(glob.glob(os.path.join(args.view, "*.sv")))
+    if not sources:
+        fail(f"{args.view} holds no RTL")
+    shutil.rmtree(args.out, ignore_errors=True)
+    shutil.copytree(args.view, args.out)
+    changed = os.path.join(args.out, os.path.basename(sources[0]))
+    with open(changed, "a") as handle:
+        handle.write("// line added to a copy\n")
+    print(f"bad_views: {changed}: a line added")
+
+
 def drop_net(args):
     """Parasitics of one net left out."""
     dropped = None
@@ -122,6 +164,13 @@ def main():
 
     command = commands.add_parser("lef", help="rename a signal pin")
     command.set_defaults(run=rename_pin)
+
+    command = commands.add_parser("move", help="move a signal pin of the LEF along its edge")
+    command.add_argument("--shift", type=float, default=5.0)
+    command.set_defaults(run=move_pin)
+
+    command = commands.add_parser("rtl", help="add a line to the first file of an RTL folder")
+    command.set_defaults(run=change_rtl)
 
     command = commands.add_parser("spef", help="leave out the first net")
     command.set_defaults(run=drop_net)

@@ -5,6 +5,7 @@
 
 import argparse
 import datetime
+import glob
 import hashlib
 import json
 import os
@@ -86,15 +87,35 @@ def manifest(args):
         f"# ipsg hand-off views, {args.revision} revision, commit {commit}, written {written}",
         f"# layout database {database}, sha256 {sha256(database)}",
         *[f"# {line}" for line in report_lines(args.report, database)],
-        f"{'view':<28} {'revision':<9} {'commit':<16} sha256",
     ]
+
+    # RTL of a revision that is built from patched sources
+    sources = []
+    if args.rtl:
+        sources = sorted(glob.glob(os.path.join(args.rtl, "*.sv")))
+        if not sources:
+            fail(f"{args.rtl} holds no RTL, which is copied from {args.rtl_from}")
+        if not args.patches:
+            fail("the RTL is listed without the patches that it is written from")
+        lines.append(f"# rtl/ holds the .sv files of {args.rtl_from}, written from the sources and patches "
+                     f"of commit {commit}:")
+        for patch in args.patches:
+            if not os.path.isfile(patch):
+                fail(f"{patch} is missing")
+            lines.append(f"#   {patch}, sha256 {sha256(patch)}")
+
+    lines.append(f"{'view':<28} {'revision':<9} {'commit':<16} sha256")
     for view in args.views:
         if not os.path.isfile(view):
             fail(f"{view} is missing")
         lines.append(f"{os.path.basename(view):<28} {args.revision:<9} {commit:<16} {sha256(view)}")
+    for source in sources:
+        name = "rtl/" + os.path.basename(source)
+        lines.append(f"{name:<28} {args.revision:<9} {commit:<16} {sha256(source)}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"views: {args.out} lists {len(args.views)} views of the {args.revision} revision at {commit}")
+    listed = f" and {len(sources)} RTL files" if sources else ""
+    print(f"views: {args.out} lists {len(args.views)} views{listed} of the {args.revision} revision at {commit}")
 
 
 def main():
@@ -114,6 +135,9 @@ def main():
     command.add_argument("--commit-file", required=True)
     command.add_argument("--layout", required=True, help="layout database without its ending")
     command.add_argument("--report", required=True, help="sign-off report of the revision")
+    command.add_argument("--rtl", help="folder of the revision's hand-off RTL")
+    command.add_argument("--rtl-from", help="folder that the RTL was copied from")
+    command.add_argument("--patches", nargs="*", default=[], help="patches that the RTL is written with")
     command.add_argument("--out", required=True)
     command.add_argument("views", nargs="+")
     command.set_defaults(run=manifest)
