@@ -14,6 +14,21 @@ ipsg,setup_slack_ns,0.59418
 ipsg,synth_cells,21859
 ipsg,timed_endpoints,32182
 ipsg,wire_length_um,2.99326e+06
+ipsg_156,bench_latency_cycles,5
+ipsg_156,bench_lookups_per_16_cycles,15
+ipsg_156,cell_area_um2,647763
+ipsg_156,core_area_um2,2.27273e+06
+ipsg_156,die_area_um2,2.33971e+06
+ipsg_156,excepted_endpoints,328
+ipsg_156,exceptions,12
+ipsg_156,hold_slack_ns,0.032778
+ipsg_156,max_delays_ns,26.4
+ipsg_156,period_ns,6.4
+ipsg_156,power_mw,94.513
+ipsg_156,setup_slack_ns,0.412156
+ipsg_156,synth_cells,21975
+ipsg_156,timed_endpoints,32304
+ipsg_156,wire_length_um,3.01168e+06
 ipsg_eco,bench_latency_cycles,5
 ipsg_eco,bench_lookups_per_16_cycles,15
 ipsg_eco,cell_area_um2,639728
