@@ -17,7 +17,8 @@ the interface) were reviewed in the same way before their layout was built.
 Findings 18 to 21 are the cases found while that change was planned, and
 findings 22 to 26 are the reviewer's. The plan of the 156.25 MHz speed grade
 (specification, section 18) was reviewed in the same way before any RTL
-change for it, which gave findings 27 to 31.
+change for it, which gave findings 27 to 31. Findings 32 and 33 were found
+while the grade was built (R32).
 
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
@@ -369,3 +370,24 @@ runs in CI on the RTL and on the placed netlist.
        (section 18.1).
      - The grade's constraints and the sign-off command's early check on
        them (sdc, constrained and exceptions), R29 and every CI run
+   * - 32
+     - The spare clusters were counted for a reach of 150 um at 7.14 ns. At
+       6.4 ns the weakest spare gate reaches 133 um within 5% of the period,
+       and the 70 clusters of the base layout leave logic cells up to
+       144 um from a cluster (R21).
+     - Moderate
+     - The reach is derived again for the grade (133 um) and the spare
+       stage counts 92 clusters from it (specification, section 18.6).
+     - The grade's spare check, R32: every logic cell within 124 um
+   * - 33
+     - Global placement pulled the read registers toward the compare stage,
+       so that the macro's output drove up to 0.9 mm of wire into its
+       register, and once the registers sit beside their pins the run to the
+       mouth falls on drive-1 flops. The engine, its other starts and the
+       resolve read below zero at the global route.
+     - Moderate
+     - Read registers beside their pins, drive 2 on them and on every
+       drive-1 cell that drives a long run or a wide fanout, and chains
+       ending at their pins, as steps of the grade's flow (section 18.5).
+     - Class tables of R32 at the placement and the global route: every
+       class at least 0.284 and 0.097 ns

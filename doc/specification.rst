@@ -2137,25 +2137,162 @@ for both periods in section 5.2 of the interface.
 18.4 Budget
 -----------
 
-The budget of each path class was measured on a placement with the planned
-tree and the fill allowance, with no RTL change (R29). Every class keeps
-0.031 ns or more, the macro read and the read data into the engine being the
-tightest. The engine's decision stays in one cycle. If a later change needs
-more margin there, it is restructured inside that cycle: the per-way parity
-results select late between outcomes computed for each case, the read
-registers and select drivers are sized up, the engine is placed nearer the
-channel mouths, and its capture flops may take their clock later within the
-skew limit. A register stage in the register read path is not needed.
+The budget of each path class was first measured on a placement with the
+planned tree and the fill allowance, with no RTL change (R29). Every class
+kept 0.031 ns or more at the placement, the macro read and the read data into
+the engine being the tightest, and the engine, its other starts and the
+resolve read below zero at the global route (-0.240, -0.066 and -0.055 ns).
+The causes were weak drivers on long runs and read registers far from their
+pins: global placement had pulled them toward the compare stage, so that the
+macro's output drove up to 0.9 mm of wire into its register. The grade's
+layout therefore takes the steps of section 18.5, with no RTL change, and its
+worst classes measured the same way (R32) are listed below.
 
-18.5 Order
+=======================  ======================  ======================
+Class                    Placed (R29, R32)       Global route (R29, R32)
+=======================  ======================  ======================
+Macro read               0.031, 0.464 ns         0.114, 0.457 ns
+Read data to engine      0.056, 0.306 ns         -0.240, 0.123 ns
+Engine, other starts     0.483, 0.503 ns         -0.066, 0.190 ns
+Resolve to verdict       0.245, 0.429 ns         -0.055, 0.097 ns
+Counters                 0.191, 0.284 ns         0.758, 0.636 ns
+Outputs                  0.213, 1.308 ns         0.426, 1.473 ns
+=======================  ======================  ======================
+
+The engine's decision stays in one cycle. If a later change needs more margin
+there, it is restructured inside that cycle: the per-way parity results select
+late between outcomes computed for each case, and the engine's capture flops
+may take their clock later within the skew limit. A register stage in the
+register read path is not needed.
+
+18.5 Build
 ----------
 
 The grade's RTL changes, where timing calls for them, go in a patch that its
-build applies, so that the released netlists, DEF and GDS are unchanged.
+build applies, so that the released netlists, DEF and GDS are unchanged. None
+has been needed. The grade's layout runs the flow of the 140 MHz block on the
+base layout's floorplan and takes three steps of its own, each a script of the
+flow with its settings:
+
+1. After global placement, each read register is put beside its ``A_DOUT``
+   pin, in one of the two rows just past the pin keep-out, with its tie
+   cell, and held there until the stitched design is legal. No read register
+   lies past its macro's east end.
+2. Ahead of setup repair, the read registers take the drive-2 scan flop, and
+   every other drive-1 cell that drives a net longer than 150 um or more than
+   six loads takes its drive-2 twin where the kit has one (1,121 logic cells
+   and 660 buffers and inverters in R32). Setup repair on the placement
+   estimate reads these runs 0.3 to 0.6 ns better than the global route does.
+3. Each core scan chain ends on the flop nearest its ``scan_out`` pin, so that
+   the chain's output runs a short way in the functional mode. Chain 8 holds
+   the register port's ``reg_clk`` flops beside the east pins, and keeps its
+   order.
+
+The macro clock lead is planned as in the 140 MHz block (0.2 ns between the
+taps). Measured on the routed layout with sign-off's parasitics (R32), the
+macro clock pins arrive 1.629 to 1.679 ns after the port at the slow corner
+and the registers 1.740 to 1.961 ns, so the macros lead every register by
+0.061 ns or more. The latest sinks are stash registers in the lower band. Skew over every
+sink is 0.332 ns, and 0.393 ns with the fill allowance, within the 0.6 ns
+limit.
+
 Detailed routing starts only when placed slack at the slow corner, with the
 fill allowance and the planned macro lead, is at least zero in every class,
-because routing and the tree have cost slack before (R7). Then scan, the
-tree, routing, the timing ECO, spares with their reach derived again for
-6.4 ns, the fill check at 20% and a whole sign-off with every own check
-follow, as for the 140 MHz revisions. The mean time between failures of the
-register port's synchronizers at 6.4 ns is still to be given.
+because routing and the tree have cost slack before (R7). Then the tree,
+routing, the timing ECO, spares with their reach derived again for 6.4 ns
+(section 18.6), the fill check at 20% and a whole sign-off with every own check
+follow, as for the 140 MHz revisions. The footprint is held by the grade's
+floorplan check, which compares the outline, rows, pins, macros and grid with
+the base layout's DEF.
+
+18.6 Spare cells
+----------------
+
+The reach of section 16.2 is taken again within 5% of the grade's period,
+0.32 ns, with the same wire, load and input transition. The o21ai's rising
+arc then reaches 133.8 um, so R = 133 um. The spare stage covers the core
+with 133 - 10 = 123 um by the arithmetic of section 16.3, which gives the
+counts below.
+
+==================  ===========================  ========
+Part                Arrangement                  Clusters
+==================  ===========================  ========
+Channels            4 x one row of 7             28
+Central column      4 levels of 4                16
+Lower band          Rows of 10, 9, 10, 9 and 10  48
+Total                                            92
+==================  ===========================  ========
+
+The banks are those of section 16.4. With 92 clusters the spares take 1,627
+cells and 20,942 um2, 0.92% of the core. On the grade's layout every one of
+the 28,421 logic cells has a group within 124 um along routable paths (R32).
+
+18.7 Synchronizers
+------------------
+
+The register port crosses its request level into ``clk`` through
+``u_reg_port.u_request_sync`` and the core's acknowledge into ``reg_clk``
+through ``u_reg_port.u_ack_sync``. Each reset is released through its own
+synchronizer, ``u_core_reset`` on ``clk`` and ``u_reg_reset`` on ``reg_clk``.
+Each is two flops, and after scan insertion every one of them is an
+``sg13g2_sdfrbpq_1``. A failure needs the first flop to stay undecided for the
+whole settling time ``t_r`` that is left before the second flop samples it, so
+the mean time between failures is MTBF = exp(t_r / tau) / (T0 x f_clk x f_data).
+
+The resolution time constant tau and the window T0 of the flop were simulated
+at transistor level from the PDK's cell netlist and its slow models at 1.08 V
+and 125 C (``make sync-mtbf``). Q is loaded with the D and SCD pins of the
+flops that follow it and 20 fF of wire (25.3 fF in all), more than any
+first-stage net of the grade's routed layout carries (at most 14.2 fF of
+wire at the slow corner in sign-off's extraction, R32). Clock and data have 0.06 ns transitions
+(20 to 80%), as at the clock leaves. For D rising, D falling and
+RESET_B released with D high, the data-to-clock offset at which the flop
+changes from keeping the old value to taking the new one is found by bisection
+to 0.1 fs. A sweep of 21 offsets from 1 fs to 0.1 ns beyond that point gives
+the clock-to-Q delay. Tau is the slope of the delay against the log of the
+offset, taken where the delay is at least 0.25 ns beyond the normal clock to Q.
+Separate simulations place the metastable point a few femtoseconds apart (up
+to 16 fs for the reset release), because their time steps differ, so the fit
+takes that shift as a third parameter. Every fit at the slow corner has at
+least 14 points and R^2 of 0.99996 or better. Only the side that takes the
+new value moves Q, and T0 is that side's window at the normal clock to Q, doubled for the other side.
+
+The settling time is the period less the simulated normal clock to Q of the
+first flop and the Liberty setup time of the second (0.383 ns at the slow
+corner). Wire delay between the two is left out, because the grade's routed
+layout gives none within 0.01 ns (R32). Each access raises and drops the
+request level once and the core's acknowledge once. Even with a core of no delay, the register side holds
+the level high for three ``reg_clk`` periods (the acknowledge needs two edges
+through ``u_ack_sync``) and low for four (``reg_ack`` falls after ``reg_req``
+is seen low, and a new request is taken after ``reg_req`` is seen high again),
+so an access takes at least 140 ns and each level toggles at most 14.3 M times
+per second. The interface puts no bound on resets, and one release per
+millisecond is taken for both reset synchronizers. Each row below uses the
+worse of the data edges.
+
+The figures at the slow corner are listed below.
+
+=============================  ===========  =======  =======  ========  =====  =========  ============
+Synchronizer                   Clock        Period   Event    tau       T0     t_r        MTBF
+=============================  ===========  =======  =======  ========  =====  =========  ============
+``u_reg_port.u_request_sync``  ``clk``      6.40 ns  D falls  104.0 ps  77 ps  5.623 ns   5.4e10 years
+``u_reg_port.u_request_sync``  ``clk``      7.14 ns  D falls  104.0 ps  77 ps  6.363 ns   7.4e13 years
+``u_reg_port.u_ack_sync``      ``reg_clk``  20.0 ns  D falls  104.0 ps  77 ps  19.223 ns  1.0e68 years
+``u_core_reset``               ``clk``      6.40 ns  release  101.2 ps  58 ps  5.614 ns   4.4e15 years
+``u_core_reset``               ``clk``      7.14 ns  release  101.2 ps  58 ps  6.354 ns   7.3e18 years
+``u_reg_reset``                ``reg_clk``  20.0 ns  release  101.2 ps  58 ps  19.214 ns  3.2e74 years
+=============================  ===========  =======  =======  ========  =====  =========  ============
+
+At 6.4 ns the request synchronizer loses 0.74 ns of settling time, seven time
+constants, and its MTBF falls by a factor of about 1,400 from the 140 MHz
+block, to 5.4e10 years. Two flops remain enough, and no third stage is needed.
+At the typical corner (1.20 V, 25 C) tau is 56 ps and the same synchronizer
+reaches 2.9e33 years. On the grade's routed layout (R32) the path between
+the two request flops keeps 5.48 ns of slack after the 0.2 ns setup
+uncertainty and OCV, with no wire delay to speak of, and at that settling
+time the MTBF is 1.4e10 years.
+
+These figures rest on one cell at one corner, with a clean nominal supply and
+no supply noise, droop or clock jitter. Device mismatch is not simulated, and
+neither is wire delay between the stages. They are simulated from the PDK's
+models, not measured on silicon.
