@@ -549,10 +549,9 @@ patches, and its manifest gives the commit with the sha256 of each of these
 files and of each patch. ``make handoff`` writes those files again from the
 patches of the checkout and fails if any handed-off file differs.
 
-The grade is not built or signed off yet. The figures marked R29 come from
-the trial route of its feasibility study, which was not checked for DRC,
-LVS, antennas, equivalence or scan shift, so they stand for the grade only
-until its own sign-off run replaces them.
+The grade was built and signed off in R32, and its figures below are that
+run's, with the sign-off command's parasitics and the project's clock and
+fill checks.
 
 10.1 Same as the 140 MHz block
 ------------------------------
@@ -574,14 +573,17 @@ The items below are the same in the grade as in the 140 MHz revisions.
        obstructions.
    * - Macros and channels
      - The places and orientations of the base layout, since the floorplan is
-       sized from the base netlist and its plan equals the base layout's (R29)
+       sized from the base netlist and its plan equals the base layout's. The
+       grade's floorplan check holds outline, rows, pins, macros and grid to
+       the base layout's DEF (R32).
    * - Supply pins and grid
      - The TopMetal1 straps of section 4.1 and the grid below them. Nothing
        lies on TopVia2 or TopMetal2, and the joints of section 4.2 serve both.
    * - Test ports and scan chains
      - ``test_mode``, ``scan_en`` and the nine chains of section 6.2 on the
-       same pins and clocks, shifted at 25 MHz. Chains 0 to 7 hold 701 or
-       702 flops and chain 8 holds 84 (R29).
+       same pins and clocks, shifted at 25 MHz. Chains 0 to 7 hold 705 or
+       706 flops, each ending beside its ``scan_out`` pin, and chain 8
+       holds 84 (R32).
    * - Register map
      - The monitor revision's, with CONTROL and its MONITOR bit (interface,
        section 9) and PARITY_STATUS. ID reads 0x49505347 and PARAMS bit 5
@@ -597,9 +599,9 @@ The items below are the same in the grade as in the 140 MHz revisions.
      - 5 cycles from key acceptance to verdict, and 15 lookups in every 16
        cycles
    * - Spare cells
-     - The 1,319 cells of section 9, placed by the same spare stage. Their
-       reach is derived again for 6.4 ns before the grade is signed off
-       (specification, section 18.5).
+     - The mix and banks of section 9, placed by the same spare stage, with
+       the reach derived again for 6.4 ns (133 um): 92 clusters and three
+       banks, 1,627 cells (specification, section 18.6)
 
 10.2 Differences
 ----------------
@@ -628,26 +630,26 @@ The items below differ between the 140 MHz revisions and the grade.
      - 6.4 ns, one ``clk`` period in every mode
    * - Mean arrival of ``clk`` at the registers, slow, typical and fast
      - Section 2.2
-     - 1.779, 1.145 and 0.794 ns (R29)
+     - 1.758, 1.137 and 0.791 ns at the port registers (R32)
    * - Mean arrival of ``reg_clk``, slow, typical and fast
      - Section 2.2
-     - 0.830, 0.527 and 0.356 ns (R29)
+     - 0.804, 0.516 and 0.353 ns at the port registers (R32)
    * - Insertion delay and skew of ``clk`` over every sink
      - Section 2.2
-     - 1.753 ns with 0.338 ns of skew at the slow corner and 0.768 ns with
-       0.168 ns at the fast corner, 2.086 ns with 0.415 ns with 20% more
-       wire capacitance (R29)
+     - 1.961 ns with 0.332 ns of skew at the slow corner and 0.894 ns with
+       0.166 ns at the fast corner, 2.080 ns with 0.393 ns with 20% more
+       wire capacitance (R32)
    * - Power of the workload at the typical corner
      - Section 4.1
-     - 94.81 mW (R29), about 79 mA on each rail and 3.4 mA for each ``VDD``
+     - 94.51 mW (R32), about 79 mA on each rail and 3.4 mA for each ``VDD``
        strap (est.)
    * - Static drop, and what it leaves to the chip
      - Section 4.3
-     - ``VDD`` 6.35 mV (0.53%), leaving 29.65 mV (2.47%). ``VSS`` 6.17 mV
-       (0.51%), leaving 29.83 mV (2.49%) (R29).
+     - ``VDD`` 6.65 mV (0.55%), leaving 29.35 mV (2.45%). ``VSS`` 5.85 mV
+       (0.49%), leaving 30.15 mV (2.51%) (R32).
    * - Setup at the slow corner with 20% more wire capacitance
      - Section 5
-     - 0.141 ns (R29)
+     - 0.086 ns (R32)
    * - Timing views
      - Liberty and SDC at 7.14 ns
      - Liberty at the three corners of section 1, written with the grade's
@@ -655,7 +657,7 @@ The items below differ between the 140 MHz revisions and the grade.
        modes
    * - Flops in chain 7
      - 702 base, 713 revised and monitor
-     - 702 (R29)
+     - 706 (R32)
 
 The Liberty views of the grade keep the caveats of section 3.3. Their arcs
 carry the grade's own clock tree, so they hold only with the grade's GDS,

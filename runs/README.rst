@@ -71,6 +71,9 @@ R30  Mutant draws, R28 bench  d1e54f1  mutant check only     .         .        
 R31  Release 1.2.2            d1e54f1  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
 R31  Release 1.2.2            d1e54f1  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
 R31  Release 1.2.2            d1e54f1  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
+R32  Grade build              74723a3  grade, tree           0.284     0.00      0.070      .                      .    1,392,862 (61%)
+R32  Grade build              74723a3  grade, global route   0.097     0.00      0.066      0                      .    1,392,862 (61%)
+R32  Grade build              74723a3  grade signoff, PASS   0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -105,3 +108,8 @@ worst class of the functional constraints with the fill allowance, the
 global-route row the flow's own report, and the trial-route row the
 sign-off command's slack check. The record lists what was not run, and no
 row of R29 is a sign-off of the grade.
+
+Note 8: R32's rows are the grade built whole at 6.4 ns. The tree and
+global-route rows are the worst class of the functional constraints with the
+fill allowance (``make grade-classes``), and the last row the sign-off
+command's slack check of the routed layout, which passed as a whole.
