@@ -74,6 +74,10 @@ R31  Release 1.2.2            d1e54f1  monitor, PASS         0.523     0.00     
 R32  Grade build              74723a3  grade, tree           0.284     0.00      0.070      .                      .    1,392,862 (61%)
 R32  Grade build              74723a3  grade, global route   0.097     0.00      0.066      0                      .    1,392,862 (61%)
 R32  Grade build              74723a3  grade signoff, PASS   0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
+R33  Release 1.3              5604467  base release, PASS    0.594     0.00      0.047      0                      0    (60.9%)
+R33  Release 1.3              5604467  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
+R33  Release 1.3              5604467  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
+R33  Release 1.3              5604467  grade release, PASS   0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
