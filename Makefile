@@ -20,6 +20,7 @@ include eco/eco.mk
 include eco/monitor/monitor.mk
 include tb/bench_periods.mk
 include grade/grade.mk
+include tall/tall.mk
 include scripts/sync_mtbf.mk
 
 SIGNOFF ?= signoff

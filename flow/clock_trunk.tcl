@@ -51,7 +51,7 @@ proc plant {name location net {loads {}}} {
 # Floorplan by query
 # ----------------------------------------------------------------------------
 
-# Macro columns and the central column between them
+# Macro columns and the logic column beside or between them
 set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $microns}]
 set macro_pins {}
 set west_edge  {}
@@ -74,11 +74,20 @@ foreach inst [$block getInsts] {
         lappend east_edge [to_microns [$box xMin]]
     }
 }
-if {[llength $west_edge] == 0 || [llength $east_edge] == 0} {
-    error "clock trunk: macros of $::env(MACRO_MASTER) do not stand in two columns"
+# With macros on one side only, the column reaches the core's other edge.
+if {[llength $macro_pins] == 0} {
+    error "clock trunk: no macro of $::env(MACRO_MASTER) found"
 }
-set column_x0  [tcl::mathfunc::max {*}$west_edge]
-set column_x1  [tcl::mathfunc::min {*}$east_edge]
+if {[llength $west_edge] == 0} {
+    set column_x0 [lindex $fp_core 0]
+} else {
+    set column_x0 [tcl::mathfunc::max {*}$west_edge]
+}
+if {[llength $east_edge] == 0} {
+    set column_x1 [lindex $fp_core 2]
+} else {
+    set column_x1 [tcl::mathfunc::min {*}$east_edge]
+}
 set column_y0  [tcl::mathfunc::min {*}$macro_foot]
 set column_y1  [lindex $fp_core 3]
 set column_x   [expr {($column_x0 + $column_x1) / 2.0}]

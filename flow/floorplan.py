@@ -110,6 +110,11 @@ def main():
     parser.add_argument("--macro-names", required=True, help="regular expression with groups way and word")
     parser.add_argument("--utilization", type=float, required=True, help="percent")
     parser.add_argument("--die-aspect", type=float, required=True, help="die width over height")
+    parser.add_argument("--die-size", type=float, nargs=2, help="die width and height of a fixed outline")
+    parser.add_argument("--macro-columns", choices=("two", "east"), default="two",
+                        help="two columns with the logic between them, or one column at the east edge")
+    parser.add_argument("--mouth-width", type=float, default=0.0,
+                        help="width of each mouth's fence; 0 for half the central column")
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--track-pitch-x", type=float, required=True)
     parser.add_argument("--track-pitch-y", type=float, required=True)
@@ -193,29 +198,42 @@ def main():
     target_core = (cell_area + macro_area) / (args.utilization / 100.0)
     margin_x = snap_up(args.core_margin, site_width)
     margin_y = snap_up(args.core_margin, row_height)
-    aspect = args.die_aspect
-    b = 2 * aspect * margin_y + 2 * margin_x
-    c = 4 * margin_x * margin_y - target_core
-    die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
-    rows = round((die_height - 2 * margin_y) / row_height)
-    core_height = rows * row_height
-    die_height = core_height + 2 * margin_y
-    die_width = round(aspect * die_height, 2)
+    if args.die_size:
+        # A fixed outline: the core starts at the margins and takes whole
+        # rows and sites that keep the margin at the north and east edges.
+        die_width, die_height = args.die_size
+        rows = int(math.floor(round((die_height - margin_y - args.core_margin) / row_height, 6)))
+        core_height = rows * row_height
+    else:
+        aspect = args.die_aspect
+        b = 2 * aspect * margin_y + 2 * margin_x
+        c = 4 * margin_x * margin_y - target_core
+        die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
+        rows = round((die_height - 2 * margin_y) / row_height)
+        core_height = rows * row_height
+        die_height = core_height + 2 * margin_y
+        die_width = round(aspect * die_height, 2)
     site_count = int(snap_down(die_width - 2 * margin_x, site_width) / site_width + 1e-6)
     core_width = site_count * site_width
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
 
     # Macro columns
-    # h0 ways fill the west column and h1 ways the east one, first way on top.
-    columns = {0: core[0], 1: core[0], 2: core[2] - macro_width, 3: core[2] - macro_width}
+    # Two columns: h0 ways fill the west column and h1 ways the east one,
+    # first way on top. One column: every way at the east edge, way 0 on top.
+    if args.macro_columns == "two":
+        columns = {0: core[0], 1: core[0], 2: core[2] - macro_width, 3: core[2] - macro_width}
+        levels = {way: way % 2 for way in range(4)}
+    else:
+        columns = {way: core[2] - macro_width for way in range(4)}
+        levels = {way: way for way in range(4)}
     placed = []
     channels = []
     blockages = []
     column_bottom = core[3]
     for way in range(4):
         x = columns[way]
-        level = way % 2
+        level = levels[way]
         word0_y = core[3] - macro_height - level * (2 * macro_height + channel + args.back_gap)
         word1_y = word0_y - channel - macro_height
         column_bottom = min(column_bottom, word1_y)
@@ -232,12 +250,30 @@ def main():
         blockages.append([um(x), um(word1_y + macro_height), um(x + macro_width),
                           um(word1_y + macro_height + args.pin_halo)])
 
-    central = (core[0] + macro_width, column_bottom, core[2] - macro_width, core[3])
+    if args.macro_columns == "two":
+        central = (core[0] + macro_width, column_bottom, core[2] - macro_width, core[3])
+    else:
+        central = (core[0], column_bottom, core[2] - macro_width, core[3])
     lower_band = (core[0], core[1], core[2], column_bottom)
     if central[2] - central[0] < args.central_min:
         sys.exit(f"floorplan: central column {central[2] - central[0]:.1f} um is under {args.central_min} um")
     if column_bottom - core[1] < 10 * row_height:
         sys.exit("floorplan: the macro columns leave no lower band")
+
+    # Fence of each compare stage beside its mouth
+    middle = (central[0] + central[2]) / 2
+    mouths = []
+    for entry in channels:
+        if args.mouth_width > 0:
+            if entry["mouth_x"] <= central[0]:
+                x0, x1 = central[0], central[0] + args.mouth_width
+            else:
+                x0, x1 = central[2] - args.mouth_width, central[2]
+        else:
+            x0, x1 = (central[0], middle) if entry["mouth_x"] < middle else (middle, central[2])
+        block = entry["hierarchy"].rstrip(".").rsplit(".", 1)[0] + "."
+        mouths.append({"way": entry["way"], "hierarchy": block,
+                       "box": [um(x0), entry["y0"], um(x1), entry["y1"]]})
 
     result = {
         "die": [0.0, 0.0, um(die_width), um(die_height)],
@@ -267,6 +303,8 @@ def main():
         "blockages": blockages,
         "central_column": [um(v) for v in central],
         "lower_band": [um(v) for v in lower_band],
+        "macro_columns": args.macro_columns,
+        "mouths": mouths,
         "ports": ports,
         "instances": len(instances),
     }
@@ -290,11 +328,9 @@ def main():
                       f"{um(entry['y1'] - args.pin_halo)}}}\n")
         out.write("}\n")
         out.write("set fp_mouth_regions {\n")
-        middle = (central[0] + central[2]) / 2
-        for entry in channels:
-            block = entry["hierarchy"].rstrip(".").rsplit(".", 1)[0] + "."
-            x0, x1 = (central[0], middle) if entry["mouth_x"] < middle else (middle, central[2])
-            out.write(f"    {{{entry['way']} {{{block}}} {um(x0)} {entry['y0']} {um(x1)} {entry['y1']}}}\n")
+        for mouth in mouths:
+            x0, y0, x1, y1 = mouth["box"]
+            out.write(f"    {{{mouth['way']} {{{mouth['hierarchy']}}} {x0} {y0} {x1} {y1}}}\n")
         out.write("}\n")
         out.write("set fp_blockages {\n")
         for box in blockages:

@@ -46,7 +46,9 @@ export RC_FILE         = $(KIT)/setRC.tcl
 # Wire capacitance that the chip's metal fill adds, in percent. Every stage
 # that estimates or extracts wires raises their capacitance by it.
 export FILL_CAP_ALLOWANCE = 20
-SDC_FILES              = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc) $(wildcard /opt/signoff/sdc.tcl)
+# Files that the SDC sources from other folders
+SDC_INCLUDED          ?=
+SDC_FILES              = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc) $(SDC_INCLUDED) $(wildcard /opt/signoff/sdc.tcl)
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # ----------------------------------------------------------------------------
@@ -68,6 +70,12 @@ export MACRO_HALO          = 2.0
 export MACRO_PIN_HALO      = 7.56
 export MACRO_BACK_GAP      = 7.56
 export CENTRAL_COLUMN_MIN  = 200
+# A fixed outline (width and height) instead of one sized by the netlist,
+# the macros in two columns or in one at the east edge, and the width of
+# each compare stage's fence at its mouth (empty: half the central column)
+DIE_SIZE                  ?=
+MACRO_COLUMNS             ?= two
+MOUTH_WIDTH               ?=
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -77,6 +85,14 @@ export PIN_LAYER_VERTICAL   = Metal2
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_PITCH            = 10
 export PIN_CORNER_GAP       = 20
+# Where the key and verdict groups meet on the south edge (empty: its
+# middle), and the register port's end gaps (empty: the corner gap) and
+# spacing
+PIN_SOUTH_SPLIT            ?=
+PIN_SOUTH_ORDER            ?= keys-verdicts
+PIN_SOUTH_END              ?=
+PIN_REGISTER_GAP           ?=
+PIN_REGISTER_ALIGN         ?= center
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -131,6 +147,9 @@ export SETUP_SLACK_MARGIN     = 0.0
 # Scripts of a configuration's own, run after global placement and ahead of
 # setup repair; the base layout has none.
 export PLACE_STEPS           ?=
+# Unit guides of global placement: name, name prefixes joined by commas and
+# box, for each; the base layout has none.
+export UNIT_REGIONS          ?=
 export REPAIR_STEPS          ?=
 # Read registers and drive sizing, for the steps that use them
 export READ_REGISTERS         = g_way*.u_way.read_data*
@@ -270,8 +289,10 @@ eco_after       = $(PNR_DIR)/final.odb
 
 plan_settings      = CORE_UTILIZATION DIE_ASPECT CORE_MARGIN TRACK_PITCH_X TRACK_PITCH_Y MACRO_NAMES \
                      CHANNEL_LAYERS CHANNEL_TRACK_SHARE CHANNEL_SCAN_NETS MACRO_HALO MACRO_PIN_HALO \
-                     MACRO_BACK_GAP CENTRAL_COLUMN_MIN MACRO_MASTER
-pin_plan_settings  = PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_PITCH PIN_CORNER_GAP
+                     MACRO_BACK_GAP CENTRAL_COLUMN_MIN MACRO_MASTER DIE_SIZE MACRO_COLUMNS MOUTH_WIDTH
+pin_plan_settings  = PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_PITCH PIN_CORNER_GAP PIN_SOUTH_SPLIT \
+                     PIN_SOUTH_ORDER PIN_SOUTH_END \
+                     PIN_REGISTER_GAP PIN_REGISTER_ALIGN
 floorplan_settings = TRACK_PITCH_X TRACK_PITCH_Y
 pins_settings      =
 scan_settings      = SCAN_ENABLE_PORT
@@ -279,7 +300,7 @@ power_settings     = PDN_RAIL_WIDTH PDN_TOP_WIDTH PDN_TOP_PITCH PDN_TOP_OFFSET P
                      PDN_MACRO_PITCH PDN_MACRO_OFFSET
 place_settings     = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRT_LAYER_ADJUSTMENT PLACE_DENSITY PLACE_SEED \
                      GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CHANNEL_DENSITY MOUTH_MODULE TIE_PORTS \
-                     TIE_SEPARATION PLACE_STEPS READ_REGISTERS READ_DATA_PIN READ_REGISTER_GAP MACRO_PIN_HALO
+                     TIE_SEPARATION PLACE_STEPS UNIT_REGIONS READ_REGISTERS READ_DATA_PIN READ_REGISTER_GAP MACRO_PIN_HALO
 spares_settings    = SPARE_PREFIX SPARE_CELLS SPARE_CLUSTER_MIX SPARE_COMPARE_MIX SPARE_REGISTER_MIX SPARE_VERDICT_MIX \
                      SPARE_REGISTER_FLOPS SPARE_VERDICT_FLOPS SPARE_REACH SPARE_MARGIN SPARE_FANOUT SPARE_FILL \
                      SPARE_BANK_FILL SPARE_BANK_SEARCH SPARE_BIN SPARE_COMPARE_ACROSS SPARE_COMPARE_ABOVE \
@@ -347,6 +368,8 @@ $(PNR_DIR)/plan.json $(PNR_DIR)/plan.tcl &: $(PNR_DIR)/plan.sum
 	    --channel-layers $(CHANNEL_LAYERS) --channel-track-share $(CHANNEL_TRACK_SHARE) \
 	    --channel-scan-nets $(CHANNEL_SCAN_NETS) --pin-halo $(MACRO_PIN_HALO) --macro-halo $(MACRO_HALO) \
 	    --back-gap $(MACRO_BACK_GAP) --central-min $(CENTRAL_COLUMN_MIN) \
+	    $(if $(DIE_SIZE),--die-size $(DIE_SIZE)) --macro-columns $(MACRO_COLUMNS) \
+	    $(if $(MOUTH_WIDTH),--mouth-width $(MOUTH_WIDTH)) \
 	    --json $(PNR_DIR)/plan.json --tcl $(PNR_DIR)/plan.tcl
 
 $(PNR_DIR)/pin_plan.sum: $(FLOW_DIR)/pins.py $(PNR_DIR)/plan.json FORCE
@@ -355,7 +378,10 @@ $(PNR_DIR)/pin_plan.sum: $(FLOW_DIR)/pins.py $(PNR_DIR)/plan.json FORCE
 $(PNR_DIR)/pin_plan.json $(PNR_DIR)/pin_plan.tcl &: $(PNR_DIR)/pin_plan.sum
 	$(PYTHON) $(FLOW_DIR)/pins.py --plan $(PNR_DIR)/plan.json \
 	    --vertical-layer $(PIN_LAYER_VERTICAL) --horizontal-layer $(PIN_LAYER_HORIZONTAL) \
-	    --pitch $(PIN_PITCH) --corner-gap $(PIN_CORNER_GAP) --json $(PNR_DIR)/pin_plan.json --tcl $(PNR_DIR)/pin_plan.tcl
+	    --pitch $(PIN_PITCH) --corner-gap $(PIN_CORNER_GAP) \
+	    $(if $(PIN_SOUTH_SPLIT),--south-split $(PIN_SOUTH_SPLIT)) --south-order $(PIN_SOUTH_ORDER) \
+	    $(if $(PIN_SOUTH_END),--south-end $(PIN_SOUTH_END)) \
+	    $(if $(PIN_REGISTER_GAP),--register-gap $(PIN_REGISTER_GAP)) --register-align $(PIN_REGISTER_ALIGN) --json $(PNR_DIR)/pin_plan.json --tcl $(PNR_DIR)/pin_plan.tcl
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

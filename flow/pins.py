@@ -38,6 +38,15 @@ def main():
     parser.add_argument("--horizontal-layer", required=True, help="layer of pins on the east and west edges")
     parser.add_argument("--pitch", type=float, required=True, help="widest pin pitch in a group")
     parser.add_argument("--corner-gap", type=float, required=True)
+    parser.add_argument("--south-split", type=float, default=None,
+                        help="x at which the south edge's west and east parts meet; default its middle")
+    parser.add_argument("--south-order", choices=("keys-verdicts", "verdicts-keys"), default="keys-verdicts",
+                        help="which of the key and verdict groups takes the south edge's west part")
+    parser.add_argument("--south-end", type=float, default=None,
+                        help="east end of the south edge's east part; default the corner gap from the corner")
+    parser.add_argument("--register-gap", type=float, default=None,
+                        help="gap at both ends of the register port's segment; default the corner gap")
+    parser.add_argument("--register-align", choices=("center", "spread"), default="center")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -53,18 +62,25 @@ def main():
     middle_y = (die[1] + die[3]) / 2
 
     # Edge segments, as a range along the edge
+    split_x = middle_x if args.south_split is None else args.south_split
+    register_gap = gap if args.register_gap is None else args.register_gap
     segments = {
         "corner":       (die[0] + gap, die[0] + gap),
-        "west half":    (die[0] + 2 * gap, middle_x - gap),
-        "east half":    (middle_x + gap, die[2] - gap),
-        "below macros": (core[1] + gap, column_bottom - gap),
+        "west half":    (die[0] + 2 * gap, split_x - gap),
+        "east half":    (split_x + gap, die[2] - gap if args.south_end is None else args.south_end),
+        "below macros": (core[1] + register_gap, column_bottom - register_gap),
         "south half":   (die[1] + gap, middle_y - gap),
     }
 
     ports = [port["name"] for port in plan["ports"]]
     taken = set()
     pins = []
-    for interface, edge, segment, align, patterns in INTERFACES:
+    interfaces = INTERFACES
+    if args.south_order == "verdicts-keys":
+        swap = {"west half": "east half", "east half": "west half"}
+        interfaces = [(name, edge, swap.get(segment, segment) if name in ("key link", "verdict link") else segment,
+                       align, patterns) for name, edge, segment, align, patterns in INTERFACES]
+    for interface, edge, segment, align, patterns in interfaces:
         members = []
         for pattern in patterns:
             found = sorted((p for p in ports if re.fullmatch(pattern, p) and p not in taken), key=bit_of)
@@ -73,6 +89,8 @@ def main():
             members.extend(found)
             taken.update(found)
         low, high = segments[segment]
+        if interface == "register port":
+            align = args.register_align
         count = len(members)
         step = min(args.pitch, (high - low) / max(count - 1, 1))
         if align == "spread":
@@ -105,7 +123,7 @@ def main():
                       f"-location {{{pin['x']} {pin['y']}}} -force_to_die_boundary\n")
     with open(args.json, "w") as out:
         json.dump(pins, out, indent=1)
-    for interface, edge, segment, _, _ in INTERFACES:
+    for interface, edge, segment, _, _ in interfaces:
         count = sum(1 for pin in pins if pin["interface"] == interface)
         print(f"pins: {interface:15s} {count:4d} on the {edge} edge, {segment}")
 

@@ -77,6 +77,40 @@ foreach mouth $fp_mouth_regions {
     puts "place: $members cells of $prefix at the mouth of way $way"
 }
 
+# Unit guides
+# Regions planned by area hold whole units during global placement alone,
+# so that each unit lands where the floorplan puts it. They come off with
+# the channel blockages, so legalization, repair and the spare cells see the
+# mouth fences alone. Each guide is a name, its units' name prefixes joined
+# by commas, and its box.
+set guides {}
+foreach {name prefixes x0 y0 x1 y1} $::env(UNIT_REGIONS) {
+    set region [odb::dbRegion_create $block "guide_$name"]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set members 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach prefix [split $prefixes ,] {
+            if {[string first $prefix $inst_name] == 0} {
+                $region addInst $inst
+                incr members
+                set master [$inst getMaster]
+                set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+                break
+            }
+        }
+    }
+    if {$members == 0} {
+        error "place: no cell of $prefixes found for guide $name"
+    }
+    lappend guides $region
+    puts [format "place: guide %s holds %d cells of %s, %.0f um2 in %.0f um2 (%.1f%%)" $name $members $prefixes \
+        $area [expr {($x1 - $x0) * ($y1 - $y0)}] [expr {100.0 * $area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
 # Channel density
 # The channels hold the way's own cells at low density, so that other logic
 # stays in the central column. The legalizer takes any blockage as full, so
@@ -97,6 +131,9 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 global_placement {*}$drivers -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 foreach blockage $steering {
     odb::dbBlockage_destroy $blockage
+}
+foreach region $guides {
+    odb::dbRegion_destroy $region
 }
 
 # Placement steps of the configuration

@@ -27,7 +27,7 @@ proc box_of {object} {
 # Floorplan by query
 # ----------------------------------------------------------------------------
 
-# Macros with their halo, and the central column between the two columns of macros
+# Macros with their halo, and the logic column beside or between the macro columns
 set die_center [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $microns}]
 set macro_boxes {}
 set west_edge   {}
@@ -47,12 +47,21 @@ foreach inst [$block getInsts] {
         lappend east_edge $x0
     }
 }
-if {[llength $west_edge] == 0 || [llength $east_edge] == 0} {
-    error "spares: the macros do not stand in two columns"
+if {[llength $macro_foot] == 0} {
+    error "spares: no macro found"
 }
 lassign $fp_core core_x0 core_y0 core_x1 core_y1
-set column_x0 [expr {[tcl::mathfunc::max {*}$west_edge] + $fp_macro_halo}]
-set column_x1 [expr {[tcl::mathfunc::min {*}$east_edge] - $fp_macro_halo}]
+# With macros on one side only, the column reaches the core's other edge.
+if {[llength $west_edge] == 0} {
+    set column_x0 $core_x0
+} else {
+    set column_x0 [expr {[tcl::mathfunc::max {*}$west_edge] + $fp_macro_halo}]
+}
+if {[llength $east_edge] == 0} {
+    set column_x1 $core_x1
+} else {
+    set column_x1 [expr {[tcl::mathfunc::min {*}$east_edge] - $fp_macro_halo}]
+}
 set column_y0 [tcl::mathfunc::min {*}$macro_foot]
 
 # Fenced mouths of the compare stage

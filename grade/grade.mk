@@ -189,9 +189,10 @@ grade-fill-margin:
 	    SDC_FILE=$(abspath $(GRADE_SDC_DIR)/flow.sdc) \
 	    FILL_SDC_ARGS="--sdc func $(ROOT)/$(GRADE_SDC_DIR)/func.sdc --sdc shift $(ROOT)/$(GRADE_SDC_DIR)/shift.sdc"
 
-# The 140 MHz revisions' netlists, DEF and GDS against release 1.2.2
-RELEASED_SUMS ?= signoff/release_1_2_2.sha256
-RELEASED_CHECK = $(PYTHON) $(ROOT)/scripts/release_sums.py check --label "release 1.2.2"
+# The netlists, DEF and GDS of the 140 MHz revisions and of the grade
+# against release 1.3, whose 140 MHz files are release 1.2.2's
+RELEASED_SUMS ?= signoff/release_1_3.sha256
+RELEASED_CHECK = $(PYTHON) $(ROOT)/scripts/release_sums.py check --label "release 1.3"
 
 released-layouts:
 	$(RELEASED_CHECK) --sums $(RELEASED_SUMS)
@@ -201,7 +202,7 @@ OWN_CHECKS += grade-signoff=grade-signoff grade-floorplan=grade-floorplan grade-
               grade-fill-margin=grade-fill-margin released-layouts=released-layouts
 
 # The footprint check must fail on a pin moved by one pitch and on a macro
-# moved by one site, and the sum check on a DEF with one changed line.
+# moved by one site, and the sum check on a grade DEF with one changed line.
 GRADE_BAD_DIR ?= $(BUILD)/grade_bad
 
 define GRADE_BREAK_SCRIPT
@@ -234,14 +235,14 @@ grade-checks-bad:
 	@grep "^FAIL" $(GRADE_BAD_DIR)/macro.log | sed "s/^/moved macro: /"
 	@grep -q "^FAIL  macros as in base" $(GRADE_BAD_DIR)/macro.log || { echo "no failure on the moved macro"; exit 1; }
 	@mkdir -p $(GRADE_BAD_DIR)/released
-	python3 -c "$$GRADE_BREAK_SCRIPT" line $(PNR_DIR)/eco.def $(GRADE_BAD_DIR)/released/eco.def
-	sed "s|  $(patsubst $(ROOT)/%,%,$(PNR_DIR))/eco.def$$|  $(patsubst $(ROOT)/%,%,$(GRADE_BAD_DIR))/released/eco.def|" \
+	python3 -c "$$GRADE_BREAK_SCRIPT" line $(GRADE_FINAL).def $(GRADE_BAD_DIR)/released/eco.def
+	sed "s|  $(GRADE_LAYOUT_DIR)/eco.def$$|  $(patsubst $(ROOT)/%,%,$(GRADE_BAD_DIR))/released/eco.def|" \
 	    $(RELEASED_SUMS) > $(GRADE_BAD_DIR)/released/sums.sha256
 	@grep -q "$(patsubst $(ROOT)/%,%,$(GRADE_BAD_DIR))/released/eco.def" $(GRADE_BAD_DIR)/released/sums.sha256 \
-	    || { echo "the sum list names no base DEF"; exit 1; }
+	    || { echo "the sum list names no grade DEF"; exit 1; }
 	@! $(RELEASED_CHECK) --sums $(GRADE_BAD_DIR)/released/sums.sha256 > $(GRADE_BAD_DIR)/released.log
 	@grep "^FAIL" $(GRADE_BAD_DIR)/released.log | sed "s/^/changed DEF: /"
-	@grep -q "^FAIL  .*released/eco.def differs from release 1.2.2" $(GRADE_BAD_DIR)/released.log \
+	@grep -q "^FAIL  .*released/eco.def differs from release 1.3" $(GRADE_BAD_DIR)/released.log \
 	    || { echo "no failure on the changed DEF"; exit 1; }
 	@echo "the footprint check failed on the moved pin and macro, and the sum check on the changed DEF, as they should"
 
