@@ -102,8 +102,14 @@ tall-pictures:
 TALL_LAYOUT_DIR = $(patsubst $(ROOT)/%,%,$(TALL_PNR_DIR))
 TALL_FINAL      = $(TALL_PNR_DIR)/eco
 
+# The router writes each net's paths by layer. The sign-off extraction left
+# a branch of this spare tie net apart although its metal touches, so its
+# paths are written again in a joined order (scripts/def_wire_order.py).
+TALL_WIRE_ORDER ?= spare_cluster56_low1
+
 tall-build-all: tall-copy tall-netlist
 	$(TALL_LAYOUT) $(TALL_FINAL).odb
+	$(PYTHON) scripts/def_wire_order.py --def $(TALL_FINAL).def --nets $(TALL_WIRE_ORDER)
 	$(MAKE) --no-print-directory tall-gds TALL_STAGE=eco
 
 REVISION_BUILDS += tall-build-all
