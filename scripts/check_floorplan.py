@@ -34,6 +34,23 @@ INTERFACES = [
     ("reset and test", r"rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "west", "south half"),
 ]
 
+# Tall arrangement: ports by interface, edge and layer
+TALL_INTERFACES = [
+    ("core clock",     r"clk",                                   "south", "Metal2"),
+    ("verdict link",   r"verdict_.*",                            "south", "Metal2"),
+    ("key link",       r"key_.*",                                "south", "Metal2"),
+    ("register port",  r"reg_.*",                                "east",  "Metal3"),
+    ("reset and test", r"rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "west", "Metal3"),
+]
+# Macros of the single column from north to south
+TALL_COLUMN_ORDER = [(way, word) for way in range(4) for word in range(2)]
+DIE_SIZE_TOLERANCE = 0.005      # um
+CLOCK_CORNER_SHARE = 0.05       # of the die width, from the southwest corner
+# Detailed placement, repair and the clock tree move flops after the chains
+# are stitched, so a chain may end a little farther from its pin than the
+# flop that is nearest in the final layout.
+CHAIN_END_SLACK = 10.0          # um
+
 
 # ----------------------------------------------------------------------------
 # Readers
@@ -61,7 +78,8 @@ def read_lef(paths):
                 use = re.search(r"USE\s+(\w+)", pin_body)
                 pins[pin] = (direction.group(1) if direction else "INPUT", use.group(1) if use else "SIGNAL")
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1) if kind else "CORE", "pins": pins}
+                             "class": kind.group(1) if kind else "CORE", "pins": pins,
+                             "spacer": bool(re.search(r"^\s*CLASS\s+CORE\s+SPACER\b", body, re.M))}
     return masters
 
 
@@ -79,6 +97,8 @@ def read_def(path):
     for x, y, count_x, step_x in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+"
                                             r"STEP\s+(\d+)", text, re.M):
         rows.append((float(x) / units, float(y) / units, (float(x) + int(count_x) * float(step_x)) / units))
+    steps = re.findall(r"^ROW\s.*?\bSTEP\s+(\d+)", text, re.M)
+    site_width = float(steps[0]) / units if steps else 0.0
     tracks = re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M)
     components = {}
     for block in re.split(r"\n\s*-\s+", section(text, "COMPONENTS"))[1:]:
@@ -126,8 +146,8 @@ def read_def(path):
     supply = {}
     for block in re.split(r"\n\s*-\s+", section(text, "SPECIALNETS"))[1:]:
         supply[block.split()[0]] = sorted(" ".join(part.split()) for part in re.split(r"\+\s+ROUTED|\bNEW\b", block)[1:])
-    return {"die": die, "rows": rows, "tracks": tracks, "components": components, "pins": pins,
-            "pin_statements": pin_statements, "nets": nets, "wires": wires, "blockages": blockages,
+    return {"die": die, "rows": rows, "site_width": site_width, "tracks": tracks, "components": components,
+            "pins": pins, "pin_statements": pin_statements, "nets": nets, "wires": wires, "blockages": blockages,
             "supply": supply}
 
 
@@ -164,7 +184,7 @@ def core_of(layout):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows))
 
 
-def check_floorplan(report, floorplan, masters, settings):
+def check_floorplan(report, floorplan, masters, settings, with_setting=True):
     core = core_of(floorplan)
     row_height = min(m["height"] for m in masters.values() if m["class"] == "CORE")
     if core is None:
@@ -182,8 +202,9 @@ def check_floorplan(report, floorplan, masters, settings):
     utilization = 100.0 * area / core_area
     report.check("utilization at floorplan", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.2f}% of {core_area:.0f} um2 (target {UTILIZATION}% within {UTILIZATION_TOLERANCE})")
-    setting = float(settings.get("CORE_UTILIZATION", "nan"))
-    report.check("utilization setting", setting == UTILIZATION, f"CORE_UTILIZATION = {setting}")
+    if with_setting:
+        setting = float(settings.get("CORE_UTILIZATION", "nan"))
+        report.check("utilization setting", setting == UTILIZATION, f"CORE_UTILIZATION = {setting}")
 
 
 def check_die(report, layout, settings):
@@ -195,8 +216,8 @@ def check_die(report, layout, settings):
     report.check("die aspect setting", setting == DIE_ASPECT, f"DIE_ASPECT = {setting}")
 
 
-def check_macros(report, layout, masters, settings, plan_nets):
-    core = core_of(layout)
+# Macros by way and word, or the first name that gives neither
+def find_macros(layout, masters, settings):
     pattern = re.compile(settings["MACRO_NAMES"])
     macros = {}
     for name, comp in layout["components"].items():
@@ -204,11 +225,19 @@ def check_macros(report, layout, masters, settings, plan_nets):
         if master and master["class"] == "BLOCK":
             match = pattern.search(name)
             if not match:
-                report.check("macro names", False, f"{name} names no way and word")
-                return None
+                return None, name
             width, height = master["width"], master["height"]
             macros[(int(match.group("way")), int(match.group("word")))] = dict(
                 comp, name=name, box=(comp["x"], comp["y"], comp["x"] + width, comp["y"] + height))
+    return macros, None
+
+
+def check_macros(report, layout, masters, settings, plan_nets):
+    core = core_of(layout)
+    macros, unnamed = find_macros(layout, masters, settings)
+    if unnamed:
+        report.check("macro names", False, f"{unnamed} names no way and word")
+        return None
     expected = {(way, word) for way in range(4) for word in range(2)}
     report.check("macros", set(macros) == expected, f"{len(macros)} macros, ways and words {sorted(macros)}")
     if set(macros) != expected:
@@ -485,6 +514,268 @@ def check_chains(report, layout, masters, settings, chain_file):
         listed[int(index)].append(name.replace("\\", ""))
     same = all(listed.get(i) == chains[i] for i in chains) and set(listed) == set(chains)
     report.check("chain list", same, "matches the layout" if same else "differs from the layout")
+    return chains
+
+
+# ----------------------------------------------------------------------------
+# Tall arrangement
+# ----------------------------------------------------------------------------
+
+def core_box(layout, masters):
+    core = core_of(layout)
+    if core is None:
+        return None
+    row_height = min(m["height"] for m in masters.values() if m["class"] == "CORE")
+    return (core[0], core[1], core[2], core[3] + row_height)
+
+
+def check_outline(report, layout, masters, settings, die_size, macros):
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    ok = abs(width - die_size[0]) <= DIE_SIZE_TOLERANCE and abs(height - die_size[1]) <= DIE_SIZE_TOLERANCE
+    report.check("die size", ok, f"{width:.2f} x {height:.2f} um (target {die_size[0]:.2f} x {die_size[1]:.2f})")
+
+    core = core_box(layout, masters)
+    if core is None:
+        report.check("core margins", False, "the layout has no rows")
+        report.check("rows", False, "the layout has no rows")
+        return
+
+    # Margins snap up to whole sites and rows
+    row_height = min(m["height"] for m in masters.values() if m["class"] == "CORE")
+    margin = float(settings["CORE_MARGIN"])
+    margins = {"west": core[0] - die[0], "south": core[1] - die[1], "east": die[2] - core[2],
+               "north": die[3] - core[3]}
+    wrong = [f"{edge} {value:.2f} um" for edge, value in margins.items()
+             if not margin - 0.001 <= value < margin + row_height]
+    listed = ", ".join(f"{edge} {value:.2f}" for edge, value in margins.items())
+    report.check("core margins", not wrong,
+                 f"margins {', '.join(wrong)} outside {margin} to {margin + row_height:.2f} um" if wrong else
+                 f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, margins {listed} um")
+
+    # Rows from the west edge to the east edge or to the macro halos, one row
+    # height apart
+    rows = layout["rows"]
+    halo = float(settings["MACRO_HALO"])
+    site = layout["site_width"]
+    grown = [(m["box"][0] - halo, m["box"][1] - halo, m["box"][2] + halo, m["box"][3] + halo)
+             for m in macros.values()]
+    faults = []
+    short = 0
+    for x, y, end in rows:
+        beside = [box[0] for box in grown if box[1] < y + row_height and y < box[3]]
+        limit = min(beside + [core[2]])
+        if abs(x - core[0]) > 0.001 or not limit - site - 0.001 < end <= limit + 0.001:
+            faults.append(f"the row at y = {y:.2f} um runs from {x:.2f} to {end:.2f} um, not to {limit:.2f} um")
+        short += end < core[2] - 0.001
+    heights = sorted({row[1] for row in rows})
+    steps = {round(upper - lower, 3) for lower, upper in zip(heights, heights[1:])}
+    if len(heights) != len(rows):
+        faults.append(f"{len(rows) - len(heights)} rows share a height with another")
+    if steps - {round(row_height, 3)}:
+        faults.append(f"rows stand {sorted(steps)} um apart, not {row_height} um")
+    report.check("rows", not faults, "; ".join(faults[:3]) or
+                 f"{len(rows)} rows {row_height} um apart, {short} of them ending at the macro halos")
+
+
+def check_macro_column(report, layout, masters, settings, plan_nets):
+    core = core_box(layout, masters)
+    macros, unnamed = find_macros(layout, masters, settings)
+    if unnamed:
+        report.check("macro names", False, f"{unnamed} names no way and word")
+        return None
+    expected = set(TALL_COLUMN_ORDER)
+    report.check("macros", set(macros) == expected, f"{len(macros)} macros, ways and words {sorted(macros)}")
+    if set(macros) != expected or core is None:
+        return None
+
+    # Orientation, pins facing the channel
+    wrong = [f"way {w} word {d} is {m['orient']}" for (w, d), m in macros.items()
+             if m["orient"] != ("N" if d == 0 else "FS")]
+    report.check("macro orientation", not wrong, "; ".join(wrong) or "word 0 R0 (pins south), word 1 MX (pins north)")
+
+    # One column, flush with the north and east edges, way 0 on top
+    faults = []
+    for (way, word), macro in macros.items():
+        if macro["status"] not in ("FIXED", "FIRM"):
+            faults.append(f"way {way} word {word} is not fixed")
+        if abs(macro["box"][2] - core[2]) > 0.01:
+            faults.append(f"way {way} word {word} is off the east edge by {core[2] - macro['box'][2]:.2f} um")
+        if not inside(macro["box"], core):
+            faults.append(f"way {way} word {word} leaves the core")
+    top = macros[TALL_COLUMN_ORDER[0]]["box"][3]
+    if abs(top - core[3]) > 0.01:
+        faults.append(f"way 0 word 0 ends at {top:.2f} um, not at the north edge")
+    back_gap = float(settings["MACRO_BACK_GAP"])
+    for upper, lower in zip(TALL_COLUMN_ORDER, TALL_COLUMN_ORDER[1:]):
+        above, below = macros[upper]["box"], macros[lower]["box"]
+        if below[3] > above[1] + 0.001:
+            faults.append(f"way {lower[0]} word {lower[1]} is not below way {upper[0]} word {upper[1]}")
+        elif lower[0] != upper[0] and abs(above[1] - below[3] - back_gap) > 0.01:
+            faults.append(f"ways {upper[0]} and {lower[0]} stand {above[1] - below[3]:.2f} um apart, "
+                          f"not {back_gap} um")
+    names = list(macros.values())
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            if overlap(a["box"], b["box"]):
+                faults.append(f"{a['name']} overlaps {b['name']}")
+    report.check("macro column", not faults, "; ".join(faults[:3]) or
+                 f"ways 0 to 3 from the north, flush east at {core[2]:.2f} um and north at {top:.2f} um, "
+                 f"{back_gap} um back to back")
+
+    # Channels between the words of each way, and the logic column west of them
+    faults = []
+    heights = {}
+    for way in range(4):
+        height = macros[(way, 0)]["box"][1] - macros[(way, 1)]["box"][3]
+        heights[way] = height
+        if height <= 0:
+            faults.append(f"way {way}: word 0 is not above word 1")
+        elif plan_nets:
+            share = plan_nets / (2 * height / float(settings["TRACK_PITCH_Y"]))
+            if share > CHANNEL_TRACK_SHARE:
+                faults.append(f"way {way}: {plan_nets} mouth nets take {share:.0%} of the tracks")
+    column = min(m["box"][0] for m in macros.values()) - core[0]
+    minimum = float(settings.get("CENTRAL_COLUMN_MIN", "0"))
+    if column < minimum:
+        faults.append(f"logic column {column:.1f} um under {minimum} um")
+    detail = ", ".join(f"way {w} {h:.2f} um" for w, h in heights.items())
+    report.check("channels", not faults, "; ".join(faults) or f"{detail}; logic column {column:.2f} um")
+    return macros
+
+
+def check_tall_pins(report, layout, masters, macros):
+    die = layout["die"]
+    core = core_box(layout, masters) or die
+    foot = min(m["box"][1] for m in macros.values()) if macros else core[1]
+    edges = {}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                     "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        edges[name] = min(distances, key=distances.get)
+
+    faults = []
+    layers = []
+    groups = {}
+    for interface, pattern, edge, layer in TALL_INTERFACES:
+        members = [name for name in edges if re.fullmatch(pattern, name)]
+        groups[interface] = members
+        if not members:
+            faults.append(f"{interface}: no port")
+        for name in members:
+            pin = layout["pins"][name]
+            if edges[name] != edge:
+                faults.append(f"{name} lies on the {edges[name]} edge at ({pin['x']:.1f}, {pin['y']:.1f}), "
+                              f"not the {edge} edge")
+            if pin["layer"] != layer:
+                layers.append(f"{name} on {pin['layer'] or 'no layer'}, not {layer}")
+
+    # Places along the edges
+    for name in groups["core clock"]:
+        if layout["pins"][name]["x"] > die[0] + CLOCK_CORNER_SHARE * (die[2] - die[0]):
+            faults.append(f"{name} at x = {layout['pins'][name]['x']:.1f} um, away from the southwest corner")
+    verdicts = [layout["pins"][name]["x"] for name in groups["verdict link"]]
+    keys = [layout["pins"][name]["x"] for name in groups["key link"]]
+    if verdicts and keys and max(verdicts) >= min(keys):
+        faults.append(f"verdict pins reach x = {max(verdicts):.1f} um, east of the first key pin at "
+                      f"{min(keys):.1f} um")
+    for name in groups["register port"]:
+        y = layout["pins"][name]["y"]
+        if not core[1] <= y <= foot:
+            faults.append(f"{name} at y = {y:.1f} um, outside {core[1]:.2f} to {foot:.2f} um")
+
+    grouped = {name for members in groups.values() for name in members}
+    stray = sorted(set(edges) - grouped)
+    if stray:
+        faults.append(f"{len(stray)} ports belong to no interface, such as {stray[0]}")
+    report.check("pin sides", not faults, "; ".join(faults[:3]) + (f" (and {len(faults) - 3} more)"
+                                                                  if len(faults) > 3 else "")
+                 or f"{len(edges)} ports on their interfaces' edges, verdicts west of keys, "
+                    f"register port below the macros")
+    report.check("pin layers", not layers, "; ".join(layers[:3]) + (f" (and {len(layers) - 3} more)"
+                                                                    if len(layers) > 3 else "")
+                 or "south edge on Metal2, east and west edges on Metal3")
+    north = sorted(name for name, edge in edges.items() if edge == "north")
+    more = f" and {len(north) - 3} more" if len(north) > 3 else ""
+    report.check("north edge", not north, ", ".join(north[:3]) + more if north else "no port")
+
+
+def check_chain_ends(report, layout, masters, settings, chains):
+    components = layout["components"]
+
+    def distance(name, pin):
+        comp = components[name]
+        master = masters[comp["master"]]
+        return abs(comp["x"] + master["width"] / 2 - pin["x"]) + abs(comp["y"] + master["height"] / 2 - pin["y"])
+
+    spare = settings.get("SPARE_PREFIX", "spare_")
+    sync = settings.get("SCAN_SYNC_FIRST_STAGE", "*.stage1*").replace(".", r"\.").replace("*", ".*")
+    taken = set()
+    faults = []
+    worst = 0.0
+    for index in range(CORE_CHAINS):
+        members = chains.get(index, [])
+        pin = layout["pins"].get(f"{settings['SCAN_OUT_PORT']}[{index}]")
+        if not members or pin is None:
+            faults.append(f"chain {index} has no flop or no output pin")
+            continue
+        last = members[-1]
+        free = [flop for chain in range(CORE_CHAINS) for flop in chains.get(chain, [])
+                if flop not in taken and not flop.startswith(spare) and not re.fullmatch(sync, flop)]
+        if not free:
+            faults.append(f"chain {index} finds no flop that may end it")
+            continue
+        nearest = min(free, key=lambda flop: distance(flop, pin))
+        excess = distance(last, pin) - distance(nearest, pin)
+        worst = max(worst, excess)
+        if last.startswith(spare) or re.fullmatch(sync, last):
+            faults.append(f"chain {index} ends on {last}, which may not end a chain")
+        elif excess > CHAIN_END_SLACK:
+            faults.append(f"chain {index} ends {distance(last, pin):.1f} um from its pin, "
+                          f"{excess:.1f} um farther than {nearest}")
+        taken.add(last)
+    report.check("chain ends", not faults, "; ".join(faults[:3]) or
+                 f"chains 0 to {CORE_CHAINS - 1} end at most {worst:.1f} um farther from their pins "
+                 f"than the nearest flop (slack {CHAIN_END_SLACK} um)")
+
+
+# Standard cell area over the region, fill cells left out
+def check_density(report, layout, masters, plan, limit):
+    unknown = sorted({comp["master"] for comp in layout["components"].values() if comp["master"] not in masters})
+    for name, key in (("lower band", "lower_band"), ("logic column", "central_column")):
+        region = plan.get(key)
+        if unknown or not region:
+            report.check(f"{name} density", False,
+                         f"unknown masters such as {unknown[0]}" if unknown else f"the plan gives no {key}")
+            continue
+        area = 0.0
+        for comp in layout["components"].values():
+            master = masters[comp["master"]]
+            if master["class"] == "BLOCK" or master["spacer"]:
+                continue
+            width = min(comp["x"] + master["width"], region[2]) - max(comp["x"], region[0])
+            height = min(comp["y"] + master["height"], region[3]) - max(comp["y"], region[1])
+            if width > 0 and height > 0:
+                area += width * height
+        region_area = (region[2] - region[0]) * (region[3] - region[1])
+        density = 100.0 * area / region_area
+        report.check(f"{name} density", density <= limit,
+                     f"{density:.1f}%, {area:.0f} of {region_area:.0f} um2 (limit {limit:g}%)")
+
+
+def check_tall(report, floorplan, placed, masters, settings, plan, args):
+    check_floorplan(report, floorplan, masters, settings, with_setting=False)
+    check_outline(report, placed, masters, settings, args.die_size, find_macros(placed, masters, settings)[0] or {})
+    macros = check_macro_column(report, placed, masters, settings, plan["channel"]["nets"])
+    if macros:
+        check_keepouts(report, placed, masters, settings, macros)
+    check_tall_pins(report, placed, masters, macros or {})
+    check_layers(report, placed, settings, macros)
+    chains = check_chains(report, placed, masters, settings, args.chains)
+    check_chain_ends(report, placed, masters, settings, chains)
+    check_density(report, placed, masters, plan, args.density_limit)
 
 
 # ----------------------------------------------------------------------------
@@ -535,26 +826,39 @@ def main():
     parser.add_argument("--footprint", action="store_true",
                         help="hold the outline, rows, pins and grid to the base layout too")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--arrangement", choices=("base", "tall"), default="base",
+                        help="targets of the base block's two macro columns or of the tall derivative's one")
+    parser.add_argument("--die-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="outline of the tall arrangement, um")
+    parser.add_argument("--density-limit", type=float,
+                        help="highest placed density of the lower band and the logic column, percent")
     args = parser.parse_args()
+    if args.arrangement == "tall" and (not args.die_size or args.density_limit is None or not args.plan):
+        parser.error("the tall arrangement needs --die-size, --density-limit and --plan")
 
     settings = read_settings(args.settings)
     masters = read_lef(args.lef)
+    plan = {}
     plan_nets = 0
     if args.plan:
         import json
-        plan_nets = json.load(open(args.plan))["channel"]["nets"]
+        plan = json.load(open(args.plan))
+        plan_nets = plan["channel"]["nets"]
     report = Report()
     floorplan = read_def(args.floorplan_def)
     placed = read_def(args.placed)
 
-    check_floorplan(report, floorplan, masters, settings)
-    check_die(report, placed, settings)
-    macros = check_macros(report, placed, masters, settings, plan_nets)
-    if macros:
-        check_keepouts(report, placed, masters, settings, macros)
-    check_pins(report, placed, macros or {})
-    check_layers(report, placed, settings, macros)
-    check_chains(report, placed, masters, settings, args.chains)
+    if args.arrangement == "tall":
+        check_tall(report, floorplan, placed, masters, settings, plan, args)
+    else:
+        check_floorplan(report, floorplan, masters, settings)
+        check_die(report, placed, settings)
+        macros = check_macros(report, placed, masters, settings, plan_nets)
+        if macros:
+            check_keepouts(report, placed, masters, settings, macros)
+        check_pins(report, placed, macros or {})
+        check_layers(report, placed, settings, macros)
+        check_chains(report, placed, masters, settings, args.chains)
     if args.base_def:
         base = read_def(args.base_def)
         check_base_macros(report, placed, base, masters)
