@@ -77,7 +77,7 @@ placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
 # ----------------------------------------------------------------------------
 
 ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad eco-function \
-    monitor-function grade-early
+    monitor-function grade-early tall-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: bench function mutant-draws cases cases-check early placed ci

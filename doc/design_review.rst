@@ -18,7 +18,10 @@ Findings 18 to 21 are the cases found while that change was planned, and
 findings 22 to 26 are the reviewer's. The plan of the 156.25 MHz speed grade
 (specification, section 18) was reviewed in the same way before any RTL
 change for it, which gave findings 27 to 31. Findings 32 and 33 were found
-while the grade was built (R32).
+while the grade was built (R32). The plan of the tall derivative
+(specification, section 19) was reviewed once in the same way by one reviewer,
+which gave findings 34 and 35, and findings 36 to 40 were found while the
+derivative was built (R34 to R36).
 
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
@@ -391,3 +394,85 @@ runs in CI on the RTL and on the placed netlist.
        ending at their pins, as steps of the grade's flow (section 18.5).
      - Class tables of R32 at the placement and the global route: every
        class at least 0.284 and 0.097 ns
+   * - 34
+     - The lower band could not hold the units that the plan put in it. The
+       core of 1,272.48 x 1,787.94 um less the macro column of 1,502.12 um
+       leaves a band 285.8 um tall, 363,700 um2, and the stash, deny
+       counters, key stage, register port and resolve take 87% of it at
+       synthesis, 104% with scan flops and about 119% after repair and the
+       tree. The plan's relief, a lower channel, does not exist: the same
+       283 nets cross each mouth.
+     - Major
+     - Regions planned by area, with one of the stash and the counters in
+       the column, the channel kept at 132.30 um, and the band's and the
+       column's placed density held to a bar by the floorplan check
+       (specification, sections 19.2 and 19.3).
+     - The class tables of R35 at the placement and the global route, and
+       the derivative's floorplan check on the layout of R36: band 52.8%
+       and column 52.7% against 60%
+   * - 35
+     - The resolve's run to the verdict pins was understated. The compare
+       stages sit at the mouths, y = 416 to 1,680 um and x up to 498 um,
+       and the verdict pins at x = 925 to 1,165 um, so the run is 2.0 to
+       2.5 mm, not 0.3 to 1.4 mm, against 1.2 mm in the base.
+     - Moderate
+     - The figure corrected, the resolve a watched class, and the verdict
+       pins free to move west of the key pins if the class table asks
+       (specification, section 19.3).
+     - R35: with the pins at the base's places the resolve read 1.28 ns
+       below zero at the global route (trial 1); with the verdicts at the
+       column's foot it keeps 0.156 ns there (R35, trial 6)
+   * - 36
+     - The layout's constraints time ``rst_n`` and ``reg_rst_n`` as
+       asynchronous inputs with no hold check, while the shift mode times
+       them against ``clk`` and ``reg_clk``. No layout step repairs their
+       removal at the reset synchronizers, so its margin is left to chance:
+       0.007 ns on an early derivative layout, and -0.006 ns on a scratch
+       grade layout with the ``test_mode`` exception (R34).
+     - Moderate
+     - The derivative's layout constraints keep both removal checks as the
+       shift mode times them (specification, section 19.6). The released
+       layouts keep theirs, which meet sign-off (0.047 and 0.033 ns).
+     - The derivative's sign-off hold, 0.047 ns, R36
+   * - 37
+     - The router writes each net's paths by layer, and the sign-off
+       extraction joins a path only where it starts at a point that an
+       earlier path reaches. On one spare tie net of the derivative it built
+       a branch apart from the rest although the metal touches, so the
+       parasitics check failed on 1 of 33,313 nets; the layout tool's
+       extraction joins it.
+     - Minor
+     - ``scripts/def_wire_order.py`` writes the named nets' paths again in
+       a joined order, shapes unchanged, as a step of the derivative's
+       build. A layout that brings another such net must name it there.
+     - The parasitics check of R36 (3 of 3 items)
+   * - 38
+     - With the engine at the mouths, the logic column's east 200 um carried
+       80 to 85% of the Metal4 and 65 to 72% of the Metal2 tracks at the
+       mouths' heights while the west half carried 20 to 35%, and the global
+       router lengthened the engine's nets up to 2.5 times: the engine's
+       classes read up to 0.60 ns below zero at the global route.
+     - Moderate
+     - The engine is guided into the column's west part at the middle
+       height of the mouths during global placement (specification,
+       section 19.5).
+     - R35, trials 4 and 6: engine classes at least 0.599 ns at the global
+       route
+   * - 39
+     - The plan put the stash in the band and the counters in the column's
+       south part. Guided so, the wire length grew by 30% and the counters
+       and the engine fell below zero at the global route.
+     - Moderate
+     - The placer's own arrangement is kept: counters in the band, stash in
+       the column beside the engine (specification, section 19.2).
+     - R35, trials 2 and 3
+   * - 40
+     - Rows stopped 2.0 um short of the macros. Below way 0's word 0 the
+       row ends 2.18 um under the macro with its N-well at the top, so a
+       cell's N-well came within 1.6 um of the macro's at its southwest
+       corner, inside the 1.8 um of rule NW.b1; the base's rows below a
+       macro have their P-well at the top.
+     - Moderate
+     - Rows stop 2.5 um short of the derivative's macros (specification,
+       section 19.2).
+     - The sign-off DRC of R36, 0 faults

@@ -24,8 +24,10 @@ revision) is the base layout with a patch of 62 cells. The monitor revision
 rewired, which changes the metal and via masks from Metal2 to Metal4 only.
 Section 8 lists what differs between them, and section 9 the spare cells
 that every revision carries for later changes. Section 10 describes the
-156.25 MHz speed grade, which takes the same place in the chip. The runs are
-recorded in Arabis-IPSG layout runs.
+156.25 MHz speed grade, which takes the same place in the chip, and section 11
+the tall derivative, which has the same function and ports on an outline
+turned on its side, for the slot of another chip. The runs are recorded in
+Arabis-IPSG layout runs.
 
 ``make handoff`` writes the views of each revision, listed below, into a
 separate folder under ``build/handoff``. The views of one revision are
@@ -685,3 +687,226 @@ the block against the grade's mean arrivals, and holds its own static drop
 within what the grade's drop leaves to it (section 10.2). ``clk`` must still run
 more than 1.5 times as fast as ``reg_clk`` (specification, section 7.3),
 which 156.25 MHz against 50 MHz does.
+
+11. Tall derivative
+===================
+
+The tall derivative, ``ipsg_tall``, is the block for a switch chip whose slot
+has the area of the 140 MHz block turned on its side, 1,292.76 um wide and
+1,809.86 um tall. It has the monitor revision's function at a ``clk`` period
+of 7.14 ns. Its netlist is synthesized whole from the RTL that ``make
+tall-copy`` writes into ``build/tall`` from the base sources and the parity
+and monitor patches, which is the copy that the monitor revision and the speed
+grade are built from. Its floorplan, pins, grid, clock tree and scan chains
+are designed again for the slot. ``make handoff`` writes its views into
+``build/handoff/tall`` under the names of section 1, from its layout in
+``build/pnr_tall`` and its own sign-off report. As for the speed grade, the
+hand-off also holds the RTL in ``rtl/``, and ``make handoff`` writes it again
+from the patches of the checkout and fails if any handed-off file differs.
+
+The derivative was built and signed off in |tall-run|, and the figures below
+that rest on its layout are that run's.
+
+11.1 Slots
+----------
+
+Each configuration fits one of two slots, as listed below. The two outlines
+have the same area (2,339,715 um2), but neither footprint fits the other
+slot.
+
+================  ================  ==================  ====================
+Configuration     Name              Slot                Outline (um)
+================  ================  ==================  ====================
+Base revision     ``ipsg``          1.4 wide to 1 tall  1,809.86 x 1,292.76
+Revised revision  ``ipsg_eco``      1.4 wide to 1 tall  1,809.86 x 1,292.76
+Monitor revision  ``ipsg_monitor``  1.4 wide to 1 tall  1,809.86 x 1,292.76
+Speed grade       ``ipsg_156``      1.4 wide to 1 tall  1,809.86 x 1,292.76
+Tall derivative   ``ipsg_tall``     1 wide to 1.4 tall  1,292.76 x 1,809.86
+================  ================  ==================  ====================
+
+11.2 Same as the 140 MHz block
+------------------------------
+
+The items below are the same in the derivative as in the 140 MHz revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Tall derivative
+   * - Function and register map
+     - The monitor revision's, with CONTROL and its MONITOR bit (interface,
+       section 9) and PARITY_STATUS. ID reads 0x49505347 and PARAMS bit 5
+       reads 1, so software sees the monitor revision. A lookup takes 5
+       cycles from key acceptance to verdict, at 15 lookups in every 16
+       cycles.
+   * - Interfaces
+     - The key link, the verdict link, the register port, the resets and the
+       test controls of sections 3, 6 and 7, with the protocols of the
+       interface
+   * - Pin names, groups and order
+     - The 242 signal pins of section 3.1, with the same names, directions
+       and layers, and each group on the same edge as in the base revision.
+       ``clk``, the key link and the verdict link lie on the south edge on
+       Metal2, the register port with ``reg_clk`` and ``reg_rst_n`` on the
+       east edge on Metal3, and ``rst_n``, the test controls and the scan
+       ports on the west edge on Metal3. The north edge has no pins. Within
+       each group the pins keep the base revision's order, and the pin order
+       view lists them.
+   * - Clocks
+     - ``clk`` at 140 MHz and ``reg_clk`` at 50 MHz with no phase relation,
+       both at 25 MHz in scan shift. ``clk`` must run more than 1.5 times as
+       fast as ``reg_clk`` (specification, section 7.3).
+   * - Modes and constraints
+     - The func and shift modes, from the same constraint files as the
+       140 MHz revisions, so the port delays, drivers and loads of section
+       3.2 and those of scan shift apply unchanged
+   * - Limits
+     - The specification's targets for the 140 MHz block, in a locked limits
+       file of the derivative's own with the same bars, the die area of at
+       most 2,339,715 um2 included
+   * - Supply and blockages
+     - One supply pair on TopMetal1 straps that run north to south over the
+       whole core, nothing on TopVia2 or TopMetal2, and obstructions from
+       Metal1 to TopMetal1 over the whole outline (section 5)
+   * - Test
+     - ``test_mode``, ``scan_en`` and the nine chains of section 6.2 on the
+       same pins and clocks, shifted at 25 MHz. Chains 0 to 7 are on ``clk``
+       and chain 8 on ``reg_clk``.
+   * - Fill
+     - Handed over without fill, with timing closed to the fill allowance of
+       20% (section 5)
+
+11.3 Differences
+----------------
+
+The items below differ between the 140 MHz revisions and the derivative.
+Pin positions are pin centres along the edge, from the die origin at the
+southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - 140 MHz revisions
+     - Tall derivative
+   * - Outline and core
+     - 1,809.86 x 1,292.76 um, core 1,789.44 x 1,270.08 um
+     - 1,292.76 x 1,809.86 um, core 1,272.48 x 1,787.94 um
+   * - Macros
+     - Two columns of four, on either side of a central column 220.48 um
+       wide, above a lower band 522.80 um tall (specification, section 10.2)
+     - One column of eight, flush with the north and east core edges, in the
+       base order of ways and words from north to south. The channels open
+       west into a logic column 488.00 um wide, above a lower band 285.82 um
+       tall.
+   * - South edge
+     - ``clk`` at x = 20.16 um, the key link from 39.84 to 885.12 um and the
+       verdict link from 924.96 to 1,164.96 um
+     - ``clk`` at x = 20.16 um, the verdict link from 39.84 to 279.84 um and
+       the key link from 320.16 to 1,164.96 um, so the verdict pins lie west
+       of the key pins, at the foot of the logic column
+   * - East edge (register port)
+     - 81 pins from y = 31.50 to 514.08 um, about 6.0 um apart
+     - 81 pins from y = 16.38 to 292.32 um, about 3.45 um apart, in the
+       285 um of the edge that the lower band has below the macros
+   * - West edge (``rst_n``, test and scan)
+     - 21 pins from y = 223.02 to 423.36 um
+     - 21 pins from y = 352.38 to 552.30 um
+   * - Power grid
+     - 47 TopMetal1 straps, 23 of ``VDD`` and 24 of ``VSS``, about 1,270 um
+       long (section 4.1)
+     - 34 TopMetal1 straps 2.2 um wide, 17 of each net, ``VDD`` at
+       x = 61.48 + 75.6 k um and ``VSS`` at x = 23.68 + 75.6 k um
+       (k = 0..16), from y = 11.12 um (``VDD``) or 10.71 um (``VSS``) to
+       1,799.50 um, about 1,788 um long
+   * - Clock tree
+     - A trunk to the foot of the central column, branches up the column,
+       and a spine into each channel from its mouth in the column
+       (specification, section 11.1)
+     - A trunk north through the logic column from the southwest corner, and
+       a spine into each channel from its west mouth to the macro clock pins.
+       The macros block Metal1 to Metal4 and the grid's straps take Metal5
+       over them, so no clock wire crosses the macro column.
+   * - Mean arrival of ``clk`` at the port registers, slow, typical and fast
+     - Section 2.2
+     - |tall-arrival-clk| ns
+   * - Mean arrival of ``reg_clk`` at the port registers, slow, typical and
+       fast
+     - Section 2.2
+     - |tall-arrival-reg-clk| ns
+   * - Insertion delay and skew of ``clk`` over every sink
+     - Section 2.2
+     - |tall-insertion| at the slow corner and |tall-insertion-fast| at the
+       fast corner, |tall-insertion-fill| with 20% more wire capacitance
+   * - Power of the workload at the typical corner
+     - Section 4.1
+     - |tall-power|
+   * - Static drop, and what it leaves to the chip
+     - Section 4.3
+     - |tall-drop|
+   * - Setup at the slow corner with 20% more wire capacitance
+     - Section 5
+     - |tall-setup-fill|
+   * - Flops in each scan chain
+     - Section 6.2
+     - |tall-chain-flops|
+   * - Timing views
+     - The Liberty views of each 140 MHz revision
+     - Its own Liberty at the three corners of section 1, written from its
+       own layout with the func constraints at 7.14 ns
+   * - Port slacks of the views against sign-off, largest difference
+     - 0.097 ns (section 3.3)
+     - |tall-pin-timing|, within the 0.15 ns of section 3.3
+
+The Liberty views of the derivative keep the caveats of section 3.3. Their
+arcs carry the derivative's own clock tree and its own wires to the pins, so
+they hold only with the derivative's GDS, netlist and parasitics, and a chip
+session never mixes them with the views of another configuration. The
+antenna figures of its pins differ from the base revision's, because other
+cells and wires lie behind the pins.
+
+11.4 Abstract check
+-------------------
+
+``make handoff`` compares the derivative's LEF with the base revision's LEF
+and with its own pin plan (``build/pnr_tall/pin_plan.json``), which gives the
+edge and layer of every signal pin. The check requires the following:
+
+- the outline 1,292.76 x 1,809.86 um, with the base revision's macro name,
+  class and origin,
+- the base revision's pin names, directions and uses, and the plan's signal
+  pins,
+- each signal pin on the edge that the plan gives it,
+- each pin on the base revision's layer where the plan keeps it on the base
+  revision's edge, and on the plan's layer where the plan moves it to
+  another edge.
+
+The plan moves no group to another edge, so every pin keeps the base
+revision's layer. Pin positions along the edges and the obstructions are not
+compared with the base revision, because they differ by design. ``make
+handoff-bad`` mirrors one pin of the derivative's LEF onto the opposite edge,
+and the check must fail on it.
+
+11.5 In the chip
+----------------
+
+A chip places the derivative only in its 1 wide to 1.4 tall slot, with the
+parser and the policy stage to the south, the management block to the east
+and the end of the clock spine at the southwest corner. The views below are
+used together, from ``build/handoff/tall``:
+
+- the GDS and the netlist,
+- the LEF,
+- the Liberty of each corner and the parasitics of the slow and fast
+  corners,
+- the SDC of the func and shift modes.
+
+The chip joins the TopMetal1 straps as in section 4.2, with a TopMetal2 strap
+of each net across the south end of the block and one across the north end
+(y = 12.0 and 1,798.0 um in the drop analysis). It balances its registers
+that face the block against the derivative's mean arrivals, and holds its
+own static drop within what the derivative's drop leaves to it (section
+11.3).

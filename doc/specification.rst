@@ -2296,3 +2296,196 @@ These figures rest on one cell at one corner, with a clean nominal supply and
 no supply noise, droop or clock jitter. Device mismatch is not simulated, and
 neither is wire delay between the stages. They are simulated from the PDK's
 models, not measured on silicon.
+
+19. Tall derivative
+===================
+
+The tall derivative is the 140 MHz block laid out again for a second switch
+chip, whose slot has the block's area turned on its side: 1,292.76 um wide and
+1,809.86 um tall. The parser and the policy stage lie south of the slot, the
+management block east of it, and the chip's clock spine ends at its southwest
+corner. It carries the monitor revision's function (section 17), synthesized
+whole at 7.14 ns from the base RTL and the committed patches, with the same
+interfaces, clocks, modes, limits and targets as the 140 MHz block apart from
+the outline. Its configuration is ``ipsg_tall``; its floorplan, pins, grid,
+clock tree and scan order are its own. The four released configurations stay
+as released. The figures below were read from the derivative's netlist and
+layout (R35, R36).
+
+19.1 Outline and core
+---------------------
+
+The die is 1,292.76 x 1,809.86 um (2,339,715 um2). The core starts at the
+base's margins, 10.08 um from the west edge and 11.34 um (three rows) from
+the south edge, and takes the whole rows and sites that keep at least 10 um
+to the north and east edges: 2,651 sites and 473 rows, 1,272.48 x 1,787.94 um
+(2,275,118 um2), from (10.08, 11.34) to (1282.56, 1799.28). The synthesized
+netlist holds 440,583 um2 of cells and the macros 745,444 um2, so the
+utilization at the floorplan is 52.13%. The routed layout holds 33,442
+cells, fill left out, of 645,805 um2, 61.2% of the core with the macros
+(R36).
+
+19.2 Macros, channels and regions
+---------------------------------
+
+Two macros side by side need 1,569 um and their halos, and eight macros
+turned R90 in one row need 1,502 um, both more than the core's width. The
+eight macros therefore stand in one column flush with the core's north and
+east edges, from x = 498.08 um, in the base's order from north to south: way 0
+word 0 (R0, pins south), its channel, way 0 word 1 (MX, pins north), 7.56 um,
+then ways 1, 2 and 3 in the same way. The lower-left corners are listed
+below.
+
+===  ====  ===========  ===========  =======  =======
+Way  Word  Orientation  Pins facing  x (um)   y (um)
+===  ====  ===========  ===========  =======  =======
+0    0     R0           south        498.08   1680.50
+0    1     MX           north        498.08   1429.42
+1    0     R0           south        498.08   1303.08
+1    1     MX           north        498.08   1052.00
+2    0     R0           south        498.08   925.66
+2    1     MX           north        498.08   674.58
+3    0     R0           south        498.08   548.24
+3    1     MX           north        498.08   297.16
+===  ====  ===========  ===========  =======  =======
+
+The channel height is derived as in section 10.3. Each way's mouth is crossed
+by 279 nets of the monitor netlist, plus four scan nets, 283 in all; at 45% of
+the Metal3 and Metal5 tracks at a 0.42 um pitch they need 132.07 um, which
+rounds up to 35 rows, 132.30 um, the base's height. The macro column is
+1,502.12 um tall. It leaves a lower band of 1,272.48 x 285.82 um
+(363,700 um2) and, west of the macros, a logic column of 488.00 x 1,502.12 um
+(733,034 um2). The channels open west into the logic column. Each compare
+stage is fenced at its mouth, 110.24 um wide (the base's fence width) and
+as tall as its channel with the pin keep-outs, from x = 387.84 um; the
+fences span y = 415.94 to 1680.50 um. Rows stop 2.5 um short of every
+macro edge, not the base's 2.0 um: where the row below a macro's south edge
+has its N-well at the top, 2.0 um left a cell's N-well 1.6 um from the
+macro's corner, inside the 1.8 um that the well rules ask between N-wells of
+different nets (R36).
+
+The regions are planned by area. The units that the plan put in the band,
+with their synthesized areas (monitor netlist), are the stash (145,230 um2),
+the deny counters (133,986), the key stage (27,229), the register port (6,855)
+and the resolve (4,861), 318,161 um2 in all, 87% of the band before scan and
+repair. One of the two large units must go to the column. Placed with the
+stash guided into the band and the counters into the column's south part,
+the wire length grew by 30% (global placement HPWL 3.03 m against 2.33 m)
+and the counters and the engine read 0.76 and 1.16 ns below zero at the global
+route (R35, trial 2). Left to itself, the placer keeps the counters in the
+band beside the key pipeline and the register port, and puts the stash in
+the column's middle beside the engine, which stores into it; that arrangement
+is the derivative's, and only the engine is guided (section 19.5). The
+resolve and the verdict register sit at the column's foot beside the verdict
+pins.
+
+The placed density of a region is its standard cells' area, fill left out,
+over its area. The bar is 60%, the global placement's target density; the
+base's densest region, its lower band, routes at 54.7% (R33). The derivative's
+band and column read 45.9% and 46.8% at the placement and 52.8% and 52.7%
+routed (R36). The floorplan check holds both to the bar.
+
+19.3 Pins
+---------
+
+Each group keeps the base's order and pitch. ``clk`` lies on the south edge
+at x = 20.16 um. The verdict group (``verdict_valid``, ``verdict_data``, 25
+pins) follows at 10 um from x = 39.84 to 279.84 um, and the key group
+(``key_valid``, ``key_ready``, ``key_data``, 114 pins) at 7.48 um from x =
+320.16 to 1164.96 um, both on Metal2. The plan's order, keys west of the
+verdicts at the base's places, put the verdict pins 2.0 to 2.5 mm from the
+compare stages, and the resolve read 1.28 ns below zero at the global route
+(R35, trial 1); with the verdicts at the column's foot the run from the
+farthest compare stage is about 1.9 mm, and the class keeps 0.156 ns there
+(section 19.6). The register port's 81 pins lie on the east edge on Metal3,
+spread between y = 16.38 and 292.32 um at 3.45 um, below the macro column,
+beside the register side at the band's east end. ``rst_n``, ``test_mode``,
+``scan_en`` and the scan ports (21 pins) lie on the west edge on Metal3 at
+10 um, from y = 352.38 to 552.30 um. No pin lies on the north edge. The pin
+order file differs from the base's only in the places of the groups.
+
+19.4 Power grid
+---------------
+
+The grid is the base's (section 13) in the new outline. Metal1 rails follow
+the rows. TopMetal1 straps 2.2 um wide run north to south at a 75.6 um pitch,
+VDD at x = 61.48 + 75.6 k um and VSS at x = 23.68 + 75.6 k um (k = 0 to 16),
+34 in all, 1,789 um long, and are the block's supply pins. Metal5 straps
+2.0 um wide at a 20 um pitch cross each macro alone and join its Metal4 supply
+pins, so the channels keep Metal5 for signals.
+
+The drop was estimated before the first placement from the base's. A strap
+fed at both ends and loaded evenly drops in proportion to the current per unit
+of its length times the square of its length, that is to the block's current
+times the strap's length over the number of straps. Against the base (47
+straps of 1,270 um, 0.48% on VDD, R31) the derivative's 34 straps of 1,789 um
+give 1.41 x 1.38 = 1.95 times the drop, about 0.94%, far inside the 3% limit.
+Sign-off measured 0.93% on VDD with each strap fed at its two ends (R36).
+
+19.5 Clock tree
+---------------
+
+The root buffer stands beside the ``clk`` pin near the southwest corner. The
+trunk runs to the foot of the logic column, at its middle, and then north
+through one buffer at the middle height of each channel; each of these feeds
+the next and a mouth buffer at its channel's west end, which drives a spine
+along the channel to the two macro clock pins at 386.4 um from the macros'
+west end and the taps of the channel's registers. The lower band's and the
+column's registers hang on taps of their own, balanced against the macros'
+lead as in section 11. The macro clock pin of channel 0 lies about 2.45 mm of
+wire from the root.
+
+Measured on the routed layout with sign-off's parasitics (R36), the insertion
+delay over every ``clk`` sink is 1.845 ns at the slow corner and the skew
+0.217 ns, inside 2.7 and 0.6 ns; with the fill allowance the fill check reads
+the figures of R36.
+
+The engine is guided into the column's west part, x = 10.08 to 250 um and
+y = 850 to 1,250 um, at the middle height of the mouths, during global
+placement only. With the engine left at the mouths, the column's east 200 um
+carried 80 to 85% of the Metal4 and 65 to 72% of the Metal2 tracks at the
+mouths' heights while its west half carried 20 to 35%, and the global router
+lengthened the engine's nets up to 2.5 times (R35, trial 3).
+
+19.6 Scan and budgets
+---------------------
+
+Nine chains are stitched by location: chains 0 to 7 on ``clk`` (704 or 705
+flops) each end on the flop nearest its ``scan_out`` pin on the west edge, and
+chain 8 (84 ``reg_clk`` flops) keeps the register side's order at the band's
+east end, about 1.2 mm from its pins, inside the 40 ns shift period.
+
+The layout takes the grade's steps from its first placement (section 18.5):
+the read registers beside their ``A_DOUT`` pins, drive 2 on long runs and
+wide fanouts, and the chains' ends. The class table of section 18.4, setup at
+the slow corner with 5% OCV, the 0.2 ns uncertainty, the 20% fill allowance
+and the planned macro lead, reads as below on the derivative's layout (R35,
+R36); near is under 0.357 ns, 5% of the period.
+
+=======================  ===================  ===================
+Class                    Placed               Global route
+=======================  ===================  ===================
+Read data into engine    1.008 ns             0.647 ns
+Engine, other starts     1.159 ns             0.599 ns
+Resolve to verdict       1.089 ns             0.156 ns (2 near)
+Counters                 0.906 ns             0.962 ns
+Register read mux        1.169 ns             0.839 ns
+Stash compare and hit    1.067 ns             1.112 ns
+Macro read               1.207 ns             1.200 ns
+Least of any class       0.906 ns (counters)  0.156 ns (resolve)
+=======================  ===================  ===================
+
+The global route had no overflow on any layer. The resolve's run from the
+farthest compare stage to the verdict pins, about 1.9 mm, is longer than the
+base's 1.2 mm and is the class nearest the band. The farthest read-data bit
+runs about 0.77 mm along its channel, across the column and up to 0.6 mm
+along it to the engine, about 1.8 mm, against 1.50 to 1.57 mm in the base.
+
+19.7 Spare cells
+----------------
+
+The spare reach stays 150 um at 7.14 ns (section 16.2). The derivative's
+floorplan gives 83 clusters (five in each channel, nine levels of five in the
+logic column, four rows of five and four in the lower band) and the three
+banks, 1,501 cells and 19,276 um2, 0.85% of the core. The spare check counts
+the clusters against that figure.

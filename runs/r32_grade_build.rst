@@ -142,6 +142,12 @@ one ``clk`` period. The flow leaves ``test_mode`` free, so that its tree
 gets repair, while sign-off's func mode holds it at 0, where the path does
 not exist. It lies 0.002 ns above the layout step's floor of -0.05 ns.
 
+The exception that removes the path (R34) was tried on scratch copies of
+this layout and of the base's after release 1.3. The grade keeps its
+constraints, because its netlist, DEF and GDS are held byte for byte to
+release 1.3's sums; the exception went into the tall derivative's layout
+constraints, and R34 lists the grade's figures with and without it.
+
 The routed layout is shown below (``make routed-picture``).
 
 .. image:: ../doc/pictures/grade_routed.png

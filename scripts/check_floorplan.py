@@ -821,6 +821,8 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="layout as the floorplan left it")
     parser.add_argument("--chains", required=True, help="chain list written by the flow")
     parser.add_argument("--settings", required=True, help="the flow's make file")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting that the layout took in place of the make file's")
     parser.add_argument("--plan", help="floorplan numbers, for the channel's net count")
     parser.add_argument("--base-def", help="signed-off layout that a revised layout keeps the macros of")
     parser.add_argument("--footprint", action="store_true",
@@ -837,6 +839,11 @@ def main():
         parser.error("the tall arrangement needs --die-size, --density-limit and --plan")
 
     settings = read_settings(args.settings)
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if name not in settings:
+            sys.exit(f"check_floorplan: --set names {name}, which the make file does not set")
+        settings[name] = value
     masters = read_lef(args.lef)
     plan = {}
     plan_nets = 0

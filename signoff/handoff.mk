@@ -11,19 +11,22 @@
 # Each revision's views are written from the database that its own sign-off
 # run judged. Nothing here rebuilds a layout, so that the views stay those of
 # the signed-off databases. The parity and monitor revisions' databases and
-# reports are where eco-signoff and monitor-signoff leave them, and the speed
-# grade's where its whole layout and its own sign-off run leave them.
+# reports are where eco-signoff and monitor-signoff leave them, and those of
+# the speed grade and the tall derivative where their whole layouts and their
+# own sign-off runs leave them.
 HANDOFF_DIR           ?= build/handoff
 VIEW_WORK             ?= build/views
-HANDOFF_REVISIONS       = base parity monitor grade
+HANDOFF_REVISIONS       = base parity monitor grade tall
 HANDOFF_LAYOUT_base    ?= $(LAYOUT)
 HANDOFF_LAYOUT_parity  ?= build/pnr_parity/eco_parity
 HANDOFF_LAYOUT_monitor ?= build/pnr_monitor/monitor
 HANDOFF_LAYOUT_grade   ?= build/pnr_156/eco
+HANDOFF_LAYOUT_tall    ?= build/pnr_tall/eco
 HANDOFF_REPORT_base    ?= build/signoff/ipsg/report.json
 HANDOFF_REPORT_parity  ?= build/signoff/ipsg_eco/report.json
 HANDOFF_REPORT_monitor ?= build/signoff/ipsg_monitor/report.json
 HANDOFF_REPORT_grade   ?= build/signoff/ipsg_156/report.json
+HANDOFF_REPORT_tall    ?= build/signoff/ipsg_tall/report.json
 HANDOFF_SCRIPTS        = $(ROOT)/scripts/handoff
 
 # Constraints of each mode, with % for the mode's name
@@ -31,11 +34,21 @@ HANDOFF_SDC_base    ?= constraints/ipsg_%.sdc
 HANDOFF_SDC_parity  ?= constraints/ipsg_%.sdc
 HANDOFF_SDC_monitor ?= constraints/ipsg_%.sdc
 HANDOFF_SDC_grade   ?= constraints/ipsg_156/%.sdc
+HANDOFF_SDC_tall    ?= constraints/ipsg_%.sdc
 
-# RTL of the grade as grade-copy writes it, which its netlist is synthesized
-# from, and the patches that give it
+# RTL of the grade and the tall derivative as grade-copy and tall-copy write
+# it, which their netlists are synthesized from, the patches that give it,
+# and the target and folder variable that write it again elsewhere
 HANDOFF_RTL_grade   ?= build/grade/rtl
+HANDOFF_RTL_tall    ?= build/tall/rtl
 HANDOFF_RTL_PATCHES  = $(filter %/rtl.patch,$(ECO_PATCHES) $(MONITOR_PATCHES))
+HANDOFF_COPY_grade   = grade-copy GRADE_DIR
+HANDOFF_COPY_tall    = tall-copy TALL_DIR
+
+# The tall derivative keeps the base revision's pins but not its outline or
+# pin places, so its abstract is held to the slot and its own pin plan.
+HANDOFF_PLAN_tall    ?= build/pnr_tall/pin_plan.json
+HANDOFF_OUTLINE_tall  = 1292.76 1809.86
 
 # Commit of the checkout, marked when the work tree differs from it
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain 2> /dev/null),-dirty)
@@ -216,15 +229,18 @@ handoff_spef = $(PYTHON) $(HANDOFF_SCRIPTS)/spef_nets.py --label $(1) --netlist 
     --spef $(2)
 
 handoff_abstract = $(PYTHON) $(HANDOFF_SCRIPTS)/abstract_compare.py --label $(1) --lef $(2) \
-    --reference $(HANDOFF_DIR)/base/ipsg.lef --reference-label base
+    --reference $(HANDOFF_DIR)/base/ipsg.lef --reference-label base \
+    $(if $(HANDOFF_PLAN_$(1)),--plan $(HANDOFF_PLAN_$(1)) --outline $(HANDOFF_OUTLINE_$(1)))
 
-# The grade's RTL is written again by grade-copy into a folder of its own and
-# compared file by file.
-HANDOFF_RTL_COPY = $(HANDOFF_CHECKS)/grade_copy
-handoff_rtl = { rm -rf $(HANDOFF_RTL_COPY); \
-    { $(MAKE) --no-print-directory grade-copy GRADE_DIR=$(HANDOFF_RTL_COPY) > $(HANDOFF_RTL_COPY).log 2>&1 \
-      || { echo "  grade-copy failed, see $(HANDOFF_RTL_COPY).log"; false; }; } && \
-    $(PYTHON) $(HANDOFF_SCRIPTS)/rtl_compare.py --label grade --rtl $(1) --written $(HANDOFF_RTL_COPY)/rtl; }
+# A revision's RTL is written again by its copy target into a folder of its
+# own and compared file by file.
+HANDOFF_RTL_REVISIONS = $(foreach revision,$(HANDOFF_REVISIONS),$(if $(HANDOFF_RTL_$(revision)),$(revision)))
+handoff_rtl_copy = $(HANDOFF_CHECKS)/$(1)_copy
+handoff_rtl = { rm -rf $(call handoff_rtl_copy,$(1)); \
+    { $(MAKE) --no-print-directory $(HANDOFF_COPY_$(1))=$(call handoff_rtl_copy,$(1)) \
+          > $(call handoff_rtl_copy,$(1)).log 2>&1 \
+      || { echo "  $(firstword $(HANDOFF_COPY_$(1))) failed, see $(call handoff_rtl_copy,$(1)).log"; false; }; } && \
+    $(PYTHON) $(HANDOFF_SCRIPTS)/rtl_compare.py --label $(1) --rtl $(2) --written $(call handoff_rtl_copy,$(1))/rtl; }
 
 # Liberty and LEF in a test top, at every corner, against sign-off's port slacks
 handoff-timing: $(HANDOFF_MANIFESTS)
@@ -255,7 +271,9 @@ handoff-spef: $(HANDOFF_MANIFESTS)
 	exit $$failed
 
 # Outline, pins and obstructions of every later revision against the base
-# revision's, since a chip takes any of them in the same place
+# revision's, since a chip takes any of them in the same place. The tall
+# derivative's outline and pin edges are held to its slot and pin plan, and
+# its pin names, directions and layers to the base revision's.
 handoff-abstract: $(HANDOFF_MANIFESTS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
@@ -264,21 +282,24 @@ handoff-abstract: $(HANDOFF_MANIFESTS)
 	        $(HANDOFF_CHECKS)/abstract_$(revision).log,abstract $(revision))) \
 	exit $$failed
 
-# The grade's RTL against the patches of the checkout
-handoff-rtl: $(HANDOFF_DIR)/grade/manifest.txt
+# RTL of the grade and the tall derivative against the patches of the checkout
+handoff-rtl: $(foreach revision,$(HANDOFF_RTL_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.txt)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
-	$(call check_step,$(call handoff_rtl,$(HANDOFF_DIR)/grade/rtl),$(HANDOFF_CHECKS)/rtl_grade.log,rtl grade) \
+	$(foreach revision,$(HANDOFF_RTL_REVISIONS),\
+	    $(call check_step,$(call handoff_rtl,$(revision),$(HANDOFF_DIR)/$(revision)/rtl),\
+	        $(HANDOFF_CHECKS)/rtl_$(revision).log,rtl $(revision))) \
 	exit $$failed
 
 # Each check once more on a broken copy of a view: of the base revision, a
 # clock to output arc 0.5 ns late or a LEF pin renamed for the test top, a
 # GDS label renamed, a net's parasitics left out; of the grade, a LEF pin
-# moved along its edge and a line added to an RTL file
+# moved along its edge and a line added to an RTL file; of the tall
+# derivative, a LEF pin mirrored onto the opposite edge
 BAD_VIEWS  = $(HANDOFF_CHECKS)/bad
 BAD_CORNER = slow_1p08V_125C
 
-handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt
+handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt $(HANDOFF_DIR)/tall/manifest.txt
 	@mkdir -p $(BAD_VIEWS)
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py liberty --report $(HANDOFF_REPORT_base) --corner $(BAD_CORNER) \
 	    --out $(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib $(HANDOFF_DIR)/base/ipsg_$(BAD_CORNER).lib
@@ -287,6 +308,7 @@ handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py spef --out $(BAD_VIEWS)/ipsg_slow.spef $(HANDOFF_DIR)/base/ipsg_slow.spef
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py move --out $(BAD_VIEWS)/ipsg_grade.lef $(HANDOFF_DIR)/grade/ipsg.lef
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py rtl --out $(BAD_VIEWS)/rtl $(HANDOFF_DIR)/grade/rtl
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py edge --out $(BAD_VIEWS)/ipsg_tall.lef $(HANDOFF_DIR)/tall/ipsg.lef
 	@failed=0; \
 	$(call check_bad_step,$(call handoff_timing,base,$(BAD_CORNER),$(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib,\
 	    $(HANDOFF_DIR)/base/ipsg.lef),$(HANDOFF_CHECKS)/timing_bad_liberty.log,bad Liberty,output setup .* MISS) \
@@ -299,8 +321,10 @@ handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt
 	    $(HANDOFF_CHECKS)/spef_bad.log,bad SPEF,have no parasitics) \
 	$(call check_bad_step,$(call handoff_abstract,grade,$(BAD_VIEWS)/ipsg_grade.lef),\
 	    $(HANDOFF_CHECKS)/abstract_bad.log,bad abstract,pins differ in layer or place) \
-	$(call check_bad_step,$(call handoff_rtl,$(BAD_VIEWS)/rtl),\
+	$(call check_bad_step,$(call handoff_rtl,grade,$(BAD_VIEWS)/rtl),\
 	    $(HANDOFF_CHECKS)/rtl_bad.log,bad RTL,files differ from the fresh copy) \
+	$(call check_bad_step,$(call handoff_abstract,tall,$(BAD_VIEWS)/ipsg_tall.lef),\
+	    $(HANDOFF_CHECKS)/abstract_bad_edge.log,bad edge,pins lie on another edge than the plan gives) \
 	[ $$failed -eq 0 ] && echo "each check failed on its broken view, as it should"; exit $$failed
 
 # The checks run one after another, so that their lines stay together.

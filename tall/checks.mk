@@ -8,7 +8,7 @@
 TALL_DIE_SIZE       = 1292.76 1809.86
 TALL_DENSITY_LIMIT ?= 60
 
-TALL_CHECK = $(CHECK_RUN) --arrangement tall --die-size $(TALL_DIE_SIZE) \
+TALL_CHECK = $(CHECK_RUN) --arrangement tall --die-size $(TALL_DIE_SIZE) --set MACRO_HALO=$(TALL_MACRO_HALO) \
              --floorplan-def $(TALL_PNR_DIR)/floorplan.def --chains $(TALL_PNR_DIR)/scan_chains.txt \
              --plan $(TALL_PNR_DIR)/plan.json
 

@@ -35,11 +35,14 @@ tall-netlist:
 # pitches, so that the resolve's run ends at the column's foot; the register
 # port spread over the lower band's stretch of the east edge; the engine
 # guided into the column's west part at the middle height of the mouths,
-# away from the vertical runs along the mouths (specification, section 19)
-TALL_PLAN = DIE_SIZE="1292.76 1809.86" MACRO_COLUMNS=east MOUTH_WIDTH=110.24 \
+# away from the vertical runs along the mouths; rows kept 2.5 um from the
+# macros, so that no cell's N-well comes within the well rules' 1.8 um of a
+# macro's (specification, section 19)
+TALL_PLAN = DIE_SIZE="1292.76 1809.86" MACRO_COLUMNS=east MOUTH_WIDTH=110.24 MACRO_HALO=$(TALL_MACRO_HALO) \
             PIN_SOUTH_SPLIT=$(TALL_SOUTH_SPLIT) PIN_SOUTH_ORDER=$(TALL_SOUTH_ORDER) PIN_SOUTH_END=1164.96 \
             PIN_REGISTER_GAP=5 PIN_REGISTER_ALIGN=spread \
             UNIT_REGIONS="$(TALL_GUIDES)" PLACE_DENSITY=$(TALL_DENSITY)
+TALL_MACRO_HALO  ?= 2.5
 TALL_SOUTH_SPLIT ?= 300
 TALL_SOUTH_ORDER ?= verdicts-keys
 TALL_GUIDES      ?= engine u_engine. 10.08 850 250 1250
@@ -118,3 +121,46 @@ tall-signoff:
 	$(SIGNOFF) run $(TALL_CONFIG) -D layout=$(TALL_LAYOUT_DIR)/eco $(SIGNOFF_FLAGS)
 
 .PHONY: tall-build-all tall-signoff
+
+# ----------------------------------------------------------------------------
+# Own checks of the derivative
+# ----------------------------------------------------------------------------
+
+TALL_PARASITICS ?= build/signoff/ipsg_tall/parasitics
+
+# The -o keeps make from rebuilding the final stage with the base layout's
+# settings.
+tall-clock:
+	$(MAKE) --no-print-directory -o $(TALL_FINAL).odb pnr-clock PNR_DIR=$(TALL_PNR_DIR) CLOCK_STAGE=eco \
+	    CLOCK_SPEF_DIR=$(abspath $(TALL_PARASITICS))
+
+tall-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(TALL_PNR_DIR)/ipsg.placed.v \
+	    SCAN_CHAINS=$(TALL_PNR_DIR)/scan_chains.txt SCAN_BUILD=$(BUILD)/scan_tall
+
+tall-four-state:
+	$(MAKE) --no-print-directory four-state-placed FOUR_STATE_NETLIST=$(TALL_PNR_DIR)/ipsg.placed.v \
+	    FOUR_STATE_BUILD=$(BUILD)/four_state_tall
+
+# Spare cells with the 150 um reach at 7.14 ns and the cluster count that
+# the derivative's floorplan gives (specification, section 19.7)
+TALL_SPARE_CLUSTERS = 83
+TALL_SPARE_PLAN = $(subst --clusters 70,--clusters $(TALL_SPARE_CLUSTERS),$(SPARE_PLAN))
+
+tall-spares:
+	$(PYTHON) $(ROOT)/scripts/spare_check.py --lef $(LEF_FILES) $(TALL_SPARE_PLAN) \
+	    --def $(TALL_FINAL).def --chains $(TALL_PNR_DIR)/scan_chains.txt
+
+TALL_FILL_CHECK_DIR ?= build/fill_margin_tall
+
+tall-fill-margin:
+	$(MAKE) --no-print-directory fill-margin PNR_DIR=$(TALL_PNR_DIR) FILL_LAYOUT=$(TALL_FINAL) \
+	    FILL_PARASITICS=$(TALL_PARASITICS) FILL_CHECK_DIR=$(TALL_FILL_CHECK_DIR) \
+	    SDC_FILE=$(abspath $(TALL_SDC_DIR)/flow.sdc)
+
+include tall/checks.mk
+
+OWN_CHECKS += tall-signoff=tall-signoff tall-floorplan=tall-floorplan tall-clock=tall-clock tall-scan-shift=tall-scan-shift \
+              tall-four-state=tall-four-state tall-spares=tall-spares tall-fill-margin=tall-fill-margin
+
+.PHONY: tall-clock tall-scan-shift tall-four-state tall-spares tall-fill-margin

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# abstract_compare.py : one block abstract against another's footprint
+# abstract_compare.py : block abstract against a reference and a pin plan
 # ============================================================================
 
 import argparse
+import json
 import sys
 
 
@@ -141,19 +142,137 @@ def compare(lef, reference, reference_label):
     return faults
 
 
+# Die edges
+EDGES = ("south", "east", "north", "west")
+
+
+def read_plan(path):
+    """Edge and layer of each signal pin {name: (edge, layer)} from a pin plan."""
+    with open(path) as handle:
+        entries = json.load(handle)
+    if not isinstance(entries, list) or not entries:
+        raise Failure(f"{path} lists no pins")
+    plan = {}
+    for entry in entries:
+        try:
+            name, edge, layer = entry["port"], entry["edge"], entry["layer"]
+        except (KeyError, TypeError):
+            raise Failure(f"{path}: an entry lacks its port, edge or layer: {str(entry)[:60]}")
+        if edge not in EDGES:
+            raise Failure(f"{path}: pin {name} has no known edge ({edge})")
+        if name in plan:
+            raise Failure(f"{path}: pin {name} is listed twice")
+        plan[name] = (edge, layer)
+    return plan
+
+
+def edge_of(shapes, size):
+    """Die edge that a pin's shapes reach, or None where they reach none or more than one."""
+    width, height = size
+    left = min(shape[1] for shape in shapes)
+    bottom = min(shape[2] for shape in shapes)
+    right = max(shape[3] for shape in shapes)
+    top = max(shape[4] for shape in shapes)
+    reached = [edge for edge, reach in zip(EDGES, (bottom <= 0, right >= width, top >= height, left <= 0)) if reach]
+    return reached[0] if len(reached) == 1 else None
+
+
+def layers_of(shapes):
+    return sorted({shape[0] for shape in shapes})
+
+
+def compare_plan(lef, reference, reference_label, plan, outline):
+    """Faults of a derivative's abstract against the reference's pins and its own plan and outline.
+
+    Pin names, directions and uses follow the reference. A signal pin keeps
+    the reference's layer where the plan leaves it on the reference's edge,
+    and takes the plan's layer where the plan puts it on another edge.
+    """
+    faults = []
+    units = reference["units"]
+    if lef["units"] != units:
+        faults.append(f"database units {lef['units']} against {units} in the {reference_label} abstract")
+        return faults, []
+    for key in ("macro", "CLASS", "FOREIGN", "ORIGIN"):
+        if lef[key] != reference[key]:
+            faults.append(f"{key.lower()} {lef[key]} against {reference[key]} in the {reference_label} abstract")
+    size = tuple(round(value * units) for value in outline)
+    if lef["SIZE"] != size:
+        faults.append(f"size {lef['SIZE'][0] / units:g} x {lef['SIZE'][1] / units:g} um against the outline "
+                      f"{outline[0]:g} x {outline[1]:g} um")
+
+    pins, reference_pins = lef["pins"], reference["pins"]
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    if missing:
+        faults.append(f"{len(missing)} pins of the {reference_label} abstract are missing, such as {missing[0]}")
+    if extra:
+        faults.append(f"{len(extra)} pins are not in the {reference_label} abstract, such as {extra[0]}")
+
+    signal = {name for name, (_, use, _) in pins.items() if use not in ("POWER", "GROUND")}
+    unplanned = sorted(signal - set(plan))
+    unbuilt = sorted(set(plan) - signal)
+    if unplanned:
+        faults.append(f"{len(unplanned)} signal pins are not in the plan, such as {unplanned[0]}")
+    if unbuilt:
+        faults.append(f"{len(unbuilt)} pins of the plan are not signal pins of the abstract, such as {unbuilt[0]}")
+
+    turned = []
+    layered = []
+    off_edge = []
+    changed = []
+    for name in sorted(set(pins) & set(reference_pins)):
+        direction, use, shapes = pins[name]
+        reference_direction, reference_use, reference_shapes = reference_pins[name]
+        if (direction, use) != (reference_direction, reference_use):
+            turned.append(f"{name} {direction} {use} against {reference_direction} {reference_use}")
+        expected = layers_of(reference_shapes)
+        rule = f"as in the {reference_label} abstract"
+        if name in plan:
+            edge = edge_of(shapes, lef["SIZE"])
+            planned_edge, planned_layer = plan[name]
+            reference_edge = edge_of(reference_shapes, reference["SIZE"])
+            if edge != planned_edge:
+                off_edge.append(f"{name} on {'the ' + edge if edge else 'no single'} edge where the plan has "
+                                f"the {planned_edge} edge")
+            if planned_edge != reference_edge:
+                changed.append(name)
+                expected = [planned_layer]
+                rule = "as the plan gives it on another edge"
+        if layers_of(shapes) != expected:
+            layered.append(f"{name} on {', '.join(layers_of(shapes))} where {', '.join(expected)} is expected, "
+                           f"{rule}")
+    if turned:
+        faults.append(f"{len(turned)} pins differ in direction or use, such as {turned[0]}")
+    if layered:
+        faults.append(f"{len(layered)} pins differ in layer, such as {layered[0]}")
+    if off_edge:
+        faults.append(f"{len(off_edge)} pins lie on another edge than the plan gives, such as {off_edge[0]}")
+    return faults, changed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--label", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--reference", required=True, help="abstract whose footprint the LEF must keep")
+    parser.add_argument("--reference", required=True, help="abstract whose footprint or pins the LEF must keep")
     parser.add_argument("--reference-label", required=True)
+    parser.add_argument("--plan", help="pin plan of a derivative with an outline and pin edges of its own")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the derivative's outline in um")
     args = parser.parse_args()
+    if bool(args.plan) != bool(args.outline):
+        parser.error("--plan and --outline go together")
 
     try:
         lef = read_lef(args.lef)
         reference = read_lef(args.reference)
-        faults = compare(lef, reference, args.reference_label)
-    except (OSError, Failure, IndexError, ValueError) as error:
+        if args.plan:
+            plan = read_plan(args.plan)
+            faults, changed = compare_plan(lef, reference, args.reference_label, plan, args.outline)
+        else:
+            faults = compare(lef, reference, args.reference_label)
+    except (OSError, Failure, IndexError, KeyError, ValueError) as error:
         print(f"  {error}")
         print(f"FAIL  abstract {args.label}: the check could not run")
         sys.exit(1)
@@ -161,7 +280,9 @@ def main():
     for fault in faults:
         print(f"  {fault}")
     if faults:
-        print(f"FAIL  abstract {args.label}: {len(faults)} faults against the {args.reference_label} abstract")
+        against = f"the {args.reference_label} abstract and the plan" if args.plan else \
+            f"the {args.reference_label} abstract"
+        print(f"FAIL  abstract {args.label}: {len(faults)} faults against {against}")
         sys.exit(1)
 
     units = lef["units"]
@@ -175,8 +296,22 @@ def main():
     print(f"  {len(signal)} signal and {len(lef['pins']) - len(signal)} supply pins, {shapes} shapes "
           f"on {', '.join(layers)}")
     print(f"  obstructions on {', '.join(blocked) or 'no layer'}")
-    print(f"PASS  abstract {args.label}: outline, pin names, directions, layers and places and the "
-          f"obstructions equal the {args.reference_label} abstract")
+    if not args.plan:
+        print(f"PASS  abstract {args.label}: outline, pin names, directions, layers and places and the "
+              f"obstructions equal the {args.reference_label} abstract")
+        return
+
+    edges = {edge: 0 for edge in EDGES}
+    for name in signal:
+        edges[plan[name][0]] += 1
+    print(f"  pins by edge: {', '.join(f'{edge} {count}' for edge, count in edges.items())}, as the plan gives")
+    if changed:
+        print(f"  {len(changed)} pins on another edge than in the {args.reference_label} abstract, such as "
+              f"{changed[0]}, take the plan's layer")
+    else:
+        print(f"  no pin changes edge against the {args.reference_label} abstract, so every pin keeps its layer")
+    print(f"PASS  abstract {args.label}: outline {args.outline[0]:g} x {args.outline[1]:g} um and pin edges as "
+          f"planned, pin names, directions and layers as the {args.reference_label} abstract")
 
 
 if __name__ == "__main__":

@@ -100,6 +100,47 @@ def move_pin(args):
     print(f"bad_views: {args.out}: pin {pin} moved {args.shift} um along its edge")
 
 
+def mirror_pin(args):
+    """One signal pin of the LEF mirrored onto the opposite edge of the die."""
+    lines = open(args.view).read().split("\n")
+    sizes = [re.match(r"\s*SIZE (\S+) BY (\S+) ;$", line) for line in lines]
+    sizes = [match for match in sizes if match]
+    if len(sizes) != 1:
+        fail(f"{args.view} has {len(sizes)} SIZE lines")
+    width, height = (float(value) for value in sizes[0].groups())
+    heads = [index for index, line in enumerate(lines)
+             if re.match(r"  PIN \S+$", line) and index + 2 < len(lines) and lines[index + 2] == "    USE SIGNAL ;"]
+    if not heads:
+        fail(f"{args.view} has no signal pin")
+    pin = lines[heads[0]].split()[1]
+    rectangles = []
+    for index in range(heads[0], len(lines)):
+        if lines[index] == f"  END {pin}":
+            break
+        match = re.match(r"(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;)$", lines[index])
+        if match:
+            rectangles.append((index, match))
+    if not rectangles:
+        fail(f"pin {pin} has no rectangle in {args.view}")
+    left = min(float(match.group(2)) for _, match in rectangles)
+    bottom = min(float(match.group(3)) for _, match in rectangles)
+    top = max(float(match.group(5)) for _, match in rectangles)
+    if bottom <= 0 or top >= height:
+        edges = ("south", "north") if bottom <= 0 else ("north", "south")
+    else:
+        edges = ("west", "east") if left <= 0 else ("east", "west")
+    for index, match in rectangles:
+        x0, y0, x1, y1 = (float(match.group(number)) for number in range(2, 6))
+        if edges[0] in ("south", "north"):
+            x0, y0, x1, y1 = x0, height - y1, x1, height - y0
+        else:
+            x0, y0, x1, y1 = width - x1, y0, width - x0, y1
+        corners = " ".join(f"{round(value, 6):.10g}" for value in (x0, y0, x1, y1))
+        lines[index] = f"{match.group(1)}{corners}{match.group(6)}"
+    open(args.out, "w").write("\n".join(lines))
+    print(f"bad_views: {args.out}: pin {pin} mirrored from the {edges[0]} edge to the {edges[1]} edge")
+
+
 def change_rtl(args):
     """A copy of an RTL folder with a line added to its first file."""
     sources = sorted(glob.glob(os.path.join(args.view, "*.sv")))
@@ -168,6 +209,9 @@ def main():
     command = commands.add_parser("move", help="move a signal pin of the LEF along its edge")
     command.add_argument("--shift", type=float, default=5.0)
     command.set_defaults(run=move_pin)
+
+    command = commands.add_parser("edge", help="mirror a signal pin of the LEF onto the opposite edge")
+    command.set_defaults(run=mirror_pin)
 
     command = commands.add_parser("rtl", help="add a line to the first file of an RTL folder")
     command.set_defaults(run=change_rtl)
