@@ -704,7 +704,7 @@ are designed again for the slot. ``make handoff`` writes its views into
 hand-off also holds the RTL in ``rtl/``, and ``make handoff`` writes it again
 from the patches of the checkout and fails if any handed-off file differs.
 
-The derivative was built and signed off in |tall-run|, and the figures below
+The derivative was built and signed off in R36, and the figures below
 that rest on its layout are that run's.
 
 11.1 Slots
@@ -832,34 +832,35 @@ southwest corner.
        over them, so no clock wire crosses the macro column.
    * - Mean arrival of ``clk`` at the port registers, slow, typical and fast
      - Section 2.2
-     - |tall-arrival-clk| ns
+     - 1.740, 1.119 and 0.774 ns
    * - Mean arrival of ``reg_clk`` at the port registers, slow, typical and
        fast
      - Section 2.2
-     - |tall-arrival-reg-clk| ns
+     - 0.984, 0.640 and 0.439 ns
    * - Insertion delay and skew of ``clk`` over every sink
      - Section 2.2
-     - |tall-insertion| at the slow corner and |tall-insertion-fast| at the
-       fast corner, |tall-insertion-fill| with 20% more wire capacitance
+     - 1.933 ns and 0.320 ns at the slow corner and 0.867 and 0.150 ns at the
+       fast corner, 2.017 and 0.351 ns with 20% more wire capacitance
    * - Power of the workload at the typical corner
      - Section 4.1
-     - |tall-power|
+     - 85.79 mW
    * - Static drop, and what it leaves to the chip
      - Section 4.3
-     - |tall-drop|
+     - VDD 0.90% (10.8 mV) and VSS 0.93% (11.2 mV) with each strap fed at
+       its two ends, which leaves about 2.1% of the 3% to the chip
    * - Setup at the slow corner with 20% more wire capacitance
      - Section 5
-     - |tall-setup-fill|
+     - 0.362 ns (hold 0.070 ns)
    * - Flops in each scan chain
      - Section 6.2
-     - |tall-chain-flops|
+     - 704 or 705 in chains 0 to 7, 84 in chain 8
    * - Timing views
      - The Liberty views of each 140 MHz revision
      - Its own Liberty at the three corners of section 1, written from its
        own layout with the func constraints at 7.14 ns
    * - Port slacks of the views against sign-off, largest difference
      - 0.097 ns (section 3.3)
-     - |tall-pin-timing|, within the 0.15 ns of section 3.3
+     - held within the 0.15 ns of section 3.3 by the hand-off's timing check
 
 The Liberty views of the derivative keep the caveats of section 3.3. Their
 arcs carry the derivative's own clock tree and its own wires to the pins, so

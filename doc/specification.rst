@@ -2420,7 +2420,8 @@ of its length times the square of its length, that is to the block's current
 times the strap's length over the number of straps. Against the base (47
 straps of 1,270 um, 0.48% on VDD, R31) the derivative's 34 straps of 1,789 um
 give 1.41 x 1.38 = 1.95 times the drop, about 0.94%, far inside the 3% limit.
-Sign-off measured 0.93% on VDD with each strap fed at its two ends (R36).
+Sign-off measured 0.90% on VDD and 0.93% on VSS with each strap fed at its
+two ends (R36).
 
 19.5 Clock tree
 ---------------
@@ -2436,9 +2437,11 @@ lead as in section 11. The macro clock pin of channel 0 lies about 2.45 mm of
 wire from the root.
 
 Measured on the routed layout with sign-off's parasitics (R36), the insertion
-delay over every ``clk`` sink is 1.845 ns at the slow corner and the skew
-0.217 ns, inside 2.7 and 0.6 ns; with the fill allowance the fill check reads
-the figures of R36.
+delay over every ``clk`` sink is 1.933 ns at the slow corner and the skew
+0.320 ns, and 0.867 and 0.150 ns at the fast corner, inside 2.7 and 0.6 ns;
+with the fill allowance they read 2.017 and 0.351 ns. The macro clock pins
+lead the first register by 0.109 ns at the slow corner and 0.042 ns at the
+fast one.
 
 The engine is guided into the column's west part, x = 10.08 to 250 um and
 y = 850 to 1,250 um, at the middle height of the mouths, during global

@@ -59,3 +59,18 @@ ipsg_monitor,setup_slack_ns,0.52266
 ipsg_monitor,synth_cells,22035
 ipsg_monitor,timed_endpoints,32256
 ipsg_monitor,wire_length_um,3.02091e+06
+ipsg_tall,bench_latency_cycles,5
+ipsg_tall,bench_lookups_per_16_cycles,15
+ipsg_tall,cell_area_um2,645805
+ipsg_tall,core_area_um2,2.27512e+06
+ipsg_tall,die_area_um2,2.33971e+06
+ipsg_tall,excepted_endpoints,328
+ipsg_tall,exceptions,12
+ipsg_tall,hold_slack_ns,0.048949
+ipsg_tall,max_delays_ns,27.14
+ipsg_tall,period_ns,7.14
+ipsg_tall,power_mw,85.7855
+ipsg_tall,setup_slack_ns,1.06843
+ipsg_tall,synth_cells,22035
+ipsg_tall,timed_endpoints,32286
+ipsg_tall,wire_length_um,3.21582e+06
