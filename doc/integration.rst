@@ -704,8 +704,9 @@ are designed again for the slot. ``make handoff`` writes its views into
 hand-off also holds the RTL in ``rtl/``, and ``make handoff`` writes it again
 from the patches of the checkout and fails if any handed-off file differs.
 
-The derivative was built and signed off in R36, and the figures below
-that rest on its layout are that run's.
+The derivative was built and signed off in R36 and again, from a clean
+clone with the release bars, in R37 with the same DEF; the figures below
+that rest on its layout are those runs'.
 
 11.1 Slots
 ----------
@@ -860,7 +861,8 @@ southwest corner.
        own layout with the func constraints at 7.14 ns
    * - Port slacks of the views against sign-off, largest difference
      - 0.097 ns (section 3.3)
-     - held within the 0.15 ns of section 3.3 by the hand-off's timing check
+     - 0.092 ns (output hold at ``verdict_data[10]``, slow corner, R37),
+       within the 0.15 ns of section 3.3
 
 The Liberty views of the derivative keep the caveats of section 3.3. Their
 arcs carry the derivative's own clock tree and its own wires to the pins, so

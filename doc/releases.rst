@@ -6,10 +6,117 @@ Each release of Arabis-IPSG is the set of its configurations built and signed of
 from one commit. The releases are listed below, newest first, each with its
 changes against the release before it.
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Changes
+-----------
+
+Release 1.4 (commit 8435243) adds the tall derivative, ``ipsg_tall``, laid
+out for a slot 1 wide to 1.4 tall and signed off beside the four released
+configurations, whose netlists, DEF and GDS stay release 1.3's. Against
+release 1.3 (commit 5604467):
+
+- ``make signoff`` builds and signs off ``ipsg_tall`` after the four
+  configurations, with its own checks (floorplan and scan targets of its
+  own outline, macro column, pins by edge, chain ends and the placed
+  density of the lower band and the logic column; clock; scan shift;
+  four-state; spares; fill), and checks the four configurations' files
+  against release 1.3's sums (``signoff/release_1_3.sha256``), the grade's
+  included.
+- The layout flow takes a fixed outline, one macro column at the east
+  edge, a fence width at the mouths, the order and ends of the south pin
+  groups, a spread register port, and unit guides that hold whole units
+  during global placement only. The released layouts take none of them and
+  rebuild byte for byte.
+- The derivative's layout constraints give ``test_mode`` its mode values by
+  an exception and keep the removal checks of ``rst_n`` and ``reg_rst_n``
+  that the shift mode times (R34, design review, finding 36). The released
+  layouts keep their constraints.
+- ``scripts/def_wire_order.py`` writes the paths of named nets in a joined
+  order for the sign-off extraction (finding 37).
+- ``make handoff`` writes and checks the derivative's views, with an
+  abstract check against the base's pins and against its own outline and
+  pin edges; the integration notes gain section 11.
+- CI runs the derivative's flow through the planned tree with the sign-off
+  command's early check (``tall-early``).
+- The README is cut to one table of targets, and the release notes and
+  older builds moved into this document.
+- Specification section 19, review findings 34 to 40, records R34 to R37.
+
+1.2 Status at release
+---------------------
+
+Release 1.4 rests on commit 8435243. From a clean clone of that commit,
+with an empty build folder and home, ``make signoff`` with the sign-off
+command's release bars (run R37, 39.9 minutes) gave SIGNOFF PASS for the
+five configurations, and every one of the project's own checks passed.
+``make handoff`` then wrote and checked the views of all five (123 s). The
+pending list is empty.
+
+The four earlier configurations are those of release 1.3: their
+synthesized netlists and DEF equal R33's byte for byte and their GDS record
+by record, the dates aside, and their figures are R31's and R33's.
+
+The tall derivative (specification, section 19) carries the monitor
+revision's function at 7.14 ns in an outline of 1,292.76 x 1,809.86 um: the
+eight macros in one column at the east edge, the logic column west of them
+and the lower band below. Six trials at the placement and the global route
+(R35) set its pins and regions: the verdict pins west of the key pins, the
+counters in the band and the stash in the column, the engine guided into the
+column's west part, and rows 2.5 um from the macros. Every class keeps
+0.906 ns at the placement and 0.156 ns at the global route. Signed off
+(R36, R37): setup 1.068 ns, hold 0.049 ns, insertion 1.933 ns and skew
+0.320 ns over every ``clk`` sink (2.017 and 0.351 ns with the fill
+allowance, setup 0.362 ns), 85.79 mW, drop 0.90% on VDD and 0.93% on VSS,
+33,442 placed cells, 61.2% of the core.
+
+1.3 Closed work
+---------------
+
+Closed, beyond release 1.3's: the tall derivative's specification section,
+floorplan, pins, grid, layout steps and trials, its whole build with the
+timing ECO, spare cells at a reach of 150 um, own checks, sign-off (R36,
+R37) and hand-off views with the abstract and RTL checks; the layout
+constraints' ``test_mode`` exception with the base's and the grade's
+figures before and after (R34); the release sums of 1.3 with the grade's
+files; the README's new shape.
+
+1.4 Open items at release
+-------------------------
+
+Open, each with its figure and the run that gave it:
+
+- The items of release 1.3 (section 2.4), unchanged, apart from the grade's
+  ECO warning on the ``test_mode`` path: its cause is the layout
+  constraints, the exception removes it on a scratch copy (R34), and the
+  released grade keeps its constraints and the warning.
+- The released layouts' constraints still time ``rst_n`` and ``reg_rst_n``
+  with no removal check, so their removal margins at the reset
+  synchronizers are not repaired, only met at sign-off (finding 36). A
+  scratch grade with the ``test_mode`` exception missed it by 0.006 ns
+  (R34).
+- The wire order step names its one net by hand (finding 37); a layout
+  that brings another such net fails sign-off's parasitics check until the
+  net is named.
+- The derivative's resolve is the class nearest the band at the global
+  route, 0.156 ns (R35); its least hold is 0.049 ns at a macro's write data
+  and its least removal 0.099 ns in shift (R36).
+- The plan's regions (stash in the band, counters in the column) cost 30%
+  of wire length and were not kept (R35, finding 39); the floorplan check
+  holds densities against a bar of 60%, the global placement's target,
+  not a figure derived from routing.
+- The derivative's chain-end check allows a chain to end up to 10 um
+  farther from its pin than the nearest flop, for the moves of detailed
+  placement after stitching (R36: at most 5.2 um).
+- The hand-off abstract check's rule for a pin group moved to another edge
+  has run only on a hand-edited plan, since the derivative moves no group.
+- The trials varied the thread count only between 4 and 8.
+
+2. Release 1.3
+==============
+
+2.1 Changes
 -----------
 
 Release 1.3 (commit 5604467) adds the 156.25 MHz speed grade, built and
@@ -38,7 +145,7 @@ and GDS of release 1.2.2. Against release 1.2.2 (commit d1e54f1):
 - Review findings 32 and 33, and ``runs/signoff.csv`` holds the grade's
   recorded figures (R32).
 
-1.2 Status at release
+2.2 Status at release
 ---------------------
 
 Release 1.3 rests on commit 5604467. From a clean clone of that commit,
@@ -182,7 +289,7 @@ Synchronizer MTBF at 6.4 ns        given                   5.4e10 years, request
                                                            synchronizer, slow
 =================================  ======================  ======================  ======
 
-1.3 Closed work
+2.3 Closed work
 ---------------
 
 Closed: the specification with its interface, review and integration
@@ -211,7 +318,7 @@ own checks and footprint check, its sign-off (R32, R33) and hand-off views
 with the abstract and RTL checks, the synchronizers' MTBF at 6.4 ns, and
 CI.
 
-1.4 Open items at release
+2.4 Open items at release
 -------------------------
 
 Open, each with its figure and the run that gave it:
@@ -297,7 +404,7 @@ Open, each with its figure and the run that gave it:
   1,627 cells and 0.92% of the core, near the 1% share of the
   specification (section 18.6).
 
-2. Release 1.2.2
+3. Release 1.2.2
 ================
 
 Release 1.2.2 (commit d1e54f1) keeps the layouts, RTL, constraints,
@@ -332,7 +439,7 @@ outline, pins, macros and grid of releases 1.2 and 1.2.1. Against release
   revision with the bench's changes, whose workload run starts ``reg_clk``
   at another offset. Every other figure of R27 is unchanged (R31).
 
-3. Release 1.2.1
+4. Release 1.2.1
 ================
 
 Release 1.2.1 (commit bbbd666) keeps the layouts, RTL, constraints, outline,
@@ -364,7 +471,7 @@ Against release 1.2 (commit 5e51f75):
   change's hold round was run on a scratch copy with a raised hold target
   (R25).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 (commit 5e51f75) adds spare cells to the base layout and a third
@@ -391,11 +498,13 @@ revision made with them. Against release 1.1 (commit fe71d15):
 - The RTL, testbench, constraints, outline, pins, macro places, power grid
   and the parity patch's gate list are unchanged.
 
-5. Building an earlier release
+6. Building an earlier release
 ==============================
 
 Each earlier release is built from its own commit: ``git checkout``
 the commit, then ``make signoff`` and ``make handoff`` as in the README, section 3.
+Release 1.3 is built from commit 5604467 (run R33); R37 built its four
+configurations again and they equal it, dates in the GDS aside.
 Release 1.2.2 is built from commit d1e54f1 (run R31); R33 built release
 1.3's 140 MHz layouts again and they equal it, dates in the GDS aside.
 Release 1.2.1 is built from commit bbbd666 (run R27). For R31 its three
@@ -409,7 +518,7 @@ and R16's figures. Release 1.0 is built from commit 580b9dd (run R17 did so
 after release 1.1, with R14's figures). Each release's record of sign-off
 figures is the one committed with it.
 
-6. RTL freeze
+7. RTL freeze
 =============
 
 The RTL is frozen at commit 59d59df, with a stash depth of 11. Its
@@ -419,7 +528,7 @@ synthesized area is 1,183,352 um2 (437,908 um2 of standard cells and
 The locked limits hold the die area as a goal. From here on an RTL change
 needs a reason from a report, a review or a failing test.
 
-7. Tools, test command and make targets
+8. Tools, test command and make targets
 =======================================
 
 The project needs the tools that Tools of the flow lists (synthesis,
@@ -440,82 +549,95 @@ command's early check on the placed layout. It also applies the parity
 revision's patches to a copy and runs its bench, coverage and mutant checks,
 and the same for the monitor revision's patches on top of them, and it
 builds the speed grade's placement, with its own layout steps, and runs the
-sign-off command's early check of the grade's configuration on it. It took 7.7 minutes (464 s, "ci:
-12 passed, 0 failed") on a clean clone of commit 5604467 with an empty home
-folder, on the 15 cores of the machine that ran R32 and R33, beside R33.
+sign-off command's early check of the grade's configuration on it, and the
+same for the tall derivative's placement and configuration. It took 9.5
+minutes (567 s, "ci: 13 passed, 0 failed") on a clean clone of commit
+ccd802a with an empty home folder, on the 15 cores of the machine that ran
+R36 and R37, beside R36.
 
 The hand-off is built by ``make signoff`` and then ``make handoff``, which
 writes the views of each configuration into ``build/handoff/base``,
-``build/handoff/parity``, ``build/handoff/monitor`` and
-``build/handoff/grade`` and checks them. Other targets are listed below.
+``build/handoff/parity``, ``build/handoff/monitor``, ``build/handoff/grade``
+and ``build/handoff/tall`` and checks them. Other targets are listed below.
 
-==========================  ==================================================================
-Target                      Result
-==========================  ==================================================================
-``make bench``              Testbench runs on the RTL, as the sign-off command runs them
-``make function``           Bench, coverage and mutants
-``make mutant-draws``       Mutant check of the three revisions in sign-off's draw and seeds
-                            1 to 9, outside CI and ``make signoff`` (R24: 24 minutes,
-                            three draws side by side; R26 and R30: 29 minutes, two side
-                            by side)
-``make bench-periods``      Bench of the three revisions at 7.14, 6.4, 7.0, 6.67, 6.25 and
-                            6.0 ns, each period in its own copy, outside CI and
-                            ``make signoff`` (R28: 3 minutes, three side by side)
-``make bench-periods-bad``  The release trial of release 1.2.1 at 7.14 and 6.4 ns, which
-                            must fail at 6.4 ns
-``make grade-build``        Speed grade's copy, netlist and placement with the tree in
-                            ``build/grade/`` and ``build/pnr_156/`` (about a minute)
-``make grade-build-all``    The grade's whole layout and GDS, part of ``make signoff``
-``make grade-classes``      The grade's setup and hold by path class (R29, R32)
-``make grade-checks-bad``   The grade's footprint check on a moved pin and a moved macro,
-                            and the release sum check on a changed DEF, which must fail
-``make grade-trial``        Trial route of the grade and the sign-off command's timing,
-                            power and drop checks on it (R29: 4 minutes)
-``make grade-bench``        The testbench of the grade's copy at its period
-``make released-layouts``   The 140 MHz revisions' files against release 1.2.2's sums
-``make sync-mtbf``          Transistor-level simulation of the synchronizers' flop and their
-                            MTBF, outside CI and ``make signoff`` (3.4 minutes on 3
-                            threads); ``make sync-mtbf-bad`` must fail three ways
-``make synth``              Synthesized netlist in ``build/synth/``
-``make pnr-gds``            Base layout through routing and the GDS in ``build/pnr/``
-``make eco-build``          Parity revision's layout in ``build/pnr_parity/``
-``make monitor-build``      Monitor revision's layout in ``build/pnr_monitor/``
-``make signoff``            The four configurations built and signed off, with the project's own
-                            checks (R21: 70 minutes, the kit's extra DRC rules included;
-                            R27: 28 minutes with ``SIGNOFF_FLAGS=--release``,
-                            which leaves them out, beside R26's draws; R31: 26
-                            minutes, beside R30's draws; R33: 32 minutes for four,
-                            beside a CI run)
-``make handoff``            Views of the four configurations and their checks (83 s in R33)
-``make handoff-bad``        Each view check on a broken view, which must fail
-``make eco-checks-bad``     The floorplan and grid checks on broken layouts, which must fail
-``make spares``             Spare check of the base layout, part of ``make signoff``
-``make spares-bad``         The spare check on a gated spare clock and a missing cluster,
-                            which must fail
-``make monitor-masks-bad``  The mask check on the base and parity GDS, which must fail
-``make held-route``         Route of a changed layout with the layers from Metal5 up held
-``make fill-margin``        Fill check of the base revision, part of ``make signoff``
-                            (``make eco-fill-margin`` for the parity revision)
-``make fill-margin-bad``    The fill check at 60%, which must fail on setup
-``make fill-measure``       The chip's fill on a copy of the layout: capacitance, density
-                            and timing with the fill (R25: 16 minutes on 3 threads;
-                            ``make fill-measure-parity`` for the parity revision)
-``make fill-sweep``         Worst slacks at several shares of added wire capacitance
-``make fill-density``       The kit's density rules on the unfilled GDS (about 5 minutes)
-``make timing-gap``         One endpoint's setup on the layout step's parasitics and on
-                            sign-off's, with the fill allowance (R25)
-``make stash-box``          Position and worst paths of the stash
-``make macro-hold``         Hold at the macro inputs
-``make routed-picture``     Picture of the routed layout
-``make window-picture``     Picture of a window of a layout, with cells highlighted
-``make pnr-pictures``       Layout and congestion pictures of the flow's stages
-``make model``              Model checking of the update protocol (outside CI, about 7 minutes)
-``make cases``              Testbench cases from the reference model
-``make eco-function``       Parity revision: patched copy, bench, coverage and mutants
-``make monitor-function``   Monitor revision: patched copy, bench, coverage and mutants
-==========================  ==================================================================
+===========================  ==================================================================
+Target                       Result
+===========================  ==================================================================
+``make bench``               Testbench runs on the RTL, as the sign-off command runs them
+``make function``            Bench, coverage and mutants
+``make mutant-draws``        Mutant check of the three revisions in sign-off's draw and seeds
+                             1 to 9, outside CI and ``make signoff`` (R24: 24 minutes,
+                             three draws side by side; R26 and R30: 29 minutes, two side
+                             by side)
+``make bench-periods``       Bench of the three revisions at 7.14, 6.4, 7.0, 6.67, 6.25 and
+                             6.0 ns, each period in its own copy, outside CI and
+                             ``make signoff`` (R28: 3 minutes, three side by side)
+``make bench-periods-bad``   The release trial of release 1.2.1 at 7.14 and 6.4 ns, which
+                             must fail at 6.4 ns
+``make grade-build``         Speed grade's copy, netlist and placement with the tree in
+                             ``build/grade/`` and ``build/pnr_156/`` (about a minute)
+``make grade-build-all``     The grade's whole layout and GDS, part of ``make signoff``
+``make grade-classes``       The grade's setup and hold by path class (R29, R32)
+``make grade-checks-bad``    The grade's footprint check on a moved pin and a moved macro,
+                             and the release sum check on a changed grade DEF, which must
+                             fail
+``make grade-trial``         Trial route of the grade and the sign-off command's timing,
+                             power and drop checks on it (R29: 4 minutes)
+``make grade-bench``         The testbench of the grade's copy at its period
+``make released-layouts``    The 140 MHz revisions' and the grade's files against release
+                             1.3's sums
+``make tall-build``          Tall derivative's copy, netlist and placement with the tree in
+                             ``build/tall/`` and ``build/pnr_tall/`` (about a minute)
+``make tall-build-all``      The derivative's whole layout and GDS, part of ``make signoff``
+``make tall-classes``        The derivative's setup and hold by path class (R35)
+``make tall-pictures``       The derivative's placement and congestion pictures
+``make tall-floorplan-bad``  The derivative's floorplan check on a pin on the north edge, a
+                             macro out of the column, a moved chain end and a 10% bar,
+                             which must fail
+``make sync-mtbf``           Transistor-level simulation of the synchronizers' flop and their
+                             MTBF, outside CI and ``make signoff`` (3.4 minutes on 3
+                             threads); ``make sync-mtbf-bad`` must fail three ways
+``make synth``               Synthesized netlist in ``build/synth/``
+``make pnr-gds``             Base layout through routing and the GDS in ``build/pnr/``
+``make eco-build``           Parity revision's layout in ``build/pnr_parity/``
+``make monitor-build``       Monitor revision's layout in ``build/pnr_monitor/``
+``make signoff``             The five configurations built and signed off, with the project's own
+                             checks (R21: 70 minutes, the kit's extra DRC rules included;
+                             R27: 28 minutes with ``SIGNOFF_FLAGS=--release``,
+                             which leaves them out, beside R26's draws; R31: 26
+                             minutes, beside R30's draws; R33: 32 minutes for four,
+                             beside a CI run; R37: 40 minutes for five)
+``make handoff``             Views of the five configurations and their checks (83 s for
+                             four in R33, 123 s for five in R37)
+``make handoff-bad``         Each view check on a broken view, which must fail
+``make eco-checks-bad``      The floorplan and grid checks on broken layouts, which must fail
+``make spares``              Spare check of the base layout, part of ``make signoff``
+``make spares-bad``          The spare check on a gated spare clock and a missing cluster,
+                             which must fail
+``make monitor-masks-bad``   The mask check on the base and parity GDS, which must fail
+``make held-route``          Route of a changed layout with the layers from Metal5 up held
+``make fill-margin``         Fill check of the base revision, part of ``make signoff``
+                             (``make eco-fill-margin`` for the parity revision)
+``make fill-margin-bad``     The fill check at 60%, which must fail on setup
+``make fill-measure``        The chip's fill on a copy of the layout: capacitance, density
+                             and timing with the fill (R25: 16 minutes on 3 threads;
+                             ``make fill-measure-parity`` for the parity revision)
+``make fill-sweep``          Worst slacks at several shares of added wire capacitance
+``make fill-density``        The kit's density rules on the unfilled GDS (about 5 minutes)
+``make timing-gap``          One endpoint's setup on the layout step's parasitics and on
+                             sign-off's, with the fill allowance (R25)
+``make stash-box``           Position and worst paths of the stash
+``make macro-hold``          Hold at the macro inputs
+``make routed-picture``      Picture of the routed layout
+``make window-picture``      Picture of a window of a layout, with cells highlighted
+``make pnr-pictures``        Layout and congestion pictures of the flow's stages
+``make model``               Model checking of the update protocol (outside CI, about 7 minutes)
+``make cases``               Testbench cases from the reference model
+``make eco-function``        Parity revision: patched copy, bench, coverage and mutants
+``make monitor-function``    Monitor revision: patched copy, bench, coverage and mutants
+===========================  ==================================================================
 
-8. Folders
+9. Folders
 ==========
 
 The folders are listed below.

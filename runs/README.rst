@@ -78,6 +78,17 @@ R33  Release 1.3              5604467  base release, PASS    0.594     0.00     
 R33  Release 1.3              5604467  ECO release, PASS     0.523     0.00      0.047      0                      0    (60.9%)
 R33  Release 1.3              5604467  monitor, PASS         0.523     0.00      0.047      0                      0    (60.9%)
 R33  Release 1.3              5604467  grade release, PASS   0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
+R34  Test mode exception      6c97b8d  base, scratch ECO      0.111     0.00      0.074      .                      0    .
+R34  Test mode exception      6c97b8d  grade, scratch ECO     0.080     0.00      0.053      .                      0    .
+R35  Tall floorplan trials    e568626  tall, trial 1 route    -1.415    .         .          0                      .    .
+R35  Tall floorplan trials    ccd802a  tall, trial 6 tree     0.906     0.00      0.086      .                      .    .
+R35  Tall floorplan trials    ccd802a  tall, trial 6 route    0.156     0.00      0.028      0                      .    .
+R36  Tall build               ccd802a  tall signoff, PASS     1.068     0.00      0.049      0                      0    645,805 (61.2%)
+R37  Release 1.4              8435243  base release, PASS     0.594     0.00      0.047      0                      0    (60.9%)
+R37  Release 1.4              8435243  ECO release, PASS      0.523     0.00      0.047      0                      0    (60.9%)
+R37  Release 1.4              8435243  monitor, PASS          0.523     0.00      0.047      0                      0    (60.9%)
+R37  Release 1.4              8435243  grade release, PASS    0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
+R37  Release 1.4              8435243  tall release, PASS     1.068     0.00      0.049      0                      0    645,805 (61.2%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -117,3 +128,14 @@ Note 8: R32's rows are the grade built whole at 6.4 ns. The tree and
 global-route rows are the worst class of the functional constraints with the
 fill allowance (``make grade-classes``), and the last row the sign-off
 command's slack check of the routed layout, which passed as a whole.
+
+Note 9: R34's rows are the timing ECO of scratch copies of the base layout and
+of the grade with the ``test_mode`` exception in their layout constraints, on
+the layout tool's extraction with the fill allowance; neither is a released
+layout (its record, section 2).
+
+Note 10: R35's rows are the tall derivative's worst class of the functional
+constraints with the fill allowance (``make tall-classes``): trial 1 at the
+global route, and trial 6, the derivative's layout, with the planned tree and
+at the global route. R36's row is the sign-off command's check of the routed
+layout, which passed as a whole with the kit's extra DRC rules.

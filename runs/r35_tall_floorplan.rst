@@ -11,12 +11,12 @@ floorplan in its own folder, judged by the class table of
 ``scripts/path_classes.tcl`` at the placement with the planned tree and at
 the global route: setup at the slow corner with 5% OCV, the 0.2 ns
 uncertainty, the 20% fill allowance and the planned macro lead, near under
-0.357 ns (5% of 7.14 ns) and below under zero. The files are those of commit
-e568626, with the row halo of trial 6 set on the command line for trials 1
-to 5 at 2.0 um, its value there; the trials ran on 4 threads with the
-settings named below on the command line (``make tall-layout
-TALL_STAGE=groute tall-classes``), and the derivative's layout (trial 6)
-also on 8 threads with the same tables. The
+0.357 ns (5% of 7.14 ns) and below under zero. Trials 1 to 5 ran on the
+files of commit e568626, whose rows stop 2.0 um from the macros, and trial 6
+on those of commit ccd802a; each ran on 4 threads with the settings named
+below on the command line (``make tall-layout TALL_STAGE=groute
+tall-classes``), and the derivative's layout (trial 6) also on 8 threads
+with the same tables. The
 netlist is the monitor revision's, synthesized at 7.14 ns (22,043 cells),
 byte for byte the monitor revision's netlist. Each trial took about a
 minute.
