@@ -550,10 +550,10 @@ revision's patches to a copy and runs its bench, coverage and mutant checks,
 and the same for the monitor revision's patches on top of them, and it
 builds the speed grade's placement, with its own layout steps, and runs the
 sign-off command's early check of the grade's configuration on it, and the
-same for the tall derivative's placement and configuration. It took 9.5
-minutes (567 s, "ci: 13 passed, 0 failed") on a clean clone of commit
-ccd802a with an empty home folder, on the 15 cores of the machine that ran
-R36 and R37, beside R36.
+same for the tall derivative's placement and configuration. It took 8.8
+minutes (527 s, "ci: 13 passed, 0 failed") on a clean clone of commit
+1af9f93 with an empty home folder, on the 15 cores of the machine that ran
+R36 and R37, and 9.5 minutes on commit ccd802a beside R36.
 
 The hand-off is built by ``make signoff`` and then ``make handoff``, which
 writes the views of each configuration into ``build/handoff/base``,

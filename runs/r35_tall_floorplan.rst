@@ -124,35 +124,34 @@ stayed at least zero (finding 40).
 
 The tables of trial 6, the derivative's layout, at the placement with the
 planned tree and at the global route, are listed below (``make tall-classes
-TALL_STAGE=cts`` and ``TALL_STAGE=groute``, 8 threads; the hold column is
-the slow corner's at the placement; left of the bar the placement, right of
-it the global route).
+TALL_STAGE=cts`` and ``TALL_STAGE=groute``, 8 threads; setup and hold in
+ns, left of the bar at the placement, right of it at the global route).
 
 ::
 
-   class                  endpoints  setup(ns)   near  below  hold slow   |  setup(ns)   near  below
-   reset_recovery              4054      1.770      0      0      0.876   |      1.624      0      0
-   crossing_to_clk               46      5.577      0      0          -   |      5.873      0      0
-   crossing_to_reg_clk           33      5.985      0      0          -   |      5.964      0      0
-   key_capture                  113      2.732      0      0      0.457   |      2.864      0      0
-   register_port_in              47      9.224      0      0      0.434   |      9.606      0      0
-   test_inputs                    9      2.288      0      0      0.447   |      2.883      0      0
-   outputs                       68      1.403      0      0      0.363   |      1.635      0      0
-   macro_inputs                 600      2.869      0      0      0.216   |      3.205      0      0
-   macro_read                   512      1.207      0      0      4.736   |      1.200      0      0
-   register_read_mux             64      1.169      0      0      0.451   |      0.839      0      0
-   engine_from_reads            202      1.008      0      0      1.107   |      0.647      0      0
-   engine_other                 517      1.159      0      0      0.427   |      0.599      0      0
-   way_compare_parity           152      3.104      0      0      0.381   |      2.492      0      0
-   stash_compare_hit            286      1.067      0      0      0.365   |      1.112      0      0
-   stash_store                 3368      1.233      0      0      0.348   |      1.349      0      0
-   resolve_verdict               66      1.089      0      0      0.411   |      0.156      2      0
-   key_pipeline                 873      2.049      0      0      0.361   |      1.879      0      0
-   counters                    3443      0.906      0      0      0.308   |      0.962      0      0
-   configuration                710      1.368      0      0      0.366   |      1.475      0      0
-   register_port                144      3.770      0      0      0.382   |      3.900      0      0
-   way_address                  731      2.003      0      0      0.364   |      1.664      0      0
-   other                        106      5.394      0      0      0.382   |      5.208      0      0
+   class                  endpoints     setup  near below hold slow hold fast  |     setup  near below hold slow hold fast
+   reset_recovery              4054     1.770     0     0     0.876     0.321  |     1.624     0     0     0.861     0.316
+   crossing_to_clk               46     5.577     0     0         -         -  |     5.873     0     0         -         -
+   crossing_to_reg_clk           33     5.985     0     0         -         -  |     5.964     0     0         -         -
+   key_capture                  113     2.732     0     0     0.457     0.133  |     2.864     0     0     0.395     0.109
+   register_port_in              47     9.224     0     0     0.434     0.117  |     9.606     0     0     0.412     0.118
+   test_inputs                    9     2.288     0     0     0.447     0.142  |     2.883     0     0     0.380     0.121
+   outputs                       68     1.403     0     0     0.363     0.086  |     1.635     0     0     0.279     0.071
+   macro_inputs                 600     2.869     0     0     0.216     0.104  |     3.205     0     0     0.077     0.028
+   macro_read                   512     1.207     0     0     4.736     1.687  |     1.200     0     0     4.733     1.688
+   register_read_mux             64     1.169     0     0     0.451     0.159  |     0.839     0     0     0.446     0.155
+   engine_from_reads            202     1.008     0     0     1.107     0.425  |     0.647     0     0     0.877     0.331
+   engine_other                 517     1.159     0     0     0.427     0.132  |     0.599     0     0     0.399     0.125
+   way_compare_parity           152     3.104     0     0     0.381     0.103  |     2.492     0     0     0.352     0.093
+   stash_compare_hit            286     1.067     0     0     0.365     0.110  |     1.112     0     0     0.359     0.112
+   stash_store                 3368     1.233     0     0     0.348     0.102  |     1.349     0     0     0.312     0.072
+   resolve_verdict               66     1.089     0     0     0.411     0.113  |     0.156     2     0     0.384     0.106
+   key_pipeline                 873     2.049     0     0     0.361     0.113  |     1.879     0     0     0.327     0.103
+   counters                    3443     0.906     0     0     0.308     0.102  |     0.962     0     0     0.261     0.079
+   configuration                710     1.368     0     0     0.366     0.121  |     1.475     0     0     0.334     0.109
+   register_port                144     3.770     0     0     0.382     0.118  |     3.900     0     0     0.416     0.123
+   way_address                  731     2.003     0     0     0.364     0.100  |     1.664     0     0     0.375     0.111
+   other                        106     5.394     0     0     0.382     0.121  |     5.208     0     0     0.352     0.108
 
 The global route's overflow was 0 tracks on each of Metal2 to Metal5. Every
 class kept at least zero at the placement and at the global route and the
