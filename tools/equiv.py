@@ -20,10 +20,7 @@ import sys
 import time
 
 KIT = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-LIBERTY = [
-    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
-    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib",
-]
+STDCELL_LIBERTY = f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 SCAN_OUTPUTS = "scan_out"
 WALL_SECONDS = 3600
 
@@ -63,8 +60,9 @@ def main():
     args = parser.parse_args()
 
     design = json.load(open(args.design))
+    liberty = [STDCELL_LIBERTY] + [f"{KIT}/sg13g2_sram/lib/{macro}_slow_1p08V_125C.lib" for macro in design["macros"]]
     top = design["top"]
-    for path in [args.netlist, args.stages, *design["files"], *LIBERTY]:
+    for path in [args.netlist, args.stages, *design["files"], *liberty]:
         if not os.path.exists(path):
             sys.exit(f"equiv: missing input {path}")
 
@@ -87,7 +85,7 @@ def main():
     # Reference
     command = [*args.gatesyn.split(), "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
                "--findings", os.path.join(inputs, "ref.findings")]
-    for library in LIBERTY:
+    for library in liberty:
         command += ["--lib", library]
     if args.scan:
         command += ["--remove-port", SCAN_OUTPUTS]
@@ -111,7 +109,7 @@ def main():
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{top}'",
         f"verilog_design2_top: '{top}'",
-        "liberty_files: [%s]" % ", ".join(f"'{library}'" for library in LIBERTY),
+        "liberty_files: [%s]" % ", ".join(f"'{library}'" for library in liberty),
         "mode: replace",
         f"golden_x: {'dont_care' if args.x_dont_care else 'free'}",
         "coarse_cells: true",

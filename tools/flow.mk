@@ -19,12 +19,13 @@ pnr_script = $(PNR) -exit -no_init -threads $(THREADS) $(1)
 # the layout scripts call
 export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 
-# Kit views read by synthesis
+# Kit views read by synthesis, the macro's named by the design description
+SYNTH_MACRO := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["macros"][0])')
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SYNTH_MACRO)_slow_1p08V_125C.lib \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SYNTH_MACRO).lef
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -16,8 +16,9 @@ sim_rtl = $(SIM) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(if $(3),+incdir+$(3))
 sim_netlist = $(call sim_rtl,$(1),$(2),$(3)) -nospecify
 
 # Kit models read by the simulator, in place
+SIM_MACRO  ?= RM_IHPSG13_1P_256x64_c2_bm_bist
 SIM_KIT    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+              $(SIM_KIT)/sg13g2_sram/verilog/$(SIM_MACRO).v

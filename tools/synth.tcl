@@ -12,9 +12,14 @@ file mkdir $reports
 
 set_thread_count 4
 
+# Design description
+set channel [open $design_json]
+set json [read $channel]
+close $channel
+
 # Libraries, slow corner
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro RM_IHPSG13_1P_256x64_c2_bm_bist
+regexp {"macros"\s*:\s*\[\s*"([^"]+)"} $json -> macro
 read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $pdk/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -48,9 +53,6 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all
 
 # RTL
-set channel [open $design_json]
-set json [read $channel]
-close $channel
 regexp {"top"\s*:\s*"([^"]+)"} $json -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $json -> file_list
 set sources [regexp -all -inline {[^",\s]+} $file_list]
