@@ -29,7 +29,7 @@ export THREADS         = 8
 # The layout reads the views of the IHP SG13G2 platform that sign-off reads,
 # whose via rules and TopMetal1 pitch differ from the kit's own LEF.
 KIT                    = $(FLOW_HOME)/platforms/ihp-sg13g2
-export MACRO_MASTER    = RM_IHPSG13_1P_256x64_c2_bm_bist
+export MACRO_MASTER   ?= RM_IHPSG13_1P_256x64_c2_bm_bist
 export TECH_LEF        = $(KIT)/lef/sg13g2_tech.lef
 export SC_LEF          = $(KIT)/lef/sg13g2_stdcell.lef
 export MACRO_LEF       = $(KIT)/lef/$(MACRO_MASTER).lef
