@@ -21,6 +21,7 @@ include eco/monitor/monitor.mk
 include tb/bench_periods.mk
 include grade/grade.mk
 include tall/tall.mk
+include 2k/2k.mk
 include scripts/sync_mtbf.mk
 
 SIGNOFF ?= signoff
