@@ -52,3 +52,64 @@ export 2K_DESIGN_SCRIPT
 	$(MAKE) --no-print-directory BUILD=$(2K_DIR) DESIGN_JSON=$(2K_DIR)/design.json synth
 
 .PHONY: 2k-copy 2k-netlist
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins and layout steps
+# ----------------------------------------------------------------------------
+
+2K_SDC_DIR   := constraints/ipsg_2k
+2K_PNR_DIR   ?= $(BUILD)/pnr_2k
+2K_NETLIST   ?= $(2K_DIR)/synth/ipsg.synth.v
+# Last stage of a trial: the planned clock tree and its repair
+2K_STAGE     ?= cts
+
+# The base arrangement with the 512x64 macros: two columns flush with the
+# north and side edges, the outline sized from the netlist at 52% in a 1.4:1
+# die; rows kept 2.5 um from the macros, as in the tall derivative
+2K_PLAN = MACRO_MASTER=$(2K_MACRO) MACRO_HALO=$(2K_MACRO_HALO) $(2K_PINS) \
+          UNIT_REGIONS="$(2K_GUIDES)" PLACE_DENSITY=$(2K_DENSITY)
+2K_MACRO_HALO ?= 2.5
+2K_PINS       ?=
+2K_GUIDES     ?=
+2K_DENSITY    ?= 0.6
+
+# The speed grade's and the tall derivative's steps from the first placement
+2K_STEPS = PLACE_STEPS=$(FLOW_DIR)/read_registers.tcl REPAIR_STEPS=$(FLOW_DIR)/drive_sizing.tcl \
+           SCAN_CHAIN_ENDS=pins $(2K_CLOCK)
+2K_CLOCK ?=
+
+2K_SDC_INCLUDED = $(abspath constraints/ipsg_flow.sdc constraints/ipsg_func_clocks.sdc \
+                  constraints/ipsg_func_budgets.sdc constraints/ipsg_layout_modes.sdc)
+
+2K_LAYOUT = $(MAKE) --no-print-directory PNR_DIR=$(2K_PNR_DIR) NETLIST=$(abspath $(2K_NETLIST)) \
+            SDC_FILE=$(abspath $(2K_SDC_DIR)/flow.sdc) SDC_INCLUDED="$(2K_SDC_INCLUDED)" \
+            THREADS=$(2K_THREADS) $(2K_PLAN) $(2K_STEPS)
+
+2k-layout:
+	$(2K_LAYOUT) $(2K_PNR_DIR)/$(2K_STAGE).odb
+
+2k-gds:
+	$(2K_LAYOUT) LAYOUT_STAGE=$(2K_STAGE) pnr-gds pnr-pin-order
+
+.PHONY: 2k-layout 2k-gds
+
+# ----------------------------------------------------------------------------
+# Paths by class and pictures
+# ----------------------------------------------------------------------------
+
+2K_CLASS_RPT ?= $(2K_PNR_DIR)/reports/classes_$(2K_STAGE).rpt
+
+2k-classes: MACRO_MASTER = $(2K_MACRO)
+2k-classes:
+	$(call need_files,$(2K_PNR_DIR)/$(2K_STAGE).odb)
+	cd $(2K_PNR_DIR) && PNR_DIR=$(2K_PNR_DIR) SDC_FILE=$(abspath constraints/ipsg_func.sdc) \
+	    CLASS_STAGE=$(2K_STAGE) CLASS_SHARE=0.05 CLASS_PATHS=3 \
+	    CLASS_REPORT=$(abspath $(2K_CLASS_RPT)) THREADS=$(2K_THREADS) \
+	    $(call pnr_script,$(ROOT)/scripts/path_classes.tcl) > $(2K_PNR_DIR)/logs/classes_$(2K_STAGE).log 2>&1 \
+	    || { tail -n 20 $(2K_PNR_DIR)/logs/classes_$(2K_STAGE).log; exit 1; }
+	@sed -n '1,/^near:/p' $(2K_CLASS_RPT)
+
+2k-pictures:
+	$(2K_LAYOUT) pnr-pictures pnr-groute
+
+.PHONY: 2k-classes 2k-pictures
