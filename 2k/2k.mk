@@ -20,7 +20,7 @@
 # The 512x64 wrapper takes the 256x64's place in the file list, the macro
 # list names the 512x64, the derivative's own runs join the released ones,
 # and every run reads the derivative's cases.
-define 2K_DESIGN_SCRIPT
+define DESIGN_SCRIPT_2K
 import json
 import sys
 
@@ -36,7 +36,7 @@ with open(folder + "/design.json", "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
 endef
-export 2K_DESIGN_SCRIPT
+export DESIGN_SCRIPT_2K
 
 2k-copy:
 	$(MAKE) --no-print-directory monitor-copy MONITOR_DIR=$(2K_DIR)
@@ -46,7 +46,7 @@ export 2K_DESIGN_SCRIPT
 	rm -rf $(2K_DIR)/tests/cases
 	mkdir -p $(2K_DIR)/tests/cases
 	cp -r $(2K_CASES)/. $(2K_DIR)/tests/cases/
-	python3 -c "$$2K_DESIGN_SCRIPT" $(2K_DIR) $(2K_MACRO) '$(2K_TESTS)'
+	python3 -c "$$DESIGN_SCRIPT_2K" $(2K_DIR) $(2K_MACRO) '$(2K_TESTS)'
 
 2k-netlist:
 	$(MAKE) --no-print-directory BUILD=$(2K_DIR) DESIGN_JSON=$(2K_DIR)/design.json synth
@@ -113,3 +113,70 @@ export 2K_DESIGN_SCRIPT
 	$(2K_LAYOUT) pnr-pictures pnr-groute
 
 .PHONY: 2k-classes 2k-pictures
+
+# ----------------------------------------------------------------------------
+# Whole build
+# ----------------------------------------------------------------------------
+
+2K_LAYOUT_DIR = $(patsubst $(ROOT)/%,%,$(2K_PNR_DIR))
+2K_FINAL      = $(2K_PNR_DIR)/eco
+
+2k-build: 2k-copy 2k-netlist
+	$(2K_LAYOUT) $(2K_PNR_DIR)/$(2K_STAGE).odb
+
+# Constraints and taps of the placed layout against the derivative's limits
+2k-early: 2k-build
+	$(SIGNOFF) run $(2K_CONFIG) --early $(2K_LAYOUT_DIR)/$(2K_STAGE).def --out build/signoff/2k_early
+
+2k-build-all: 2k-copy 2k-netlist
+	$(2K_LAYOUT) $(2K_FINAL).odb
+	$(PYTHON) scripts/def_wire_order.py --def $(2K_FINAL).def
+	$(MAKE) --no-print-directory 2k-gds 2K_STAGE=eco
+
+REVISION_BUILDS += 2k-build-all
+
+2k-signoff:
+	$(SIGNOFF) run $(2K_CONFIG) -D layout=$(2K_LAYOUT_DIR)/eco $(SIGNOFF_FLAGS)
+
+.PHONY: 2k-build 2k-early 2k-build-all 2k-signoff
+
+# ----------------------------------------------------------------------------
+# Own checks of the derivative
+# ----------------------------------------------------------------------------
+
+2K_PARASITICS ?= build/signoff/ipsg_2k/parasitics
+
+# The -o keeps make from rebuilding the final stage with the base layout's
+# settings.
+2k-clock:
+	$(MAKE) --no-print-directory -o $(2K_FINAL).odb pnr-clock PNR_DIR=$(2K_PNR_DIR) CLOCK_STAGE=eco \
+	    MACRO_MASTER=$(2K_MACRO) CLOCK_SPEF_DIR=$(abspath $(2K_PARASITICS))
+
+2k-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(2K_PNR_DIR)/ipsg.placed.v \
+	    SCAN_CHAINS=$(2K_PNR_DIR)/scan_chains.txt SCAN_BUILD=$(BUILD)/scan_2k SIM_MACRO=$(2K_MACRO)
+
+2k-four-state:
+	$(MAKE) --no-print-directory four-state-placed FOUR_STATE_NETLIST=$(2K_PNR_DIR)/ipsg.placed.v \
+	    FOUR_STATE_BUILD=$(BUILD)/four_state_2k SIM_MACRO=$(2K_MACRO)
+
+# Spare cells with the 150 um reach at 7.14 ns and the cluster count that
+# the derivative's floorplan gives
+2K_SPARE_CLUSTERS = 97
+2K_SPARE_PLAN = $(subst --clusters 70,--clusters $(2K_SPARE_CLUSTERS),$(SPARE_PLAN))
+
+2k-spares:
+	$(PYTHON) $(ROOT)/scripts/spare_check.py --lef $(TECH_LEF) $(SC_LEF) $(KIT)/lef/$(2K_MACRO).lef \
+	    $(2K_SPARE_PLAN) --def $(2K_FINAL).def --chains $(2K_PNR_DIR)/scan_chains.txt
+
+2K_FILL_CHECK_DIR ?= build/fill_margin_2k
+
+2k-fill-margin:
+	$(MAKE) --no-print-directory fill-margin PNR_DIR=$(2K_PNR_DIR) FILL_LAYOUT=$(2K_FINAL) \
+	    FILL_PARASITICS=$(2K_PARASITICS) FILL_CHECK_DIR=$(2K_FILL_CHECK_DIR) MACRO_MASTER=$(2K_MACRO) \
+	    SDC_FILE=$(abspath $(2K_SDC_DIR)/flow.sdc)
+
+OWN_CHECKS += 2k-signoff=2k-signoff 2k-clock=2k-clock 2k-scan-shift=2k-scan-shift \
+              2k-four-state=2k-four-state 2k-spares=2k-spares 2k-fill-margin=2k-fill-margin
+
+.PHONY: 2k-clock 2k-scan-shift 2k-four-state 2k-spares 2k-fill-margin
