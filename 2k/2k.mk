@@ -74,9 +74,12 @@ export DESIGN_SCRIPT_2K
 2K_DENSITY    ?= 0.6
 
 # The speed grade's and the tall derivative's steps from the first placement
+# The 512x64's read arc is 1.27 ns longer than the 256x64's, so the macro
+# clock pins are planned 0.4 ns ahead of the registers of their channel
+# (specification, section 20.6).
 2K_STEPS = PLACE_STEPS=$(FLOW_DIR)/read_registers.tcl REPAIR_STEPS=$(FLOW_DIR)/drive_sizing.tcl \
-           SCAN_CHAIN_ENDS=pins $(2K_CLOCK)
-2K_CLOCK ?=
+           SCAN_CHAIN_ENDS=pins CTS_MACRO_LEAD=$(2K_MACRO_LEAD)
+2K_MACRO_LEAD ?= 0.4
 
 2K_SDC_INCLUDED = $(abspath constraints/ipsg_flow.sdc constraints/ipsg_func_clocks.sdc \
                   constraints/ipsg_func_budgets.sdc constraints/ipsg_layout_modes.sdc)
@@ -180,3 +183,5 @@ OWN_CHECKS += 2k-signoff=2k-signoff 2k-clock=2k-clock 2k-scan-shift=2k-scan-shif
               2k-four-state=2k-four-state 2k-spares=2k-spares 2k-fill-margin=2k-fill-margin
 
 .PHONY: 2k-clock 2k-scan-shift 2k-four-state 2k-spares 2k-fill-margin
+
+include 2k/checks.mk

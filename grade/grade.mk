@@ -189,10 +189,10 @@ grade-fill-margin:
 	    SDC_FILE=$(abspath $(GRADE_SDC_DIR)/flow.sdc) \
 	    FILL_SDC_ARGS="--sdc func $(ROOT)/$(GRADE_SDC_DIR)/func.sdc --sdc shift $(ROOT)/$(GRADE_SDC_DIR)/shift.sdc"
 
-# The netlists, DEF and GDS of the 140 MHz revisions and of the grade
-# against release 1.3, whose 140 MHz files are release 1.2.2's
-RELEASED_SUMS ?= signoff/release_1_3.sha256
-RELEASED_CHECK = $(PYTHON) $(ROOT)/scripts/release_sums.py check --label "release 1.3"
+# The netlists, DEF and GDS of the 140 MHz revisions, the grade and the
+# tall derivative against release 1.4, whose other files are release 1.3's
+RELEASED_SUMS ?= signoff/release_1_4.sha256
+RELEASED_CHECK = $(PYTHON) $(ROOT)/scripts/release_sums.py check --label "release 1.4"
 
 released-layouts:
 	$(RELEASED_CHECK) --sums $(RELEASED_SUMS)
@@ -242,7 +242,7 @@ grade-checks-bad:
 	    || { echo "the sum list names no grade DEF"; exit 1; }
 	@! $(RELEASED_CHECK) --sums $(GRADE_BAD_DIR)/released/sums.sha256 > $(GRADE_BAD_DIR)/released.log
 	@grep "^FAIL" $(GRADE_BAD_DIR)/released.log | sed "s/^/changed DEF: /"
-	@grep -q "^FAIL  .*released/eco.def differs from release 1.3" $(GRADE_BAD_DIR)/released.log \
+	@grep -q "^FAIL  .*released/eco.def differs from release 1.4" $(GRADE_BAD_DIR)/released.log \
 	    || { echo "no failure on the changed DEF"; exit 1; }
 	@echo "the footprint check failed on the moved pin and macro, and the sum check on the changed DEF, as they should"
 

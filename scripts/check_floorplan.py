@@ -34,8 +34,8 @@ INTERFACES = [
     ("reset and test", r"rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "west", "south half"),
 ]
 
-# Tall arrangement: ports by interface, edge and layer
-TALL_INTERFACES = [
+# Tall and 2,048-binding arrangements: ports by interface, edge and layer
+EDGE_INTERFACES = [
     ("core clock",     r"clk",                                   "south", "Metal2"),
     ("verdict link",   r"verdict_.*",                            "south", "Metal2"),
     ("key link",       r"key_.*",                                "south", "Metal2"),
@@ -553,8 +553,8 @@ def check_outline(report, layout, masters, settings, die_size, macros):
                  f"margins {', '.join(wrong)} outside {margin} to {margin + row_height:.2f} um" if wrong else
                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, margins {listed} um")
 
-    # Rows from the west edge to the east edge or to the macro halos, one row
-    # height apart
+    # Rows fill the core between the macro halos, one row height apart, with
+    # their ends snapped to whole sites
     rows = layout["rows"]
     halo = float(settings["MACRO_HALO"])
     site = layout["site_width"]
@@ -563,10 +563,21 @@ def check_outline(report, layout, masters, settings, die_size, macros):
     faults = []
     short = 0
     for x, y, end in rows:
-        beside = [box[0] for box in grown if box[1] < y + row_height and y < box[3]]
-        limit = min(beside + [core[2]])
-        if abs(x - core[0]) > 0.001 or not limit - site - 0.001 < end <= limit + 0.001:
-            faults.append(f"the row at y = {y:.2f} um runs from {x:.2f} to {end:.2f} um, not to {limit:.2f} um")
+        spans = []
+        free = core[0]
+        for box in sorted(box for box in grown if box[1] < y + row_height and y < box[3]):
+            if box[0] > free:
+                spans.append((free, box[0]))
+            free = max(free, box[2])
+        if free < core[2]:
+            spans.append((free, core[2]))
+        if len(spans) != 1:
+            faults.append(f"the macro halos leave {len(spans)} spans at y = {y:.2f} um, not one")
+            continue
+        first, limit = spans[0]
+        if not first - 0.001 <= x < first + site - 0.001 or not limit - site - 0.001 < end <= limit + 0.001:
+            faults.append(f"the row at y = {y:.2f} um runs from {x:.2f} to {end:.2f} um, "
+                          f"not from {first:.2f} to {limit:.2f} um")
         short += end < core[2] - 0.001
     heights = sorted({row[1] for row in rows})
     steps = {round(upper - lower, 3) for lower, upper in zip(heights, heights[1:])}
@@ -644,7 +655,10 @@ def check_macro_column(report, layout, masters, settings, plan_nets):
     return macros
 
 
-def check_tall_pins(report, layout, masters, macros):
+# The south edge holds the verdict group west of the key group in the tall
+# arrangement and east of it in the 2,048-binding one, where the verdict
+# group also lies within the central column's span.
+def check_edge_pins(report, layout, masters, macros, verdicts_first=True, verdict_span=None):
     die = layout["die"]
     core = core_box(layout, masters) or die
     foot = min(m["box"][1] for m in macros.values()) if macros else core[1]
@@ -659,7 +673,7 @@ def check_tall_pins(report, layout, masters, macros):
     faults = []
     layers = []
     groups = {}
-    for interface, pattern, edge, layer in TALL_INTERFACES:
+    for interface, pattern, edge, layer in EDGE_INTERFACES:
         members = [name for name in edges if re.fullmatch(pattern, name)]
         groups[interface] = members
         if not members:
@@ -678,9 +692,18 @@ def check_tall_pins(report, layout, masters, macros):
             faults.append(f"{name} at x = {layout['pins'][name]['x']:.1f} um, away from the southwest corner")
     verdicts = [layout["pins"][name]["x"] for name in groups["verdict link"]]
     keys = [layout["pins"][name]["x"] for name in groups["key link"]]
-    if verdicts and keys and max(verdicts) >= min(keys):
+    if verdicts_first and verdicts and keys and max(verdicts) >= min(keys):
         faults.append(f"verdict pins reach x = {max(verdicts):.1f} um, east of the first key pin at "
                       f"{min(keys):.1f} um")
+    if not verdicts_first and verdicts and keys and max(keys) >= min(verdicts):
+        faults.append(f"key pins reach x = {max(keys):.1f} um, east of the first verdict pin at "
+                      f"{min(verdicts):.1f} um")
+    if verdict_span:
+        for name in groups["verdict link"]:
+            x = layout["pins"][name]["x"]
+            if not verdict_span[0] <= x <= verdict_span[1]:
+                faults.append(f"{name} at x = {x:.1f} um, outside the central column's "
+                              f"{verdict_span[0]:.2f} to {verdict_span[1]:.2f} um")
     for name in groups["register port"]:
         y = layout["pins"][name]["y"]
         if not core[1] <= y <= foot:
@@ -690,10 +713,15 @@ def check_tall_pins(report, layout, masters, macros):
     stray = sorted(set(edges) - grouped)
     if stray:
         faults.append(f"{len(stray)} ports belong to no interface, such as {stray[0]}")
+    if verdicts_first:
+        order = "verdicts west of keys"
+    else:
+        order = "keys west of verdicts"
+    if verdict_span:
+        order += ", verdicts under the central column"
     report.check("pin sides", not faults, "; ".join(faults[:3]) + (f" (and {len(faults) - 3} more)"
                                                                   if len(faults) > 3 else "")
-                 or f"{len(edges)} ports on their interfaces' edges, verdicts west of keys, "
-                    f"register port below the macros")
+                 or f"{len(edges)} ports on their interfaces' edges, {order}, register port below the macros")
     report.check("pin layers", not layers, "; ".join(layers[:3]) + (f" (and {len(layers) - 3} more)"
                                                                     if len(layers) > 3 else "")
                  or "south edge on Metal2, east and west edges on Metal3")
@@ -742,9 +770,9 @@ def check_chain_ends(report, layout, masters, settings, chains):
 
 
 # Standard cell area over the region, fill cells left out
-def check_density(report, layout, masters, plan, limit):
+def check_density(report, layout, masters, plan, limit, column="logic column"):
     unknown = sorted({comp["master"] for comp in layout["components"].values() if comp["master"] not in masters})
-    for name, key in (("lower band", "lower_band"), ("logic column", "central_column")):
+    for name, key in (("lower band", "lower_band"), (column, "central_column")):
         region = plan.get(key)
         if unknown or not region:
             report.check(f"{name} density", False,
@@ -771,11 +799,85 @@ def check_tall(report, floorplan, placed, masters, settings, plan, args):
     macros = check_macro_column(report, placed, masters, settings, plan["channel"]["nets"])
     if macros:
         check_keepouts(report, placed, masters, settings, macros)
-    check_tall_pins(report, placed, masters, macros or {})
+    check_edge_pins(report, placed, masters, macros or {})
     check_layers(report, placed, settings, macros)
     chains = check_chains(report, placed, masters, settings, args.chains)
     check_chain_ends(report, placed, masters, settings, chains)
     check_density(report, placed, masters, plan, args.density_limit)
+
+
+# ----------------------------------------------------------------------------
+# 2,048-binding arrangement
+# ----------------------------------------------------------------------------
+
+# Ways of each column from north to south
+COLUMNS_2K = {"west": (0, 1), "east": (2, 3)}
+
+
+def check_2k_macros(report, layout, masters, settings, plan, macros):
+    core = core_box(layout, masters)
+    master = settings["MACRO_MASTER"]
+    wrong = sorted(m["name"] for m in macros.values() if m["master"] != master)
+    size = masters.get(master)
+    detail = f"{len(macros)} x {master}, {size['width']:.2f} x {size['height']:.2f} um" if size else \
+        f"{master} is in no LEF file"
+    report.check("macro master", not wrong and size is not None,
+                 f"{len(wrong)} macros of another master, such as {wrong[0]}" if wrong else detail)
+
+    # Each column from north to south: word 0, channel, word 1, back gap
+    back_gap = float(settings["MACRO_BACK_GAP"])
+    faults = []
+    for ways in COLUMNS_2K.values():
+        order = [(way, word) for way in ways for word in range(2)]
+        for upper, lower in zip(order, order[1:]):
+            above, below = macros[upper]["box"], macros[lower]["box"]
+            if below[3] > above[1] + 0.001:
+                faults.append(f"way {lower[0]} word {lower[1]} is not below way {upper[0]} word {upper[1]}")
+            elif lower[0] != upper[0] and abs(above[1] - below[3] - back_gap) > 0.01:
+                faults.append(f"ways {upper[0]} and {lower[0]} stand {above[1] - below[3]:.2f} um apart, "
+                              f"not {back_gap} um")
+    report.check("macro order", not faults, "; ".join(faults[:3]) or
+                 f"ways 0 and 1 west and ways 2 and 3 east from the north, {back_gap} um back to back")
+
+    # The plan's regions against the columns' inner edges and foot
+    west = max(macros[(way, word)]["box"][2] for way in COLUMNS_2K["west"] for word in range(2))
+    east = min(macros[(way, word)]["box"][0] for way in COLUMNS_2K["east"] for word in range(2))
+    foot = min(m["box"][1] for m in macros.values())
+    expected = {"central_column": (west, foot, east, core[3]), "lower_band": (core[0], core[1], core[2], foot)}
+    faults = []
+    for key, box in expected.items():
+        region = plan.get(key)
+        if not region:
+            faults.append(f"the plan gives no {key}")
+        elif any(abs(a - b) > 0.01 for a, b in zip(region, box)):
+            faults.append(f"the plan's {key} is ({', '.join(f'{v:.2f}' for v in region)}), "
+                          f"not ({', '.join(f'{v:.2f}' for v in box)})")
+    column, band = expected["central_column"], expected["lower_band"]
+    report.check("regions", not faults, "; ".join(faults) or
+                 f"central column {column[2] - column[0]:.2f} x {column[3] - column[1]:.2f} um, "
+                 f"lower band {band[2] - band[0]:.2f} x {band[3] - band[1]:.2f} um, as in the plan")
+    return column
+
+
+# The outline comes from the plan, which sizes it from the netlist
+def check_2k(report, floorplan, placed, masters, settings, plan, args):
+    check_floorplan(report, floorplan, masters, settings)
+    die = plan.get("die") or [0.0, 0.0, 0.0, 0.0]
+    check_outline(report, placed, masters, settings, (die[2] - die[0], die[3] - die[1]),
+                  find_macros(placed, masters, settings)[0] or {})
+    check_die(report, placed, settings)
+    macros = check_macros(report, placed, masters, settings, plan["channel"]["nets"])
+    column = None
+    if macros:
+        column = check_2k_macros(report, placed, masters, settings, plan, macros)
+        check_keepouts(report, placed, masters, settings, macros)
+    region = column or plan.get("central_column")
+    check_edge_pins(report, placed, masters, macros or {}, verdicts_first=False,
+                    verdict_span=(region[0], region[2]) if region else None)
+    check_layers(report, placed, settings, macros)
+    chains = check_chains(report, placed, masters, settings, args.chains)
+    check_chain_ends(report, placed, masters, settings, chains)
+    check_density(report, placed, masters, plan, args.density_limit, column="central column")
 
 
 # ----------------------------------------------------------------------------
@@ -828,15 +930,19 @@ def main():
     parser.add_argument("--footprint", action="store_true",
                         help="hold the outline, rows, pins and grid to the base layout too")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--arrangement", choices=("base", "tall"), default="base",
-                        help="targets of the base block's two macro columns or of the tall derivative's one")
+    parser.add_argument("--arrangement", choices=("base", "tall", "2k"), default="base",
+                        help="targets of the base block's two macro columns, of the tall derivative's one "
+                             "or of the 2,048-binding derivative's two")
     parser.add_argument("--die-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="outline of the tall arrangement, um")
     parser.add_argument("--density-limit", type=float,
-                        help="highest placed density of the lower band and the logic column, percent")
+                        help="highest placed density of the lower band and the logic or central column, "
+                             "percent")
     args = parser.parse_args()
     if args.arrangement == "tall" and (not args.die_size or args.density_limit is None or not args.plan):
         parser.error("the tall arrangement needs --die-size, --density-limit and --plan")
+    if args.arrangement == "2k" and (args.density_limit is None or not args.plan):
+        parser.error("the 2k arrangement needs --density-limit and --plan")
 
     settings = read_settings(args.settings)
     for item in args.set:
@@ -857,6 +963,8 @@ def main():
 
     if args.arrangement == "tall":
         check_tall(report, floorplan, placed, masters, settings, plan, args)
+    elif args.arrangement == "2k":
+        check_2k(report, floorplan, placed, masters, settings, plan, args)
     else:
         check_floorplan(report, floorplan, masters, settings)
         check_die(report, placed, settings)

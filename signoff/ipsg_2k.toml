@@ -107,3 +107,75 @@ scheme = "qualified"
 from   = ["u_registers.read_data"]
 to     = ["u_reg_port.reg_rdata"]
 reason = "held without reset from one access to the next, and loaded on reg_clk through a clock gate enabled by the synchronized acknowledge"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The chip joins its own TopMetal2 straps to the TopMetal1 straps of the
+# block. No chip plan is given yet, so each strap is fed at its south and
+# north ends only, as the specification's drop estimate assumes.
+# Straps of VDD lie at x = 61.48 + 75.6 k um (k = 0 to 27), straps of VSS
+# at x = 23.68 + 75.6 k um (k = 0 to 27), from y = 10.7 to 1508.9 um.
+
+[power]
+sources.VDD = [
+    ["TopMetal1",    61.48,   12.0], ["TopMetal1",    61.48, 1507.0],
+    ["TopMetal1",   137.08,   12.0], ["TopMetal1",   137.08, 1507.0],
+    ["TopMetal1",   212.68,   12.0], ["TopMetal1",   212.68, 1507.0],
+    ["TopMetal1",   288.28,   12.0], ["TopMetal1",   288.28, 1507.0],
+    ["TopMetal1",   363.88,   12.0], ["TopMetal1",   363.88, 1507.0],
+    ["TopMetal1",   439.48,   12.0], ["TopMetal1",   439.48, 1507.0],
+    ["TopMetal1",   515.08,   12.0], ["TopMetal1",   515.08, 1507.0],
+    ["TopMetal1",   590.68,   12.0], ["TopMetal1",   590.68, 1507.0],
+    ["TopMetal1",   666.28,   12.0], ["TopMetal1",   666.28, 1507.0],
+    ["TopMetal1",   741.88,   12.0], ["TopMetal1",   741.88, 1507.0],
+    ["TopMetal1",   817.48,   12.0], ["TopMetal1",   817.48, 1507.0],
+    ["TopMetal1",   893.08,   12.0], ["TopMetal1",   893.08, 1507.0],
+    ["TopMetal1",   968.68,   12.0], ["TopMetal1",   968.68, 1507.0],
+    ["TopMetal1",  1044.28,   12.0], ["TopMetal1",  1044.28, 1507.0],
+    ["TopMetal1",  1119.88,   12.0], ["TopMetal1",  1119.88, 1507.0],
+    ["TopMetal1",  1195.48,   12.0], ["TopMetal1",  1195.48, 1507.0],
+    ["TopMetal1",  1271.08,   12.0], ["TopMetal1",  1271.08, 1507.0],
+    ["TopMetal1",  1346.68,   12.0], ["TopMetal1",  1346.68, 1507.0],
+    ["TopMetal1",  1422.28,   12.0], ["TopMetal1",  1422.28, 1507.0],
+    ["TopMetal1",  1497.88,   12.0], ["TopMetal1",  1497.88, 1507.0],
+    ["TopMetal1",  1573.48,   12.0], ["TopMetal1",  1573.48, 1507.0],
+    ["TopMetal1",  1649.08,   12.0], ["TopMetal1",  1649.08, 1507.0],
+    ["TopMetal1",  1724.68,   12.0], ["TopMetal1",  1724.68, 1507.0],
+    ["TopMetal1",  1800.28,   12.0], ["TopMetal1",  1800.28, 1507.0],
+    ["TopMetal1",  1875.88,   12.0], ["TopMetal1",  1875.88, 1507.0],
+    ["TopMetal1",  1951.48,   12.0], ["TopMetal1",  1951.48, 1507.0],
+    ["TopMetal1",  2027.08,   12.0], ["TopMetal1",  2027.08, 1507.0],
+    ["TopMetal1",  2102.68,   12.0], ["TopMetal1",  2102.68, 1507.0]
+]
+sources.VSS = [
+    ["TopMetal1",    23.68,   12.0], ["TopMetal1",    23.68, 1507.0],
+    ["TopMetal1",    99.28,   12.0], ["TopMetal1",    99.28, 1507.0],
+    ["TopMetal1",   174.88,   12.0], ["TopMetal1",   174.88, 1507.0],
+    ["TopMetal1",   250.48,   12.0], ["TopMetal1",   250.48, 1507.0],
+    ["TopMetal1",   326.08,   12.0], ["TopMetal1",   326.08, 1507.0],
+    ["TopMetal1",   401.68,   12.0], ["TopMetal1",   401.68, 1507.0],
+    ["TopMetal1",   477.28,   12.0], ["TopMetal1",   477.28, 1507.0],
+    ["TopMetal1",   552.88,   12.0], ["TopMetal1",   552.88, 1507.0],
+    ["TopMetal1",   628.48,   12.0], ["TopMetal1",   628.48, 1507.0],
+    ["TopMetal1",   704.08,   12.0], ["TopMetal1",   704.08, 1507.0],
+    ["TopMetal1",   779.68,   12.0], ["TopMetal1",   779.68, 1507.0],
+    ["TopMetal1",   855.28,   12.0], ["TopMetal1",   855.28, 1507.0],
+    ["TopMetal1",   930.88,   12.0], ["TopMetal1",   930.88, 1507.0],
+    ["TopMetal1",  1006.48,   12.0], ["TopMetal1",  1006.48, 1507.0],
+    ["TopMetal1",  1082.08,   12.0], ["TopMetal1",  1082.08, 1507.0],
+    ["TopMetal1",  1157.68,   12.0], ["TopMetal1",  1157.68, 1507.0],
+    ["TopMetal1",  1233.28,   12.0], ["TopMetal1",  1233.28, 1507.0],
+    ["TopMetal1",  1308.88,   12.0], ["TopMetal1",  1308.88, 1507.0],
+    ["TopMetal1",  1384.48,   12.0], ["TopMetal1",  1384.48, 1507.0],
+    ["TopMetal1",  1460.08,   12.0], ["TopMetal1",  1460.08, 1507.0],
+    ["TopMetal1",  1535.68,   12.0], ["TopMetal1",  1535.68, 1507.0],
+    ["TopMetal1",  1611.28,   12.0], ["TopMetal1",  1611.28, 1507.0],
+    ["TopMetal1",  1686.88,   12.0], ["TopMetal1",  1686.88, 1507.0],
+    ["TopMetal1",  1762.48,   12.0], ["TopMetal1",  1762.48, 1507.0],
+    ["TopMetal1",  1838.08,   12.0], ["TopMetal1",  1838.08, 1507.0],
+    ["TopMetal1",  1913.68,   12.0], ["TopMetal1",  1913.68, 1507.0],
+    ["TopMetal1",  1989.28,   12.0], ["TopMetal1",  1989.28, 1507.0],
+    ["TopMetal1",  2064.88,   12.0], ["TopMetal1",  2064.88, 1507.0]
+]

@@ -81,4 +81,22 @@ tall-floorplan-bad:
 	    || { echo "no failure on the density bar"; exit 1; }
 	@echo "the check failed on the moved pin, macro and chain end and on the low density bar, as it should"
 
-.PHONY: tall-floorplan tall-floorplan-bad
+# ----------------------------------------------------------------------------
+# Sum check on a changed DEF
+# ----------------------------------------------------------------------------
+
+# The release sum check must fail on a tall DEF with one line added.
+tall-released-bad:
+	@mkdir -p $(TALL_BAD_DIR)/released
+	sed 's/^END DESIGN$$/# changed\nEND DESIGN/' $(TALL_FINAL).def > $(TALL_BAD_DIR)/released/eco.def
+	sed "s|  $(TALL_LAYOUT_DIR)/eco.def$$|  $(patsubst $(ROOT)/%,%,$(TALL_BAD_DIR))/released/eco.def|" \
+	    $(RELEASED_SUMS) > $(TALL_BAD_DIR)/released/sums.sha256
+	@grep -q "$(patsubst $(ROOT)/%,%,$(TALL_BAD_DIR))/released/eco.def" $(TALL_BAD_DIR)/released/sums.sha256 \
+	    || { echo "the sum list names no tall DEF"; exit 1; }
+	@! $(RELEASED_CHECK) --sums $(TALL_BAD_DIR)/released/sums.sha256 > $(TALL_BAD_DIR)/released.log
+	@grep "^FAIL" $(TALL_BAD_DIR)/released.log | sed "s/^/changed tall DEF: /"
+	@grep -q "^FAIL  .*released/eco.def differs from release 1.4" $(TALL_BAD_DIR)/released.log \
+	    || { echo "no failure on the changed tall DEF"; exit 1; }
+	@echo "the sum check failed on the changed tall DEF, as it should"
+
+.PHONY: tall-floorplan tall-floorplan-bad tall-released-bad
