@@ -131,9 +131,10 @@ export DESIGN_SCRIPT_2K
 2k-early: 2k-build
 	$(SIGNOFF) run $(2K_CONFIG) --early $(2K_LAYOUT_DIR)/$(2K_STAGE).def --out build/signoff/2k_early
 
+# The sign-off extraction joins every net of this layout as the router
+# writes it, so no net's paths are written again (design review, finding 37).
 2k-build-all: 2k-copy 2k-netlist
 	$(2K_LAYOUT) $(2K_FINAL).odb
-	$(PYTHON) scripts/def_wire_order.py --def $(2K_FINAL).def
 	$(MAKE) --no-print-directory 2k-gds 2K_STAGE=eco
 
 REVISION_BUILDS += 2k-build-all

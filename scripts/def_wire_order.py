@@ -9,7 +9,9 @@
 # apart from the rest although its metal touches. This script writes the
 # named nets' paths again, each one after a path that it starts from where
 # there is one, and a segment from its other end where only that end is
-# reached. The shapes stay as they are.
+# reached. The shapes stay as they are. A via joins at its point on either
+# of its layers. A net whose paths cannot all be joined so is an open, and
+# the step stops on it rather than write it.
 
 import argparse
 import re
@@ -53,9 +55,10 @@ def parse_path(text):
     return {"layer": layer, "points": points, "tail": tail, "via": via}
 
 
-def reached(path):
-    """Points on layers that a written path gives to the paths after it."""
-    found = {(path["layer"], point) for point in path["points"]}
+def reached(path, point=None):
+    """Points on layers that a path reaches, or that one of its points reaches."""
+    points = path["points"] if point is None else [point]
+    found = {(path["layer"], each) for each in points}
     if path["via"]:
         for layer in VIA_LAYERS[path["via"].split("_")[0]]:
             found.add((layer, path["points"][0]))
@@ -82,19 +85,29 @@ def order_net(block):
     done = set()
     left = list(range(len(paths)))
     lines = []
+    apart = []
+    moved = False
     while left:
         chosen, points = left[0], paths[left[0]]["points"]
         for index in left:
             path = paths[index]
-            if (path["layer"], path["points"][0]) in done:
+            if reached(path, path["points"][0]) & done:
                 chosen, points = index, path["points"]
                 break
-            if len(path["points"]) > 1 and (path["layer"], path["points"][-1]) in done:
+            if len(path["points"]) > 1 and reached(path, path["points"][-1]) & done:
                 chosen, points = index, list(reversed(path["points"]))
                 break
+        else:
+            if done:
+                apart.append(chosen)
+        moved |= chosen != left[0] or points is not paths[chosen]["points"]
         left.remove(chosen)
         done |= reached(paths[chosen])
         lines.append(write_path(paths[chosen], points))
+    if apart:
+        return apart
+    if not moved:
+        return block
     return head + "+ ROUTED " + "\n      NEW ".join(lines) + end
 
 
@@ -118,6 +131,9 @@ def main():
         ordered = order_net(block)
         if ordered is None:
             sys.exit(f"def_wire_order: the wiring of {match.group(1)} has a form that this script does not read")
+        if isinstance(ordered, list):
+            sys.exit(f"def_wire_order: {match.group(1)} is open, since {len(ordered)} of its paths neither start nor "
+                     f"end at a point of the others")
         if ordered != block:
             blocks[number] = ordered
             changed += 1

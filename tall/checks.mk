@@ -100,3 +100,30 @@ tall-released-bad:
 	@echo "the sum check failed on the changed tall DEF, as it should"
 
 .PHONY: tall-floorplan tall-floorplan-bad tall-released-bad
+
+# ----------------------------------------------------------------------------
+# Wire order step on small cases
+# ----------------------------------------------------------------------------
+
+# The step must rewrite the net whose dogleg to the driver is written before
+# its corner, keep the joined net as written, and stop on a net whose
+# branches do not touch.
+WIRE_ORDER_DIR ?= $(BUILD)/wire_order
+
+wire-order-bad:
+	@mkdir -p $(WIRE_ORDER_DIR)
+	cp tests/cases/wire_order/layout.def $(WIRE_ORDER_DIR)/joined.def
+	cp tests/cases/wire_order_bad/layout.def $(WIRE_ORDER_DIR)/open.def
+	$(PYTHON) scripts/def_wire_order.py --def $(WIRE_ORDER_DIR)/joined.def --nets tie_low joined \
+	    > $(WIRE_ORDER_DIR)/joined.log
+	@grep -q "^def_wire_order: 1 of 2 nets written in a joined order" $(WIRE_ORDER_DIR)/joined.log \
+	    && grep -q "NEW Metal2 ( 150240 131320 ) ( 149760 131320 )" $(WIRE_ORDER_DIR)/joined.def \
+	    || { echo "tie_low was not rewritten, or joined was"; exit 1; }
+	@! $(PYTHON) scripts/def_wire_order.py --def $(WIRE_ORDER_DIR)/open.def --nets split \
+	    2> $(WIRE_ORDER_DIR)/open.log
+	@cat $(WIRE_ORDER_DIR)/open.log
+	@grep -q "^def_wire_order: split is open" $(WIRE_ORDER_DIR)/open.log \
+	    || { echo "no failure on the open net"; exit 1; }
+	@echo "the step rewrote the dogleg and stopped on the open net, as it should"
+
+.PHONY: wire-order-bad

@@ -105,9 +105,12 @@ tall-pictures:
 TALL_LAYOUT_DIR = $(patsubst $(ROOT)/%,%,$(TALL_PNR_DIR))
 TALL_FINAL      = $(TALL_PNR_DIR)/eco
 
-# The router writes each net's paths by layer. The sign-off extraction left
-# a branch of this spare tie net apart although its metal touches, so its
-# paths are written again in a joined order (scripts/def_wire_order.py).
+# The router writes each net's paths by layer. On the layout with rows
+# 2.0 um from the macros the sign-off extraction left a branch of this spare
+# tie net apart although its metal touches, and its paths were written again
+# in a joined order (scripts/def_wire_order.py). The extraction joins the
+# net of the released layout either way, and the step stays so that the
+# DEF stays as released.
 TALL_WIRE_ORDER ?= spare_cluster56_low1
 
 tall-build-all: tall-copy tall-netlist
