@@ -166,7 +166,7 @@ REVISION_BUILDS += 2k-build-all
 
 # Spare cells with the 150 um reach at 7.14 ns and the cluster count that
 # the derivative's floorplan gives
-2K_SPARE_CLUSTERS = 97
+2K_SPARE_CLUSTERS = 93
 2K_SPARE_PLAN = $(subst --clusters 70,--clusters $(2K_SPARE_CLUSTERS),$(SPARE_PLAN))
 
 2k-spares:

@@ -89,6 +89,9 @@ R37  Release 1.4              8435243  ECO release, PASS      0.523     0.00    
 R37  Release 1.4              8435243  monitor, PASS          0.523     0.00      0.047      0                      0    (60.9%)
 R37  Release 1.4              8435243  grade release, PASS    0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
 R37  Release 1.4              8435243  tall release, PASS     1.068     0.00      0.049      0                      0    645,805 (61.2%)
+R39  2k floorplan trials      6a57f8b  2k, trial 1 route      -0.106    .         0.005      0                      .    .
+R39  2k floorplan trials      6a57f8b  2k, trial 2 tree       0.086     0.00      0.094      .                      .    .
+R39  2k floorplan trials      6a57f8b  2k, trial 2 route      0.085     0.00      0.057      0                      .    .
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -139,3 +142,9 @@ constraints with the fill allowance (``make tall-classes``): trial 1 at the
 global route, and trial 6, the derivative's layout, with the planned tree and
 at the global route. R36's row is the sign-off command's check of the routed
 layout, which passed as a whole with the kit's extra DRC rules.
+
+Note 11: R39's rows are the 2,048-binding derivative's worst class of the
+functional constraints with the fill allowance (``make 2k-classes``): trial 1
+(the base's 0.2 ns macro lead) at the global route, and trial 2, the
+derivative's layout with the 0.4 ns lead, with the planned tree and at the
+global route.

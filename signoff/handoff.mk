@@ -12,21 +12,23 @@
 # run judged. Nothing here rebuilds a layout, so that the views stay those of
 # the signed-off databases. The parity and monitor revisions' databases and
 # reports are where eco-signoff and monitor-signoff leave them, and those of
-# the speed grade and the tall derivative where their whole layouts and their
+# the speed grade and the two derivatives where their whole layouts and their
 # own sign-off runs leave them.
 HANDOFF_DIR           ?= build/handoff
 VIEW_WORK             ?= build/views
-HANDOFF_REVISIONS       = base parity monitor grade tall
+HANDOFF_REVISIONS       = base parity monitor grade tall 2k
 HANDOFF_LAYOUT_base    ?= $(LAYOUT)
 HANDOFF_LAYOUT_parity  ?= build/pnr_parity/eco_parity
 HANDOFF_LAYOUT_monitor ?= build/pnr_monitor/monitor
 HANDOFF_LAYOUT_grade   ?= build/pnr_156/eco
 HANDOFF_LAYOUT_tall    ?= build/pnr_tall/eco
+HANDOFF_LAYOUT_2k      ?= build/pnr_2k/eco
 HANDOFF_REPORT_base    ?= build/signoff/ipsg/report.json
 HANDOFF_REPORT_parity  ?= build/signoff/ipsg_eco/report.json
 HANDOFF_REPORT_monitor ?= build/signoff/ipsg_monitor/report.json
 HANDOFF_REPORT_grade   ?= build/signoff/ipsg_156/report.json
 HANDOFF_REPORT_tall    ?= build/signoff/ipsg_tall/report.json
+HANDOFF_REPORT_2k      ?= build/signoff/ipsg_2k/report.json
 HANDOFF_SCRIPTS        = $(ROOT)/scripts/handoff
 
 # Constraints of each mode, with % for the mode's name
@@ -35,20 +37,33 @@ HANDOFF_SDC_parity  ?= constraints/ipsg_%.sdc
 HANDOFF_SDC_monitor ?= constraints/ipsg_%.sdc
 HANDOFF_SDC_grade   ?= constraints/ipsg_156/%.sdc
 HANDOFF_SDC_tall    ?= constraints/ipsg_%.sdc
+HANDOFF_SDC_2k      ?= constraints/ipsg_%.sdc
 
-# RTL of the grade and the tall derivative as grade-copy and tall-copy write
-# it, which their netlists are synthesized from, the patches that give it,
-# and the target and folder variable that write it again elsewhere
+# RTL of the grade and the two derivatives as grade-copy, tall-copy and
+# 2k-copy write it, which their netlists are synthesized from, the patches
+# that give it, and the target and folder variable that write it again
+# elsewhere
 HANDOFF_RTL_grade   ?= build/grade/rtl
 HANDOFF_RTL_tall    ?= build/tall/rtl
+HANDOFF_RTL_2k      ?= build/ipsg_2k/rtl
 HANDOFF_RTL_PATCHES  = $(filter %/rtl.patch,$(ECO_PATCHES) $(MONITOR_PATCHES))
+HANDOFF_PATCHES_2k   = $(filter %/rtl.patch,$(2K_PATCHES))
 HANDOFF_COPY_grade   = grade-copy GRADE_DIR
 HANDOFF_COPY_tall    = tall-copy TALL_DIR
+HANDOFF_COPY_2k      = 2k-copy 2K_DIR
 
 # The tall derivative keeps the base revision's pins but not its outline or
 # pin places, so its abstract is held to the slot and its own pin plan.
 HANDOFF_PLAN_tall    ?= build/pnr_tall/pin_plan.json
 HANDOFF_OUTLINE_tall  = 1292.76 1809.86
+
+# The 2,048-binding derivative keeps the base revision's pins and edges on an
+# outline sized from its own netlist, so its abstract is held to the die of
+# its floorplan plan and to its pin plan. Its views read the 512x64 macro's
+# Liberty, and its GDS holds that macro from its own build.
+HANDOFF_PLAN_2k      ?= build/pnr_2k/pin_plan.json
+HANDOFF_FLOORPLAN_2k ?= build/pnr_2k/plan.json
+HANDOFF_MACRO_2k      = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Commit of the checkout, marked when the work tree differs from it
 HANDOFF_COMMIT ?= $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain 2> /dev/null),-dirty)
@@ -127,7 +142,7 @@ $(VIEW_WORK)/$(1)/ipsg_nominal.spef $(VIEW_WORK)/$(1)/ipsg_slow.spef $(VIEW_WORK
 	    VIEW_SPEF_PREFIX=$$(abspath $(VIEW_WORK)/$(1)/ipsg))
 
 $(VIEW_WORK)/$(1)/ipsg_%.sdc: $(HANDOFF_LAYOUT_$(1)).odb $(call handoff_sdc_files,$(1)) $(VIEW_DIR)/mode_sdc.tcl
-	$$(call view_run,$(1)/sdc_$$*,mode_sdc.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	$$(call view_run,$(1)/sdc_$$*,mode_sdc.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_LIB_FILES="$$(SLOW_LIB_FILES)" \
 	    VIEW_MODE_SDC=$$(abspath $$(subst %,$$*,$(HANDOFF_SDC_$(1)))) VIEW_SDC_OUT=$$(abspath $$@))
 
 $(VIEW_WORK)/$(1)/ipsg_pin_order.txt: $(HANDOFF_LAYOUT_$(1)).def $(ROOT)/scripts/pin_order.py
@@ -149,7 +164,7 @@ $(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIE
 	$(PYTHON) $(HANDOFF_SCRIPTS)/views.py manifest --revision $(1) --commit-file $(VIEW_WORK)/$(1)/commit.txt \
 	    --layout $(HANDOFF_LAYOUT_$(1)) --report $(HANDOFF_REPORT_$(1)) \
 	    $(if $(HANDOFF_RTL_$(1)),--rtl $(HANDOFF_DIR)/$(1)/rtl --rtl-from $(HANDOFF_RTL_$(1)) \
-	        --patches $$(HANDOFF_RTL_PATCHES)) --out $$@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+	        --patches $$(strip $$(HANDOFF_RTL_PATCHES) $$(HANDOFF_PATCHES_$(1)))) --out $$@ $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
 endef
 
 # RTL of a revision built from patched sources, copied as it is, since its
@@ -168,7 +183,7 @@ define revision_liberty
 $(VIEW_WORK)/$(1)/ipsg_$(2).lib: $(HANDOFF_LAYOUT_$(1)).odb $(VIEW_WORK)/$(1)/ipsg_$(RC_$(2)).spef \
         $(call view_sdc_copies,$(1)) $(VIEW_DIR)/timing_model.tcl
 	$$(call view_run,$(1)/liberty_$(2),timing_model.tcl,VIEW_DATABASE=$$(abspath $$<) VIEW_CORNER=$(2) \
-	    VIEW_LIB_FILES="$(LIBS_$(2))" VIEW_SDC=$$(abspath $(call view_sdc,$(1),func)) \
+	    VIEW_LIB_FILES="$$(LIBS_$(2))" VIEW_SDC=$$(abspath $(call view_sdc,$(1),func)) \
 	    VIEW_SPEF=$$(abspath $(VIEW_WORK)/$(1)/ipsg_$(RC_$(2)).spef) VIEW_LIBERTY=$$(abspath $$@))
 endef
 
@@ -176,6 +191,16 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call revision_views,$(revision)
 $(foreach revision,$(HANDOFF_REVISIONS),$(if $(HANDOFF_RTL_$(revision)),$(eval $(call revision_rtl,$(revision)))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(VIEW_CORNERS),\
     $(eval $(call revision_liberty,$(revision),$(corner)))))
+
+# Macro views of the 2,048-binding derivative
+# Its Liberty and SDC sessions take the 512x64's Liberty in place of the
+# 256x64's, through the macro master that the library lists follow. The
+# run-time copies with the mended A_DOUT limit are made on demand here, since
+# the released flow makes only the 256x64's.
+$(VIEW_WORK)/2k/%: MACRO_MASTER = $(HANDOFF_MACRO_2k)
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/2k/ipsg_$(corner).lib) $(VIEW_WORK)/2k/ipsg_func.sdc \
+        $(VIEW_WORK)/2k/ipsg_shift.sdc: $(MACRO_LIB_DIR)/$(HANDOFF_MACRO_2k)_slow_1p08V_125C.lib \
+        $(MACRO_LIB_DIR)/$(HANDOFF_MACRO_2k)_fast_1p32V_m55C.lib
 
 HANDOFF_MANIFESTS = $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.txt)
 
@@ -230,7 +255,8 @@ handoff_spef = $(PYTHON) $(HANDOFF_SCRIPTS)/spef_nets.py --label $(1) --netlist 
 
 handoff_abstract = $(PYTHON) $(HANDOFF_SCRIPTS)/abstract_compare.py --label $(1) --lef $(2) \
     --reference $(HANDOFF_DIR)/base/ipsg.lef --reference-label base \
-    $(if $(HANDOFF_PLAN_$(1)),--plan $(HANDOFF_PLAN_$(1)) --outline $(HANDOFF_OUTLINE_$(1)))
+    $(if $(HANDOFF_PLAN_$(1)),--plan $(HANDOFF_PLAN_$(1)) \
+        $(if $(HANDOFF_FLOORPLAN_$(1)),--floorplan $(HANDOFF_FLOORPLAN_$(1)),--outline $(HANDOFF_OUTLINE_$(1))))
 
 # A revision's RTL is written again by its copy target into a folder of its
 # own and compared file by file.
@@ -272,8 +298,9 @@ handoff-spef: $(HANDOFF_MANIFESTS)
 
 # Outline, pins and obstructions of every later revision against the base
 # revision's, since a chip takes any of them in the same place. The tall
-# derivative's outline and pin edges are held to its slot and pin plan, and
-# its pin names, directions and layers to the base revision's.
+# derivative's outline and pin edges are held to its slot and pin plan, the
+# 2,048-binding derivative's to its floorplan plan and pin plan, and the pin
+# names, directions and layers of both to the base revision's.
 handoff-abstract: $(HANDOFF_MANIFESTS)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
@@ -282,7 +309,7 @@ handoff-abstract: $(HANDOFF_MANIFESTS)
 	        $(HANDOFF_CHECKS)/abstract_$(revision).log,abstract $(revision))) \
 	exit $$failed
 
-# RTL of the grade and the tall derivative against the patches of the checkout
+# RTL of the grade and the two derivatives against the patches of the checkout
 handoff-rtl: $(foreach revision,$(HANDOFF_RTL_REVISIONS),$(HANDOFF_DIR)/$(revision)/manifest.txt)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@failed=0; \
@@ -295,11 +322,14 @@ handoff-rtl: $(foreach revision,$(HANDOFF_RTL_REVISIONS),$(HANDOFF_DIR)/$(revisi
 # clock to output arc 0.5 ns late or a LEF pin renamed for the test top, a
 # GDS label renamed, a net's parasitics left out; of the grade, a LEF pin
 # moved along its edge and a line added to an RTL file; of the tall
-# derivative, a LEF pin mirrored onto the opposite edge
+# derivative, a LEF pin mirrored onto the opposite edge; of the 2,048-binding
+# derivative, a register port pin mirrored from the east edge to the west
 BAD_VIEWS  = $(HANDOFF_CHECKS)/bad
 BAD_CORNER = slow_1p08V_125C
+BAD_PIN_2k = reg_ack
 
-handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt $(HANDOFF_DIR)/tall/manifest.txt
+handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt $(HANDOFF_DIR)/tall/manifest.txt \
+        $(HANDOFF_DIR)/2k/manifest.txt
 	@mkdir -p $(BAD_VIEWS)
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py liberty --report $(HANDOFF_REPORT_base) --corner $(BAD_CORNER) \
 	    --out $(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib $(HANDOFF_DIR)/base/ipsg_$(BAD_CORNER).lib
@@ -309,6 +339,8 @@ handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt 
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py move --out $(BAD_VIEWS)/ipsg_grade.lef $(HANDOFF_DIR)/grade/ipsg.lef
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py rtl --out $(BAD_VIEWS)/rtl $(HANDOFF_DIR)/grade/rtl
 	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py edge --out $(BAD_VIEWS)/ipsg_tall.lef $(HANDOFF_DIR)/tall/ipsg.lef
+	@$(PYTHON) $(HANDOFF_SCRIPTS)/bad_views.py edge --pin $(BAD_PIN_2k) --out $(BAD_VIEWS)/ipsg_2k.lef \
+	    $(HANDOFF_DIR)/2k/ipsg.lef
 	@failed=0; \
 	$(call check_bad_step,$(call handoff_timing,base,$(BAD_CORNER),$(BAD_VIEWS)/ipsg_$(BAD_CORNER).lib,\
 	    $(HANDOFF_DIR)/base/ipsg.lef),$(HANDOFF_CHECKS)/timing_bad_liberty.log,bad Liberty,output setup .* MISS) \
@@ -325,6 +357,8 @@ handoff-bad: $(HANDOFF_DIR)/base/manifest.txt $(HANDOFF_DIR)/grade/manifest.txt 
 	    $(HANDOFF_CHECKS)/rtl_bad.log,bad RTL,files differ from the fresh copy) \
 	$(call check_bad_step,$(call handoff_abstract,tall,$(BAD_VIEWS)/ipsg_tall.lef),\
 	    $(HANDOFF_CHECKS)/abstract_bad_edge.log,bad edge,pins lie on another edge than the plan gives) \
+	$(call check_bad_step,$(call handoff_abstract,2k,$(BAD_VIEWS)/ipsg_2k.lef),\
+	    $(HANDOFF_CHECKS)/abstract_bad_edge_2k.log,bad edge 2k,pins lie on another edge than the plan gives) \
 	[ $$failed -eq 0 ] && echo "each check failed on its broken view, as it should"; exit $$failed
 
 # The checks run one after another, so that their lines stay together.

@@ -166,6 +166,19 @@ def read_plan(path):
     return plan
 
 
+def read_outline(path):
+    """Width and height in um of the die that a floorplan plan gives."""
+    with open(path) as handle:
+        plan = json.load(handle)
+    try:
+        left, bottom, right, top = (float(value) for value in plan["die"])
+    except (KeyError, TypeError, ValueError):
+        raise Failure(f"{path} gives no die as four numbers")
+    if right <= left or top <= bottom:
+        raise Failure(f"{path} gives an empty die {plan['die']}")
+    return right - left, top - bottom
+
+
 def edge_of(shapes, size):
     """Die edge that a pin's shapes reach, or None where they reach none or more than one."""
     width, height = size
@@ -258,15 +271,19 @@ def main():
     parser.add_argument("--reference", required=True, help="abstract whose footprint or pins the LEF must keep")
     parser.add_argument("--reference-label", required=True)
     parser.add_argument("--plan", help="pin plan of a derivative with an outline and pin edges of its own")
-    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
-                        help="the derivative's outline in um")
+    outline = parser.add_mutually_exclusive_group()
+    outline.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                         help="the derivative's outline in um")
+    outline.add_argument("--floorplan", help="floorplan plan whose die gives the derivative's outline")
     args = parser.parse_args()
-    if bool(args.plan) != bool(args.outline):
-        parser.error("--plan and --outline go together")
+    if bool(args.plan) != bool(args.outline or args.floorplan):
+        parser.error("--plan goes with --outline or --floorplan")
 
     try:
         lef = read_lef(args.lef)
         reference = read_lef(args.reference)
+        if args.floorplan:
+            args.outline = read_outline(args.floorplan)
         if args.plan:
             plan = read_plan(args.plan)
             faults, changed = compare_plan(lef, reference, args.reference_label, plan, args.outline)

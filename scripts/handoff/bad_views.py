@@ -109,9 +109,10 @@ def mirror_pin(args):
         fail(f"{args.view} has {len(sizes)} SIZE lines")
     width, height = (float(value) for value in sizes[0].groups())
     heads = [index for index, line in enumerate(lines)
-             if re.match(r"  PIN \S+$", line) and index + 2 < len(lines) and lines[index + 2] == "    USE SIGNAL ;"]
+             if re.match(r"  PIN \S+$", line) and index + 2 < len(lines) and lines[index + 2] == "    USE SIGNAL ;"
+             and (args.pin is None or line.split()[1] == args.pin)]
     if not heads:
-        fail(f"{args.view} has no signal pin")
+        fail(f"{args.view} has no signal pin{' ' + args.pin if args.pin else ''}")
     pin = lines[heads[0]].split()[1]
     rectangles = []
     for index in range(heads[0], len(lines)):
@@ -211,6 +212,7 @@ def main():
     command.set_defaults(run=move_pin)
 
     command = commands.add_parser("edge", help="mirror a signal pin of the LEF onto the opposite edge")
+    command.add_argument("--pin", help="pin to mirror, by default the first signal pin")
     command.set_defaults(run=mirror_pin)
 
     command = commands.add_parser("rtl", help="add a line to the first file of an RTL folder")
