@@ -78,7 +78,7 @@ placed: $(PNR_DIR)/detail.odb pnr-check pnr-check-bad
 # ----------------------------------------------------------------------------
 
 ci: cases-check function placed equiv early scan-shift scan-shift-bad four-state four-state-bad eco-function \
-    monitor-function grade-early tall-early
+    monitor-function grade-early tall-early wire-order-bad 2k-cases 2k-cases-256 2k-ranks-bad 2k-function 2k-early
 	@echo "ci: $(words $^) passed, 0 failed"
 
 .PHONY: bench function mutant-draws cases cases-check early placed ci
