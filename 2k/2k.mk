@@ -77,11 +77,12 @@ export DESIGN_SCRIPT_2K
 
 # The speed grade's and the tall derivative's steps from the first placement
 # The 512x64's read arc is 1.27 ns longer than the 256x64's, so the macro
-# clock pins are planned 0.4 ns ahead of the registers of their channel
-# (specification, section 20.6).
+# clock pins are planned 0.35 ns ahead of the registers of their channel.
+# A lead of 0.4 ns left the skew 0.011 ns inside its limit with the fill
+# allowance (specification, section 20.8).
 2K_STEPS = PLACE_STEPS=$(FLOW_DIR)/read_registers.tcl REPAIR_STEPS=$(FLOW_DIR)/drive_sizing.tcl \
            SCAN_CHAIN_ENDS=pins CTS_MACRO_LEAD=$(2K_MACRO_LEAD)
-2K_MACRO_LEAD ?= 0.4
+2K_MACRO_LEAD ?= 0.35
 
 2K_SDC_INCLUDED = $(abspath constraints/ipsg_flow.sdc constraints/ipsg_func_clocks.sdc \
                   constraints/ipsg_func_budgets.sdc constraints/ipsg_layout_modes.sdc)
@@ -182,7 +183,7 @@ REVISION_BUILDS += 2k-build-all
 	    FILL_PARASITICS=$(2K_PARASITICS) FILL_CHECK_DIR=$(2K_FILL_CHECK_DIR) MACRO_MASTER=$(2K_MACRO) \
 	    SDC_FILE=$(abspath $(2K_SDC_DIR)/flow.sdc)
 
-OWN_CHECKS += 2k-signoff=2k-signoff 2k-clock=2k-clock 2k-scan-shift=2k-scan-shift \
+OWN_CHECKS += 2k-signoff=2k-signoff 2k-floorplan=2k-floorplan 2k-clock=2k-clock 2k-scan-shift=2k-scan-shift \
               2k-four-state=2k-four-state 2k-spares=2k-spares 2k-fill-margin=2k-fill-margin
 
 .PHONY: 2k-clock 2k-scan-shift 2k-four-state 2k-spares 2k-fill-margin

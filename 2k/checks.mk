@@ -5,7 +5,7 @@
 # The check holds the outline to the plan, which sizes it from the netlist.
 # The bar on the placed density of the lower band and of the central column,
 # in percent, is the global placement's target density, as for the tall
-# derivative (specification, section 19.2).
+# derivative (specification, section 20.5).
 2K_FINAL_DEF      ?= $(2K_PNR_DIR)/eco.def
 2K_DENSITY_LIMIT  ?= 60
 

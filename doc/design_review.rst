@@ -21,7 +21,10 @@ change for it, which gave findings 27 to 31. Findings 32 and 33 were found
 while the grade was built (R32). The plan of the tall derivative
 (specification, section 19) was reviewed once in the same way by one reviewer,
 which gave findings 34 and 35, and findings 36 to 40 were found while the
-derivative was built (R34 to R36).
+derivative was built (R34 to R36). The plan of the 2,048-binding derivative
+(specification, section 20) was reviewed in the same way before its RTL,
+which gave findings 41 to 45, and findings 46 to 49 were found while it was
+built (R38 to R40).
 
 The findings are listed below. Section numbers refer to the specification
 (Arabis-IPSG IP source guard lookup). A test named ``+test=NAME`` is a run of
@@ -476,3 +479,100 @@ runs in CI on the RTL and on the placed netlist.
      - Rows stop 2.5 um short of the derivative's macros (specification,
        section 19.2).
      - The sign-off DRC of R36, 0 faults
+   * - 41
+     - The derivative gives no more room to the hosts of one port in one /24.
+       Both hashes take only {port, ipv4[31:8]}, so hosts 10.20.30.1 to
+       10.20.30.8 on port 7 share four places at 8 or 9 bits alike; a fifth
+       goes to the stash after eight moves among the four, and three such
+       groups of eight fill the 11-entry stash with most of the table free.
+       The plan's reason for the derivative, more hosts per port, was wrong,
+       and section 3.5 said eight places.
+     - Moderate
+     - The derivative doubles the bindings spread over port and /24 pairs;
+       the limit of four places and the shared stash is stated in sections
+       3.5 and 20.2 and in the interface document, section 11.
+     - The capacity run of the derivative: one pair filled with four
+       inserts and eleven stashed, then refused (R38). The released
+       configurations' testbench and cases are locked and were not run on it
+   * - 42
+     - The stash fills sooner at 2,048 entries, since it gathers the failed
+       inserts of twice as many. A random-fill estimate gave a mean stash of
+       7.3 entries at 80% load at 1,024 bindings and 14.6 at 2,048, and the
+       median load at the first refusal 82.8% and 78.7%.
+     - Moderate
+     - The stash keeps 11 entries for the cost; the usable load is given
+       from the project's model at both sizes (section 20.3) and the
+       capacity case runs at it.
+     - ``make 2k-usable-load`` (400 fills): median 79.6% at 1,024 and 76.9%
+       at 2,048; the capacity run's first refusal at 79.4% (R38)
+   * - 43
+     - The released parity patch latches 8 bits of bucket. On the derivative
+       a failing word of way 1 at bucket 300 would read as bucket 44, the
+       raw-write repair would overwrite the good entry there, and every key
+       with h0 = 300 would stay denied.
+     - Serious
+     - The derivative's RTL patch widens PARITY_STATUS to 12 flops, bucket
+       bit 8 in bit 11 (section 20.1).
+     - The ``fail_closed`` run of the derivative: 0xD2C for way 1 bucket 300,
+       bucket 44 untouched by the repair, 0xFFF for way 3 bucket 511 (R38)
+   * - 44
+     - A rule of "9-bit hashes over all 30 bits, reducing to the released
+       hash at 8 bits" is met by a ninth row equal to row 0, which leaves
+       half of ways 0 and 1 unaddressed; the raw-write case bypasses the
+       hash, and a loading report without a bar would pass it.
+     - Serious
+     - Each hash has rank 9 and the pair rank 18 over GF(2), checked by the
+       case generator with the loading against derived bars (section 20.2).
+       The released pair has rank 14, so the 9-bit hashes are new ones.
+     - ``make 2k-cases`` (ranks 9, 9, 18; fullest bucket 11 against 16) and
+       ``make 2k-ranks-bad``, which stops on a dependent ninth row (R38)
+   * - 45
+     - A bucket-width parameter in the frozen RTL would rewrite the very
+       declarations that the parity patch's context holds, so make could
+       no longer rebuild the released revisions.
+     - Moderate
+     - The derivative's RTL, testbench and model changes are patches on top
+       of the monitor revision's copy; the released files and the locked
+       testbench do not change.
+     - The release sums of the five released configurations and the lock
+       (R41)
+   * - 46
+     - The plan's usable load, 82.8% and 78.7%, is above the project's model,
+       79.6% and 76.9%, at 1,024 and 2,048 entries. A random victim in place
+       of the engine's round-robin pointer gave 80.9% and 78.5% in a
+       scratch run, so the plan's figures are not reproduced either way.
+     - Minor
+     - The specification gives the model's figures (section 20.3).
+     - ``make 2k-usable-load`` (R38)
+   * - 47
+     - The sign-off command allows at most twelve testbench runs, and the
+       monitor revision's testbench holds twelve, so the derivative's cases
+       cannot be runs of their own.
+     - Minor
+     - Each of the derivative's cases follows the steps of a released run
+       (section 20.3); the bench reports each run's coverage line.
+     - The derivative's bench check, 16 of 16 items (R38)
+   * - 48
+     - The cause given in finding 37 is wrong as a rule: 31,754 of the
+       released tall layout's nets have a path that starts at a point no
+       earlier path reaches, and sign-off joins all of them, the named spare
+       tie net included, as the router writes them. The fault appears on the
+       tall layout with rows 2.0 um from the macros, rebuilt here, and no
+       rule read from the DEF picks out its net.
+     - Minor
+     - The wire order step keeps its named net, so the released tall DEF
+       stays byte for byte, and stops on a named net that is open. A layout
+       that brings another such net fails the sign-off parasitics check,
+       which names the net.
+     - The parasitics check of the rebuilt layout, failing before the step
+       and passing after it (R40); ``make wire-order-bad``
+   * - 49
+     - Linear hashes place structured address plans worse than random ones.
+       In a scratch run of the model, 52 ports with 40 consecutive /24s each
+       were first refused at about 1,000 of 2,048 bindings, against 1,568
+       for random pairs in the same run.
+     - Moderate
+     - None in the RTL: the hashes are fixed by finding 44. The usable load
+       of section 20.3 is stated for random port and /24 pairs, and the
+       structured case is listed as open.
+     - Not covered by a committed target

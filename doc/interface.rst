@@ -591,3 +591,40 @@ below.
 - ``test_mode`` and ``scan_en`` held low in functional mode.
 - ``VDD`` and ``VSS`` on the block's TopMetal1 straps, joined by the chip's
   TopMetal2. TopMetal2 over the block is the chip's.
+
+11. 2,048-binding derivative
+============================
+
+The derivative ``ipsg_2k`` holds 2,048 bindings in four ways of 512 buckets
+and carries the monitor revision's function (section 9). Its ports, clocks,
+verdicts, entry words, command slot bounds and the rules of sections 3 to 9
+are those of the monitor revision, apart from the items listed below. The
+9-bit hashes that index its buckets are given in section 20.2 of the
+specification.
+
+===============================  ===============================  ==================================================
+Item                             Released configurations          ``ipsg_2k``
+===============================  ===============================  ==================================================
+COMMAND, RAW_WRITE and READ_WAY  Bucket in bits 15:8              Bucket in bits 16:8
+COMMAND, READ_STASH              Stash index in bits 15:8         Unchanged; bit 16 is ignored
+COMMAND read                     Bits 15:0 as written             Bits 16:0 as written, bits 31:17 zero
+PARITY_STATUS                    [7:0] bucket, [9:8] way,         [7:0] bucket bits 7:0, [9:8] way, [10] valid,
+                                 [10] valid                       [11] bucket bit 8, bits 31:12 zero
+PARAMS                           0x0100042B (monitor)             0x0200046B: bit 6 reads 1, bits 31:16 read 512
+Table clear after ``rst_n``      256 cycles                       512 cycles
+First rise of ``key_ready``      Edge 259 or 260                  Edge 515 or 516
+First rise, ``test_mode`` high   Edge 257                         Edge 513
+===============================  ===============================  ==================================================
+
+Bit 6 of PARAMS reads 0 in every released configuration, so software tells
+the two table sizes apart by it or by bits 31:16. The bits with no listed
+field are bit 7 of PARAMS, bits 31:20 of PORT_ENABLE_HI, bits 7:6 and 31:17
+of COMMAND, bits 15:13 and 31:17 of STATUS and bits 31:12 of PARITY_STATUS.
+A failure latched at a bucket above 255 is repaired by a RAW_WRITE with
+bucket bit 8 in COMMAND bit 16, as section 8 states for the other buckets.
+
+The bindings of one port in one /24 share one bucket of each hash, so they
+have four places in the table, one in each way, and the shared stash, as in
+the released configurations. A fifth such binding is stashed, and an insert
+is refused with FULL once the stash is full, whatever the rest of the table
+holds.

@@ -184,7 +184,11 @@ entry in group B its h0.
 
 The hashes see only the port and the top 24 bits of the address, because a
 /24 entry does not care about the rest. All bindings of one port in one /24
-therefore share two buckets (eight places) and the stash.
+therefore share two buckets, which give four places (one in each way), and
+the stash. A fifth such binding goes to the stash after its moves, and three
+such groups of eight bindings fill the 11-entry stash while most of the table
+is free. The table's size spreads bindings over port and /24 pairs, not the
+bindings of one pair.
 
 4. Lookup
 =========
@@ -2492,3 +2496,288 @@ floorplan gives 83 clusters (five in each channel, nine levels of five in the
 logic column, four rows of five and four in the lower band) and the three
 banks, 1,501 cells and 19,276 um2, 0.85% of the core. The spare check counts
 the clusters against that figure.
+
+20. 2,048-binding derivative
+============================
+
+The derivative holds 2,048 bindings in four ways of 512 buckets, each way in
+two 512x64 macros, for a switch that serves more subnets and hosts in the same
+pipeline. It carries the monitor revision's function (section 17) at 7.14 ns,
+with the 140 MHz block's interfaces, port names, clocks, modes, port budgets,
+uncertainty, OCV, corners and limits, and its own outline at 52% in a 1.4:1
+die. Its configuration is ``ipsg_2k``. The derivative's RTL, testbench, model
+and case generator are patches applied to a copy on top of the monitor
+revision's, so the released sources and the locked testbench stay as they
+are, and the five released configurations keep their netlists, DEF and GDS.
+
+20.1 Function and registers
+---------------------------
+
+The bucket index has 9 bits in every unit: the key stage's hashes and way
+addresses, the ways' address and bucket registers, the compare stages' kept
+bucket, the engine's operand hashes, alternate buckets, slot and decided
+addresses, and COMMAND's bucket field. The table clear after ``rst_n`` writes
+512 buckets, so ``key_ready`` first rises at the 515th edge of ``clk``, or the
+516th in silicon. PARITY_STATUS latches the 9-bit bucket in 12 flops, with
+bucket bit 8 in bit 11, which the released map leaves unlisted; the released
+patch would latch bucket 44 for a failure at bucket 300. PARAMS reads
+0x0200046B: bit 6 reads 1 for 512 buckets (0 in every released
+configuration) and bits 31:16 give the bucket count. The register fields and
+edges are listed in the interface document, section 11.
+
+The stash keeps 11 entries and the engine its eight moves. Its latency,
+verdict, entry format, compare, resolve and command slot bounds are the
+monitor revision's.
+
+20.2 Hashes
+-----------
+
+Both hashes take the vector x = {port[5:0], ipv4[31:8]} of section 3.5 and give
+a 9-bit bucket. With rotl9(v, n) the 9-bit value v rotated left by n places:
+
+- h0 = x[8:0] ^ x[17:9] ^ x[26:18] ^ {6'b0, x[29:27]}
+- h1 = rotl9(x[8:0], 1) ^ rotl9(x[17:9], 3) ^ rotl9(x[26:18], 5) ^
+  rotl9({2'b00, x[29:27], 1'b0, x[29:27]}, 7)
+
+h0 indexes ways 0 and 1 and h1 ways 2 and 3, as in section 3.5. Each hash, as a
+9 x 30 matrix over GF(2), has rank 9, so that every bucket of its ways is
+reached, and the two together have rank 18, so that the two candidate buckets
+of a key are independent. A ninth row that is a sum of the other eight would
+leave half of the table unaddressed. The released 8-bit hashes have rank 8
+each but only 14 together, since rotations keep the parity of their input, so
+the 9-bit hashes do not extend them. In h1 the three high port bits feed two
+outputs each for the same reason. The case generator checks both ranks and
+stops when either falls short.
+
+The bindings of one port in one /24 have one hash input, so they share one
+bucket of each hash and four places in the table, one in each way, and the
+stash, exactly as in the released configurations. The derivative doubles the
+bindings spread over port and /24 pairs, not those of one pair.
+
+20.3 Loading and usable load
+----------------------------
+
+The case generator checks the hashes on two key sets before it writes a
+case. Under a uniform hash each bucket takes Binomial(2,048, 1/512) of 2,048
+random port and /24 pairs, 4 on average. A bucket above 16 then has a chance
+under 5.6e-4 by the union bound, and more than 24 of the 512 buckets stay
+empty with a chance under 3.4e-4 by a Chernoff bound on the expected 9.3, so
+the bars are a fullest bucket of 16 and 24 empty buckets for each hash, and
+no candidate pair holds more bindings than its four places. The figures are
+listed below (``make 2k-cases``, R38).
+
+==========================================  ==============  =============  ==============
+Key set, 2,048 pairs                        Fullest bucket  Empty buckets  Fullest pair
+==========================================  ==============  =============  ==============
+Random ports and /24s                       11 and 11       5 and 5        2
+52 ports, 40 consecutive /24s each          7 and 8         192 and 184    1
+Bar                                         16              24             4
+==========================================  ==============  =============  ==============
+
+The empty-bucket bar holds for random keys only, because a linear hash maps
+a block of consecutive /24s onto fewer buckets.
+
+The usable load is the load at the first refused insert. The model fills an
+empty table with random bindings by the engine's own rules (section 5) until
+an insert is refused, 400 times for each size with 11 stash entries
+(``make 2k-usable-load``). The table below lists the median and the spread.
+
+=======  ======  ===============  ===============  ======  =======
+Entries  Median  10th percentile  90th percentile  Lowest  Highest
+=======  ======  ===============  ===============  ======  =======
+1,024    79.6%   76.3%            82.2%            70.5%   85.8%
+2,048    76.9%   74.3%            79.3%            71.9%   82.3%
+=======  ======  ===============  ===============  ======  =======
+
+The stash gathers the inserts that run out of moves, and twice the inserts
+reach the same load at 2,048 entries, so it fills 2.7 points sooner. A table
+of 2,048 entries therefore holds about 1,575 random bindings where 1,024
+entries hold about 815. The capacity case fills the derivative's table with
+random bindings to its first refusal, at 1,626 bindings (79.4%). Bindings
+from a structured address plan fill less (finding 49 of the design review).
+
+The derivative's cases are the released cases written at 512 buckets, with
+what only 512 buckets can show after the steps of a released run, since the
+testbench already holds the twelve runs that sign-off allows: a port and /24
+pair filled to its four places and the stash and then refused, and the fill
+to the first refusal (``capacity``); keys whose two buckets differ only in
+bit 8 (``review``); bucket 511 of every way cleared by a core reset, with an
+access in the first cycle after it (``core_reset``); buckets 0x000, 0x0FF,
+0x100 and 0x1FF of every way written raw and read back (``near_miss``); a
+parity failure at way 1 bucket 300 and at way 3 bucket 511 and the raw
+write that repairs it (``fail_closed``); and the table emptied and filled
+to 70% (1,536 bindings) with inserts that move entries while lookups run
+at 15 in 16 (``workload``).
+
+20.4 Outline and core
+---------------------
+
+The outline is derived from the synthesized netlist as in section 10.1. The
+derivative's netlist holds 441,514 um2 of cells by the floorplan script's
+count (441,397 um2 in the synthesis report, against the monitor netlist's
+440,583 um2 and the plan's 443,600 um2) and the eight 512x64 macros 1,200,819
+um2, 1.61 times the 256x64s'. At 52% they need a core of 3,158,334 um2, and
+with the 1.4 aspect and the base's margins the die is 2,127.38 x 1,519.56 um
+(3,232,682 um2, within the limit of 3,250,000 um2). The core takes the whole
+rows and sites inside the margins: 396 rows, 2,107.20 x 1,496.88 um
+(3,154,226 um2) from (10.08, 11.34), so the utilization at the floorplan is
+52.07%.
+
+20.5 Macros, channels and regions
+---------------------------------
+
+The base arrangement holds with the taller macros (784.48 x 191.34 um, every
+signal pin on Metal2 along the south edge). Two columns of four stand flush
+with the north edge and the side edges, the h0 ways west and the h1 ways east,
+the two words of each way facing across its channel (word 0 R0 with pins
+south, word 1 MX with pins north), 7.56 um back to back between the ways. The
+lower-left corners are listed below.
+
+===  ====  ===========  ===========  ========  ========
+Way  Word  Orientation  Pins facing  x (um)    y (um)
+===  ====  ===========  ===========  ========  ========
+0    0     R0           south        10.08     1316.88
+0    1     MX           north        10.08     989.46
+1    0     R0           south        10.08     790.56
+1    1     MX           north        10.08     463.14
+2    0     R0           south        1332.80   1316.88
+2    1     MX           north        1332.80   989.46
+3    0     R0           south        1332.80   790.56
+3    1     MX           north        1332.80   463.14
+===  ====  ===========  ===========  ========  ========
+
+The channel height is derived as in section 10.3. Each mouth is crossed by
+281 nets of the derivative's netlist (two more than the monitor netlist's, for
+the ninth address bit of each macro), plus four scan nets, 285 in all; at 45%
+of the Metal3 and Metal5 tracks at 0.42 um they need 133.0 um, which rounds up
+to 36 rows, 136.08 um. A column is 4 x 191.34 + 2 x 136.08 + 7.56 =
+1,045.08 um tall. That leaves a central column of 538.24 x 1,045.08 um
+between the macro columns, against 220 um in the base, and a lower band of
+2,107.20 x 451.80 um below them. Rows stop 2.5 um short of every macro edge,
+as in the tall derivative (section 19.2).
+
+The central column holds each way's compare stage and parity tree at its
+mouth, fenced as in the base at half the column's width, the engine between
+the upper and lower mouths, the address registers and the register read
+multiplexer. The lower band holds the key pipeline at the key pins with the
+stash beside it, the resolve and verdict register below the column's foot,
+the deny counters and, at its east end below the east column, the register
+side. No unit is guided: the placer keeps this arrangement by itself. The
+floorplan check holds the placed density of the lower band and of the central
+column to the bar of section 19.2, 60%; they read 36.2% and 42.0% routed
+(R40).
+
+20.6 Pins
+---------
+
+The pins keep the base's edges, layers, order and plan (section 10.4).
+``clk`` lies on the south edge at x = 20.16 um. The key group (114 pins) runs
+on Metal2 from x = 39.84 to 1,043.52 um, and the verdict group (25 pins) at
+10 um from x = 1,083.84 to 1,323.84 um, inside the central column's span of
+x = 794.56 to 1,332.80 um, below the column's foot. The register port's 81
+pins lie on the east edge on Metal3 from y = 31.50 to 443.10 um, within the
+lower band below the east column. ``rst_n``, ``test_mode``, ``scan_en`` and the
+scan ports (21 pins) lie on the west edge on Metal3 from y = 279.72 to
+480.06 um. No pin lies on the north edge.
+
+20.7 Power grid
+---------------
+
+The grid is the base's (section 13) in the new outline: Metal1 rails along
+the rows, TopMetal1 straps 2.2 um wide north to south at a 75.6 um pitch, VDD
+at x = 61.48 + 75.6 k um and VSS at x = 23.68 + 75.6 k um (k = 0 to 27), 56 in
+all, about 1,498 um long, and Metal5 straps 2.0 um wide at a 20 um pitch over
+each macro alone, joining its Metal4 supply pins.
+
+The drop is estimated as in section 19.4, in proportion to the block's current
+times the strap's length over the number of straps. Against the base (85.02
+mW, 47 straps of 1,270 um, 0.48% on VDD, R31) the derivative's planned 107 mW
+over 56 straps of 1,498 um give 1.26 x 1.18 / 1.19 = 1.25 times the drop,
+about 0.60%, far inside the 3% limit.
+20.8 Clock tree and macro lead
+------------------------------
+
+The tree is the base's (section 11): a trunk of buf_16 from the root beside
+the ``clk`` pin to the foot of the central column, buffers at the middle height
+of each channel pair, mouth buffers driving spines along the channels to the
+macro clock pins, 386.53 um from each macro's west end, and the taps of the
+channel's registers, and taps of their own for the column's and the band's
+registers. The farthest macro clock pin lies about 2.9 mm of wire from the
+root and the farthest register about 3.3 mm.
+
+The 512x64's read arc, ``A_CLK`` to ``A_DOUT``, is 6.42 to 6.73 ns at the slow
+corner, 1.27 ns more than the 256x64's, and leaves the macro read class no
+room with the base's lead. The read registers stand beside their ``A_DOUT``
+pins (the layout step of section 18.5), the macro clock pins see a
+transition of about 0.05 ns from the spine's buf_16, and the balance step pads
+every macro clock pin to a planned lead over the registers of its channel
+(``CTS_MACRO_LEAD``, 0.2 ns in the other configurations). The lead counts in
+the skew over every ``clk`` sink, so the registers' own spread must stay
+within what the lead leaves of 0.6 ns. The trials below place the
+derivative's netlist with the planned tree (R39); the figures are the clock
+report's at the slow corner with the fill allowance, and the macro read
+class's least setup slack.
+
+==========================  ============  ============  ============  =========  ===========
+Planned lead                Macros (ns)   Registers     Skew (ns)     Lead (ns)  Macro read
+==========================  ============  ============  ============  =========  ===========
+0.2 ns (trial 1)            1.894-2.010   2.095-2.217   0.323         0.085      -0.105 ns
+0.4 ns (trial 2)            1.759-1.820   2.095-2.212   0.453         0.275      0.086 ns
+==========================  ============  ============  ============  =========  ===========
+
+The lead is the earliest register's arrival less the latest macro clock
+pin's. With 0.4 ns the class keeps 0.086 ns at the placement and 0.085 ns at
+the global route. Routed, the registers spread further than placed, mostly
+the stash entries' gated leaves, which span the lower band and the central
+column: with 0.4 ns the routed skew read 0.589 ns with the fill allowance,
+0.011 ns inside the limit, for 0.132 ns of setup. Routed again with 0.35 and
+0.3 ns (R40), the least setup and the skew with the allowance read 0.095 and
+0.552 ns, and 0.033 and 0.492 ns. The derivative takes 0.35 ns, which leaves
+about 0.05 ns on both. The lead adds to the macros' hold margin at their
+inputs. A later capture clock on the read registers and a read register cell
+with less setup were kept in reserve and not needed.
+
+20.9 Scan and budgets
+---------------------
+
+Nine chains are stitched by location, as in the tall derivative (section
+19.6): chains 0 to 7 on ``clk`` (708 or 709 flops) each end on the flop nearest
+its ``scan_out`` pin on the west edge, and chain 8 (84 ``reg_clk`` flops)
+keeps the register side's order. The layout takes the grade's steps from its
+first placement (section 18.5): the read registers beside their ``A_DOUT``
+pins, drive 2 on long runs and wide fanouts, and the chains' ends.
+
+The class table of section 18.4, setup at the slow corner with 5% OCV, the
+0.2 ns uncertainty, the 20% fill allowance and the planned macro lead, reads
+as below on the derivative's layout with the 0.35 ns lead (R40); near is
+under 0.357 ns, 5% of the period. The global route had no overflow on any
+layer.
+
+=======================  ======================  ======================
+Class                    Placed                  Global route
+=======================  ======================  ======================
+Macro read               0.067 ns (512 near)     0.078 ns (512 near)
+Read data into engine    0.673 ns                0.709 ns
+Engine, other starts     1.113 ns                0.722 ns
+Resolve to verdict       1.200 ns                1.105 ns
+Counters                 0.802 ns                1.142 ns
+Stash compare and hit    0.806 ns                0.692 ns
+Register read mux        1.092 ns                1.722 ns
+Macro inputs             2.928 ns                3.478 ns
+Least of any class       0.067 ns (macro read)   0.078 ns (macro read)
+=======================  ======================  ======================
+
+The plan put the macro read class near -0.1 ns with the base's lead, and the
+farthest read-data bit at about 1.3 mm from the engine; the lead of section
+20.8 brings the first above zero, and the read data keeps 0.709 ns at the
+global route. The macro inputs' hold, which the lead raises, reads 0.186 ns
+at the slow corner and 0.108 ns at the fast one on the placement, and 0.041
+and 0.053 ns at the global route, the least of any class there.
+
+20.10 Spare cells
+-----------------
+
+The spare reach stays 150 um at 7.14 ns (section 16.2). The derivative's
+floorplan gives 93 clusters (five in each channel, 35 in the central column
+and 38 in the lower band) and the three banks, 1,641 cells and 21,127 um2,
+0.67% of the core. The spare check counts the clusters against that figure.
