@@ -2664,7 +2664,7 @@ stash beside it, the resolve and verdict register below the column's foot,
 the deny counters and, at its east end below the east column, the register
 side. No unit is guided: the placer keeps this arrangement by itself. The
 floorplan check holds the placed density of the lower band and of the central
-column to the bar of section 19.2, 60%; they read 36.2% and 42.0% routed
+column to the bar of section 19.2, 60%; they read 36.2% and 41.9% routed
 (R40).
 
 20.6 Pins

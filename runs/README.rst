@@ -89,9 +89,12 @@ R37  Release 1.4              8435243  ECO release, PASS      0.523     0.00    
 R37  Release 1.4              8435243  monitor, PASS          0.523     0.00      0.047      0                      0    (60.9%)
 R37  Release 1.4              8435243  grade release, PASS    0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
 R37  Release 1.4              8435243  tall release, PASS     1.068     0.00      0.049      0                      0    645,805 (61.2%)
+R38  2k model and bench       a18a56c  2k, bench check        .         .         .          .                      .    .
 R39  2k floorplan trials      6a57f8b  2k, trial 1 route      -0.106    .         0.005      0                      .    .
 R39  2k floorplan trials      6a57f8b  2k, trial 2 tree       0.086     0.00      0.094      .                      .    .
 R39  2k floorplan trials      6a57f8b  2k, trial 2 route      0.085     0.00      0.057      0                      .    .
+R40  2k build                 a18a56c  2k, lead 0.4, PASS     0.132     0.00      0.053      0                      0    645,965 (58.5%)
+R40  2k build                 8e58b33  2k signoff, PASS       0.095     0.00      0.050      0                      0    645,970 (58.5%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
@@ -148,3 +151,9 @@ functional constraints with the fill allowance (``make 2k-classes``): trial 1
 (the base's 0.2 ns macro lead) at the global route, and trial 2, the
 derivative's layout with the 0.4 ns lead, with the planned tree and at the
 global route.
+
+Note 12: R38's row is the sign-off command's design, bench, coverage and
+mutant checks of the derivative's copy. R40's rows are the sign-off
+command's checks of the routed derivative, with the 0.4 ns macro lead of
+R39 and with the 0.35 ns lead that the derivative keeps; both passed as a
+whole with the kit's extra DRC rules.

@@ -29,6 +29,21 @@ ipsg_156,setup_slack_ns,0.412156
 ipsg_156,synth_cells,21975
 ipsg_156,timed_endpoints,32304
 ipsg_156,wire_length_um,3.01168e+06
+ipsg_2k,bench_latency_cycles,5
+ipsg_2k,bench_lookups_per_16_cycles,15
+ipsg_2k,cell_area_um2,645970
+ipsg_2k,core_area_um2,3.15423e+06
+ipsg_2k,die_area_um2,3.23268e+06
+ipsg_2k,excepted_endpoints,328
+ipsg_2k,exceptions,12
+ipsg_2k,hold_slack_ns,0.049522
+ipsg_2k,max_delays_ns,27.14
+ipsg_2k,period_ns,7.14
+ipsg_2k,power_mw,108.495
+ipsg_2k,setup_slack_ns,0.095357
+ipsg_2k,synth_cells,21974
+ipsg_2k,timed_endpoints,32440
+ipsg_2k,wire_length_um,3.14781e+06
 ipsg_eco,bench_latency_cycles,5
 ipsg_eco,bench_lookups_per_16_cycles,15
 ipsg_eco,cell_area_um2,639728
