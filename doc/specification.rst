@@ -2544,10 +2544,11 @@ h0 indexes ways 0 and 1 and h1 ways 2 and 3, as in section 3.5. Each hash, as a
 reached, and the two together have rank 18, so that the two candidate buckets
 of a key are independent. A ninth row that is a sum of the other eight would
 leave half of the table unaddressed. The released 8-bit hashes have rank 8
-each but only 14 together, since rotations keep the parity of their input, so
-the 9-bit hashes do not extend them. In h1 the three high port bits feed two
-outputs each for the same reason. The case generator checks both ranks and
-stops when either falls short.
+each but only 14 together, so the 9-bit hashes do not extend them. In h1 the
+three high port bits feed two outputs each: were every input to feed one
+output of each hash, the sum of all rows of h0 and that of h1 would both be
+the parity of x, and the pair would lose a rank. The case generator checks
+both ranks and stops when either falls short.
 
 The bindings of one port in one /24 have one hash input, so they share one
 bucket of each hash and four places in the table, one in each way, and the
