@@ -24,10 +24,11 @@ revision) is the base layout with a patch of 62 cells. The monitor revision
 rewired, which changes the metal and via masks from Metal2 to Metal4 only.
 Section 8 lists what differs between them, and section 9 the spare cells
 that every revision carries for later changes. Section 10 describes the
-156.25 MHz speed grade, which takes the same place in the chip, and section 11
+156.25 MHz speed grade, which takes the same place in the chip, section 11
 the tall derivative, which has the same function and ports on an outline
-turned on its side, for the slot of another chip. The runs are recorded in
-Arabis-IPSG layout runs.
+turned on its side, for the slot of another chip, and section 12 the
+2,048-binding derivative, which doubles the table on a larger outline of its
+own. The runs are recorded in Arabis-IPSG layout runs.
 
 ``make handoff`` writes the views of each revision, listed below, into a
 separate folder under ``build/handoff``. The views of one revision are
@@ -711,9 +712,10 @@ that rest on its layout are those runs'.
 11.1 Slots
 ----------
 
-Each configuration fits one of two slots, as listed below. The two outlines
-have the same area (2,339,715 um2), but neither footprint fits the other
-slot.
+Each configuration of release 1.4 fits one of two slots, as listed below.
+The two outlines have the same area (2,339,715 um2), but neither footprint
+fits the other slot. Section 12.1 adds the slot of the 2,048-binding
+derivative.
 
 ================  ================  ==================  ====================
 Configuration     Name              Slot                Outline (um)
@@ -913,3 +915,273 @@ of each net across the south end of the block and one across the north end
 that face the block against the derivative's mean arrivals, and holds its
 own static drop within what the derivative's drop leaves to it (section
 11.3).
+
+12. 2,048-binding derivative
+============================
+
+The 2,048-binding derivative, ``ipsg_2k``, is the block for a switch that
+serves more subnets and hosts. It holds 2,048 bindings in four ways of 512
+buckets, each way in two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, with
+the monitor revision's function at a ``clk`` period of 7.14 ns. Its
+netlist is synthesized whole from the RTL that ``make 2k-copy`` writes into
+``build/ipsg_2k``, which is the monitor revision's patched copy with the
+derivative's own patches on top. Its outline is sized from that netlist for
+52% utilization at the start, so it takes a slot of its own. ``make
+handoff`` writes its views into ``build/handoff/2k`` under the names of
+section 1, from its layout in ``build/pnr_2k`` and its own sign-off report.
+As for the speed grade and the tall derivative, the hand-off also holds the
+RTL in ``rtl/``, and ``make handoff`` writes it again from the patches of the
+checkout and fails if any handed-off file differs.
+
+12.1 Slots
+----------
+
+Each configuration fits one of three slots, as listed below. No footprint
+fits another slot.
+
+================  ================  ======================  ====================
+Configuration     Name              Slot, aspect and area   Outline (um)
+================  ================  ======================  ====================
+Base revision     ``ipsg``          1.4:1, 2,339,715 um2    1,809.86 x 1,292.76
+Revised revision  ``ipsg_eco``      1.4:1, 2,339,715 um2    1,809.86 x 1,292.76
+Monitor revision  ``ipsg_monitor``  1.4:1, 2,339,715 um2    1,809.86 x 1,292.76
+Speed grade       ``ipsg_156``      1.4:1, 2,339,715 um2    1,809.86 x 1,292.76
+Tall derivative   ``ipsg_tall``     1:1.4, 2,339,715 um2    1,292.76 x 1,809.86
+2,048 bindings    ``ipsg_2k``       1.4:1, 3,232,682 um2    2,127.38 x 1,519.56
+================  ================  ======================  ====================
+
+The derivative's slot has the aspect of the 140 MHz block's and 1.38 times
+its area, within the locked goal of 3,250,000 um2.
+
+12.2 Same as the 140 MHz block
+------------------------------
+
+The items below are the same in the derivative as in the monitor revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - 2,048-binding derivative
+   * - Function
+     - The monitor revision's verdict, entry format, compare, priority
+       resolve, stash of 11 entries and up to eight moves for each insert,
+       with CONTROL and its MONITOR bit (interface, section 9) and
+       PARITY_STATUS. A lookup takes 5 cycles from key acceptance to
+       verdict, at 15 lookups in every 16 cycles.
+   * - Interfaces
+     - The key link, the verdict link, the register port, the resets and the
+       test controls of sections 3, 6 and 7, with the protocols of the
+       interface. Command slot bounds are unchanged.
+   * - Pin names, groups and order
+     - The 242 signal pins of section 3.1, with the same names, directions
+       and layers, and each group on the same edge as in the base revision.
+       ``clk``, the key link and the verdict link lie on the south edge on
+       Metal2, the register port with ``reg_clk`` and ``reg_rst_n`` on the
+       east edge on Metal3, and ``rst_n``, the test controls and the scan
+       ports on the west edge on Metal3. The north edge has no pins. Within
+       each group the pins keep the base revision's order.
+   * - Clocks
+     - ``clk`` at 140 MHz and ``reg_clk`` at 50 MHz with no phase relation,
+       both at 25 MHz in scan shift. ``clk`` must run more than 1.5 times as
+       fast as ``reg_clk`` (specification, section 7.3).
+   * - Modes and constraints
+     - The func and shift modes, from the same constraint files as the
+       140 MHz revisions, so the port delays, drivers and loads of section
+       3.2 and those of scan shift apply unchanged
+   * - Limits
+     - The specification's targets for the 140 MHz block, in a locked limits
+       file of the derivative's own with the same bars and a die area of at
+       most 3,250,000 um2
+   * - Supply and blockages
+     - One supply pair on TopMetal1 straps that run north to south over the
+       whole core, nothing on TopVia2 or TopMetal2, and obstructions from
+       Metal1 to TopMetal1 over the whole outline (section 5)
+   * - Test
+     - ``test_mode``, ``scan_en`` and nine chains on the pins and clocks of
+       section 6.2, shifted at 25 MHz. Chains 0 to 7 are on ``clk`` and
+       chain 8 on ``reg_clk``. The macros are not in the chains.
+   * - Fill
+     - Handed over without fill, with timing closed to the fill allowance of
+       20% (section 5)
+
+12.3 Differences
+----------------
+
+The items below differ between the monitor revision and the derivative.
+Pin positions are pin centres along the edge, from the die origin at the
+southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Item
+     - Monitor revision
+     - 2,048-binding derivative
+   * - Bindings and macros
+     - 1,024 in four ways of 256 buckets, eight
+       ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2,048 in four ways of 512 buckets, eight
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist`` of 784.48 x 191.34 um, with their
+       signal pins on Metal2 along the south edge as in the 256x64
+   * - Outline and core
+     - 1,809.86 x 1,292.76 um, core 1,789.44 x 1,270.08 um
+     - 2,127.38 x 1,519.56 um, core 2,107.20 x 1,496.88 um
+   * - Macros
+     - Two columns of four, on either side of a central column 220.48 um
+       wide, above a lower band 522.80 um tall (specification, section 10.2)
+     - The same arrangement with the taller macros, ways 0 and 1 in the west
+       column and ways 2 and 3 in the east column, on either side of a
+       central column 538.24 um wide, above a lower band 451.80 um tall
+   * - South edge
+     - ``clk`` at x = 20.16 um, the key link from 39.84 to 885.12 um and the
+       verdict link from 924.96 to 1,164.96 um
+     - ``clk`` at x = 20.16 um, the key link from 39.84 to 1,043.52 um and
+       the verdict link from 1,083.84 to 1,323.84 um, below the central
+       column's foot
+   * - East edge (register port)
+     - 81 pins from y = 31.50 to 514.08 um, about 6.0 um apart
+     - 81 pins from y = 31.50 to 443.10 um, about 5.1 um apart
+   * - West edge (``rst_n``, test and scan)
+     - 21 pins from y = 223.02 to 423.36 um
+     - 21 pins from y = 279.72 to 480.06 um
+   * - Bucket hashes
+     - h0 and h1 of 8 bits over {port, ipv4[31:8]}
+     - h0 and h1 of 9 bits over the same 30 bits (specification, section
+       20.2). The bindings of one port in one /24 still share four places,
+       one in each way, and the stash.
+   * - COMMAND bucket field (RAW_WRITE, READ_WAY)
+     - Bits 15:8
+     - Bits 16:8. Bit 16 is unlisted in the released map. The READ_STASH
+       index stays in bits 15:8, and bit 16 is ignored for it.
+   * - PARITY_STATUS (0x00E)
+     - Bucket in bits 7:0, way in bits 9:8, valid in bit 10 (11 flops)
+     - Bucket bits 7:0 in bits 7:0, way in bits 9:8, valid in bit 10 and
+       bucket bit 8 in bit 11 (12 flops)
+   * - PARAMS (0x001)
+     - Bit 5 reads 1, bit 6 reads 0, bits 31:16 read 256
+     - Bit 5 reads 1, bit 6 reads 1, bits 31:16 read 512, so software can
+       tell the derivative from every released configuration
+   * - Table clear after ``rst_n`` rises
+     - 256 cycles of ``clk``, ``key_ready`` first high at edge 259 or 260
+       (section 7.1)
+     - 512 cycles, ``key_ready`` first high at edge 515 or 516, about
+       3.68 us at 7.14 ns. ``clk`` must run through the clear.
+   * - Usable load of the table
+     - 79.6% of 1,024 bindings, the median over random fills
+     - 76.9% of 2,048 bindings, about 1,575. The stash gathers the inserts
+       that run out of moves and fills sooner at the larger size
+       (specification, section 20.3).
+   * - Power grid
+     - 47 TopMetal1 straps, 23 of ``VDD`` and 24 of ``VSS``, about 1,270 um
+       long (section 4.1)
+     - 56 TopMetal1 straps 2.2 um wide, 28 of each net, ``VDD`` at
+       x = 61.48 + 75.6 k um and ``VSS`` at x = 23.68 + 75.6 k um
+       (k = 0..27), from y = 11.12 um (``VDD``) or 10.71 um (``VSS``) to
+       1,508.4 um, about 1,497 um long
+   * - Clock tree
+     - A trunk to the foot of the central column, branches up the column,
+       and a spine into each channel from its mouth (specification, section
+       11.1)
+     - The same structure in the wider central column. The macro clock pins
+       are planned 0.35 ns ahead of the registers of their channel, because
+       the 512x64's read arc is 1.27 ns longer than the 256x64's.
+   * - Mean arrival of ``clk`` at the port registers, slow, typical and fast
+     - Section 2.2
+     - 2.086, 1.331 and 0.916 ns
+   * - Mean arrival of ``reg_clk`` at the port registers, slow, typical and
+       fast
+     - Section 2.2
+     - 0.695, 0.441 and 0.298 ns
+   * - Insertion delay and skew of ``clk`` over every sink
+     - Section 2.2
+     - 2.278 and 0.488 ns at the slow corner and 1.003 and 0.213 ns at the
+       fast corner, 2.406 and 0.552 ns with 20% more wire capacitance
+   * - Power of the workload at the typical corner
+     - Section 4.1
+     - 108.50 mW, macros 76.10 mW
+   * - Static drop, and what it leaves to the chip
+     - Section 4.3
+     - ``VDD`` 0.63% and ``VSS`` 0.57% with each strap fed at its two ends,
+       which leaves 2.37% of the 3% to the chip
+   * - Setup at the slow corner with 20% more wire capacitance
+     - Section 5
+     - 0.123 ns (hold 0.066 ns)
+   * - Flops in each scan chain
+     - Section 6.2
+     - 708 or 709 in chains 0 to 7, 84 in chain 8. Loading a pattern takes
+       709 x 40 ns = 28.4 us.
+   * - Timing views
+     - The Liberty views of each 140 MHz revision
+     - Its own Liberty at the three corners of section 1, written from its
+       own layout with the func constraints at 7.14 ns and the 512x64's
+       Liberty at each corner
+   * - Port slacks of the views against sign-off, largest difference
+     - 0.097 ns (section 3.3)
+     - 0.104 ns (output setup at ``scan_out[0]``, slow corner), within the
+       0.15 ns of section 3.3
+
+The Liberty views of the derivative keep the caveats of section 3.3, the
+macro corners included, since the kit gives the 512x64 at the same three
+corners as the 256x64. Their arcs carry the derivative's own clock tree and
+its own wires to the pins, so they hold only with the derivative's GDS,
+netlist and parasitics, and a chip session never mixes them with the views
+of another configuration. The derivative's GDS holds the 512x64's layout,
+and its LEF the antenna figures of its own pins.
+
+12.4 Abstract check
+-------------------
+
+``make handoff`` compares the derivative's LEF with the base revision's LEF,
+with its own pin plan (``build/pnr_2k/pin_plan.json``), which gives the edge
+and layer of every signal pin, and with the die of its floorplan plan
+(``build/pnr_2k/plan.json``). The check requires the following:
+
+- the plan's die as the outline, with the base revision's macro name, class
+  and origin,
+- the base revision's pin names, directions and uses, and the plan's signal
+  pins,
+- each signal pin on the edge that the plan gives it,
+- each pin on the base revision's layer, since the plan moves no group to
+  another edge.
+
+Pin positions along the edges and the obstructions are not compared with
+the base revision, because they differ by design. ``make handoff-bad``
+mirrors ``reg_ack`` of the derivative's LEF from the east edge to the west
+edge, and the check must fail on it.
+
+12.5 Sign-off report
+--------------------
+
+The views of a release are written from the database that
+``signoff run signoff/ipsg_2k.toml --release`` judged, and the hand-off reads
+that run's report in two places. The manifest states its verdict, and the
+timing check of section 3.3 takes the mean clock arrivals and the port
+slacks of the func mode from it. A report of a partial run with only the
+slack and clock checks serves the timing check, but the manifest then states
+the verdict PARTIAL, and such views are not for a chip.
+
+12.6 In the chip
+----------------
+
+A chip places the derivative only in its own slot of 2,127.38 x 1,519.56 um,
+with the parser and the policy stage to the south, the management block to
+the east and the end of the clock spine at the southwest corner. The views
+below are used together, from ``build/handoff/2k``:
+
+- the GDS and the netlist,
+- the LEF,
+- the Liberty of each corner and the parasitics of the slow and fast
+  corners,
+- the SDC of the func and shift modes.
+
+The chip joins the TopMetal1 straps as in section 4.2, with a TopMetal2 strap
+of each net across the south end of the block and one across the north end
+(y = 12.0 and 1,507.0 um in the drop analysis). It balances its registers
+that face the block against the derivative's mean arrivals, and holds its
+own static drop within what the derivative's drop leaves to it (section
+12.3). The chip's software reads PARAMS to find 512 buckets, and uses the
+9-bit bucket field and the 9-bit hashes for RAW_WRITE and READ_WAY. It must
+also wait for the longer clear before it offers keys.

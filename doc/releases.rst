@@ -6,10 +6,127 @@ Each release of Arabis-IPSG is the set of its configurations built and signed of
 from one commit. The releases are listed below, newest first, each with its
 changes against the release before it.
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Changes
+-----------
+
+Release 1.5 (commit 0600b06) adds the 2,048-binding derivative,
+``ipsg_2k``, with four ways of 512 buckets in eight 512x64 macros, signed
+off beside the five released configurations, whose netlists, DEF and GDS
+stay release 1.4's. Against release 1.4 (commit 8435243):
+
+- ``make signoff`` builds and signs off ``ipsg_2k`` after the five
+  configurations, with its own checks (floorplan and scan targets of its
+  outline, macro columns, pins by edge and layer, regions, chains and their
+  ends, and placed density; clock; scan shift; four-state; spares; fill),
+  and checks the five configurations' files against release 1.4's sums
+  (``signoff/release_1_4.sha256``, which adds the tall derivative's files),
+  which ``make tall-released-bad`` sees fail on a changed tall DEF.
+- The derivative's RTL, testbench, model and case generator are patches in
+  ``2k/`` on top of the monitor revision's copy, and its cases are in
+  ``tests/cases/ipsg_2k``. The model and generator take the bucket count,
+  check the 9-bit hashes' ranks and loading, and give the usable load.
+- The synthesis, equivalence and simulator scripts take the macro that the
+  design description names, and the layout flow takes the macro master as
+  a setting; the released builds are unchanged. The floorplan check gains
+  the derivative's arrangement, and ``make handoff`` writes and checks its
+  views (integration notes, section 12).
+- The wire order step stops on an open net and has cases of its own
+  (``make wire-order-bad``); the tall derivative's build keeps its named net.
+- CI runs the derivative's case, hash and function checks and its flow
+  through the planned tree with the sign-off command's early check.
+- The README's power row gives R31's figures for the three 140 MHz
+  configurations. Specification section 3.5 gives four places for the
+  bindings of one port and /24, not eight.
+- Specification section 20, interface section 11, review findings 41 to
+  49, records R38 to R41.
+
+1.2 Status at release
+---------------------
+
+Release 1.5 rests on commit 0600b06. From a clean clone of that commit,
+with an empty build folder and home, ``make signoff`` with the sign-off
+command's release bars (run R41, 48.6 minutes) gave SIGNOFF PASS
+for the six configurations, and every one of the project's own checks
+passed. ``make handoff`` then wrote and checked the views of all six
+(144 s). The pending list is empty.
+
+The five earlier configurations are those of release 1.4: their
+synthesized netlists and DEF equal R37's byte for byte and their GDS record
+by record, the dates aside (15 of 15 files), and their figures are R31's,
+R33's and R36's.
+
+The 2,048-binding derivative (specification, section 20) carries the
+monitor revision's function at 7.14 ns with 9-bit buckets, new hashes of
+rank 9 each and 18 together, a 512-cycle clear, and COMMAND, PARITY_STATUS
+and PARAMS widened as the interface document's section 11 lists. Its
+testbench passes with 100% of lines and 99.6% of branches covered and 30 of
+30 and 19 of 20 mutants caught, at 15 lookups in 16 cycles and a latency of
+5 (R38). The model gives a usable load of 76.9% of 2,048 entries, 79.6% of
+1,024. Its outline, 2,127.38 x 1,519.56 um, is sized from its netlist at
+52% in a 1.4:1 die, with the base arrangement of the taller macros (R39).
+The macro read class, 1.27 ns longer than the 256x64's, keeps 0.067 ns at
+the placement and 0.078 ns at the global route with the macro clock pins
+planned 0.35 ns ahead of their registers. Signed off (R40, R41): setup
+0.095 ns, hold 0.050 ns, insertion 2.278 ns and skew 0.488 ns over every
+``clk`` sink (2.406 and 0.552 ns with the fill allowance, setup 0.123 ns),
+108.50 mW, drop 0.63% on VDD and 0.57% on VSS, 33,800 placed cells, 58.5%
+of the core.
+
+1.3 Closed work
+---------------
+
+Closed, beyond release 1.4's: the derivative's specification section and
+interface section; its model, case generator, cases and testbench as
+patches, with the rank check and its failure on a dependent row, the
+loading bars, the 256-bucket comparison and the usable load; its RTL patch,
+synthesized whole and proved equal; its floorplan, pins and grid derived
+from the netlist; the trials at the placement and the global route with the
+macro lead; its whole build with the timing ECO, spares at a reach of
+150 um, own checks, sign-off (R40, R41) and hand-off views with the abstract
+and RTL checks; the release sums of 1.4; the README's power row; the
+specification's pair limit; review rows for the plan's findings and those
+found while building.
+
+1.4 Open items at release
+-------------------------
+
+Open, each with its figure and the run that gave it:
+
+- The items of release 1.4 (section 2.4), unchanged, apart from the wire
+  order step: it still names its one net by hand. No rule read from the
+  DEF picks out the nets that the sign-off extraction leaves apart; the
+  released tall layout's net is joined either way, and finding 37's rule
+  flags 31,754 nets that sign-off joins (R40, finding 48). A layout that
+  brings such a net fails the parasitics check, which names the net.
+- The derivative's least setup, 0.095 ns on the macro read, and its skew
+  with the fill allowance, 0.552 ns, are the thinnest margins of any
+  configuration, both set by the macro lead (R40). A later capture clock on
+  the read registers was not tried.
+- The usable load of the model is 2 to 3 points below the plan's (finding
+  46), and a structured address plan (52 ports with 40 consecutive /24s)
+  was first refused at about half the table in a scratch run of the model,
+  not a committed target (finding 49).
+- The pair limit runs on the derivative's testbench only, since the
+  released testbench and cases are locked (finding 41); the derivative's
+  cases follow released runs because the sign-off command allows twelve
+  runs (finding 47).
+- One compare point of the derivative's register-to-RTL check,
+  ``u_engine.write_data[63]``, rests on 20,000 random cycles (R40).
+- Before the workload case was changed, the derivative's testbench was seen
+  to fail on the released RTL and on four scratch faults; those runs were
+  not repeated with the final cases (R38).
+- The largest gap between the derivative's timing views and its sign-off
+  figures is 0.104 ns (output setup at ``scan_out[0]``, slow corner), inside
+  the hand-off check's 0.15 ns, which was derived from the 140 MHz block's
+  clock arrival (integration notes, section 3.3).
+
+2. Release 1.4
+==============
+
+2.1 Changes
 -----------
 
 Release 1.4 (commit 8435243) adds the tall derivative, ``ipsg_tall``, laid
@@ -44,7 +161,7 @@ release 1.3 (commit 5604467):
   older builds moved into this document.
 - Specification section 19, review findings 34 to 40, records R34 to R37.
 
-1.2 Status at release
+2.2 Status at release
 ---------------------
 
 Release 1.4 rests on commit 8435243. From a clean clone of that commit,
@@ -71,7 +188,7 @@ column's west part, and rows 2.5 um from the macros. Every class keeps
 allowance, setup 0.362 ns), 85.79 mW, drop 0.90% on VDD and 0.93% on VSS,
 33,442 placed cells, 61.2% of the core.
 
-1.3 Closed work
+2.3 Closed work
 ---------------
 
 Closed, beyond release 1.3's: the tall derivative's specification section,
@@ -82,12 +199,12 @@ constraints' ``test_mode`` exception with the base's and the grade's
 figures before and after (R34); the release sums of 1.3 with the grade's
 files; the README's new shape.
 
-1.4 Open items at release
+2.4 Open items at release
 -------------------------
 
 Open, each with its figure and the run that gave it:
 
-- The items of release 1.3 (section 2.4), unchanged, apart from the grade's
+- The items of release 1.3 (section 3.4), unchanged, apart from the grade's
   ECO warning on the ``test_mode`` path: its cause is the layout
   constraints, the exception removes it on a scratch copy (R34), and the
   released grade keeps its constraints and the warning.
@@ -113,10 +230,10 @@ Open, each with its figure and the run that gave it:
   has run only on a hand-edited plan, since the derivative moves no group.
 - The trials varied the thread count only between 4 and 8.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.3 (commit 5604467) adds the 156.25 MHz speed grade, built and
@@ -145,7 +262,7 @@ and GDS of release 1.2.2. Against release 1.2.2 (commit d1e54f1):
 - Review findings 32 and 33, and ``runs/signoff.csv`` holds the grade's
   recorded figures (R32).
 
-2.2 Status at release
+3.2 Status at release
 ---------------------
 
 Release 1.3 rests on commit 5604467. From a clean clone of that commit,
@@ -289,7 +406,7 @@ Synchronizer MTBF at 6.4 ns        given                   5.4e10 years, request
                                                            synchronizer, slow
 =================================  ======================  ======================  ======
 
-2.3 Closed work
+3.3 Closed work
 ---------------
 
 Closed: the specification with its interface, review and integration
@@ -318,7 +435,7 @@ own checks and footprint check, its sign-off (R32, R33) and hand-off views
 with the abstract and RTL checks, the synchronizers' MTBF at 6.4 ns, and
 CI.
 
-2.4 Open items at release
+3.4 Open items at release
 -------------------------
 
 Open, each with its figure and the run that gave it:
@@ -404,7 +521,7 @@ Open, each with its figure and the run that gave it:
   1,627 cells and 0.92% of the core, near the 1% share of the
   specification (section 18.6).
 
-3. Release 1.2.2
+4. Release 1.2.2
 ================
 
 Release 1.2.2 (commit d1e54f1) keeps the layouts, RTL, constraints,
@@ -439,7 +556,7 @@ outline, pins, macros and grid of releases 1.2 and 1.2.1. Against release
   revision with the bench's changes, whose workload run starts ``reg_clk``
   at another offset. Every other figure of R27 is unchanged (R31).
 
-4. Release 1.2.1
+5. Release 1.2.1
 ================
 
 Release 1.2.1 (commit bbbd666) keeps the layouts, RTL, constraints, outline,
@@ -471,7 +588,7 @@ Against release 1.2 (commit 5e51f75):
   change's hold round was run on a scratch copy with a raised hold target
   (R25).
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 (commit 5e51f75) adds spare cells to the base layout and a third
@@ -498,11 +615,13 @@ revision made with them. Against release 1.1 (commit fe71d15):
 - The RTL, testbench, constraints, outline, pins, macro places, power grid
   and the parity patch's gate list are unchanged.
 
-6. Building an earlier release
+7. Building an earlier release
 ==============================
 
 Each earlier release is built from its own commit: ``git checkout``
 the commit, then ``make signoff`` and ``make handoff`` as in the README, section 3.
+Release 1.4 is built from commit 8435243 (run R37); R41 built its five
+configurations again and they equal it, dates in the GDS aside.
 Release 1.3 is built from commit 5604467 (run R33); R37 built its four
 configurations again and they equal it, dates in the GDS aside.
 Release 1.2.2 is built from commit d1e54f1 (run R31); R33 built release
@@ -518,7 +637,7 @@ and R16's figures. Release 1.0 is built from commit 580b9dd (run R17 did so
 after release 1.1, with R14's figures). Each release's record of sign-off
 figures is the one committed with it.
 
-7. RTL freeze
+8. RTL freeze
 =============
 
 The RTL is frozen at commit 59d59df, with a stash depth of 11. Its
@@ -528,7 +647,7 @@ synthesized area is 1,183,352 um2 (437,908 um2 of standard cells and
 The locked limits hold the die area as a goal. From here on an RTL change
 needs a reason from a report, a review or a failing test.
 
-8. Tools, test command and make targets
+9. Tools, test command and make targets
 =======================================
 
 The project needs the tools that Tools of the flow lists (synthesis,
@@ -550,15 +669,23 @@ revision's patches to a copy and runs its bench, coverage and mutant checks,
 and the same for the monitor revision's patches on top of them, and it
 builds the speed grade's placement, with its own layout steps, and runs the
 sign-off command's early check of the grade's configuration on it, and the
-same for the tall derivative's placement and configuration. It took 8.8
+same for the tall derivative's placement and configuration. For the
+2,048-binding derivative it writes the cases again with the patched
+generator at 512 buckets and at 256 (where they must equal the monitor
+revision's), sees the hash check stop on a dependent row, runs the copy's
+bench, coverage and mutant checks, and builds its placement with the
+planned tree for the early check; it also runs the wire order step on its
+small cases. It took 8.8
 minutes (527 s, "ci: 13 passed, 0 failed") on a clean clone of commit
 1af9f93 with an empty home folder, on the 15 cores of the machine that ran
-R36 and R37, and 9.5 minutes on commit ccd802a beside R36.
+R36 and R37, and 9.5 minutes on commit ccd802a beside R36. With the
+derivative's checks it took 12.3 minutes (735 s, "ci: 19 passed, 0 failed")
+on a clean clone of commit 8e58b33 beside R40's sign-off run.
 
 The hand-off is built by ``make signoff`` and then ``make handoff``, which
 writes the views of each configuration into ``build/handoff/base``,
 ``build/handoff/parity``, ``build/handoff/monitor``, ``build/handoff/grade``
-and ``build/handoff/tall`` and checks them. Other targets are listed below.
+and ``build/handoff/tall`` and ``build/handoff/2k`` and checks them. Other targets are listed below.
 
 ===========================  ==================================================================
 Target                       Result
@@ -584,8 +711,23 @@ Target                       Result
 ``make grade-trial``         Trial route of the grade and the sign-off command's timing,
                              power and drop checks on it (R29: 4 minutes)
 ``make grade-bench``         The testbench of the grade's copy at its period
-``make released-layouts``    The 140 MHz revisions' and the grade's files against release
-                             1.3's sums
+``make released-layouts``    The 140 MHz revisions', the grade's and the tall derivative's
+                             files against release 1.4's sums
+``make tall-released-bad``   The release sum check on a changed tall DEF, which must fail
+``make wire-order-bad``      The wire order step on a dogleg, which it must rewrite, and on
+                             an open net, on which it must fail
+``make 2k-build``            The 2,048-binding derivative's copy, netlist and placement with
+                             the tree in ``build/ipsg_2k/`` and ``build/pnr_2k/``
+``make 2k-build-all``        The derivative's whole layout and GDS, part of ``make signoff``
+``make 2k-classes``          The derivative's setup and hold by path class (R39, R40)
+``make 2k-floorplan-bad``    The derivative's floorplan check on broken pins, macros and a
+                             10% bar, which must fail
+``make 2k-cases``            The derivative's cases written again and compared, with the
+                             hash ranks and loading (``make 2k-cases-256`` at 256 buckets,
+                             ``make 2k-ranks-bad`` on a dependent row)
+``make 2k-usable-load``      Load at the first refused insert at 1,024 and 2,048 entries
+                             (R38: 24 s)
+``make 2k-function``         The derivative's bench, coverage and mutants
 ``make tall-build``          Tall derivative's copy, netlist and placement with the tree in
                              ``build/tall/`` and ``build/pnr_tall/`` (about a minute)
 ``make tall-build-all``      The derivative's whole layout and GDS, part of ``make signoff``
@@ -601,14 +743,16 @@ Target                       Result
 ``make pnr-gds``             Base layout through routing and the GDS in ``build/pnr/``
 ``make eco-build``           Parity revision's layout in ``build/pnr_parity/``
 ``make monitor-build``       Monitor revision's layout in ``build/pnr_monitor/``
-``make signoff``             The five configurations built and signed off, with the project's own
+``make signoff``             The six configurations built and signed off, with the project's own
                              checks (R21: 70 minutes, the kit's extra DRC rules included;
                              R27: 28 minutes with ``SIGNOFF_FLAGS=--release``,
                              which leaves them out, beside R26's draws; R31: 26
                              minutes, beside R30's draws; R33: 32 minutes for four,
-                             beside a CI run; R37: 40 minutes for five)
-``make handoff``             Views of the five configurations and their checks (83 s for
-                             four in R33, 123 s for five in R37)
+                             beside a CI run; R37: 40 minutes for five; R41:
+                             48.6 minutes for six)
+``make handoff``             Views of the six configurations and their checks (83 s for
+                             four in R33, 123 s for five in R37, 144 s for six in
+                             R41)
 ``make handoff-bad``         Each view check on a broken view, which must fail
 ``make eco-checks-bad``      The floorplan and grid checks on broken layouts, which must fail
 ``make spares``              Spare check of the base layout, part of ``make signoff``
@@ -637,8 +781,8 @@ Target                       Result
 ``make monitor-function``    Monitor revision: patched copy, bench, coverage and mutants
 ===========================  ==================================================================
 
-9. Folders
-==========
+10. Folders
+===========
 
 The folders are listed below.
 
@@ -649,9 +793,11 @@ Folder              Contents
 ``rtl/``            SystemVerilog, one module per file
 ``tb/``             Self-checking testbench
 ``model/``          Reference model, case generator, Murphi models of the protocol
-``tests/cases/``    Generated testbench cases, and a bad layout for the floorplan check
-``constraints/``    SDC of the func and shift modes and of the layout flow, and in
-                    ``constraints/ipsg_156/`` those of the speed grade
+``tests/cases/``    Generated testbench cases (``ipsg_2k/`` the derivative's), a bad
+                    layout for the floorplan check and the wire order step's cases
+``constraints/``    SDC of the func and shift modes and of the layout flow, in
+                    ``constraints/ipsg_156/`` those of the speed grade, and the
+                    derivatives' layout constraints
 ``flow/``           Layout stages and the speed grade's own steps (Tcl), and floorplan
                     and pin scripts (Python)
 ``scripts/``        Floorplan, clock, congestion, hand-off view and release sum checks,
@@ -663,6 +809,8 @@ Folder              Contents
                     and in ``eco/monitor/`` the monitor revision's patches, gate list,
                     layout step and make include
 ``grade/``          Make include and notes of the 156.25 MHz speed grade
+``tall/``           Make includes and notes of the tall derivative
+``2k/``             Patches, make includes and notes of the 2,048-binding derivative
 ``tools/``          Everything that names the synthesis, layout, simulation and
                     equivalence tools
 ==================  ===============================================================

@@ -95,6 +95,12 @@ R39  2k floorplan trials      6a57f8b  2k, trial 2 tree       0.086     0.00    
 R39  2k floorplan trials      6a57f8b  2k, trial 2 route      0.085     0.00      0.057      0                      .    .
 R40  2k build                 a18a56c  2k, lead 0.4, PASS     0.132     0.00      0.053      0                      0    645,965 (58.5%)
 R40  2k build                 8e58b33  2k signoff, PASS       0.095     0.00      0.050      0                      0    645,970 (58.5%)
+R41  Release 1.5              0600b06  base release, PASS     0.594     0.00      0.047      0                      0    (60.9%)
+R41  Release 1.5              0600b06  ECO release, PASS      0.523     0.00      0.047      0                      0    (60.9%)
+R41  Release 1.5              0600b06  monitor, PASS          0.523     0.00      0.047      0                      0    (60.9%)
+R41  Release 1.5              0600b06  grade release, PASS    0.412     0.00      0.033      0                      0    1,393,207 (61.3%)
+R41  Release 1.5              0600b06  tall release, PASS     1.068     0.00      0.049      0                      0    645,805 (61.2%)
+R41  Release 1.5              0600b06  2k release, PASS       0.095     0.00      0.050      0                      0    645,970 (58.5%)
 ===  =======================  =======  ===================  ========  ========  =========  =====================  ===  =================
 
 Note 1: R1 ran the RTL as first written, before the changes of commit
