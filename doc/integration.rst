@@ -389,8 +389,10 @@ spare flop has no reset, so its output is unknown until the first edge of
 The SRAM macros are not in the chains. Their BIST ports are tied off inside
 the block, and they are reached only through the register port (RAW_WRITE
 and READ_WAY, interface section 6). Scan test leaves the macros and the
-flops in an arbitrary state, so ``rst_n`` is asserted after the test with
-``test_mode`` low, which clears the table (section 7).
+flops of both clock domains in an arbitrary state, so ``rst_n`` and
+``reg_rst_n`` are both asserted after the test, with ``test_mode`` and
+``scan_en`` low, as at power-up (section 7.1). This clears the table and the
+register side.
 
 7. Resets
 =========

@@ -192,8 +192,10 @@ rules are listed below.
 =================================  =======================================  ===============================================
 Register                           Read                                     Write
 =================================  =======================================  ===============================================
-R (ID, PARAMS, PARITY_STATUS,      Current value                            Ignored, and acknowledged
+R (ID, PARAMS,                     Current value                            Ignored, and acknowledged
 READ_W0_LO to READ_W1_HI)
+PARITY_STATUS                      Current value (base revision: zero)      Clears it, whatever the data (base revision:
+                                                                            ignored, and acknowledged)
 RW (PORT_ENABLE, ENTRY)            Last value written, or the reset value   Stored
 COMMAND                            Last value written                       Starts the command, acknowledged at its end
 STATUS (R/W1C)                     Current value                            A 1 in bit 16 clears PARITY_SEEN, the rest
