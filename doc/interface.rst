@@ -40,15 +40,16 @@ may raise or drop ``key_valid`` in any cycle, and a key that was not accepted
 need not be held.
 
 ``key_ready`` is high in every cycle while the engine is idle. While the engine
-has a command to carry out, ``key_ready`` is low in one cycle in every 16, at a
-fixed phase of the slot counter, which starts at reset. ``key_ready`` is low
-while ``rst_n`` is asserted and during the table clear of 256 cycles that
-follows its release. It first rises at the 259th edge of ``clk`` after
-``rst_n`` rises: two edges pass in the reset synchronizer, 256 in the clear
-and one in the ``key_ready`` register. In silicon the synchronizer can take
-one edge more when ``rst_n`` rises close to an edge of ``clk``, so the first
-rise comes at the 259th or the 260th edge. Keys of every port value are
-accepted alike.
+carries out a command, ``key_ready`` is low in one cycle of each slot that the
+command takes (section 6.3), at a fixed phase of the slot counter, which starts
+at reset, so it is low in at most one cycle in every 16. A command that takes
+no slot never lowers it. ``key_ready`` is low while ``rst_n`` is asserted and
+during the table clear of 256 cycles that follows its release. It first rises
+at the 259th edge of ``clk`` after ``rst_n`` rises: two edges pass in the reset
+synchronizer, 256 in the clear and one in the ``key_ready`` register. In
+silicon the synchronizer can take one edge more when ``rst_n`` rises close to
+an edge of ``clk``, so the first rise comes at the 259th or the 260th edge.
+Keys of every port value are accepted alike.
 
 The example below shows two keys, A and B. Each column shows the signals as
 they are sampled at one rising edge of ``clk``. B is offered at edge 1, while
@@ -105,7 +106,8 @@ Phase  Host                                                 Block
 2      Keeps them stable                                    Raises ``reg_ack`` with ``reg_rdata`` valid, once
                                                             the access has finished in the core
 3      Lowers ``reg_req``                                   Holds ``reg_ack`` and ``reg_rdata``
-4      May raise the next request once ``reg_ack`` is low   Lowers ``reg_ack``
+4      May raise the next request once ``reg_ack`` is low   Lowers ``reg_ack`` at the second rising edge of
+                                                            ``reg_clk`` that samples ``reg_req`` low
 =====  ===================================================  ===================================================
 
 A request is raised only while ``reg_ack`` is low. ``reg_rdata`` is valid only
@@ -135,9 +137,10 @@ the last access has fallen, except the first one after ``reg_rst_n`` rises
 (section 7.2).
 
 The edges of a read and of a register write other than COMMAND are listed
-below. The simulated edge is that of a simulation with no delays. In silicon
-a synchronizer can miss the first edge after its input changes, so each
-crossing can take one edge more, and every later edge moves with it.
+below, and those of a command that takes no slot in section 6.3. The simulated
+edge is that of a simulation with no delays. In silicon a synchronizer can
+miss the first edge after its input changes, so each crossing can take one
+edge more, and every later edge moves with it.
 
 ====================================================  ==========  ==============
 Event                                                 Simulated   Silicon
@@ -147,6 +150,8 @@ First stage of the request synchronizer takes it      c           c or c + 1
 Core captures the request                             c + 2       c + 2 or c + 3
 Counter read takes the count as it stands after       c + 2       c + 2 or c + 3
 CONTROL written (section 9.3)                         c + 4       c + 4 or c + 5
+PARITY_STATUS cleared (revised and monitor)           c + 4       c + 4 or c + 5
+DENY_COUNT[p] cleared, a deny at this edge leaves 1   c + 5       c + 5 or c + 6
 Core's acknowledge falls                              c + 5       c + 5 or c + 6
 ``reg_ack`` rises                                     a + 2       a + 2 or a + 3
 ====================================================  ==========  ==============
@@ -255,11 +260,27 @@ INSERT       10 (1 for FULL)                                 INSERTED, STASHED, 
 DELETE       2 + 2 x ``STASH_DEPTH`` (1 for NOT_FOUND)       DELETED, NOT_FOUND, BAD_ENTRY, NO_OPERANDS
 RAW_WRITE    1                                               DONE, NO_OPERANDS
 READ_WAY     1                                               DONE
-READ_STASH   1                                               DONE
+READ_STASH   0                                               DONE
 Other code   0                                               BAD_COMMAND
 ===========  ==============================================  ===========================================================
 
-BAD_ENTRY, NO_OPERANDS and BAD_COMMAND finish without a slot.
+READ_STASH, and every command that ends with BAD_ENTRY, NO_OPERANDS or
+BAD_COMMAND, finishes without a slot. ``key_ready`` is first sampled low for a
+command's slots at an edge from c + 7 to c + 22 in a simulation with no
+delays, with edge c as in section 5.2.
+
+A command that takes no slot is acknowledged as a register write is (section
+5.2), but the core's acknowledge falls later, at the edges listed below. Edge
+a is then the first rising edge of ``reg_clk`` after that edge.
+
+==========================================================  ==========  ==============
+Access                                                      Simulated   Silicon
+==========================================================  ==========  ==============
+Any register write other than COMMAND, for comparison       c + 5       c + 5 or c + 6
+BAD_ENTRY, NO_OPERANDS, BAD_COMMAND, and READ_STASH at or   c + 7       c + 7 or c + 8
+above ``STASH_DEPTH``
+READ_STASH below ``STASH_DEPTH``                            c + 8       c + 8 or c + 9
+==========================================================  ==========  ==============
 
 7. Requests that meet
 =====================
@@ -406,6 +427,9 @@ The outcome of each reset, and of requests that meet one, is listed below.
        therefore execute it twice. A register write or a counter clear repeats
        harmlessly, a second INSERT of a placed binding gives UPDATED and a
        second DELETE gives NOT_FOUND.
+   * - A request raised while ``reg_rst_n`` is asserted and held through the
+       release
+     - Taken as one raised in the first cycle after the release (next row).
    * - A request raised in the first cycle after ``reg_rst_n`` is released
      - Taken once the register side's synchronizer has released it, and
        acknowledged after the core has finished any request cut by the reset.
@@ -583,8 +607,13 @@ revisions. What the block needs from the chip at its ports is summarized
 below.
 
 - ``clk`` at 140 MHz into the south edge at the southwest corner, and
-  ``reg_clk`` at 50 MHz into the east edge, with no phase relation between
-  them. In scan shift both run at 25 MHz.
+  ``reg_clk`` into the east edge, with no phase relation between them.
+  ``reg_clk`` runs at 50 MHz or slower, with ``clk`` more than 1.5 times as
+  fast. The edges of section 5.2 are given at 50 MHz. In scan shift both run
+  at 25 MHz.
+- Either clock may be stopped and restarted while the block is idle, with no
+  register request open, no key in the pipeline, and no command or table
+  clear running.
 - ``rst_n`` asserted after power-up and before the first key, because the
   macros power up with random contents and only ``rst_n`` starts the clear.
   Each reset is asserted asynchronously, in either order, for at least two

@@ -305,8 +305,9 @@ READ_STASH    5       Copy stash entry (bucket field) to READ_W0_LO to READ_W1_H
 
 Any other code finishes at once with BAD_COMMAND. INSERT, DELETE and
 RAW_WRITE need every operand register written since the last ``rst_n``, or
-they finish with NO_OPERANDS and change nothing. READ_STASH of an index at or
-above ``STASH_DEPTH`` returns zero.
+they finish with NO_OPERANDS and change nothing. NO_OPERANDS is checked
+before BAD_ENTRY. READ_STASH of an index at or above ``STASH_DEPTH`` returns
+zero.
 
 5.3 Insert
 ----------
@@ -314,26 +315,27 @@ above ``STASH_DEPTH`` returns zero.
 1. Read slot. The engine reads bucket h0 of ways 0 and 1 and bucket h1 of
    ways 2 and 3, and compares the operand in exact mode with the four entries
    (bad ones never equal) and the stash.
-2. If an equal entry is found, it is rewritten in place with the operand's
-   priority and action in the next slot (a way in the lowest-numbered way
-   first, then the stash entry of lowest index). Result UPDATED.
+2. If an equal entry is found, it is rewritten in place with the canonical
+   operand in the next slot (a way in the lowest-numbered way first, then the
+   stash entry of lowest index). Result UPDATED.
 3. Else if a candidate entry is free, the operand is written to the free entry
    of lowest way number in the next slot. Result INSERTED with 0 moves.
 4. Else if no stash entry is free, the insert is refused. Result FULL.
 5. Else if all four candidates are bad, the operand goes to the free stash
    entry of lowest index. Result STASHED.
 6. Else a victim is picked among the four candidates that are not bad, by a
-   2-bit rotating pointer that advances after every pick (the first way at or
-   after the pointer that is not bad). In the next slot the operand is written
-   over the victim and the victim is loaded into the in-flight register. In the
-   same slot the engine reads the victim's alternate bucket in the two ways of
-   the other group.
+   2-bit rotating pointer (the first way at or after the pointer that is not
+   bad). The pointer is 0 after ``rst_n`` and advances by one after every
+   pick. In the next slot the operand is written over the victim and the
+   victim is loaded into the in-flight register. In the same slot the engine
+   reads the victim's alternate bucket in the two ways of the other group.
 7. From that read, a free entry in the other group (lowest way first) takes
    the in-flight entry in the next slot, and the in-flight register is emptied
    at that edge. Result INSERTED with the number of moves.
 8. Else, if fewer than eight moves were made and one of the two entries is not
-   bad, that entry is the next victim (pointer as in step 6), and step 6
-   repeats for the in-flight entry.
+   bad, the next victim is the first of the two entries that is not bad at
+   or after the pointer, counting through the four ways, and step 6 repeats
+   for the in-flight entry.
 9. Else the in-flight entry goes to the free stash entry of lowest index, and
    the in-flight register is emptied, at one edge. Result STASHED.
 
@@ -414,6 +416,9 @@ Code   Result          Meaning
 10     BAD_COMMAND     Unknown command code
 =====  ==============  ==============================================
 
+STASHED gives the moves made before the entry went to the stash. After any
+result other than INSERTED, STASHED and DELETED, the value of moves is free.
+
 The deny counters are 32 bits and wrap. A counter write in the same cycle as
 an increment of that counter leaves 1, so no deny is lost. A read in that
 cycle returns the value before the increment.
@@ -473,6 +478,8 @@ The ``reg_rst_n`` rule needs the core to see the request low before a new
 request rises. A reset holds the request low for at least two ``reg_clk``
 cycles and the core sees it within three ``clk`` cycles, so ``clk`` must run
 more than 1.5 times as fast as ``reg_clk`` (140 MHz against 50 MHz here).
+``reg_clk`` runs at 50 MHz or slower, the frequency at which the register
+port is timed (section 9).
 
 8. Test and clocking
 ====================
